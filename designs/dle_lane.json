@@ -1,26 +1,90 @@
 {
   "top": "dle_lane",
-  "files": [],
+  "files": [
+    "rtl/lane/dle_lane_pkg.sv",
+    "rtl/lane/dle_buf.sv",
+    "rtl/lane/dle_hash.sv",
+    "rtl/lane/dle_ingress.sv",
+    "rtl/lane/dle_lane.sv",
+    "rtl/lane/dle_order.sv",
+    "rtl/lane/dle_ptab.sv",
+    "rtl/lane/dle_result.sv",
+    "rtl/lane/dle_scrub.sv",
+    "rtl/lane/dle_walk.sv",
+    "rtl/common/dle_sram_64x256.sv",
+    "rtl/common/dle_sram_256x64.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "dle_top_tb",
-    "files": ["tb/dle_top_tb.sv"],
+    "files": [
+      "rtl/top/dle_top_pkg.sv",
+      "rtl/top/dle_cdc_handshake.sv",
+      "rtl/top/dle_coll.sv",
+      "rtl/top/dle_config.sv",
+      "rtl/top/dle_dist.sv",
+      "rtl/top/dle_evt.sv",
+      "rtl/top/dle_hist.sv",
+      "rtl/top/dle_hist_bank.sv",
+      "rtl/top/dle_regs.sv",
+      "rtl/top/dle_stats.sv",
+      "rtl/top/dle_tbus.sv",
+      "rtl/top/dle_top.sv",
+      "rtl/common/dle_sync.sv",
+      "rtl/common/dle_reset_sync.sv",
+      "rtl/common/dle_sram_256x256.sv",
+      "tb/dle_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_lane0",
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=pointers", "+test=timeouts", "+test=collisions", "+test=hotbucket",
-                 "+test=apb", "+test=backpressure", "+test=reset_core", "+test=reset_apb", "+test=reset_both"]
+    "plusargs": [
+      "+test=workload",
+      "+test=pointers",
+      "+test=timeouts",
+      "+test=collisions",
+      "+test=hotbucket",
+      "+test=apb",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/dle_model.py",
-  "macros": ["fakeram7_64x256", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/dle_lane_func.sdc"]},
-  "goal": {"figure": "bench_msgs_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/dle_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_msgs_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,932 @@
+// ============================================================================
+// dle_top_tb.sv : self-checking testbench of dle_top
+// ============================================================================
+`timescale 1ns/1ps
+
+module dle_top_tb;
+
+  // --------------------------------------------------------------------------
+  // Sizes and limits
+  // --------------------------------------------------------------------------
+  localparam int  MAX_COMMANDS       = 262144;
+  localparam int  MAX_EVENTS         = 131072;
+  localparam int  BUCKETS            = 1024;
+  localparam int  COUNTERS           = 16;
+  localparam int  LANES              = 4;
+  localparam int  APB_WAIT_LIMIT     = 40;
+  localparam int  DRAIN_LIMIT        = 200000;
+  localparam int  READY_LIMIT        = 2000;
+  localparam int  INIT_PASS_CYCLES   = 256;
+  localparam int  WATCHDOG_CYCLES    = 4000000;
+  localparam real MIN_MSGS_PER_CYCLE = 0.4;
+
+  // Two synchroniser stages, one reset distribution register and the
+  // s_axis_tready register lie between core_rst_n and the port.
+  localparam int  RESET_LATENCY      = 4;
+
+  // The APB side needs two apb_clk cycles out of reset before a reload.
+  localparam real RELOAD_MIN_NS      = 16.0;
+
+  // --------------------------------------------------------------------------
+  // Clocks and the start-up reset
+  // --------------------------------------------------------------------------
+  // An apb_clk period of 8.003 ns drifts 3 ps a cycle against core_clk,
+  // so the crossings see every phase within 2.7 us.
+  localparam real APB_HIGH_NS        = 4.001;
+  localparam real APB_LOW_NS         = 4.002;
+  localparam real APB_START_NS       = 3.217;
+  localparam real RESET_HOLD_NS      = 80.0;
+  localparam real RESET_STAGGER_NS   = 37.0;
+
+  // --------------------------------------------------------------------------
+  // Command codes
+  // --------------------------------------------------------------------------
+  localparam logic [7:0] OP_BEAT       = 8'h01;
+  localparam logic [7:0] OP_WAIT       = 8'h02;
+  localparam logic [7:0] OP_APB_WRITE  = 8'h03;
+  localparam logic [7:0] OP_APB_READ   = 8'h04;
+  localparam logic [7:0] OP_APB_SYNC   = 8'h05;
+  localparam logic [7:0] OP_DRAIN      = 8'h06;
+  localparam logic [7:0] OP_CORE_RESET = 8'h07;
+  localparam logic [7:0] OP_APB_RESET  = 8'h08;
+  localparam logic [7:0] OP_MREADY     = 8'h09;
+  localparam logic [7:0] OP_HIST_READ  = 8'h0A;
+  localparam logic [7:0] OP_HIST_CHECK = 8'h0B;
+  localparam logic [7:0] OP_DROPS_OK   = 8'h0C;
+  localparam logic [7:0] OP_FIGURE_ON  = 8'h0D;
+  localparam logic [7:0] OP_FIGURE_OFF = 8'h0E;
+  localparam logic [7:0] OP_FORGET     = 8'h0F;
+  localparam logic [7:0] OP_WAIT_READY = 8'h10;
+  localparam logic [7:0] OP_END        = 8'hFF;
+
+  // --------------------------------------------------------------------------
+  // Event kinds and register offsets
+  // --------------------------------------------------------------------------
+  localparam logic [2:0]   KIND_ANSWERED       = 3'd0;
+  localparam logic [2:0]   KIND_TIMEOUT        = 3'd1;
+  localparam logic [2:0]   KIND_UNTRACKED      = 3'd2;
+  localparam logic [2:0]   KIND_UNMATCHED      = 3'd3;
+  localparam logic [2:0]   KIND_MALFORMED      = 3'd4;
+
+  localparam logic [11:0]  ADDR_EVENTS_DROPPED = 12'h064;
+  localparam logic [11:0]  ADDR_HIST_SELECT    = 12'h100;
+  localparam logic [11:0]  ADDR_HIST_DATA      = 12'h120;
+  localparam int           HIST_DATA_WORDS     = 8;
+
+  // Bit 127 of a real event is 0, so all ones marks an unused line.
+  localparam logic [127:0] NO_EVENT            = '1;
+
+  // --------------------------------------------------------------------------
+  // Ports of the design
+  // --------------------------------------------------------------------------
+  logic         core_clk        = 1'b0;
+  wire          core_rst_n;
+  logic         apb_clk         = 1'b0;
+  wire          apb_rst_n;
+
+  logic [255:0] s_axis_tdata    = '0;
+  logic [31:0]  s_axis_tkeep    = '0;
+  logic         s_axis_tlast    = 1'b0;
+  logic [288:0] s_axis_tuser    = '0;
+  logic         s_axis_tvalid   = 1'b0;
+  wire          s_axis_tready;
+
+  logic [31:0]  time_us         = '0;
+
+  wire  [127:0] m_axis_tdata;
+  wire          m_axis_tvalid;
+  logic         m_axis_tready   = 1'b1;
+
+  logic         apb_psel        = 1'b0;
+  logic         apb_penable     = 1'b0;
+  logic         apb_pwrite      = 1'b0;
+  logic [11:0]  apb_paddr       = '0;
+  logic [31:0]  apb_pwdata      = '0;
+  wire  [31:0]  apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+
+  logic         scan_en         = 1'b0;
+  logic         test_mode       = 1'b0;
+  logic [20:0]  scan_in         = '0;
+  wire  [20:0]  scan_out;
+
+  dle_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .apb_clk       (apb_clk),
+    .apb_rst_n     (apb_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .time_us       (time_us),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Run state
+  // --------------------------------------------------------------------------
+  string        test_name            = "";
+  real          core_period_ns       = 1.0;
+  int unsigned  cycle_count          = 0;
+  int unsigned  command_index        = 0;
+  logic [7:0]   command_op           = '0;
+  bit           failed               = 1'b0;
+
+  // Case files
+  logic [639:0] stim_commands   [MAX_COMMANDS];
+  logic [127:0] expected_events [MAX_EVENTS];
+  logic [255:0] expected_hist   [BUCKETS];
+  int unsigned  expected_total       = 0;
+  bit           hist_loaded          = 1'b0;
+
+  // Event checking
+  int unsigned  expected_count [logic [127:0]];
+  int unsigned  next_order_line [LANES];
+  int unsigned  forget_line          = 0;
+  int unsigned  received_count       = 0;
+  bit           drops_allowed        = 1'b0;
+  int unsigned  drops_total          = 0;
+  logic [31:0]  events_dropped_value = '0;
+  bit           events_dropped_read  = 1'b0;
+
+  // Histogram totals of the window reads
+  int unsigned  hist_total [BUCKETS][COUNTERS];
+
+  // Resets
+  bit           core_released        = 1'b0;
+  bit           apb_released         = 1'b0;
+  int unsigned  core_reset_holds     = 0;
+  int unsigned  apb_reset_holds      = 0;
+
+  assign core_rst_n = core_released && (core_reset_holds == 0);
+  assign apb_rst_n  = apb_released && (apb_reset_holds == 0);
+
+  // m_axis_tready pattern
+  logic [31:0]  mready_pattern       = '1;
+  int unsigned  mready_start         = 0;
+
+  // Throughput window
+  int unsigned  first_beats_accepted = 0;
+  int unsigned  figure_start_cycle   = 0;
+  int unsigned  figure_start_beats   = 0;
+  bit           figure_open          = 1'b0;
+
+  // APB queue
+  typedef struct packed {
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic        expect_error;
+    logic        accumulate;
+    logic [9:0]  bucket;
+    logic [2:0]  word;
+    logic [31:0] command;
+  } apb_access_t;
+
+  apb_access_t  apb_queue [$];
+  bit           apb_busy             = 1'b0;
+  logic [31:0]  apb_command          = '0;
+
+  // --------------------------------------------------------------------------
+  // Failure report
+  // --------------------------------------------------------------------------
+  function automatic void bench_fail(int unsigned index, string reason);
+    if (failed)
+      return;
+    failed = 1'b1;
+    $display("BENCH FAIL command %0d cycle %0d: %s", index, cycle_count, reason);
+    $finish;
+  endfunction
+
+  function automatic string kind_name(logic [3:0] kind);
+    case (kind)
+      {1'b0, KIND_ANSWERED}:  return "ANSWERED";
+      {1'b0, KIND_TIMEOUT}:   return "TIMEOUT";
+      {1'b0, KIND_UNTRACKED}: return "UNTRACKED";
+      {1'b0, KIND_UNMATCHED}: return "UNMATCHED";
+      {1'b0, KIND_MALFORMED}: return "MALFORMED";
+      default:                return $sformatf("kind %0d", kind);
+    endcase
+  endfunction
+
+  function automatic string describe_event(logic [127:0] value);
+    return $sformatf("%032h (%s lane %0d bucket %0d txid 0x%04h stamp 0x%06h latency %0d)",
+                     value, kind_name(value[127:124]), value[123:122], value[119:110],
+                     value[85:70], value[69:46], value[109:86]);
+  endfunction
+
+  function automatic string op_name(logic [7:0] op);
+    case (op)
+      OP_BEAT:       return "BEAT";
+      OP_WAIT:       return "WAIT";
+      OP_APB_WRITE:  return "APB_WRITE";
+      OP_APB_READ:   return "APB_READ";
+      OP_APB_SYNC:   return "APB_SYNC";
+      OP_DRAIN:      return "DRAIN";
+      OP_CORE_RESET: return "CORE_RESET";
+      OP_APB_RESET:  return "APB_RESET";
+      OP_MREADY:     return "MREADY";
+      OP_HIST_READ:  return "HIST_READ";
+      OP_HIST_CHECK: return "HIST_CHECK";
+      OP_DROPS_OK:   return "DROPS_OK";
+      OP_FIGURE_ON:  return "FIGURE_ON";
+      OP_FIGURE_OFF: return "FIGURE_OFF";
+      OP_FORGET:     return "FORGET";
+      OP_WAIT_READY: return "WAIT_READY";
+      OP_END:        return "END";
+      default:       return $sformatf("code 0x%02h", op);
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Case files
+  // --------------------------------------------------------------------------
+  function automatic bit file_exists(string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0)
+      return 1'b0;
+    $fclose(descriptor);
+    return 1'b1;
+  endfunction
+
+  function automatic void load_case();
+    string folder;
+    folder = {"tests/cases/", test_name, "/"};
+
+    for (int line = 0; line < MAX_EVENTS; line++)
+      expected_events[line] = NO_EVENT;
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      expected_hist[bucket] = '0;
+      for (int counter = 0; counter < COUNTERS; counter++)
+        hist_total[bucket][counter] = 0;
+    end
+
+    if (!file_exists({folder, "stim.hex"})) begin
+      bench_fail(0, {"missing ", folder, "stim.hex"});
+      return;
+    end
+    $readmemh({folder, "stim.hex"}, stim_commands);
+
+    if (file_exists({folder, "events.hex"}))
+      $readmemh({folder, "events.hex"}, expected_events);
+    expected_total = 0;
+    while (expected_total < MAX_EVENTS && expected_events[expected_total] != NO_EVENT)
+      expected_total++;
+
+    if (file_exists({folder, "hist.hex"})) begin
+      $readmemh({folder, "hist.hex"}, expected_hist);
+      hist_loaded = 1'b1;
+    end
+  endfunction
+
+  // Every run releases one reset first; the order alternates over the runs.
+  function automatic bit core_released_first(string run);
+    if (run == "pointers" || run == "collisions" || run == "apb" ||
+        run == "reset_core" || run == "reset_both")
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Expected events
+  // --------------------------------------------------------------------------
+  function automatic void expect_from_line(int unsigned first_line);
+    expected_count.delete();
+    for (int unsigned line = first_line; line < expected_total; line++) begin
+      if (expected_count.exists(expected_events[line]))
+        expected_count[expected_events[line]] = expected_count[expected_events[line]] + 1;
+      else
+        expected_count[expected_events[line]] = 1;
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      next_order_line[lane] = first_line;
+    forget_line    = first_line;
+    received_count = 0;
+  endfunction
+
+  function automatic bit in_lane_order(logic [127:0] value, logic [1:0] lane);
+    return value[123:122] == lane && value[126:124] != KIND_TIMEOUT;
+  endfunction
+
+  // Events of one lane keep the model's order, TIMEOUT events aside. With
+  // drops allowed the received events of a lane form a subsequence of it.
+  function automatic void check_lane_order(logic [127:0] value);
+    logic [1:0]  lane;
+    int unsigned line;
+    int unsigned head;
+    lane = value[123:122];
+
+    head = next_order_line[lane];
+    while (head < expected_total && !in_lane_order(expected_events[head], lane))
+      head++;
+
+    line = head;
+    while (line < expected_total) begin
+      if (in_lane_order(expected_events[line], lane)) begin
+        if (expected_events[line] == value) begin
+          next_order_line[lane] = line + 1;
+          return;
+        end
+        if (!drops_allowed)
+          break;
+      end
+      line++;
+    end
+
+    if (head < expected_total)
+      bench_fail(command_index, $sformatf("lane %0d out of order: received %s, expected line %0d %s",
+                                          lane, describe_event(value), head,
+                                          describe_event(expected_events[head])));
+    else
+      bench_fail(command_index, $sformatf("lane %0d out of order: received %s after its last expected event",
+                                          lane, describe_event(value)));
+  endfunction
+
+  function automatic void receive_event(logic [127:0] value);
+    if (!expected_count.exists(value) || expected_count[value] == 0) begin
+      bench_fail(command_index, {"unexpected event ", describe_event(value)});
+      return;
+    end
+    expected_count[value] = expected_count[value] - 1;
+    received_count++;
+    if (value[127:124] != {1'b0, KIND_TIMEOUT})
+      check_lane_order(value);
+  endfunction
+
+  function automatic void check_all_received();
+    for (int unsigned line = forget_line; line < expected_total; line++) begin
+      if (expected_count[expected_events[line]] != 0) begin
+        bench_fail(command_index, $sformatf("events.hex line %0d not received: %s (%0d of %0d events received)",
+                                            line, describe_event(expected_events[line]),
+                                            received_count, expected_total - forget_line));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void check_drops();
+    if (!events_dropped_read) begin
+      bench_fail(command_index, "DROPS_OK given but EVENTS_DROPPED (0x064) never read");
+      return;
+    end
+    if (received_count + events_dropped_value != drops_total)
+      bench_fail(command_index, $sformatf("%0d events received plus EVENTS_DROPPED %0d, expected %0d",
+                                          received_count, events_dropped_value, drops_total));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Histogram totals
+  // --------------------------------------------------------------------------
+  function automatic void add_window_word(logic [9:0] bucket, logic [2:0] word, logic [31:0] value);
+    hist_total[bucket][2 * word]     += 32'(value[15:0]);
+    hist_total[bucket][2 * word + 1] += 32'(value[31:16]);
+  endfunction
+
+  function automatic void check_hist(int unsigned index, logic [9:0] first, logic [9:0] last);
+    int unsigned expected;
+    if (!hist_loaded) begin
+      bench_fail(index, "HIST_CHECK without hist.hex");
+      return;
+    end
+    for (int unsigned bucket = first; bucket <= last; bucket++) begin
+      for (int counter = 0; counter < COUNTERS; counter++) begin
+        expected = 32'(expected_hist[bucket][16 * counter +: 16]);
+        if (hist_total[bucket][counter] != expected) begin
+          bench_fail(index, $sformatf("bucket %0d counter %0d total %0d, expected %0d",
+                                      bucket, counter, hist_total[bucket][counter], expected));
+          return;
+        end
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // APB queue
+  // --------------------------------------------------------------------------
+  function automatic void queue_apb(logic write, logic [11:0] address, logic [31:0] value,
+                                    logic [31:0] mask, logic expect_error);
+    apb_access_t access;
+    access              = '0;
+    access.write        = write;
+    access.address      = address;
+    access.value        = value;
+    access.mask         = mask;
+    access.expect_error = expect_error;
+    access.command      = command_index;
+    apb_queue.push_back(access);
+  endfunction
+
+  function automatic void queue_hist_read(logic [9:0] first, logic [9:0] last);
+    apb_access_t access;
+    for (int unsigned bucket = first; bucket <= last; bucket++) begin
+      queue_apb(1'b1, ADDR_HIST_SELECT, bucket, '0, 1'b0);
+      for (int word = 0; word < HIST_DATA_WORDS; word++) begin
+        access            = '0;
+        access.address    = ADDR_HIST_DATA + 12'(4 * word);
+        access.accumulate = 1'b1;
+        access.bucket     = bucket[9:0];
+        access.word       = word[2:0];
+        access.command    = command_index;
+        apb_queue.push_back(access);
+      end
+    end
+  endfunction
+
+  function automatic void check_apb_result(apb_access_t access, logic [31:0] read_data, logic error);
+    string what;
+    if (access.write)
+      what = $sformatf("APB write of 0x%03h", access.address);
+    else
+      what = $sformatf("APB read of 0x%03h", access.address);
+
+    if (error != access.expect_error) begin
+      bench_fail(access.command, $sformatf("%s: pslverr %0d, expected %0d", what, error, access.expect_error));
+      return;
+    end
+    if (access.write || error)
+      return;
+
+    if (((read_data ^ access.value) & access.mask) != 0) begin
+      bench_fail(access.command, $sformatf("%s: read 0x%08h, expected 0x%08h under mask 0x%08h",
+                                           what, read_data, access.value, access.mask));
+      return;
+    end
+    if (access.accumulate)
+      add_window_word(access.bucket, access.word, read_data);
+    else if (access.address[11:2] == ADDR_EVENTS_DROPPED[11:2]) begin
+      events_dropped_value = read_data;
+      events_dropped_read  = 1'b1;
+    end
+  endfunction
+
+  task automatic wait_apb_idle();
+    while (apb_queue.size() != 0 || apb_busy)
+      @(negedge core_clk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+  // The command interpreter and the APB master drive on the falling edge
+  // and the monitors sample on the rising edge. Verilator lets a process
+  // woken by a rising edge write inputs that the design's flip-flops see at
+  // that same edge, so these processes never drive on a rising edge.
+  initial begin : core_clock
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 1.0;
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin : apb_clock
+    #(APB_START_NS);
+    forever begin
+      apb_clk = 1'b1;
+      #(APB_HIGH_NS);
+      apb_clk = 1'b0;
+      #(APB_LOW_NS);
+    end
+  end
+
+  always @(posedge core_clk) begin : watchdog
+    cycle_count <= cycle_count + 1;
+    if (cycle_count >= WATCHDOG_CYCLES)
+      bench_fail(command_index, $sformatf("watchdog: %s still running after %0d cycles",
+                                          op_name(command_op), cycle_count));
+  end
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+  // A reset changes a quarter period after a rising edge of the clock that
+  // counts it: away from the synchronisers' sampling edge, and before the
+  // falling edge on which the bench drives, so that an access can start in
+  // the first cycle after a release.
+  task automatic after_core_edge();
+    @(posedge core_clk);
+    #(core_period_ns / 4.0);
+  endtask
+
+  task automatic after_apb_edge();
+    @(posedge apb_clk);
+    #(APB_HIGH_NS / 2.0);
+  endtask
+
+  task automatic hold_core_reset(logic [15:0] delay, logic [15:0] length);
+    repeat (delay) @(negedge core_clk);
+    after_core_edge();
+    core_reset_holds++;
+    repeat (length) after_core_edge();
+    core_reset_holds--;
+  endtask
+
+  task automatic hold_apb_reset(logic [15:0] delay, logic [15:0] length);
+    repeat (delay) @(negedge core_clk);
+    after_core_edge();
+    apb_reset_holds++;
+    repeat (length) after_apb_edge();
+    apb_reset_holds--;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Stream input
+  // --------------------------------------------------------------------------
+  always @(posedge core_clk) begin : first_beat_count
+    if (s_axis_tvalid && s_axis_tready && s_axis_tuser[288])
+      first_beats_accepted++;
+  end
+
+  // s_axis_tready stays 0 from the reset until the init pass and a
+  // configuration reload with both domains out of reset are done.
+  int unsigned core_low_cycles   = 0;
+  int unsigned core_high_cycles  = 0;
+  int unsigned both_high_cycles  = 0;
+  bit          core_ready_seen   = 1'b0;
+
+  always @(posedge core_clk) begin : ready_check
+    if (!core_rst_n) begin
+      if (core_low_cycles >= RESET_LATENCY && s_axis_tready)
+        bench_fail(command_index, $sformatf("s_axis_tready is 1 with core_rst_n low for %0d cycles",
+                                            core_low_cycles));
+      core_low_cycles  = core_low_cycles + 1;
+      core_high_cycles = 0;
+      both_high_cycles = 0;
+      core_ready_seen  = 1'b0;
+    end
+    else begin
+      if (!core_ready_seen && s_axis_tready) begin
+        if (core_high_cycles < INIT_PASS_CYCLES)
+          bench_fail(command_index, $sformatf("s_axis_tready rose %0d cycles after the core reset release, within the init pass",
+                                              core_high_cycles));
+        else if (real'(both_high_cycles) * core_period_ns < RELOAD_MIN_NS)
+          bench_fail(command_index, "s_axis_tready rose before a configuration reload could complete");
+        core_ready_seen = 1'b1;
+      end
+      core_low_cycles  = 0;
+      core_high_cycles = core_high_cycles + 1;
+      if (apb_rst_n)
+        both_high_cycles = both_high_cycles + 1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Event output
+  // --------------------------------------------------------------------------
+  // Clocked like a register, so the design sees each bit for one cycle
+  always @(posedge core_clk) begin : mready_driver
+    m_axis_tready <= mready_pattern[5'(cycle_count - mready_start)];
+  end
+
+  always @(posedge core_clk) begin : event_monitor
+    if (core_rst_n && m_axis_tvalid && m_axis_tready && !failed)
+      receive_event(m_axis_tdata);
+  end
+
+  // AXI4-Stream hold rule
+  m_axis_stable : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+                                   m_axis_tvalid && !m_axis_tready |=> m_axis_tvalid && $stable(m_axis_tdata))
+    else bench_fail(command_index, $sformatf("m_axis changed under m_axis_tready at 0: now tvalid %0d tdata %032h",
+                                             m_axis_tvalid, m_axis_tdata));
+
+  // --------------------------------------------------------------------------
+  // APB master
+  // --------------------------------------------------------------------------
+  // The access phase alone gives apb_pready, apb_pslverr and apb_prdata a
+  // meaning, so they are sampled nowhere else.
+  task automatic drop_apb_access(apb_access_t access);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    if (!failed)
+      $display("note: APB access of 0x%03h from command %0d lost to apb_rst_n at cycle %0d",
+               access.address, access.command, cycle_count);
+  endtask
+
+  // An access phase whose apb_pready is 1 at a falling edge completes on
+  // the next rising edge, with apb_prdata and apb_pslverr as seen here.
+  task automatic run_apb_access(apb_access_t access);
+    logic [31:0] read_data;
+    logic        error;
+
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = access.write;
+    apb_paddr   = access.address;
+    apb_pwdata  = access.write ? access.value : 32'h0;
+    @(negedge apb_clk);
+    if (!apb_rst_n) begin
+      drop_apb_access(access);
+      return;
+    end
+
+    apb_penable = 1'b1;
+    while (!apb_pready) begin
+      @(negedge apb_clk);
+      if (!apb_rst_n) begin
+        drop_apb_access(access);
+        return;
+      end
+    end
+    read_data = apb_prdata;
+    error     = apb_pslverr;
+
+    @(negedge apb_clk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    check_apb_result(access, read_data, error);
+  endtask
+
+  initial begin : apb_master
+    apb_access_t access;
+    forever begin
+      @(negedge apb_clk);
+      while (apb_rst_n && apb_queue.size() != 0 && !failed) begin
+        access      = apb_queue.pop_front();
+        apb_busy    = 1'b1;
+        apb_command = access.command;
+        run_apb_access(access);
+        apb_busy    = 1'b0;
+      end
+    end
+  end
+
+  // Bounded APB wait
+  int unsigned apb_access_cycles = 0;
+  int unsigned apb_longest_access = 0;
+
+  always @(posedge apb_clk) begin : apb_wait_count
+    if (apb_rst_n && apb_psel && apb_penable && apb_pready && apb_access_cycles + 1 > apb_longest_access)
+      apb_longest_access <= apb_access_cycles + 1;
+    if (!apb_rst_n || !apb_psel || (apb_penable && apb_pready))
+      apb_access_cycles <= 0;
+    else
+      apb_access_cycles <= apb_access_cycles + 1;
+  end
+
+  apb_bounded_wait : assert property (@(posedge apb_clk) disable iff (!apb_rst_n)
+                                      apb_access_cycles < APB_WAIT_LIMIT)
+    else bench_fail(apb_command, $sformatf("APB access of 0x%03h took over %0d apb_clk cycles",
+                                           apb_paddr, APB_WAIT_LIMIT));
+
+  // --------------------------------------------------------------------------
+  // Command interpreter
+  // --------------------------------------------------------------------------
+  task automatic wait_cycles(int unsigned count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // A beat with s_axis_tready at 1 on a falling edge is taken on the next
+  // rising edge. A BEAT that follows at once sets s_axis_tvalid again on
+  // the same falling edge, so beats go back to back.
+  task automatic offer_beat(logic [639:0] command);
+    s_axis_tdata  = command[255:0];
+    s_axis_tkeep  = command[288:257];
+    s_axis_tlast  = command[256];
+    s_axis_tuser  = command[577:289];
+    s_axis_tvalid = 1'b1;
+    while (!s_axis_tready)
+      @(negedge core_clk);
+    @(negedge core_clk);
+    s_axis_tvalid = 1'b0;
+  endtask
+
+  task automatic drain_events(int unsigned target);
+    int unsigned waited;
+    waited = 0;
+    while (received_count < target && !failed) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > DRAIN_LIMIT)
+        bench_fail(command_index, $sformatf("DRAIN: %0d of %0d events received after %0d cycles",
+                                            received_count, target, DRAIN_LIMIT));
+    end
+  endtask
+
+  task automatic wait_ready();
+    int unsigned waited;
+    waited = 0;
+    while (!s_axis_tready && !failed) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > READY_LIMIT)
+        bench_fail(command_index, $sformatf("WAIT_READY: s_axis_tready still 0 after %0d cycles",
+                                            READY_LIMIT));
+    end
+  endtask
+
+  task automatic close_figure();
+    int unsigned cycles;
+    int unsigned beats;
+    real         value;
+    if (!figure_open) begin
+      bench_fail(command_index, "FIGURE_OFF without FIGURE_ON");
+      return;
+    end
+    figure_open = 1'b0;
+    cycles = cycle_count - figure_start_cycle;
+    beats  = first_beats_accepted - figure_start_beats;
+    value  = cycles == 0 ? 0.0 : real'(beats) / real'(cycles);
+    $display("FIGURE msgs_per_cycle %.4f", value);
+    $display("note: %0d first beats in %0d cycles", beats, cycles);
+    if (test_name == "workload" && value < MIN_MSGS_PER_CYCLE)
+      bench_fail(command_index, $sformatf("msgs_per_cycle %.4f under %.4f", value, MIN_MSGS_PER_CYCLE));
+  endtask
+
+  task automatic finish_run();
+    wait_apb_idle();
+    if (drops_allowed)
+      check_drops();
+    else
+      check_all_received();
+    if (failed)
+      return;
+    $display("note: %0d events received, %0d commands, longest APB access %0d apb_clk cycles",
+             received_count, command_index + 1, apb_longest_access);
+    $display("FIGURE cycles %0d", cycle_count);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic run_command(logic [639:0] command);
+    logic [255:0] data;
+    int unsigned  gap;
+    data = command[255:0];
+    gap  = 32'(command[631:616]);
+
+    time_us = {8'h00, command[615:592]};
+
+    case (command[639:632])
+      OP_BEAT: begin
+        wait_cycles(gap);
+        offer_beat(command);
+      end
+
+      OP_WAIT:
+        wait_cycles(gap);
+
+      OP_APB_WRITE: begin
+        wait_cycles(gap);
+        queue_apb(1'b1, data[11:0], data[63:32], '0, data[64]);
+      end
+
+      OP_APB_READ: begin
+        wait_cycles(gap);
+        queue_apb(1'b0, data[11:0], data[63:32], data[95:64], data[96]);
+      end
+
+      OP_APB_SYNC: begin
+        wait_cycles(gap);
+        wait_apb_idle();
+      end
+
+      OP_DRAIN: begin
+        drain_events(data[31:0]);
+        wait_cycles(gap);
+      end
+
+      OP_CORE_RESET: begin
+        wait_cycles(gap);
+        fork
+          hold_core_reset(data[31:16], data[15:0]);
+        join_none
+      end
+
+      OP_APB_RESET: begin
+        wait_cycles(gap);
+        fork
+          hold_apb_reset(data[31:16], data[15:0]);
+        join_none
+      end
+
+      OP_MREADY: begin
+        wait_cycles(gap);
+        mready_pattern = data[31:0];
+        mready_start   = cycle_count;
+      end
+
+      OP_HIST_READ: begin
+        wait_cycles(gap);
+        if (data[25:16] < data[9:0])
+          bench_fail(command_index, "HIST_READ with its last bucket below its first");
+        else
+          queue_hist_read(data[9:0], data[25:16]);
+      end
+
+      OP_HIST_CHECK: begin
+        wait_cycles(gap);
+        wait_apb_idle();
+        check_hist(command_index, data[9:0], data[25:16]);
+      end
+
+      OP_DROPS_OK: begin
+        wait_cycles(gap);
+        drops_allowed = 1'b1;
+        drops_total   = data[31:0];
+      end
+
+      OP_FIGURE_ON: begin
+        wait_cycles(gap);
+        figure_open        = 1'b1;
+        figure_start_cycle = cycle_count;
+        figure_start_beats = first_beats_accepted;
+      end
+
+      OP_FIGURE_OFF: begin
+        wait_cycles(gap);
+        close_figure();
+      end
+
+      OP_FORGET: begin
+        wait_cycles(gap);
+        if (data[31:0] > expected_total)
+          bench_fail(command_index, $sformatf("FORGET from line %0d beyond the %0d lines of events.hex",
+                                              data[31:0], expected_total));
+        else
+          expect_from_line(data[31:0]);
+      end
+
+      OP_WAIT_READY: begin
+        wait_ready();
+        wait_cycles(gap);
+      end
+
+      OP_END: begin
+        wait_cycles(gap);
+        finish_run();
+      end
+
+      default:
+        bench_fail(command_index, $sformatf("unknown command code 0x%02h", command[639:632]));
+    endcase
+  endtask
+
+  task automatic release_resets();
+    #(RESET_HOLD_NS);
+    if (core_released_first(test_name)) begin
+      after_core_edge();
+      core_released = 1'b1;
+      #(RESET_STAGGER_NS);
+      after_apb_edge();
+      apb_released = 1'b1;
+    end
+    else begin
+      after_apb_edge();
+      apb_released = 1'b1;
+      #(RESET_STAGGER_NS);
+      after_core_edge();
+      core_released = 1'b1;
+    end
+  endtask
+
+  task automatic run_commands();
+    @(negedge core_clk);
+    while (!failed) begin
+      if (command_index >= MAX_COMMANDS) begin
+        bench_fail(command_index, "no END command in stim.hex");
+        break;
+      end
+      command_op = stim_commands[command_index][639:632];
+      run_command(stim_commands[command_index]);
+      if (command_op == OP_END)
+        break;
+      command_index++;
+    end
+  endtask
+
+  initial begin : interpreter
+    if ($value$plusargs("test=%s", test_name))
+      load_case();
+    else
+      bench_fail(0, "no +test=<run> given");
+
+    if (!failed) begin
+      expect_from_line(0);
+      $display("note: run %s, %0d expected events, core_clk %.3f ns",
+               test_name, expected_total, core_period_ns);
+      release_resets();
+      run_commands();
+    end
+  end
+
+endmodule
