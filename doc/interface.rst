@@ -191,14 +191,18 @@ zero-extended, the tuple key is::
 
     key = mix64(t_0 ^ t_1 ^ t_2 ^ t_3 ^ t_4)
 
-and the message goes to lane ``key[63:62]``. ``mix64`` is the 64-bit
-xorshift step::
+and the message goes to lane ``key[63:62]``. ``mix64`` is a sequence of
+xorshift steps::
 
+    x = x ^ (x >> 33)
     x = x ^ (x << 13)
     x = x ^ (x >> 7)
     x = x ^ (x << 17)
+    x = x ^ (x >> 29)
 
-with every shift taken on 64 bits.
+with every shift taken on 64 bits. The first and last steps bring the high
+half down, so that the low bits used for the bucket and the set index
+depend on every input bit.
 
 The distributor counts each accepted first beat in ``MESSAGES``, and as a
 query (``QUERIES``) or a response (``RESPONSES``) by the QR bit, which is
@@ -255,8 +259,9 @@ one word.
 
 Each label byte is lowercased (0x41 to 0x5A become 0x61 to 0x7A). The
 label byte at position ``i`` (0 for the byte after the length) contributes
-``rotl64({c, 56'b0}, i)`` where ``c`` is the lowercased byte. For a label
-of length ``L``::
+``rotl64({c, 56'b0}, 9 x i)`` where ``c`` is the lowercased byte. Since 9 is
+odd, the 64 positions of a label get 64 different rotations, and the first
+seven bytes of a label do not overlap. For a label of length ``L``::
 
     acc     = XOR of the contributions of its L bytes
     label_h = mix64(acc ^ L)

@@ -1,0 +1,83 @@
+// ============================================================================
+// dle_result.sv : result queue and credit output to the top
+// ============================================================================
+
+module dle_result
+  import dle_lane_pkg::*;
+(
+  input  logic                   core_clk,
+  input  logic                   core_rst_n,
+
+  // Results of the pending table, up to four a cycle
+  input  logic [2:0]             push_count,
+  input  result_t [WAYS-1:0]     push_records,
+  output logic [3:0]             result_free,
+
+  // Output pins
+  output logic                   res_valid,
+  output logic [RESULT_BITS-1:0] res_data,
+  input  logic                   res_credit
+);
+
+  localparam int POINTER_BITS = $clog2(RESULT_DEPTH);
+  localparam int COUNT_BITS   = POINTER_BITS + 1;
+  localparam int CREDIT_BITS  = $clog2(RESULT_CREDITS) + 1;
+
+  result_t                 queue [RESULT_DEPTH];
+  logic [POINTER_BITS-1:0] head;
+  logic [POINTER_BITS-1:0] tail;
+  logic [COUNT_BITS-1:0]   count;
+  logic [CREDIT_BITS-1:0]  credits;
+  logic                    credit_pin;
+  logic                    send;
+
+  assign result_free = 4'(RESULT_DEPTH) - 4'(count);
+  assign send        = (count != '0) && (credits != '0);
+
+  // Writes at the tail, in order
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < RESULT_DEPTH; i++) begin
+      logic [POINTER_BITS-1:0] position;
+      position = POINTER_BITS'(i) - tail;
+      if (position < push_count) begin
+        queue[i] <= push_records[position[1:0]];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      head    <= '0;
+      tail    <= '0;
+      count   <= '0;
+      credits <= CREDIT_BITS'(RESULT_CREDITS);
+    end else begin
+      head    <= head + POINTER_BITS'(send);
+      tail    <= tail + POINTER_BITS'(push_count);
+      count   <= count + COUNT_BITS'(push_count) - COUNT_BITS'(send);
+      credits <= credits + CREDIT_BITS'(credit_pin) - CREDIT_BITS'(send);
+    end
+  end
+
+  // Pin registers
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      credit_pin <= 1'b0;
+      res_valid  <= 1'b0;
+    end else begin
+      credit_pin <= res_credit;
+      res_valid  <= send;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (send) begin
+      res_data <= queue[head];
+    end
+  end
+
+  // The issue stage reserves room, so the queue never overflows
+  a_result_no_overflow : assert property (@(posedge core_clk)
+    !(core_rst_n && (32'(count) + 32'(push_count) > RESULT_DEPTH)));
+
+endmodule
