@@ -93,7 +93,9 @@ module dle_hash
       lane_on   = (6'(j) >= item.first_lane) && (5'(j) <= item.last_lane);
       character = lowercase(read_word[8*j +: 8]);
       for (int k = 0; k < 8; k++) begin
-        chunk_value[(56 + k + POSITION_STEP * j) % 64] = chunk_value[(56 + k + POSITION_STEP * j) % 64] ^ (lane_on & character[k]);
+        logic [5:0] bit_index;
+        bit_index = 6'((56 + k + POSITION_STEP * j) % 64);
+        chunk_value[bit_index] = chunk_value[bit_index] ^ (lane_on & character[k]);
       end
     end
   end

@@ -90,8 +90,10 @@ module dle_lane
   logic [SET_BITS-1:0]     scrub_set;
   logic                    scrub_grant;
   logic [3:0]              result_free;
-  logic [2:0]              push_count;
-  result_t [WAYS-1:0]      push_records;
+  logic [WAYS-1:0]         push_timeouts;
+  expired_t [WAYS-1:0]     push_expired;
+  logic                    push_message;
+  result_t                 push_result;
   logic                    init_done;
 
   // The flow stitches the chains; the direction bit is not needed here
@@ -230,20 +232,24 @@ module dle_lane
     .scrub_set     (scrub_set),
     .scrub_grant   (scrub_grant),
     .result_free   (result_free),
-    .push_count    (push_count),
-    .push_records  (push_records),
+    .push_timeouts (push_timeouts),
+    .push_expired  (push_expired),
+    .push_message  (push_message),
+    .push_result   (push_result),
     .init_done     (init_done)
   );
 
   dle_result u_result (
-    .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
-    .push_count   (push_count),
-    .push_records (push_records),
-    .result_free  (result_free),
-    .res_valid    (res_valid),
-    .res_data     (res_data),
-    .res_credit   (res_credit)
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .push_timeouts (push_timeouts),
+    .push_expired  (push_expired),
+    .push_message  (push_message),
+    .push_result   (push_result),
+    .result_free   (result_free),
+    .res_valid     (res_valid),
+    .res_data      (res_data),
+    .res_credit    (res_credit)
   );
 
 endmodule

@@ -121,6 +121,13 @@ package dle_lane_pkg;
     logic [BUCKET_BITS-1:0] bucket;
   } entry_t;
 
+  // Expired entry that gives a TIMEOUT result
+  typedef struct packed {
+    logic [TXID_BITS-1:0]   txid;
+    logic [STAMP_BITS-1:0]  stamp;
+    logic [BUCKET_BITS-1:0] bucket;
+  } expired_t;
+
   // Result record, interface section 4.1
   typedef struct packed {
     logic [2:0]                 kind;

@@ -24,8 +24,10 @@ module dle_ptab
 
   // Result queue
   input  logic [3:0]              result_free,
-  output logic [2:0]              push_count,
-  output result_t [WAYS-1:0]      push_records,
+  output logic [WAYS-1:0]         push_timeouts,
+  output expired_t [WAYS-1:0]     push_expired,
+  output logic                    push_message,
+  output result_t                 push_result,
 
   // Init pass
   output logic                    init_done
@@ -65,6 +67,11 @@ module dle_ptab
   logic [WAYS-1:0][63:0]    bank_data;
   entry_t [WAYS-1:0]        entries;
 
+  // Window of live stamps: [now - TIMEOUT, now], modulo 2^24
+  logic [STAMP_BITS-1:0]    window_high;
+  logic [STAMP_BITS-1:0]    window_low;
+  logic                     window_wrap;
+
   // Decide
   logic [WAYS-1:0]          way_valid;
   logic [WAYS-1:0]          way_match;
@@ -81,8 +88,6 @@ module dle_ptab
   entry_t                   decide_entry;
   logic                     message_result_valid;
   result_t                  message_result;
-  result_t [WAYS-1:0]       decide_records;
-  logic [2:0]               decide_count;
   logic [BUCKET_BITS-1:0]   hit_bucket;
   logic [BUCKET_BITS-1:0]   live_bucket;
   logic [STAMP_BITS-1:0]    live_stamp;
@@ -103,21 +108,6 @@ module dle_ptab
                                     input logic [SET_BITS-1:0] stage_set,
                                     input logic [SET_BITS-1:0] set);
     return valid && table_use && (stage_set == set);
-  endfunction
-
-  // Result records
-  function automatic result_t timeout_result(input logic [TXID_BITS-1:0] txid,
-                                             input logic [STAMP_BITS-1:0] stamp,
-                                             input logic [BUCKET_BITS-1:0] bucket);
-    result_t record;
-    record.kind    = KIND_TIMEOUT;
-    record.rclass  = 2'd0;
-    record.bucket  = bucket;
-    record.latency = '0;
-    record.txid    = txid;
-    record.stamp   = stamp;
-    record.key     = '0;
-    return record;
   endfunction
 
   // Init pass: every set of every bank written to 0
@@ -249,13 +239,26 @@ module dle_ptab
     end
   end
 
+  // A stamp is live if (now - stamp) mod 2^24 <= TIMEOUT, that is if it lies
+  // in the window. The window is registered, so two compares replace a
+  // subtract and a compare in the decide stage; it lags now by one cycle.
+  always_ff @(posedge core_clk) begin
+    window_high <= now;
+    window_low  <= now - STAMP_BITS'(timeout);
+    window_wrap <= now < STAMP_BITS'(timeout);
+  end
+
   // Decide: compare, age and latency of each way
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
+      logic above_low;
+      logic below_high;
+      above_low      = entries[w].stamp >= window_low;
+      below_high     = entries[w].stamp <= window_high;
       way_valid[w]   = entries[w].valid;
       way_match[w]   = entries[w].tag == decide_stage.message.tag;
       way_expired[w] = entries[w].valid
-                    && ((now - entries[w].stamp) > {1'b0, timeout});
+                    && !(window_wrap ? (above_low || below_high) : (above_low && below_high));
       way_latency[w] = decide_stage.message.stamp - entries[w].stamp;
     end
   end
@@ -344,38 +347,29 @@ module dle_ptab
     endcase
   end
 
-  // Results in order: timeouts by way, then the message's own
-  always_comb begin
-    decide_records = '0;
-    decide_count   = 3'd0;
-    for (int w = 0; w < WAYS; w++) begin
-      if (decide_timeouts[w]) begin
-        decide_records[decide_count[1:0]] = timeout_result(entries[w].tag[TAG_BITS-1:TAG_HASH_BITS], entries[w].stamp,
-                                                           entries[w].bucket);
-        decide_count = decide_count + 3'd1;
-      end
-    end
-    if (message_result_valid) begin
-      decide_records[decide_count[1:0]] = message_result;
-      decide_count = decide_count + 3'd1;
-    end
-  end
-
-  // Write register
+  // Write register; the result queue orders the timeouts by way, then the
+  // message's own result
   always_ff @(posedge core_clk) begin
     if (decide_stage.valid) begin
       write_enable <= decide_write;
       write_insert <= decide_insert;
       write_entry  <= decide_entry;
-      push_records <= decide_records;
+      push_result  <= message_result;
+      for (int w = 0; w < WAYS; w++) begin
+        push_expired[w].txid   <= entries[w].tag[TAG_BITS-1:TAG_HASH_BITS];
+        push_expired[w].stamp  <= entries[w].stamp;
+        push_expired[w].bucket <= entries[w].bucket;
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      push_count <= 3'd0;
+      push_timeouts <= '0;
+      push_message  <= 1'b0;
     end else begin
-      push_count <= decide_stage.valid ? decide_count : 3'd0;
+      push_timeouts <= decide_stage.valid ? decide_timeouts : '0;
+      push_message  <= decide_stage.valid && message_result_valid;
     end
   end
 

@@ -8,9 +8,11 @@ module dle_result
   input  logic                   core_clk,
   input  logic                   core_rst_n,
 
-  // Results of the pending table, up to four a cycle
-  input  logic [2:0]             push_count,
-  input  result_t [WAYS-1:0]     push_records,
+  // Results of the pending table: timeouts by way, then the message's own
+  input  logic [WAYS-1:0]        push_timeouts,
+  input  expired_t [WAYS-1:0]    push_expired,
+  input  logic                   push_message,
+  input  result_t                push_result,
   output logic [3:0]             result_free,
 
   // Output pins
@@ -30,9 +32,31 @@ module dle_result
   logic [CREDIT_BITS-1:0]  credits;
   logic                    credit_pin;
   logic                    send;
+  result_t [WAYS-1:0]      push_records;
+  logic [2:0]              push_count;
 
   assign result_free = 4'(RESULT_DEPTH) - 4'(count);
   assign send        = (count != '0) && (credits != '0);
+
+  // Results in order, at most four: a scrub gives up to four timeouts, a
+  // response one timeout and its own result
+  always_comb begin
+    push_records = '0;
+    push_count   = 3'd0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (push_timeouts[w]) begin
+        push_records[push_count[1:0]].kind   = KIND_TIMEOUT;
+        push_records[push_count[1:0]].txid   = push_expired[w].txid;
+        push_records[push_count[1:0]].stamp  = push_expired[w].stamp;
+        push_records[push_count[1:0]].bucket = push_expired[w].bucket;
+        push_count = push_count + 3'd1;
+      end
+    end
+    if (push_message) begin
+      push_records[push_count[1:0]] = push_result;
+      push_count = push_count + 3'd1;
+    end
+  end
 
   // Writes at the tail, in order
   always_ff @(posedge core_clk) begin
