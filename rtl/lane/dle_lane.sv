@@ -95,9 +95,16 @@ module dle_lane
   logic                    push_message;
   result_t                 push_result;
   logic                    init_done;
+  logic                    reset_n;
 
   // The flow stitches the chains; the direction bit is not needed here
   assign scan_out = 4'd0;
+
+  // The reset is registered at the pin like every other input, so that its
+  // tree to every register of the lane has a whole cycle
+  always_ff @(posedge core_clk) begin
+    reset_n <= core_rst_n;
+  end
 
   always_ff @(posedge core_clk) begin
     now          <= time_us;
@@ -107,7 +114,7 @@ module dle_lane
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n) begin
       lane_ready <= 1'b0;
     end else begin
       lane_ready <= init_done;
@@ -117,7 +124,7 @@ module dle_lane
   // Units
   dle_ingress u_ingress (
     .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (reset_n),
     .in_valid     (in_valid),
     .in_data      (in_data),
     .in_bytes     (in_bytes),
@@ -155,7 +162,7 @@ module dle_lane
   for (genvar c = 0; c < N_CTX; c++) begin : g_context
     dle_walk u_walk (
       .core_clk     (core_clk),
-      .core_rst_n   (core_rst_n),
+      .core_rst_n   (reset_n),
       .next_valid   (walk_valid[c]),
       .next_slot    (walk_slot[c]),
       .next_bound   (walk_bound[c]),
@@ -172,7 +179,7 @@ module dle_lane
 
     dle_hash u_hash (
       .core_clk     (core_clk),
-      .core_rst_n   (core_rst_n),
+      .core_rst_n   (reset_n),
       .item         (hop_item[c]),
       .read_word    (read_word[c]),
       .sample_mask  (sample_mask),
@@ -188,7 +195,7 @@ module dle_lane
     .N_CTX (N_CTX)
   ) u_order (
     .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (reset_n),
     .alloc_ready    (alloc_ready),
     .alloc_slot     (alloc_slot),
     .alloc_take     (alloc_take),
@@ -213,7 +220,7 @@ module dle_lane
 
   dle_scrub u_scrub (
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (reset_n),
     .enable     (init_done),
     .grant      (scrub_grant),
     .request    (scrub_request),
@@ -222,7 +229,7 @@ module dle_lane
 
   dle_ptab u_ptab (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (reset_n),
     .now           (now),
     .timeout       (timeout),
     .exit_valid    (exit_valid),
@@ -241,7 +248,7 @@ module dle_lane
 
   dle_result u_result (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (reset_n),
     .push_timeouts (push_timeouts),
     .push_expired  (push_expired),
     .push_message  (push_message),
