@@ -57,6 +57,12 @@ INIT_CYCLES         = 350
 LANE_BACKLOG_CYCLES = 40
 DRAIN_CYCLES        = 40
 
+# Context placement: a lane gives a new message to the context with fewer
+# messages in hand, context 0 on a tie
+CONTEXTS         = 2
+CONTEXT_IDLE_GAP = 64
+FILLER_TXID      = 0xF111
+
 # DNS fields
 FLAGS_QUERY         = 0x0100
 FLAGS_RESPONSE      = 0x8180
@@ -439,6 +445,14 @@ class Case:
     def query(self, transaction, gap=0):
         self.send(transaction.query(), transaction.flow.metadata(False), gap)
 
+    def place(self, flow, context, gap=0):
+        # On an idle lane the next message takes context 0. For context 1 a
+        # filler, malformed without a walk, goes ahead of it and takes the gap.
+        if context == 0:
+            return gap
+        self.send(dns_header(FILLER_TXID, qdcount=0), flow.metadata(False), gap)
+        return 0
+
     def response(self, transaction, rcode=0, gap=0, vary_case=False):
         message = transaction.response(rcode, self.random if vary_case else None)
         self.send(message, transaction.flow.metadata(True), gap)
@@ -612,6 +626,22 @@ class Case:
 
 
 # ----------------------------------------------------------------------------
+# Directed cases in every lane and context
+# ----------------------------------------------------------------------------
+def every_lane_and_context(case, flows, build):
+    # build(flow) gives the messages of one case as (message, response) pairs,
+    # sent back to back to the flow's lane. The case runs in every lane, from
+    # context 0 and again from context 1, each time on an idle lane.
+    for context in range(CONTEXTS):
+        for lane in range(dle.LANES):
+            flow = case.random.choice(flows[lane])
+            case.place(flow, context)
+            for message, response in build(flow):
+                case.send(message, flow.metadata(response))
+        case.drain(gap=CONTEXT_IDLE_GAP)
+
+
+# ----------------------------------------------------------------------------
 # Run: workload
 # ----------------------------------------------------------------------------
 WORKLOAD_MESSAGES                 = 4000
@@ -732,6 +762,14 @@ def long_hop_layouts(final_hops):
     return body
 
 
+POINTER_FLOWS_PER_LANE = 8
+SPLIT_POINTER_OFFSET   = 223
+POINTER_WORD           = 6
+POINTER_TARGETS        = (0x55, 0xAA)
+LONG_RESPONSE_ANSWERS  = 40
+LONG_RESPONSE_LENGTHS  = (511, 512, 513, 700, 1024)
+
+
 def pointer_cases():
     # Well-formed layouts: (query name, response name, expected hops of the response)
     crossing_content = b"x" + embedded_label(b"example") + embedded_label(b"com") + b"\x00"
@@ -740,6 +778,8 @@ def pointer_cases():
     chain3_content = embedded_label(b"net") + b"\x00" + b"\xc0\x0d" + b"\xc0\x12" + b"\x00"
     long_labels = [b"L" * 63, b"m" * 63, b"N" * 63, b"o" * 61]
     wide = [b"W" * 18, b"abcd", b"net"]
+    back_content = b"y" * 10 + embedded_label(b"e" * 12) + b"\x00"
+    _, split_pointer, split_labels = split_pointer_names(dle.NAME_LENGTH_MAX)
 
     well_formed = [
         ("legal pointer",
@@ -777,8 +817,82 @@ def pointer_cases():
         ("case folding at the letter edges",
          encode_name([b"@AZ[", b"`az{", b"edge"]),
          encode_name([b"@az[", b"`AZ{", b"EDGE"]), 4),
+        ("pointer back to a label across a word",
+         encode_name([back_content, b"e" * 12]),
+         layout(embedded_label(back_content), b"\xc0\x17"), 6),
+        ("name of 255 through a split pointer",
+         encode_name(split_labels), split_pointer, 16),
     ]
-    return well_formed
+    return well_formed + pointer_position_cases()
+
+
+def pointer_position_cases():
+    # An inline pointer at every byte of a word, the split one at byte 31,
+    # with low target bytes that set every bit once and clear it once. The
+    # labels before the pointer hold the target name, one label.
+    cases = []
+    first = POINTER_WORD * dle.WORD_BYTES
+    for position in range(first, first + dle.WORD_BYTES):
+        for target in POINTER_TARGETS:
+            name = pointer_position_name(position, target)
+            labels = dle.walk_name(build_query(0, name)).labels
+            pointer_hops = 2 if position % dle.WORD_BYTES == dle.WORD_BYTES - 1 else 1
+            cases.append((f"pointer at byte {position % dle.WORD_BYTES} to {target:#x}",
+                          encode_name(labels), name,
+                          label_hops(name, position) + pointer_hops + 2))
+    return cases
+
+
+def pointer_position_name(position, target):
+    # Labels of up to 63 bytes from offset 12 to the pointer; none of length 0
+    sizes = []
+    remaining = position - dle.NAME_START
+    while remaining > 0:
+        sizes.append(min(64, remaining))
+        remaining -= sizes[-1]
+    if sizes[-1] == 1:
+        sizes[-2] -= 1
+        sizes[-1] += 1
+
+    region = bytearray(b"p" * (position - dle.NAME_START))
+    target_name = embedded_label(b"foo") + b"\x00"
+    region[target - dle.NAME_START:target - dle.NAME_START + len(target_name)] = target_name
+    offset = 0
+    for size in sizes:
+        assert not target - dle.NAME_START <= offset < target - dle.NAME_START + len(target_name)
+        region[offset] = size - 1
+        offset += size
+    return bytes(region) + bytes([0xC0 | (target >> 8), target & 0xFF])
+
+
+def label_hops(name, end):
+    # Hops of the labels from offset 12 up to the offset end: one per word touched
+    hops = 0
+    offset = dle.NAME_START
+    while offset < end:
+        length = name[offset - dle.NAME_START]
+        hops += 1 + (offset + length) // dle.WORD_BYTES - offset // dle.WORD_BYTES
+        offset += length + 1
+    return hops
+
+
+def split_pointer_names(name_length):
+    # Labels up to a pointer split over a word boundary; its target is a name
+    # held inside the last label before it. The whole name is name_length
+    # long, so the limit falls on the labels after the pointer.
+    before = SPLIT_POINTER_OFFSET - dle.NAME_START
+    inner_first = b"t" * 20
+    inner_last = b"u" * (name_length - 1 - before - (len(inner_first) + 1) - 1)
+    inner = encode_name([inner_first, inner_last])
+    plain_size = before - (len(inner) + 1)
+    plain = [b"r" * 63, b"s" * 63, b"v" * (plain_size - 2 * 64 - 1)]
+    target = dle.NAME_START + plain_size + 1
+    pointer_name = (encode_name(plain)[:-1] + embedded_label(inner)
+                    + bytes([0xC0 | (target >> 8), target & 0xFF]))
+    assert pointer_name[before] >= 0xC0
+    assert SPLIT_POINTER_OFFSET % dle.WORD_BYTES == dle.WORD_BYTES - 1
+    labels = plain + [inner, inner_first, inner_last]
+    return encode_name(labels), pointer_name, labels
 
 
 def malformed_names():
@@ -805,6 +919,8 @@ def malformed_names():
          + question_tail()),
         ("128 labels of one byte",
          dns_header(15) + encode_name(ones_labels(128)) + question_tail()),
+        ("name over 255 bytes through a split pointer",
+         dns_header(20) + split_pointer_names(dle.NAME_LENGTH_MAX + 1)[1] + question_tail()),
         ("hop limit through a loop", dns_header(16) + b"\x01a\xc0\x0c" + question_tail()),
         ("hop limit through two pointers",
          dns_header(17) + long_hop_layouts(129) + question_tail()),
@@ -815,11 +931,73 @@ def malformed_names():
     ]
 
 
+def layout_pair(case, query_name, response_name, labels):
+    # Query in one layout, response in another, of one transaction
+    def build(flow):
+        transaction = case.source.make(flow, labels)
+        query = build_query(transaction.txid, query_name)
+        response = build_response(transaction.txid, response_name, random_rcode(case.random))
+        return [(query, False), (response, True)]
+    return build
+
+
+def letters_pair(case, query_label, response_label):
+    # Names that differ only outside the letters
+    def build(flow):
+        transaction = case.source.make(flow, [query_label, b"edge", b"test"])
+        other = Transaction(flow, [response_label, b"edge", b"test"], transaction.txid)
+        assert other.signature.tag != transaction.signature.tag
+        return [(transaction.query(), False), (other.response(), True)]
+    return build
+
+
+def root_pair(case):
+    # Minimum well-formed length
+    def build(flow):
+        transaction = case.source.make(flow, [])
+        return [(dns_header(transaction.txid) + b"\x00", False),
+                (dns_header(transaction.txid, True, 0) + b"\x00", True)]
+    return build
+
+
+def two_questions_pair(case, labels):
+    def build(flow):
+        transaction = case.source.make(flow, labels)
+        name = encode_name(labels)
+        return [(build_query(transaction.txid, name, qdcount=2), False),
+                (build_response(transaction.txid, name, qdcount=2), True)]
+    return build
+
+
+def long_response_pair(case, labels, length):
+    # Only the first 512 bytes of the response are stored
+    def build(flow):
+        transaction = case.source.make(flow, labels)
+        name = encode_name(labels)
+        response = build_response(transaction.txid, name, answers=LONG_RESPONSE_ANSWERS, length=length)
+        return [(transaction.query(), False), (response, True)]
+    return build
+
+
+def malformed_pair(message, rcode):
+    # The message as a query, and as a response where it is long enough
+    def build(flow):
+        messages = [(message, False)]
+        if len(message) > 3:
+            response = bytearray(message)
+            response[2] |= 0x80
+            response[3] = (response[3] & 0xF0) | rcode
+            messages.append((bytes(response), True))
+        return messages
+    return build
+
+
 def run_pointers():
     case = Case("pointers", 202)
     rng = case.random
     case.set_time(0x020000)
     case.wait_ready()
+    flows = lane_flows(rng, POINTER_FLOWS_PER_LANE)
 
     # Well-formed layouts: query in one layout, response in another
     for _, query_name, response_name, hops in pointer_cases():
@@ -828,55 +1006,28 @@ def run_pointers():
         assert query_walk.well_formed and response_walk.well_formed
         assert response_walk.hops == hops
         assert query_walk.name_hash == response_walk.name_hash
-        flow = random_flow(rng)
-        transaction = case.source.make(flow, query_walk.labels)
-        case.send(build_query(transaction.txid, query_name), flow.metadata(False))
-        case.send(build_response(transaction.txid, response_name, random_rcode(rng)),
-                  flow.metadata(True))
+        every_lane_and_context(case, flows,
+                               layout_pair(case, query_name, response_name, query_walk.labels))
 
     # Names that differ only outside the letters; the bytes sit in the first
     # label, since the first bytes of the last label do not reach the tag
     for query_label, response_label in ((b"x@[", b"x`{"), (b"\xc1\xda", b"\xe1\xfa")):
-        flow = random_flow(rng)
-        transaction = case.source.make(flow, [query_label, b"edge", b"test"])
-        other = Transaction(flow, [response_label, b"edge", b"test"], transaction.txid)
-        assert other.signature.tag != transaction.signature.tag
-        case.query(transaction)
-        case.send(other.response(), flow.metadata(True))
+        every_lane_and_context(case, flows, letters_pair(case, query_label, response_label))
 
     # Minimum well-formed length, QDCOUNT of two
-    flow = random_flow(rng)
-    transaction = case.source.make(flow, [])
-    case.send(dns_header(transaction.txid) + b"\x00", flow.metadata(False))
-    case.send(dns_header(transaction.txid, True, 0) + b"\x00", flow.metadata(True))
-    flow = random_flow(rng)
-    labels = eight_hop_labels(rng)
-    transaction = case.source.make(flow, labels)
-    case.send(build_query(transaction.txid, encode_name(labels), qdcount=2), flow.metadata(False))
-    case.send(build_response(transaction.txid, encode_name(labels), qdcount=2),
-              flow.metadata(True))
+    every_lane_and_context(case, flows, root_pair(case))
+    every_lane_and_context(case, flows, two_questions_pair(case, eight_hop_labels(rng)))
 
     # Messages of 512 bytes and over: only the first 512 are stored
-    for length in (511, 512, 513, 700, 1024):
-        flow = random_flow(rng)
-        labels = eight_hop_labels(rng)
-        transaction = case.source.make(flow, labels)
-        case.query(transaction)
-        case.send(build_response(transaction.txid, encode_name(labels), answers=40, length=length),
-                  flow.metadata(True))
-    flow = random_flow(rng)
-    case.send(dns_header(0x0BAD, True, 4) + b"\x7f" + bytes(600), flow.metadata(True))
+    for length in LONG_RESPONSE_LENGTHS:
+        every_lane_and_context(case, flows, long_response_pair(case, eight_hop_labels(rng), length))
+    long_malformed = dns_header(0x0BAD, True, 4) + b"\x7f" + bytes(600)
+    every_lane_and_context(case, flows, lambda flow: [(long_malformed, True)])
 
     # Malformed names, as queries and as responses
     for index, (reason, message) in enumerate(malformed_names()):
         assert not well_formed(message), reason
-        flow = random_flow(rng)
-        case.send(message, flow.metadata(False))
-        if len(message) > 3:
-            response = bytearray(message)
-            response[2] |= 0x80
-            response[3] = (response[3] & 0xF0) | (index % 6)
-            case.send(bytes(response), flow.metadata(True))
+        every_lane_and_context(case, flows, malformed_pair(message, index % 6))
 
     case.drain()
     case.check_counters()
@@ -889,11 +1040,22 @@ def run_pointers():
 # Run: timeouts
 # ----------------------------------------------------------------------------
 TIMEOUTS_TIMEOUT      = 20
+TIMEOUTS_NAMES        = 32
+FULL_TABLE_NAMES      = 64
 FULL_TABLE_QUERIES    = 1100
 FULL_TABLE_FLOWS      = 64
+EARLY_QUERIES         = 6
 FLOOD_TAGS            = 64
+FLOOD_VICTIMS         = 8
 FLOOD_PER_MICROSECOND = 200
 FLOOD_AFTER_EXPIRY    = 16
+REFRESH_DELAY         = 12
+NEWCOMER_GAP          = 16
+
+# Ways filled in neighbouring sets, so that the scrubber pushes one to four
+# timeouts at a time and the result queues' tails reach every position
+BURST_FIRST_SET = 0x40
+BURST_WAYS      = (4, 3, 4, 2, 4, 1, 4, 4, 3, 4, 2, 4, 1, 4, 4, 4)
 
 
 def expiry_of(stamp, timeout):
@@ -908,94 +1070,128 @@ def run_timeouts():
     case.wait_ready()
     case.configure(timeout=TIMEOUTS_TIMEOUT)
     flows = lane_flows(rng, FULL_TABLE_FLOWS)
-    all_flows = [flow for group in flows for flow in group]
+
+    # Names come from a small pool: each bucket touched costs about 200
+    # cycles of window reads in the histogram check
+    names = [eight_hop_labels(rng) for _ in range(TIMEOUTS_NAMES)]
+
+    def lane_transaction(lane, labels=None, accept=None):
+        if labels is None:
+            labels = rng.choice(names)
+        return source.make(rng.choice(flows[lane]), labels, accept)
 
     # Scrubber timeouts while time runs, with answered traffic around them
     start = case.time
-    for _ in range(24):
-        case.query(source.make(rng.choice(all_flows), eight_hop_labels(rng)))
+    for lane in range(dle.LANES):
+        for _ in range(EARLY_QUERIES):
+            case.query(lane_transaction(lane))
     for step in range(TIMEOUTS_TIMEOUT + AGE_MARGIN + 4):
-        transaction = source.make(rng.choice(all_flows), eight_hop_labels(rng))
-        case.query(transaction)
-        case.response(transaction, random_rcode(rng))
+        for lane in range(dle.LANES):
+            transaction = lane_transaction(lane)
+            case.query(transaction)
+            case.response(transaction, random_rcode(rng))
         case.advance(1)
     assert case.time - start >= TIMEOUTS_TIMEOUT + AGE_MARGIN
 
-    # Scrubber timeouts after a jump in time
+    # Scrubber timeouts after a jump in time, from neighbouring sets in every
+    # lane, while the result queues still hold the timeouts of the set before
     case.drain()
     stamp = case.time
-    for _ in range(24):
-        case.query(source.make(rng.choice(all_flows), eight_hop_labels(rng)))
+    for lane in range(dle.LANES):
+        for offset, ways in enumerate(BURST_WAYS):
+            for _ in range(ways):
+                case.query(lane_transaction(lane, accept=in_set(BURST_FIRST_SET + offset)))
     case.drain()
     case.jump(expiry_of(stamp, TIMEOUTS_TIMEOUT) + AGE_MARGIN)
     case.wait(SCRUB_SETTLE_CYCLES // 2)
 
-    # Insertion into expired ways: four full sets met just after expiry,
-    # so the insertion or the scrubber reports them, with the same events
-    lane = rng.randrange(dle.LANES)
-    sets = rng.sample(range(dle.SETS), 4)
+    # Insertion into expired ways: full sets met just after expiry, so the
+    # insertion or the scrubber reports them, with the same events. In the
+    # set at index k the ways below k were refreshed and are live, so the
+    # insertion takes way k.
     case.drain()
+    sets = rng.sample(range(dle.SETS), dle.WAYS)
     stamp = case.time
-    for set_index in sets:
-        for _ in range(dle.WAYS):
-            labels = eight_hop_labels(rng)
-            case.query(source.make(rng.choice(flows[lane]), labels, in_set(set_index)))
+    refreshed = []
+    for lane in range(dle.LANES):
+        for live_ways, set_index in enumerate(sets):
+            group = [lane_transaction(lane, accept=in_set(set_index)) for _ in range(dle.WAYS)]
+            for transaction in group:
+                case.query(transaction)
+            refreshed += group[:live_ways]
+    case.drain()
+    case.jump(stamp + REFRESH_DELAY)
+    for transaction in refreshed:
+        case.query(transaction)
     case.drain()
     case.jump(expiry_of(stamp, TIMEOUTS_TIMEOUT))
     newcomers = []
-    for set_index in sets:
-        transaction = source.make(rng.choice(flows[lane]), eight_hop_labels(rng), in_set(set_index))
-        case.query(transaction, gap=16)
-        newcomers.append(transaction)
+    for lane in range(dle.LANES):
+        for set_index in sets:
+            transaction = lane_transaction(lane, accept=in_set(set_index))
+            case.query(transaction, gap=NEWCOMER_GAP)
+            newcomers.append(transaction)
     case.wait(SCRUB_SETTLE_CYCLES // 2)
     case.drain()
     case.jump(case.time + 2)
-    for transaction in newcomers:
+    for transaction in newcomers + refreshed:
         case.response(transaction)
 
-    # Full table beyond the envelope: one lane, more queries than entries
+    # Full table beyond the envelope: more queries than entries in every lane
     case.drain()
-    lane = rng.randrange(dle.LANES)
+    short_names = [short_labels(rng) for _ in range(FULL_TABLE_NAMES)]
     full = []
     for index in range(FULL_TABLE_QUERIES):
         if index and index % FLOOD_PER_MICROSECOND == 0:
             case.set_time(case.time + 1)
-        transaction = source.make(rng.choice(flows[lane]), short_labels(rng))
-        case.query(transaction)
-        full.append(transaction)
-    for index, transaction in enumerate(full):
+        for lane in range(dle.LANES):
+            transaction = lane_transaction(lane, rng.choice(short_names))
+            case.query(transaction)
+            full.append(transaction)
+    for index in range(FULL_TABLE_QUERIES):
         if index and index % FLOOD_PER_MICROSECOND == 0:
             case.set_time(case.time + 1)
-        case.response(transaction, random_rcode(rng))
+        for transaction in full[dle.LANES * index:dle.LANES * (index + 1)]:
+            case.response(transaction, random_rcode(rng))
     assert case.model.counters["UNTRACKED"] > 0
 
-    # Root-name flood in one lane: older queries of that lane still time out,
-    # and a retransmission after expiry finds its entry already reported
+    # Root-name flood in every lane: older queries still time out, and a
+    # retransmission after expiry finds its entry already reported
     case.drain()
-    lane = rng.randrange(dle.LANES)
     stamp = case.time
-    victims = [source.make(rng.choice(flows[lane]), eight_hop_labels(rng)) for _ in range(8)]
-    for transaction in victims:
-        case.query(transaction)
+    victims = [[lane_transaction(lane) for _ in range(FLOOD_VICTIMS)] for lane in range(dle.LANES)]
+    for group in victims:
+        for transaction in group:
+            case.query(transaction)
     case.drain()
     expiry = expiry_of(stamp, TIMEOUTS_TIMEOUT)
     case.jump(expiry - 2)
-    flood = [source.make(rng.choice(flows[lane]), []) for _ in range(FLOOD_TAGS)]
+    flood = []
+    for lane, group in enumerate(victims):
+        # Flood tags keep off the victims' sets, which would fill up while the
+        # victims are near expiry
+        victim_sets = {transaction.signature.set_index for transaction in group}
+        apart = lambda signature: signature.set_index not in victim_sets
+        flood.append([lane_transaction(lane, [], apart) for _ in range(FLOOD_TAGS)])
     sent = 0
     while case.time < expiry + FLOOD_AFTER_EXPIRY:
-        case.query(flood[sent % FLOOD_TAGS])
+        for group in flood:
+            case.query(group[sent % FLOOD_TAGS])
         sent += 1
         if sent % FLOOD_PER_MICROSECOND == 0:
             case.set_time(case.time + 1)
             if case.time == expiry + FLOOD_AFTER_EXPIRY - 1:
-                case.query(victims[0])
-                case.query(victims[1])
-                case.response(victims[2])
-                case.response(victims[3], dle.RCODE_NXDOMAIN)
-    for transaction in flood:
-        case.response(transaction)
-    case.response(victims[0])
-    case.response(victims[1], dle.RCODE_SERVFAIL)
+                for group in victims:
+                    case.query(group[0])
+                    case.query(group[1])
+                    case.response(group[2])
+                    case.response(group[3], dle.RCODE_NXDOMAIN)
+    for group in flood:
+        for transaction in group:
+            case.response(transaction)
+    for group in victims:
+        case.response(group[0])
+        case.response(group[1], dle.RCODE_SERVFAIL)
 
     case.settle_scrubber(case.time + TIMEOUTS_TIMEOUT + AGE_MARGIN)
     case.check_counters()
@@ -1008,6 +1204,22 @@ def run_timeouts():
 # Run: collisions
 # ----------------------------------------------------------------------------
 COLLISIONS_TIMEOUT = 20
+COLLISIONS_NAMES   = 16
+COLLISIONS_FLOWS   = 16
+COLLISION_GROUP    = 7
+EXPIRY_GAP         = 16
+NEW_ON_SET         = 3
+
+
+def zero_tag_transaction(case, flows):
+    # Transaction ID 0 and a tag hash of 0: the tag of an empty way, which
+    # the table writes as zeros
+    while True:
+        flow = case.random.choice(flows)
+        transaction = Transaction(flow, short_labels(case.random), 0)
+        if transaction.signature.tag == 0 and (flow.key, 0) not in case.source.used:
+            case.source.used.add((flow.key, 0))
+            return transaction
 
 
 def run_collisions():
@@ -1017,96 +1229,142 @@ def run_collisions():
     case.set_time(0x300000)
     case.wait_ready()
     case.configure(timeout=COLLISIONS_TIMEOUT)
-    flows = lane_flows(rng, 16)
+    flows = lane_flows(rng, COLLISIONS_FLOWS)
 
-    # Queries and responses on one set, back to back, in two lanes at once
-    for lane in rng.sample(range(dle.LANES), 2):
-        set_index = rng.randrange(dle.SETS)
-        group = [source.make(rng.choice(flows[lane]), eight_hop_labels(rng), in_set(set_index))
-                 for _ in range(7)]
-        first, second, third, fourth, fifth, sixth, seventh = group
-        for transaction in (first, second, third, fourth, fifth):
-            case.query(transaction)
-        case.response(first)
-        case.query(sixth)
+    # Names from a small pool keep the histogram check short
+    names = [eight_hop_labels(rng) for _ in range(COLLISIONS_NAMES)]
+
+    def lane_transaction(lane, labels=None, accept=None):
+        if labels is None:
+            labels = rng.choice(names)
+        return source.make(rng.choice(flows[lane]), labels, accept)
+
+    # Every case below runs in every lane, once from context 0 and once from
+    # context 1; each step of a case starts on an idle lane
+    for context in range(CONTEXTS):
+
+        # Queries and responses on one set, back to back; the response to the
+        # fourth query meets a live entry in way 3
+        case.drain()
+        groups = []
+        for lane in range(dle.LANES):
+            set_index = rng.randrange(dle.SETS)
+            groups.append([lane_transaction(lane, accept=in_set(set_index))
+                           for _ in range(COLLISION_GROUP)])
+        for first, second, third, fourth, fifth, sixth, seventh in groups:
+            case.place(first.flow, context)
+            for transaction in (first, second, third, fourth, fifth):
+                case.query(transaction)
+            case.response(first)
+            case.query(sixth)
         case.advance(1)
-        case.response(second, dle.RCODE_NXDOMAIN)
-        case.response(fifth)
-        case.response(sixth)
-        case.response(third)
-        case.response(fourth, dle.RCODE_SERVFAIL)
-        case.query(seventh)
-        case.query(seventh)
-        case.response(seventh)
-        case.response(seventh)
+        for first, second, third, fourth, fifth, sixth, seventh in groups:
+            case.place(second.flow, context)
+            case.response(second, dle.RCODE_NXDOMAIN)
+            case.response(fifth)
+            case.response(sixth)
+            case.response(third)
+            case.response(fourth, dle.RCODE_SERVFAIL)
+            case.query(seventh)
+            case.query(seventh)
+            case.response(seventh)
+            case.response(seventh)
 
-    # Retransmissions refresh the stamp
-    lane = rng.randrange(dle.LANES)
-    first = source.make(rng.choice(flows[lane]), eight_hop_labels(rng))
-    second = source.make(rng.choice(flows[lane]), eight_hop_labels(rng))
-    case.query(first)
-    case.query(second)
-    case.advance(3)
-    case.query(first)
-    case.advance(2)
-    case.response(first)
-    case.advance(5)
-    case.query(second)
-    case.advance(COLLISIONS_TIMEOUT - AGE_MARGIN - 1)
-    case.response(second)
+        # Retransmissions refresh the stamp
+        case.drain()
+        pairs = [(lane_transaction(lane), lane_transaction(lane)) for lane in range(dle.LANES)]
+        for first, second in pairs:
+            case.place(first.flow, context)
+            case.query(first)
+            case.query(second)
+        case.advance(3)
+        for first, _ in pairs:
+            case.place(first.flow, context)
+            case.query(first)
+        case.advance(2)
+        for first, _ in pairs:
+            case.place(first.flow, context)
+            case.response(first)
+        case.advance(5)
+        for _, second in pairs:
+            case.place(second.flow, context)
+            case.query(second)
+        case.advance(COLLISIONS_TIMEOUT - AGE_MARGIN - 1)
+        for _, second in pairs:
+            case.place(second.flow, context)
+            case.response(second)
 
-    # Responses to expired entries, well after expiry and just after it
-    case.drain()
-    stamp = case.time
-    late = [source.make(rng.choice(flows[lane]), eight_hop_labels(rng)) for lane in range(4)]
-    early = [source.make(rng.choice(flows[lane]), eight_hop_labels(rng)) for lane in range(4)]
-    for transaction in late + early:
-        case.query(transaction)
-    case.drain()
-    case.jump(expiry_of(stamp, COLLISIONS_TIMEOUT))
-    for transaction in early:
-        case.response(transaction, gap=16)
-    case.advance(AGE_MARGIN)
-    for transaction in late:
-        case.response(transaction)
+        # Responses to expired entries, well after expiry and just after it
+        case.drain()
+        stamp = case.time
+        late = [lane_transaction(lane) for lane in range(dle.LANES)]
+        early = [lane_transaction(lane) for lane in range(dle.LANES)]
+        for transaction in late + early:
+            case.query(transaction)
+        case.drain()
+        case.jump(expiry_of(stamp, COLLISIONS_TIMEOUT))
+        for transaction in early:
+            case.response(transaction, gap=case.place(transaction.flow, context, EXPIRY_GAP))
+        case.advance(AGE_MARGIN)
+        for transaction in late:
+            case.place(transaction.flow, context)
+            case.response(transaction)
 
-    # Scrubber and messages on one set around expiry
-    case.drain()
-    lane = rng.randrange(dle.LANES)
-    set_index = rng.randrange(dle.SETS)
-    stamp = case.time
-    old = [source.make(rng.choice(flows[lane]), eight_hop_labels(rng), in_set(set_index))
-           for _ in range(dle.WAYS)]
-    for transaction in old:
-        case.query(transaction)
-    case.drain()
-    case.jump(expiry_of(stamp, COLLISIONS_TIMEOUT))
-    new = [source.make(rng.choice(flows[lane]), eight_hop_labels(rng), in_set(set_index))
-           for _ in range(3)]
-    case.query(new[0], gap=16)
-    case.response(old[1])
-    case.query(new[1])
-    case.query(new[2])
-    case.advance(2)
-    for transaction in new:
-        case.response(transaction)
+        # Scrubber and messages on one set around expiry
+        case.drain()
+        stamp = case.time
+        sets = [rng.randrange(dle.SETS) for _ in range(dle.LANES)]
+        old = [[lane_transaction(lane, accept=in_set(sets[lane])) for _ in range(dle.WAYS)]
+               for lane in range(dle.LANES)]
+        for group in old:
+            for transaction in group:
+                case.query(transaction)
+        case.drain()
+        case.jump(expiry_of(stamp, COLLISIONS_TIMEOUT))
+        new = [[lane_transaction(lane, accept=in_set(sets[lane])) for _ in range(NEW_ON_SET)]
+               for lane in range(dle.LANES)]
+        for lane in range(dle.LANES):
+            first = new[lane][0]
+            case.query(first, gap=case.place(first.flow, context, EXPIRY_GAP))
+            case.response(old[lane][1])
+            case.query(new[lane][1])
+            case.query(new[lane][2])
+        case.advance(2)
+        for group in new:
+            case.place(group[0].flow, context)
+            for transaction in group:
+                case.response(transaction)
 
-    # A response right behind its query while the other context walks a long name
-    case.drain()
-    lane = rng.randrange(dle.LANES)
-    long_names = [ones_labels(127), ones_labels(100, b"z")]
-    for long_labels in long_names:
-        slow = source.make(rng.choice(flows[lane]), long_labels)
-        quick = source.make(rng.choice(flows[lane]), [])
-        case.query(slow)
-        case.query(quick)
-        case.response(quick)
-        case.response(slow)
-    slow_flow = rng.choice(flows[lane])
-    case.send(dns_header(0x7777) + b"\x01a\xc0\x0c" + question_tail(), slow_flow.metadata(False))
-    quick = source.make(rng.choice(flows[lane]), short_labels(rng))
-    case.query(quick)
-    case.response(quick, dle.RCODE_NXDOMAIN)
+        # A response whose tag is zero meets empty ways and stays unmatched;
+        # a query of that tag is then tracked and answered
+        case.drain()
+        for lane in range(dle.LANES):
+            transaction = zero_tag_transaction(case, flows[lane])
+            case.place(transaction.flow, context)
+            case.response(transaction)
+            case.query(transaction)
+            case.response(transaction, dle.RCODE_NXDOMAIN)
+            case.response(transaction)
+
+        # A response right behind its query while the other context walks a long name
+        case.drain()
+        long_names = [ones_labels(127), ones_labels(100, b"z")]
+        for lane in range(dle.LANES):
+            for long_labels in long_names:
+                slow = lane_transaction(lane, long_labels)
+                quick = lane_transaction(lane, [])
+                case.place(slow.flow, context)
+                case.query(slow)
+                case.query(quick)
+                case.response(quick)
+                case.response(slow)
+            slow_flow = rng.choice(flows[lane])
+            case.place(slow_flow, context)
+            case.send(dns_header(0x7777) + b"\x01a\xc0\x0c" + question_tail(),
+                      slow_flow.metadata(False))
+            quick = lane_transaction(lane, short_labels(rng))
+            case.query(quick)
+            case.response(quick, dle.RCODE_NXDOMAIN)
 
     case.settle_scrubber(case.time + COLLISIONS_TIMEOUT + AGE_MARGIN)
     case.check_counters()
@@ -1177,6 +1435,7 @@ APB_TIMEOUT        = 30
 APB_BIN_SHIFT      = 2
 APB_SAMPLE_MASK    = 0x01
 APB_SAMPLE_VALUE   = 0x01
+CLEAR_HALFWAY      = 800
 CLEAR_WAIT         = 6000
 
 
@@ -1249,8 +1508,10 @@ def run_apb():
         case.response(transaction)
     case.drain()
 
-    # Snapshot holds its values until the next snapshot
-    case.check_counters()
+    # Snapshot holds its values until the next snapshot, also with the bus
+    # left on the SNAPSHOT write while traffic goes on
+    case.apb_write(dle.ADDRESS_SNAPSHOT, 1)
+    case.apb_sync()
     for transaction in [source.make(rng.choice(flows), eight_hop_labels(rng)) for _ in range(6)]:
         case.query(transaction)
         case.response(transaction)
@@ -1273,8 +1534,12 @@ def run_apb():
         case.apb_read(dle.ADDRESS_HIST_DATA + 4 * index)
     case.apb_sync()
 
-    # Clear engine: busy at once, idle later, every word zero
+    # Clear engine: busy at once and halfway through its 2,048 cycles, idle
+    # later, every word zero, also the words that were not read
     case.apb_write(dle.ADDRESS_CTRL, 1)
+    case.apb_read(dle.ADDRESS_CTRL, mask=1, expected=1)
+    case.apb_sync()
+    case.wait(CLEAR_HALFWAY)
     case.apb_read(dle.ADDRESS_CTRL, mask=1, expected=1)
     case.apb_sync()
     case.wait(CLEAR_WAIT)
