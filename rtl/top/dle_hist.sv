@@ -53,30 +53,30 @@ module dle_hist
   endfunction
 
   // Init pass
-  logic                    init_active;
-  logic [7:0]              init_word;
+  logic                             init_active;
+  logic [7:0]                       init_word;
 
   // Service slots
-  logic [2:0]              slot_phase;
-  logic [BANKS-1:0]        service_banks;
-  logic [BANKS-1:0]        armed_banks;
-  logic                    armed_window;
-  logic [7:0]              service_word;
-  logic [BANKS-1:0]        blocked_banks;
+  logic [2:0]                       slot_phase;
+  logic [BANKS-1:0]                 service_banks;
+  logic [BANKS-1:0]                 armed_banks;
+  logic                             armed_window;
+  logic [7:0]                       service_word;
+  logic [BANKS-1:0]                 blocked_banks;
 
   // Window read
-  window_state_t           window_state;
-  logic [BUCKET_WIDTH-1:0] window_address;
+  window_state_t                    window_state;
+  logic [BUCKET_WIDTH-1:0]          window_address;
 
   // Clear engine
-  logic                    clear_active;
-  logic [7:0]              clear_word;
+  logic                             clear_active;
+  logic [7:0]                       clear_word;
 
   // Update
-  logic                    result_counted;
-  logic [4:0]              latency_length;
-  logic [3:0]              latency_bin;
-  logic [HIST_COUNTERS-1:0] increment;
+  logic                             result_counted;
+  logic [4:0]                       latency_length;
+  logic [3:0]                       latency_bin;
+  logic [HIST_COUNTERS-1:0]         increment;
 
   // Banks
   logic [BANKS-1:0]                 bank_ready;
