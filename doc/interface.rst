@@ -401,20 +401,20 @@ effect in the order in which the bank serves them.
 4.1 Result record (lane to top)
 -------------------------------
 
-======  ==========  ==================================================================
-Bits    Field       Meaning
-======  ==========  ==================================================================
-124:122 kind        0 ``ANSWERED``, 1 ``TIMEOUT``, 2 ``UNTRACKED``, 3 ``UNMATCHED``,
-                    4 ``MALFORMED``
-121:120 rclass      0 RCODE 0, 1 NXDOMAIN (3), 2 SERVFAIL (2), 3 other non-zero;
-                    responses only, else 0
-119:110 bucket      Domain bucket; 0 for ``MALFORMED``
-109:86  latency     Microseconds; ``ANSWERED`` only, else 0
-85:70   txid        Transaction ID
-69:46   stamp       Query stamp for ``ANSWERED`` and ``TIMEOUT``; the message's own
-                    stamp otherwise
-45:0    key         ``key[45:0]`` of the message; 0 for ``TIMEOUT``
-======  ==========  ==================================================================
+=======  ==========  ==================================================================
+Bits     Field       Meaning
+=======  ==========  ==================================================================
+124:122  kind        0 ``ANSWERED``, 1 ``TIMEOUT``, 2 ``UNTRACKED``, 3 ``UNMATCHED``,
+                     4 ``MALFORMED``
+121:120  rclass      0 RCODE 0, 1 NXDOMAIN (3), 2 SERVFAIL (2), 3 other non-zero;
+                     responses only, else 0
+119:110  bucket      Domain bucket; 0 for ``MALFORMED``
+109:86   latency     Microseconds; ``ANSWERED`` only, else 0
+85:70    txid        Transaction ID
+69:46    stamp       Query stamp for ``ANSWERED`` and ``TIMEOUT``; the message's own
+                     stamp otherwise
+45:0     key         ``key[45:0]`` of the message; 0 for ``TIMEOUT``
+=======  ==========  ==================================================================
 
 For ``UNMATCHED`` the bucket is the response's own. For ``UNTRACKED`` it is
 the query's.
