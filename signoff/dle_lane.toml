@@ -9,6 +9,25 @@ design  = "designs/dle_lane.json"
 rev = "a0"
 
 # ----------------------------------------------------------------------------
+# Built files
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/dle_lane/1_synth.v"
+odb   = "build/dle_lane/final.odb"
+gds   = "build/dle_lane/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/dle_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dle_lane_shift.sdc"]
+
+# ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 [[macro]]
@@ -19,3 +38,30 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+
+# The lane is tested in the top's bench, which also holds the histogram banks
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Port budgets of the partition
+# ----------------------------------------------------------------------------
+# Every lane port is registered at its pin; the top gets 650 ps of the cycle
+# for the spine (constraints/dle_lane_func.sdc gives the derivation).
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]                    # scan shift at 100 MHz, as at the top
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.000]
+output_ns = [0.0, 4.000]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0

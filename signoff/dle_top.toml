@@ -9,6 +9,25 @@ design  = "designs/dle_top.json"
 rev = "a0"
 
 # ----------------------------------------------------------------------------
+# Built files
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/dle_top/1_synth.v"
+odb   = "build/dle_top/final.odb"
+gds   = "build/dle_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/dle_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dle_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 [[macro]]
@@ -23,3 +42,20 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# ----------------------------------------------------------------------------
+# Hardened lane
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "dle_lane"
+lef  = "build/dle_lane/dle_lane.lef"
+gds  = "build/dle_lane/final.gds"
+lib  = { slow = "build/dle_lane/dle_lane_SS.lib", typical = "build/dle_lane/dle_lane_TT.lib", fast = "build/dle_lane/dle_lane_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Port budgets of the project's own
+# ----------------------------------------------------------------------------
+[[timing.port]]                    # scan and test ports carry no function here
+name      = ["scan_*", "test_mode"]
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]

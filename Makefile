@@ -1,0 +1,177 @@
+# ============================================================================
+# Makefile : synthesis and physical flow of dle_lane and dle_top
+# ============================================================================
+
+THREADS  ?= 8
+BUILD    ?= build
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NLDM         := $(PLATFORM_DIR)/lib/NLDM
+
+# Sign-off's helper for port budgets, found beside the installed command
+SIGNOFF_SDC_HELPER ?= $(abspath $(dir $(realpath $(shell command -v signoff)))../sdc.tcl)
+
+export FLOW_HOME THREADS SIGNOFF_SDC_HELPER
+
+OPENROAD := openroad -no_init -no_splash -exit
+YOSYS    := yosys -q -c
+INPUTS   := flow/stages/inputs.sh
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+
+.PHONY: all lane top lane-synth top-synth lane-abstract ci-flow check-floorplan \
+        clean-lane clean-top FORCE
+
+all: lane top
+
+# ============================================================================
+# Synthesis libraries, SS corner
+# ============================================================================
+
+# LVT first: flops and clock buffers are LVT, and mapping may pick SLVT.
+SYNTH_FLAVOURS := LVT SLVT
+STD_LIBS_SS := $(foreach flavour,$(SYNTH_FLAVOURS), \
+  $(NLDM)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+  $(NLDM)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib)
+DFF_LIB_SS := $(NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# DFFHQx4 has no scan twin; SDF and ICG cells come only from the scan
+# script and the clock gating pass.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ============================================================================
+# dle_lane
+# ============================================================================
+
+LANE            := $(BUILD)/dle_lane
+LANE_RTL        ?= rtl/lane/dle_lane_pkg.sv \
+                   $(filter-out rtl/lane/dle_lane_pkg.sv,$(sort $(wildcard rtl/lane/*.sv))) \
+                   rtl/common/dle_sram_64x256.sv rtl/common/dle_sram_256x64.sv
+LANE_PARAMETERS ?=
+LANE_MACROS     := fakeram7_64x256 fakeram_256x64
+LANE_SETUP      := flow/dle_lane/setup.tcl
+LANE_SDC        := constraints/dle_lane_func.sdc constraints/dle_lane_shift.sdc
+
+lane: $(LANE)/4_place.odb
+lane-synth: $(LANE)/1_synth.v
+lane-abstract: $(LANE)/dle_lane.lef
+
+$(LANE) $(BUILD)/dle_top:
+	mkdir -p $@
+
+# Synthesis
+$(LANE)/1_synth.inputs: FORCE | $(LANE)
+	@$(INPUTS) $@ PARAMETERS=$(LANE_PARAMETERS) FLAVOURS="$(SYNTH_FLAVOURS)" \
+	  DONT_USE="$(DONT_USE)" flow/stages/synth.tcl $(LANE_RTL)
+
+$(LANE)/1_synth.v: $(LANE)/1_synth.inputs
+	DESIGN=dle_lane NETLIST=$@ STAT_REPORT=$(LANE)/1_synth.stat CLOCK_PERIOD_PS=1000 \
+	STD_LIBS="$(STD_LIBS_SS)" DFF_LIB="$(DFF_LIB_SS)" \
+	MACRO_LIBS="$(foreach macro,$(LANE_MACROS),$(NLDM)/$(macro).lib)" \
+	DONT_USE="$(DONT_USE)" BLACKBOXES="" PARAMETERS="$(LANE_PARAMETERS)" \
+	RTL_FILES="$(LANE_RTL)" \
+	$(YOSYS) flow/stages/synth.tcl -l $(LANE)/1_synth.log
+
+# Floorplan: outline, SRAMs, pins, grid and scan swap
+$(LANE)/2_floorplan.inputs: $(LANE)/1_synth.v FORCE
+	@$(INPUTS) $@ $(LANE)/1_synth.v $(FLOW_LIB) $(LANE_SETUP) flow/dle_lane/floorplan.tcl $(LANE_SDC)
+
+$(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.inputs
+	LEVEL=dle_lane BUILD_DIR=$(LANE) $(OPENROAD) -log $(LANE)/2_floorplan.log flow/dle_lane/floorplan.tcl
+
+# Global placement and scan stitching
+$(LANE)/3_global_place.inputs: $(LANE)/2_floorplan.odb FORCE
+	@$(INPUTS) $@ $(LANE)/2_floorplan.odb $(FLOW_LIB) $(LANE_SETUP) flow/stages/global_place.tcl $(LANE_SDC)
+
+$(LANE)/3_global_place.odb: $(LANE)/3_global_place.inputs
+	LEVEL=dle_lane BUILD_DIR=$(LANE) $(OPENROAD) -log $(LANE)/3_global_place.log flow/stages/global_place.tcl
+
+# Repair, detailed placement and the placement report
+$(LANE)/4_place.inputs: $(LANE)/3_global_place.odb FORCE
+	@$(INPUTS) $@ $(LANE)/3_global_place.odb $(FLOW_LIB) $(LANE_SETUP) flow/stages/detail_place.tcl $(LANE_SDC)
+
+$(LANE)/4_place.odb: $(LANE)/4_place.inputs
+	LEVEL=dle_lane BUILD_DIR=$(LANE) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(LANE)/4_place.log flow/stages/detail_place.tcl
+
+# Abstract and timing views of the placed lane, one corner a session
+$(LANE)/abstract.inputs: $(LANE)/4_place.odb FORCE
+	@$(INPUTS) $@ $(LANE)/4_place.odb $(FLOW_LIB) $(LANE_SETUP) flow/stages/abstract.tcl $(LANE_SDC)
+
+$(LANE)/dle_lane.lef: $(LANE)/abstract.inputs
+	for corner in SS TT FF; do \
+	  LEVEL=dle_lane BUILD_DIR=$(LANE) CORNER=$$corner \
+	    $(OPENROAD) -log $(LANE)/abstract_$$corner.log flow/stages/abstract.tcl || exit 1; \
+	done
+
+$(LANE)/dle_lane_SS.lib $(LANE)/dle_lane_TT.lib $(LANE)/dle_lane_FF.lib: $(LANE)/dle_lane.lef ;
+
+clean-lane:
+	rm -rf $(LANE)
+
+# ============================================================================
+# dle_top
+# ============================================================================
+
+TOP         := $(BUILD)/dle_top
+TOP_RTL     ?= rtl/top/dle_top_pkg.sv rtl/lane/dle_lane_pkg.sv \
+               $(filter-out rtl/top/dle_top_pkg.sv,$(sort $(wildcard rtl/top/*.sv))) \
+               $(filter-out rtl/lane/dle_lane_pkg.sv,$(sort $(wildcard rtl/lane/*.sv))) \
+               $(sort $(wildcard rtl/common/*.sv))
+TOP_MACROS  := fakeram7_256x256
+TOP_SETUP   := flow/dle_top/setup.tcl
+TOP_SDC     := constraints/dle_top_func.sdc constraints/dle_top_shift.sdc
+LANE_VIEWS  := $(LANE)/dle_lane.lef $(LANE)/dle_lane_SS.lib $(LANE)/dle_lane_TT.lib $(LANE)/dle_lane_FF.lib
+
+top: $(TOP)/2_floorplan.odb
+top-synth: $(TOP)/1_synth.v
+
+# Synthesis, with the lane and the SRAMs as black boxes. The lane's sources
+# are read for its ports only.
+$(TOP)/1_synth.inputs: FORCE | $(BUILD)/dle_top
+	@$(INPUTS) $@ FLAVOURS="$(SYNTH_FLAVOURS)" DONT_USE="$(DONT_USE)" \
+	  flow/stages/synth.tcl $(TOP_RTL)
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.inputs
+	DESIGN=dle_top NETLIST=$@ STAT_REPORT=$(TOP)/1_synth.stat CLOCK_PERIOD_PS=1000 \
+	STD_LIBS="$(STD_LIBS_SS)" DFF_LIB="$(DFF_LIB_SS)" \
+	MACRO_LIBS="$(foreach macro,$(TOP_MACROS) $(LANE_MACROS),$(NLDM)/$(macro).lib)" \
+	DONT_USE="$(DONT_USE)" BLACKBOXES="dle_lane" PARAMETERS="" \
+	RTL_FILES="$(TOP_RTL)" \
+	$(YOSYS) flow/stages/synth.tcl -l $(TOP)/1_synth.log
+
+# Floorplan on the lane's abstract
+$(TOP)/2_floorplan.inputs: $(TOP)/1_synth.v $(LANE_VIEWS) FORCE
+	@$(INPUTS) $@ $(TOP)/1_synth.v $(LANE_VIEWS) $(FLOW_LIB) $(TOP_SETUP) flow/dle_top/floorplan.tcl $(TOP_SDC)
+
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.inputs
+	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(TOP)/2_floorplan.log flow/dle_top/floorplan.tcl
+
+clean-top:
+	rm -rf $(TOP)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# The lane through global placement, held to its constraints and floorplan,
+# and the early sign-off of both levels (the top on its netlist)
+ci-flow: $(LANE)/3_global_place.odb $(TOP)/1_synth.v
+	for mode in func shift; do \
+	  LEVEL=dle_lane BUILD_DIR=$(LANE) STAGE=3_global_place MODE=$$mode \
+	    $(OPENROAD) -log $(LANE)/check_stage_$$mode.log flow/stages/check_stage.tcl || exit 1; \
+	done
+	LEVEL=dle_lane BUILD_DIR=$(LANE) STAGE=3_global_place \
+	  $(OPENROAD) -log $(LANE)/check_floorplan.log scripts/check_floorplan.tcl
+	signoff run signoff/dle_lane.toml --early $(LANE)/3_global_place.odb
+	signoff run signoff/dle_top.toml --early $(TOP)/1_synth.v
+
+# The placed lane and the floorplanned top against their targets
+check-floorplan: $(LANE)/4_place.odb $(TOP)/2_floorplan.odb
+	LEVEL=dle_lane BUILD_DIR=$(LANE) STAGE=4_place \
+	  $(OPENROAD) -log $(LANE)/check_floorplan.log scripts/check_floorplan.tcl
+	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) STAGE=2_floorplan \
+	  $(OPENROAD) -log $(TOP)/check_floorplan.log scripts/check_floorplan.tcl

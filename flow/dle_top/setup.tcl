@@ -1,0 +1,49 @@
+# ============================================================================
+# setup.tcl : settings of the dle_top level
+# ============================================================================
+
+set design            dle_top
+set macro_masters     {fakeram7_256x256}
+set lane_dir          $::env(LANE_DIR)
+set block_lefs        [list $lane_dir/dle_lane.lef]
+set block_libs [dict create \
+  SS [list $lane_dir/dle_lane_SS.lib] \
+  TT [list $lane_dir/dle_lane_TT.lib] \
+  FF [list $lane_dir/dle_lane_FF.lib]]
+
+# Outline: an L, notched at the north-east corner
+set notch_width_share   [expr {1.0 / 3}]
+set notch_height_share  0.4
+set core_margin         1.08
+set west_column_width   21.6
+set lane_channel        10.8
+set bank_channel        24.0
+set macro_halo          2.0
+set tap_distance        25
+
+# Pins
+set west_pin_layer      M4
+set west_pin_groups {
+  stream   {s_axis_*}
+  clock    {core_clk core_rst_n}
+  time     {time_us*}
+}
+set south_pin_layer     M5
+set south_pin_groups {
+  scan     {scan_in* scan_out* scan_en test_mode}
+  apb      {apb_*}
+  events   {m_axis_*}
+}
+
+# Grid and routing
+set grid_pin_layers     {M7}
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+
+# Placement
+set place_density       0.50
+set slew_margin_pct     35
+
+# Scan: four core_clk chains and one apb_clk chain
+set scan_chains         {core_clk {16 17 18 19} apb_clk {20}}
+set scan_exclude        {*.first_stage*}
