@@ -80,6 +80,7 @@
   "spec": "doc/interface.rst",
   "model": "model/dle_model.py",
   "macros": [
+    "dle_lane",
     "fakeram7_256x256",
     "fakeram7_64x256",
     "fakeram_256x64"

@@ -11,7 +11,15 @@ The plan was reviewed twice by reading, against the requirements, before
 the RTL was written. Each finding below has a failing case worked through
 the plan, a fix that is now in the specification, and the test or run
 that answers it. No finding eases a requirement. The state column gives
-what has been run so far.
+what has been run so far: "passes" means that every bench run named there
+passes on the RTL (all ten runs, Verilator, core period 1.0 ns); "partly"
+means that only part of the answer has run; "open" means that nothing has
+run yet, because the flow reaches placement only.
+
+DR-6 has its reset runs passing; gate simulation from random starts has not
+run. DR-11 has the L as a six-point die in the top's floorplan; the hand-off
+DEF and LEF are not built yet. DR-13 stays open because the specification's
+locked limits allow 3% of drop at each level (see the open items).
 
 1. First review
 ===============
@@ -21,32 +29,32 @@ The table below lists the findings of the first review.
 =====  ===========================================  ========  ==============================================  ==================================  ==========
 Id     Failing case                                 Severity  Fix                                             Answered by                         State
 =====  ===========================================  ========  ==============================================  ==================================  ==========
-DR-1   At 50 M queries/s a lane holds 50,000        high      A full set keeps its live entries and counts     bench run ``timeouts`` (full        open
+DR-1   At 50 M queries/s a lane holds 50,000        high      A full set keeps its live entries and counts     bench run ``timeouts`` (full        passes
        outstanding queries against 1,024 entries;             the new query as untracked; only expired         table beyond the envelope)
        evicting the oldest loses nearly every pair            entries are reclaimed; sampling on hash bits
        and counts each loss twice                             (interface 3.5, 3.7, 3.8)
-DR-2   A window read of 1,024 words takes over      high      Window reads are read-and-clear operations      bench run ``hotbucket``; bench      open
+DR-2   A window read of 1,024 words takes over      high      Window reads are read-and-clear operations      bench run ``hotbucket``; bench      passes
        131 us; counts between read and clear are              of the bank; the clear engine uses the same     assertion of the bounded APB wait
        lost; a hot bucket starves APB                         operations; a service slot every 8 cycles
-DR-3   Timeout events cannot name their             medium    The stored tag holds the transaction ID         bench: timeout events compared      open
+DR-3   Timeout events cannot name their             medium    The stored tag holds the transaction ID         bench: timeout events compared      passes
        transaction                                            and 13 hash bits                                with the model
-DR-4   A header beat per message needs six lane     medium    Tuple key and direction travel as sideband      bench run ``workload``;             open
+DR-4   A header beat per message needs six lane     medium    Tuple key and direction travel as sideband      bench run ``workload``;             passes
        beats in four cycles for two short                     of the first beat; one beat register for all    ``FIGURE msgs_per_cycle``
        messages to one lane                                   four lanes
-DR-5   Scrubber and message, or two copies of a     high      One operation per set in flight; the issue      bench run ``collisions``; RTL       open
+DR-5   Scrubber and message, or two copies of a     high      One operation per set in flight; the issue      bench run ``collisions``; RTL       passes
        query, act on one set a cycle apart                    stage waits, so order is also kept              assertion in the pending table
-DR-6   SRAM contents are random after reset         high      Init pass of 256 cycles clears valid bits and   gate simulation from random         open
+DR-6   SRAM contents are random after reset         high      Init pass of 256 cycles clears valid bits and   gate simulation from random         partly
                                                               histogram words before ``s_axis_tready``        starts; reset runs
-DR-7   A reset of one domain desynchronises         high      Both handshake ends reset from either reset;    bench runs ``reset_core``,          open
+DR-7   A reset of one domain desynchronises         high      Both handshake ends reset from either reset;    bench runs ``reset_core``,          passes
        configuration or hangs APB                             reload after release; ``apb_pslverr`` while     ``reset_apb``
                                                               the core is in reset
-DR-8   Root-name floods starve the scrubber         medium    One table cycle in 8 reserved for it            bench run ``timeouts`` (root-name   open
+DR-8   Root-name floods starve the scrubber         medium    One table cycle in 8 reserved for it            bench run ``timeouts`` (root-name   passes
                                                                                                               flood)
 DR-9   B0 does not fit in 3% of cells               high      A0's repair targets cover B0                    A0 run's counts of nets over 70 ps  open
                                                                                                               and endpoints under B0 hold
 DR-10  A 25 fF SRAM clock pin breaks 60 ps; SRAM    high      Own leaf buffer per SRAM clock pin; planned     clock transition at SRAM pins;      open
        inputs need 50 ps hold                                 arrival (section 4.2 of the specification)      hold-buffer area share
-DR-11  A bounding-box outline overlaps the MAC      medium    Every hand-off view carries the L               final DEF and LEF of ``dle_top``    open
+DR-11  A bounding-box outline overlaps the MAC      medium    Every hand-off view carries the L               final DEF and LEF of ``dle_top``    partly
        statistics block
 =====  ===========================================  ========  ==============================================  ==================================  ==========
 
@@ -59,20 +67,20 @@ them.
 =====  ===========================================  ========  ==============================================  ==================================  ==========
 Id     Failing case                                 Severity  Fix                                             Answered by                         State
 =====  ===========================================  ========  ==============================================  ==================================  ==========
-DR-12  A response handed to the idle context        high      Messages reach the pending table in lane        bench run ``collisions`` (a         open
+DR-12  A response handed to the idle context        high      Messages reach the pending table in lane        bench run ``collisions`` (a         passes
        reaches the pending table before its                   arrival order; a finished walk waits in its     response right behind its query
        query, which is then reported as a timeout             slot; the table's issue stage never reorders    while the other context walks a
                                                                                                               long name)
 DR-13  Lane and top can each use 3% of IR drop,     medium    Split of 1% (top) and 2% (lane), held by each   sign-off ``ir`` of both levels      open
        and the drops add                                      level's configuration; lanes' power loaded
                                                               into the top's analysis
-DR-14  Unanswered queries fill the table when       medium    Envelope counts answered share x round trip     interface 3.8; bench run            open
+DR-14  Unanswered queries fill the table when       medium    Envelope counts answered share x round trip     interface 3.8; bench run            passes
        the envelope counts only the round trip                plus unanswered share x timeout; sampling on    ``timeouts``
                                                               hash bits apart from set and tag
 DR-15  An SRAM clocked late needs more input        high      SRAM clocks planned 30 ps early; the skew       clock tree report at SRAM pins;     open
        hold delay, not less                                   comes off the hop loop budget                   hold-buffer area share
-DR-16  After a core reset in mid-message the        high      First-beat flag in ``s_axis_tuser[288]``;       bench run ``reset_core``            open
+DR-16  After a core reset in mid-message the        high      First-beat flag in ``s_axis_tuser[288]``;       bench run ``reset_core``            passes
        rest of the message is taken as a new one              beats are discarded until a flagged one
-DR-17  An APB reset alone leaves the core on        medium    Full reload after the release of either         bench run ``reset_apb``             open
+DR-17  An APB reset alone leaves the core on        medium    Full reload after the release of either         bench run ``reset_apb``             passes
        settings that the registers no longer show             reset
 =====  ===========================================  ========  ==============================================  ==================================  ==========
