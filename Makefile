@@ -71,7 +71,7 @@ $(LANE)/1_synth.v: $(LANE)/1_synth.inputs
 	STD_LIBS="$(STD_LIBS_SS)" DFF_LIB="$(DFF_LIB_SS)" \
 	MACRO_LIBS="$(foreach macro,$(LANE_MACROS),$(NLDM)/$(macro).lib)" \
 	DONT_USE="$(DONT_USE)" BLACKBOXES="" PARAMETERS="$(LANE_PARAMETERS)" \
-	RTL_FILES="$(LANE_RTL)" \
+	KEEP_REGISTERS="" RTL_FILES="$(LANE_RTL)" \
 	$(YOSYS) flow/stages/synth.tcl -l $(LANE)/1_synth.log
 
 # Floorplan: outline, SRAMs, pins, grid and scan swap
@@ -108,6 +108,36 @@ $(LANE)/dle_lane.lef: $(LANE)/abstract.inputs
 
 $(LANE)/dle_lane_SS.lib $(LANE)/dle_lane_TT.lib $(LANE)/dle_lane_FF.lib: $(LANE)/dle_lane.lef ;
 
+# Clock tree, SRAM clock leaves, and repair at SS and FF in both modes
+LANE_CLOCK := flow/dle_lane/clock.tcl
+
+.PHONY: lane-cts lane-route
+lane-cts: $(LANE)/5_cts.odb
+lane-route: $(LANE)/7_route.odb
+
+$(LANE)/5_cts.inputs: $(LANE)/4_place.odb FORCE
+	@$(INPUTS) $@ $(LANE)/4_place.odb $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) flow/stages/cts.tcl $(LANE_SDC)
+
+$(LANE)/5_cts.odb: $(LANE)/5_cts.inputs
+	LEVEL=dle_lane BUILD_DIR=$(LANE) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(LANE)/5_cts.log flow/stages/cts.tcl
+
+# Global routing on M2 to M6; any overflow stops it
+$(LANE)/6_grt.inputs: $(LANE)/5_cts.odb FORCE
+	@$(INPUTS) $@ $(LANE)/5_cts.odb $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) flow/stages/global_route.tcl $(LANE_SDC)
+
+$(LANE)/6_grt.odb: $(LANE)/6_grt.inputs
+	LEVEL=dle_lane BUILD_DIR=$(LANE) \
+	  $(OPENROAD) -log $(LANE)/6_grt.log flow/stages/global_route.tcl
+
+# Detailed routing, only with setup within 20 ps of met at global route
+$(LANE)/7_route.inputs: $(LANE)/6_grt.odb FORCE
+	@$(INPUTS) $@ $(LANE)/6_grt.odb $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) flow/stages/detail_route.tcl $(LANE_SDC)
+
+$(LANE)/7_route.odb: $(LANE)/7_route.inputs
+	LEVEL=dle_lane BUILD_DIR=$(LANE) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(LANE)/7_route.log flow/stages/detail_route.tcl
+
 clean-lane:
 	rm -rf $(LANE)
 
@@ -123,23 +153,26 @@ TOP_RTL     ?= rtl/top/dle_top_pkg.sv rtl/lane/dle_lane_pkg.sv \
 TOP_MACROS  := fakeram7_256x256
 TOP_SETUP   := flow/dle_top/setup.tcl
 TOP_SDC     := constraints/dle_top_func.sdc constraints/dle_top_shift.sdc
+
+# Per-lane copies of the reset and time registers, kept apart in synthesis
+TOP_KEEP_REGISTERS := lane_rst_n u_tbus.lane_time
 LANE_VIEWS  := $(LANE)/dle_lane.lef $(LANE)/dle_lane_SS.lib $(LANE)/dle_lane_TT.lib $(LANE)/dle_lane_FF.lib
 
-top: $(TOP)/2_floorplan.odb
+top: $(TOP)/4_place.odb
 top-synth: $(TOP)/1_synth.v
 
 # Synthesis, with the lane and the SRAMs as black boxes. The lane's sources
 # are read for its ports only.
 $(TOP)/1_synth.inputs: FORCE | $(BUILD)/dle_top
 	@$(INPUTS) $@ FLAVOURS="$(SYNTH_FLAVOURS)" DONT_USE="$(DONT_USE)" \
-	  flow/stages/synth.tcl $(TOP_RTL)
+	  KEEP_REGISTERS="$(TOP_KEEP_REGISTERS)" flow/stages/synth.tcl $(TOP_RTL)
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.inputs
 	DESIGN=dle_top NETLIST=$@ STAT_REPORT=$(TOP)/1_synth.stat CLOCK_PERIOD_PS=1000 \
 	STD_LIBS="$(STD_LIBS_SS)" DFF_LIB="$(DFF_LIB_SS)" \
 	MACRO_LIBS="$(foreach macro,$(TOP_MACROS) $(LANE_MACROS),$(NLDM)/$(macro).lib)" \
 	DONT_USE="$(DONT_USE)" BLACKBOXES="dle_lane" PARAMETERS="" \
-	RTL_FILES="$(TOP_RTL)" \
+	KEEP_REGISTERS="$(TOP_KEEP_REGISTERS)" RTL_FILES="$(TOP_RTL)" \
 	$(YOSYS) flow/stages/synth.tcl -l $(TOP)/1_synth.log
 
 # Floorplan on the lane's abstract
@@ -149,6 +182,24 @@ $(TOP)/2_floorplan.inputs: $(TOP)/1_synth.v $(LANE_VIEWS) FORCE
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.inputs
 	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -log $(TOP)/2_floorplan.log flow/dle_top/floorplan.tcl
+
+# Global placement and scan stitching
+$(TOP)/3_global_place.inputs: $(TOP)/2_floorplan.odb FORCE
+	@$(INPUTS) $@ $(TOP)/2_floorplan.odb $(LANE_VIEWS) $(FLOW_LIB) $(TOP_SETUP) \
+	  flow/stages/global_place.tcl $(TOP_SDC)
+
+$(TOP)/3_global_place.odb: $(TOP)/3_global_place.inputs
+	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) \
+	  $(OPENROAD) -log $(TOP)/3_global_place.log flow/stages/global_place.tcl
+
+# Repair, detailed placement and the placement report
+$(TOP)/4_place.inputs: $(TOP)/3_global_place.odb FORCE
+	@$(INPUTS) $@ $(TOP)/3_global_place.odb $(LANE_VIEWS) $(FLOW_LIB) $(TOP_SETUP) \
+	  flow/stages/detail_place.tcl $(TOP_SDC)
+
+$(TOP)/4_place.odb: $(TOP)/4_place.inputs
+	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(TOP)/4_place.log flow/stages/detail_place.tcl
 
 clean-top:
 	rm -rf $(TOP)
@@ -169,9 +220,9 @@ ci-flow: $(LANE)/3_global_place.odb $(TOP)/1_synth.v
 	signoff run signoff/dle_lane.toml --early $(LANE)/3_global_place.odb
 	signoff run signoff/dle_top.toml --early $(TOP)/1_synth.v
 
-# The placed lane and the floorplanned top against their targets
-check-floorplan: $(LANE)/4_place.odb $(TOP)/2_floorplan.odb
+# The placed lane and the placed top against their targets
+check-floorplan: $(LANE)/4_place.odb $(TOP)/4_place.odb
 	LEVEL=dle_lane BUILD_DIR=$(LANE) STAGE=4_place \
 	  $(OPENROAD) -log $(LANE)/check_floorplan.log scripts/check_floorplan.tcl
-	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) STAGE=2_floorplan \
+	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) STAGE=4_place \
 	  $(OPENROAD) -log $(TOP)/check_floorplan.log scripts/check_floorplan.tcl

@@ -6,3 +6,11 @@ dle_lane,4_place run 2,-55.5,-273.3,,,,5600.8,36296,0.573,b3d2a9a
 dle_lane,4_place run 3,40.4,0.0,,,,5606.3,36329,0.572,ee30d52
 dle_top,1_synth,,,,,,3740.0,24518,,3d5d6fb
 dle_top,2_floorplan,,,,,,4272.5,24520,0.091,3d5d6fb
+dle_top,1_synth kept registers,,,,,,3763.8,24734,,25c93ff
+dle_top,4_place run 1,-49.4,-64.0,,,,5186.8,33794,0.110,25c93ff
+dle_top,4_place run 2,-535.8,-2192.3,,,,5085.5,32847,0.108,25c93ff
+dle_top,4_place run 3,-26.0,-86.8,,,,5082.7,32798,0.108,25c93ff
+dle_top,4_place run 4,4.1,0.0,,,,5067.7,32693,0.108,25c93ff
+dle_lane,5_cts run 3,0.0,0.0,0.5,,,6181.1,40520,0.631,de17aef
+dle_lane,6_grt run 1,-34.5,-299.2,-10.1,0,,6181.1,40520,0.631,de17aef
+dle_lane,6_grt run 2,-5.4,-11.5,-1.4,0,,6227.7,40976,0.636,de17aef

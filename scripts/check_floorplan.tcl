@@ -7,6 +7,7 @@ source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/lib/pins.tcl
 source flow/lib/scan.tcl
+source flow/lib/block_registers.tcl
 
 set stage    $::env(STAGE)
 set odb      [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build_dir/$stage.odb"}]
@@ -17,6 +18,8 @@ set start_utilisation    0.53
 set utilisation_slack    0.01
 set placed_utilisation   0.65
 set lane_channel_limit   12.0
+set block_register_limit 10.0
+set chain_search_depth   128
 set top_layers           {dle_lane M6 dle_top M7}
 set layer_order          {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 
@@ -131,6 +134,38 @@ if {$design eq "dle_top"} {
 }
 
 # ============================================================================
+# Per-lane registers next to their lanes, once placed
+# ============================================================================
+
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+if {$stage ne "2_floorplan"} {
+  set held 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![matches_any $name $block_registers]} continue
+    set pin [block_pin_driven_by $inst]
+    if {$pin eq "NULL"} {
+      fail "register $name drives no block pin"
+      continue
+    }
+    lassign [box_centre [$inst getBBox]] x y
+    lassign [box_centre [$pin getBBox]] pin_x pin_y
+    set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    if {$distance > $block_register_limit} {
+      fail [format "register %s is %.1f um from its pin on %s, over %.0f" \
+        $name $distance [[$pin getInst] getName] $block_register_limit]
+    }
+    incr held
+  }
+  if {[llength $block_registers]} {
+    puts "check: $held per-lane registers next to their lanes"
+  }
+}
+
+# ============================================================================
 # Pins: edge, layer and grouping
 # ============================================================================
 
@@ -184,7 +219,7 @@ if {$design eq "dle_lane"} {
   check_pin_groups bottom $pin_layer $pin_groups
 } else {
   check_pin_groups left $west_pin_layer $west_pin_groups
-  check_pin_groups bottom $south_pin_layer $south_pin_groups
+  check_pin_groups bottom $south_pin_layer [concat $west_scan_pin_groups $channel_scan_pin_groups $south_logic_pin_groups]
 }
 
 # ============================================================================
@@ -224,10 +259,12 @@ foreach bterm [$block getBTerms] {
 # ============================================================================
 
 # The next link of a chain from a net: a scan flop's SI, or the chain's
-# output port, through the buffers that repair adds
+# output port, through the buffers that repair adds. At the top a hop across
+# the die takes more than 30 of them.
 proc next_link {net out_name} {
+  global chain_search_depth
   set nets [list $net]
-  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < $chain_search_depth && [llength $nets]} {incr depth} {
     set further {}
     foreach net $nets {
       foreach bterm [$net getBTerms] {

@@ -1,36 +1,36 @@
 # ============================================================================
-# clock.tcl : dle_lane clock tree and repair after it (draft)
+# clock.tcl : dle_lane clock tree and repair settings
 # ============================================================================
 
-source flow/lib/platform.tcl
-source flow/lib/stage.tcl
-source flow/lib/report.tcl
+# Corners of repair after the tree, slow first
+set repair_corners    {SS FF}
 
-restore_stage 4_place
-set_dont_use $dont_use_cells
-estimate_parasitics -placement
+# Tree: LVT buffers only
+# The SDC's 60 ps clock limit binds repair_clock_nets; the report checks
+# every register clock pin against the same figure.
+set clock_net         core_clk
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_slew_ps     60
 
-# Clock tree
-# LVT buffers only; the SRAM clock pins are leaves of the register tree, so
-# their arrival follows the flops they talk to.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable -apply_ndr none
-repair_clock_nets
+# SRAM clock leaves (specification section 4.2)
+# Each SRAM clock pin arrives 30 ps before the mean arrival at the
+# registers that drive it. The SRAM clock pin takes 25 fF, which a BUFx4
+# drove at 65 ps at SS, over the 60 ps limit. A tap's wire to the leaf is
+# estimated at 0.1 ps a micron.
+set sram_leaves [dict create \
+  lead_ps        30 \
+  tolerance_ps   5 \
+  move_rounds    3 \
+  leaf_buffer    BUFx8_ASAP7_75t_L \
+  leaf_delay_ps  20 \
+  leaf_prefix    sram_clock_leaf \
+  halo_um        $macro_halo \
+  ps_per_um      0.1 \
+  reach_um       80]
 
-# Constraints again, against the built tree
-set ::clock_tree_built 1
-read_constraints func
-estimate_parasitics -placement
-
-# Repair
-# Data nets to 65 ps and hold to 10 ps of uncertainty already cover B0.
-repair_design -slew_margin $slew_margin_pct
-repair_timing -setup
-repair_timing -hold -hold_margin 5
-detailed_placement
-global_connect
-
-set figures [placement_figures]
-write_figures 5_cts [dict merge $figures [report_setup 5_cts]]
-save_stage 5_cts
+# Hold repair
+# The SDC's 5 ps of hold uncertainty and this margin make the 10 ps of B0.
+set hold_margin_ps    5
+set hold_delay_cells  {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_area_limit   0.08

@@ -34,6 +34,7 @@ set clock_layers      M4-M6
 # Placement
 set place_density     0.62
 set slew_margin_pct   35
+set block_registers   {}
 
 # Scan: four core_clk chains
 set scan_chains       {core_clk {0 1 2 3}}

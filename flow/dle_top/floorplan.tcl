@@ -81,10 +81,18 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Pins
-# Stream, clock and time on the west edge; scan, APB and events on the south
-# edge, from under the lanes to the edge of evt and regs.
+# Stream, clock and time on the west edge. On the south edge, scan under the
+# west column and the lane channel, below the lanes' own scan pins; APB and
+# events between the east lane and the banks, under regs and evt. Under a
+# lane no cell can stand, so a pin there reaches its register only through
+# the west column or the lane channel.
+set channel_x0 [expr {$lane_x0 + $lane_width}]
+set logic_x0   [expr {$lane_x1 + $lane_width + $macro_halo}]
+set logic_x1   [expr {$west_x - $macro_halo}]
 place_pin_groups left $west_pin_layer $core_margin [expr {$die_height - $core_margin}] $west_pin_groups
-place_pin_groups bottom $south_pin_layer $lane_x0 [expr {$west_x - $macro_halo}] $south_pin_groups
+place_pin_groups bottom $south_pin_layer $core_margin $lane_x0 $west_scan_pin_groups
+place_pin_groups bottom $south_pin_layer $channel_x0 $lane_x1 $channel_scan_pin_groups
+place_pin_groups bottom $south_pin_layer $logic_x0 $logic_x1 $south_logic_pin_groups
 
 # Power grid
 connect_supplies

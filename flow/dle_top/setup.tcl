@@ -29,8 +29,19 @@ set west_pin_groups {
   time     {time_us*}
 }
 set south_pin_layer     M5
-set south_pin_groups {
-  scan     {scan_in* scan_out* scan_en test_mode}
+# Scan chains 0 to 15 are the lanes', four a lane; 16 to 20 are the top's.
+# The west lanes' chains and the top's leave under the west column, the east
+# lanes' under the lane channel.
+set west_scan_pin_groups {
+  scan_west {scan_en test_mode {scan_in\[[0-3]\]} {scan_in\[[89]\]} {scan_in\[1[01]\]}
+             {scan_in\[1[6-9]\]} {scan_in\[20\]}
+             {scan_out\[[0-3]\]} {scan_out\[[89]\]} {scan_out\[1[01]\]}
+             {scan_out\[1[6-9]\]} {scan_out\[20\]}}
+}
+set channel_scan_pin_groups {
+  scan_east {{scan_in\[[4-7]\]} {scan_in\[1[2-5]\]} {scan_out\[[4-7]\]} {scan_out\[1[2-5]\]}}
+}
+set south_logic_pin_groups {
   apb      {apb_*}
   events   {m_axis_*}
 }
@@ -43,6 +54,9 @@ set clock_layers        M4-M7
 # Placement
 set place_density       0.50
 set slew_margin_pct     35
+
+# Per-lane copies of the reset and time registers, placed at their lanes
+set block_registers     {{lane_rst_n\[*} {lane_time\[*}}
 
 # Scan: four core_clk chains and one apb_clk chain
 set scan_chains         {core_clk {16 17 18 19} apb_clk {20}}

@@ -76,6 +76,11 @@ proc report_setup {name} {
 }
 
 # Layout picture
+# 1000 pixels keep the placed lane under 1.5 MB with its macro names and pin
+# band readable; at 1600 it took 2.5 MB.
+set layout_image_width 1000
+
 proc save_layout_image {path} {
-  save_image -width 1600 $path
+  global layout_image_width
+  save_image -width $layout_image_width $path
 }

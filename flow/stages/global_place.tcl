@@ -6,13 +6,18 @@ source flow/lib/platform.tcl
 source flow/lib/stage.tcl
 source flow/lib/scan.tcl
 source flow/lib/report.tcl
+source flow/lib/block_registers.tcl
 
 restore_stage 2_floorplan
 set_dont_use $dont_use_cells
 
+# Per-block registers next to their blocks
+set held [hold_block_registers $block_registers]
+
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left 1 -pad_right 1
+release_block_registers $held
 
 # Scan chains by location
 stitch_scan_chains $scan_chains

@@ -39,6 +39,16 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# Registers kept apart
+# The RTL keeps one copy of some registers per lane so that each copy can
+# sit near its lane; opt_merge would join copies that share their inputs.
+# Their cells are cut into bits first, since wreduce drops the repeated
+# bits of one cell, and each bit is kept.
+foreach register $::env(KEEP_REGISTERS) {
+  simplemap w:$register %ci1:+\[Q\] c:* %i
+  setattr -set keep 1 w:$register %ci1:+\[Q\] c:* %i
+}
+
 # Generic synthesis, flat
 synth -flatten -top $design -run :fine
 synth -flatten -top $design -run fine:check -noabc
