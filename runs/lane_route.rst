@@ -1,6 +1,6 @@
 ..
    ============================================================================
-   lane_route.rst : dle_lane global routing, detailed routing held
+   lane_route.rst : dle_lane global routing and a stopped detailed route
    ============================================================================
 
 #####################################
@@ -109,7 +109,27 @@ Hold at FF misses by 1.4 ps after detailed placement moved cells by up to
 20.5 um. Setup is within 20 ps of met, so detailed routing may run. The
 stage took 192.9 s.
 
-DETAILED_ROUTE_RESULT
+5. Detailed routing, stopped
+============================
+
+``flow/stages/detail_route.tcl`` ran from run 2's database on 6 threads.
+The first attempt stopped at once, since this OpenROAD takes routing
+layers only from ``set_routing_layers``::
+
+    [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+The second ran for 17 minutes and was stopped by hand after two passes,
+at the time limit of this task. The violations fell from pass to pass::
+
+    [INFO DRT-0199]   Number of violations = 12086.
+    [INFO DRT-0267] cpu time = 00:34:35, elapsed time = 00:06:14, memory = 6710.50 (MB), peak = 7208.89 (MB)
+    [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0199]   Number of violations = 1922.
+    [INFO DRT-0267] cpu time = 00:34:23, elapsed time = 00:06:10, memory = 6995.41 (MB), peak = 7734.58 (MB)
+
+No ``7_route.odb`` was written, so there is no DRC count, extracted timing
+or routed picture. With six minutes a pass, the router's full run needs
+well over an hour on 6 threads.
 
 6. Not checked
 ==============
@@ -120,4 +140,5 @@ DETAILED_ROUTE_RESULT
   SDC's BUFx4 driving cell into 21.9 fF; the limit of 60 ps is judged here
   at register clock pins only.
 - Shift-mode hold was not repaired again after global routing.
+- Detailed routing did not finish (section 5).
 - ``make lane-route`` was not run end to end (``lane_cts.rst`` section 6).

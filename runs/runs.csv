@@ -14,3 +14,4 @@ dle_top,4_place run 4,4.1,0.0,,,,5067.7,32693,0.108,25c93ff
 dle_lane,5_cts run 3,0.0,0.0,0.5,,,6181.1,40520,0.631,de17aef
 dle_lane,6_grt run 1,-34.5,-299.2,-10.1,0,,6181.1,40520,0.631,de17aef
 dle_lane,6_grt run 2,-5.4,-11.5,-1.4,0,,6227.7,40976,0.636,de17aef
+dle_lane,7_route stopped after pass 2,,,,,1922,6227.7,40976,0.636,de17aef
