@@ -18,7 +18,10 @@ run yet, because the flow reaches placement only.
 
 DR-6 has its reset runs passing; gate simulation from random starts has not
 run. DR-11 has the L as a six-point die in the top's floorplan; the hand-off
-DEF and LEF are not built yet. DR-13 stays open because the specification's
+DEF and LEF are not built yet. DR-10 and DR-15 have the lane's clock tree built with each SRAM clock pin on
+its own leaf buffer, 19.6 to 36.5 ps before its driving registers, at
+36.6 ps of clock-pin slew; the top's tree is not built. DR-13 stays open
+because the specification's
 locked limits allow 3% of drop at each level (see the open items).
 
 1. First review
@@ -52,7 +55,7 @@ DR-8   Root-name floods starve the scrubber         medium    One table cycle in
                                                                                                               flood)
 DR-9   B0 does not fit in 3% of cells               high      A0's repair targets cover B0                    A0 run's counts of nets over 70 ps  open
                                                                                                               and endpoints under B0 hold
-DR-10  A 25 fF SRAM clock pin breaks 60 ps; SRAM    high      Own leaf buffer per SRAM clock pin; planned     clock transition at SRAM pins;      open
+DR-10  A 25 fF SRAM clock pin breaks 60 ps; SRAM    high      Own leaf buffer per SRAM clock pin; planned     clock transition at SRAM pins;      partly
        inputs need 50 ps hold                                 arrival (section 4.2 of the specification)      hold-buffer area share
 DR-11  A bounding-box outline overlaps the MAC      medium    Every hand-off view carries the L               final DEF and LEF of ``dle_top``    partly
        statistics block
@@ -77,7 +80,7 @@ DR-13  Lane and top can each use 3% of IR drop,     medium    Split of 1% (top) 
 DR-14  Unanswered queries fill the table when       medium    Envelope counts answered share x round trip     interface 3.8; bench run            passes
        the envelope counts only the round trip                plus unanswered share x timeout; sampling on    ``timeouts``
                                                               hash bits apart from set and tag
-DR-15  An SRAM clocked late needs more input        high      SRAM clocks planned 30 ps early; the skew       clock tree report at SRAM pins;     open
+DR-15  An SRAM clocked late needs more input        high      SRAM clocks planned 30 ps early; the skew       clock tree report at SRAM pins;     partly
        hold delay, not less                                   comes off the hop loop budget                   hold-buffer area share
 DR-16  After a core reset in mid-message the        high      First-beat flag in ``s_axis_tuser[288]``;       bench run ``reset_core``            passes
        rest of the message is taken as a new one              beats are discarded until a flagged one
