@@ -21,7 +21,7 @@ FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 .PHONY: all lane top lane-synth top-synth lane-abstract ci-flow check-floorplan \
         clean-lane clean-top FORCE
 
-all: lane top
+all: lane-final top-final signoff-lane signoff-top
 
 # ============================================================================
 # Synthesis libraries, SS corner
@@ -96,13 +96,19 @@ $(LANE)/4_place.odb: $(LANE)/4_place.inputs
 	LEVEL=dle_lane BUILD_DIR=$(LANE) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -log $(LANE)/4_place.log flow/stages/detail_place.tcl
 
-# Abstract and timing views of the placed lane, one corner a session
-$(LANE)/abstract.inputs: $(LANE)/4_place.odb FORCE
-	@$(INPUTS) $@ $(LANE)/4_place.odb $(FLOW_LIB) $(LANE_SETUP) flow/stages/abstract.tcl $(LANE_SDC)
+# Abstract and timing views of the lane, one corner a session
+# The top is built on the views of the lane's final database. An early top,
+# for trials while the lane is routed, takes them from its placement
+# (LANE_VIEW_STAGE=4_place, in a build folder of its own).
+LANE_VIEW_STAGE ?= final
+LANE_VIEW_FILES := $(LANE)/$(LANE_VIEW_STAGE).odb $(if $(filter final,$(LANE_VIEW_STAGE)),$(LANE)/final.spef)
+
+$(LANE)/abstract.inputs: $(LANE_VIEW_FILES) FORCE
+	@$(INPUTS) $@ $(LANE_VIEW_FILES) $(FLOW_LIB) $(LANE_SETUP) flow/stages/abstract.tcl $(LANE_SDC)
 
 $(LANE)/dle_lane.lef: $(LANE)/abstract.inputs
 	for corner in SS TT FF; do \
-	  LEVEL=dle_lane BUILD_DIR=$(LANE) CORNER=$$corner \
+	  LEVEL=dle_lane BUILD_DIR=$(LANE) CORNER=$$corner VIEW_STAGE=$(LANE_VIEW_STAGE) \
 	    $(OPENROAD) -log $(LANE)/abstract_$$corner.log flow/stages/abstract.tcl || exit 1; \
 	done
 
@@ -137,6 +143,38 @@ $(LANE)/7_route.inputs: $(LANE)/6_grt.odb FORCE
 $(LANE)/7_route.odb: $(LANE)/7_route.inputs
 	LEVEL=dle_lane BUILD_DIR=$(LANE) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -log $(LANE)/7_route.log flow/stages/detail_route.tcl
+
+# Timing ECO on the routed database, with its extracted parasitics
+.PHONY: lane-eco
+lane-eco: $(LANE)/7_eco.odb
+
+$(LANE)/7_eco.inputs: $(LANE)/7_route.odb FORCE
+	@$(INPUTS) $@ $(LANE)/7_route.odb $(LANE)/7_route.spef $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) \
+	  flow/stages/eco.tcl $(LANE_SDC)
+
+$(LANE)/7_eco.odb: $(LANE)/7_eco.inputs
+	LEVEL=dle_lane BUILD_DIR=$(LANE) \
+	  $(OPENROAD) -log $(LANE)/7_eco.log flow/stages/eco.tcl
+
+# Final database, netlist, parasitics and figures, from the ECO
+LANE_FINAL_SOURCE ?= 7_eco
+
+.PHONY: lane-final
+lane-final: $(LANE)/final.gds
+
+$(LANE)/final.inputs: $(LANE)/$(LANE_FINAL_SOURCE).odb FORCE
+	@$(INPUTS) $@ $(LANE)/$(LANE_FINAL_SOURCE).odb $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) \
+	  flow/stages/final.tcl $(LANE_SDC)
+
+$(LANE)/final.odb $(LANE)/final.spef $(LANE)/final.v $(LANE)/final.clock: $(LANE)/final.inputs
+	LEVEL=dle_lane BUILD_DIR=$(LANE) SOURCE_STAGE=$(LANE_FINAL_SOURCE) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(LANE)/final.log flow/stages/final.tcl
+
+# GDS; the SRAMs have no GDS in the kit
+$(LANE)/final.gds: $(LANE)/final.odb flow/stages/gds.sh
+	flow/stages/gds.sh dle_lane $(LANE) \
+	  "$(foreach macro,$(LANE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" "" \
+	  > $(LANE)/gds.log 2>&1 || { tail -20 $(LANE)/gds.log; exit 1; }
 
 clean-lane:
 	rm -rf $(LANE)
@@ -201,6 +239,59 @@ $(TOP)/4_place.odb: $(TOP)/4_place.inputs
 	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -log $(TOP)/4_place.log flow/stages/detail_place.tcl
 
+# Clock tree, SRAM and lane clock leaves, and repair at SS and FF in both
+# modes. The lanes' clock pins are hung by the routed lane's insertion.
+TOP_CLOCK     := flow/dle_top/clock.tcl
+TOP_LANE_CLOCK := $(LANE)/final.clock
+
+.PHONY: top-cts top-route top-final
+top-cts: $(TOP)/5_cts.odb
+top-route: $(TOP)/7_route.odb
+top-final: $(TOP)/final.gds
+
+$(TOP)/5_cts.inputs: $(TOP)/4_place.odb $(TOP_LANE_CLOCK) FORCE
+	@$(INPUTS) $@ $(TOP)/4_place.odb $(TOP_LANE_CLOCK) $(LANE_VIEWS) $(FLOW_LIB) $(TOP_SETUP) \
+	  $(TOP_CLOCK) flow/stages/cts.tcl $(TOP_SDC)
+
+$(TOP)/5_cts.odb: $(TOP)/5_cts.inputs
+	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(TOP)/5_cts.log flow/stages/cts.tcl
+
+# Global routing on M2 to M7; any overflow stops it
+$(TOP)/6_grt.inputs: $(TOP)/5_cts.odb FORCE
+	@$(INPUTS) $@ $(TOP)/5_cts.odb $(TOP_LANE_CLOCK) $(LANE_VIEWS) $(FLOW_LIB) $(TOP_SETUP) \
+	  $(TOP_CLOCK) flow/stages/global_route.tcl $(TOP_SDC)
+
+$(TOP)/6_grt.odb: $(TOP)/6_grt.inputs
+	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) \
+	  $(OPENROAD) -log $(TOP)/6_grt.log flow/stages/global_route.tcl
+
+# Detailed routing
+$(TOP)/7_route.inputs: $(TOP)/6_grt.odb FORCE
+	@$(INPUTS) $@ $(TOP)/6_grt.odb $(TOP_LANE_CLOCK) $(LANE_VIEWS) $(FLOW_LIB) $(TOP_SETUP) \
+	  $(TOP_CLOCK) flow/stages/detail_route.tcl $(TOP_SDC)
+
+$(TOP)/7_route.odb: $(TOP)/7_route.inputs
+	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(TOP)/7_route.log flow/stages/detail_route.tcl
+
+# Final database, netlist, parasitics and figures
+TOP_FINAL_SOURCE ?= 7_route
+
+$(TOP)/final.inputs: $(TOP)/$(TOP_FINAL_SOURCE).odb FORCE
+	@$(INPUTS) $@ $(TOP)/$(TOP_FINAL_SOURCE).odb $(TOP_LANE_CLOCK) $(LANE_VIEWS) $(FLOW_LIB) \
+	  $(TOP_SETUP) $(TOP_CLOCK) flow/stages/final.tcl $(TOP_SDC)
+
+$(TOP)/final.odb $(TOP)/final.spef $(TOP)/final.v: $(TOP)/final.inputs
+	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) SOURCE_STAGE=$(TOP_FINAL_SOURCE) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(TOP)/final.log flow/stages/final.tcl
+
+# GDS, with the lane's
+$(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds flow/stages/gds.sh
+	flow/stages/gds.sh dle_top $(TOP) \
+	  "$(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(LANE)/dle_lane.lef" \
+	  "$(LANE)/final.gds" > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
+
 clean-top:
 	rm -rf $(TOP)
 
@@ -220,9 +311,31 @@ ci-flow: $(LANE)/3_global_place.odb $(TOP)/1_synth.v
 	signoff run signoff/dle_lane.toml --early $(LANE)/3_global_place.odb
 	signoff run signoff/dle_top.toml --early $(TOP)/1_synth.v
 
+# Whole sign-off runs, the lane first: the top's levels check reads the
+# lane's run. OPEN (every failure on the pending list) exits 0.
+.PHONY: signoff-lane signoff-top
+signoff-lane: $(LANE)/final.gds $(LANE)/final.odb
+	signoff run signoff/dle_lane.toml -j $(THREADS)
+
+signoff-top: $(TOP)/final.gds $(TOP)/final.odb $(LANE_VIEWS)
+	signoff run signoff/dle_top.toml -j $(THREADS)
+
+# The project's own figures of each final layout: hold-buffer share
+# against its limit, and the B0 counts of DR-9
+.PHONY: measure
+measure: $(LANE)/final.odb $(TOP)/final.odb
+	LEVEL=dle_lane BUILD_DIR=$(LANE) $(OPENROAD) -log $(LANE)/measure.log scripts/measure_final.tcl
+	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) $(OPENROAD) -log $(TOP)/measure.log scripts/measure_final.tcl
+
 # The placed lane and the placed top against their targets
 check-floorplan: $(LANE)/4_place.odb $(TOP)/4_place.odb
 	LEVEL=dle_lane BUILD_DIR=$(LANE) STAGE=4_place \
 	  $(OPENROAD) -log $(LANE)/check_floorplan.log scripts/check_floorplan.tcl
 	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) STAGE=4_place \
 	  $(OPENROAD) -log $(TOP)/check_floorplan.log scripts/check_floorplan.tcl
+
+# ============================================================================
+# Own checks across the levels
+# ============================================================================
+
+include mk/flat.mk

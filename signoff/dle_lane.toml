@@ -65,3 +65,16 @@ output_ns = [0.0, 4.000]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# ----------------------------------------------------------------------------
+# Scan, added after placement
+# ----------------------------------------------------------------------------
+# The flow's scan script swaps flops for scan flops and stitches the chains
+# from scan_in to scan_out after global placement; the RTL ties scan_out
+# low and reads scan_in nowhere. Functional mode holds scan_en at 0. The
+# project's own flush test covers the shift mode.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"

@@ -59,3 +59,16 @@ name      = ["scan_*", "test_mode"]
 modes     = ["func"]
 input_ns  = [0.0, 0.400]
 output_ns = [0.0, 0.400]
+
+# ----------------------------------------------------------------------------
+# Scan, added after placement
+# ----------------------------------------------------------------------------
+# The flow's scan script swaps flops for scan flops and stitches the chains
+# from scan_in to scan_out after global placement; the RTL ties scan_out
+# low and reads scan_in nowhere. Functional mode holds scan_en at 0. The
+# project's own flush test covers the shift mode.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"

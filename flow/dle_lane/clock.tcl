@@ -12,6 +12,9 @@ set clock_net         core_clk
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_slew_ps     60
+# Register clock pins above this slew after legalisation get a leaf buffer
+set clock_repair_slew_ps 50
+set clock_leaf_buffer    BUFx4_ASAP7_75t_L
 
 # SRAM clock leaves (specification section 4.2)
 # Each SRAM clock pin arrives 30 ps before the mean arrival at the
@@ -28,6 +31,9 @@ set sram_leaves [dict create \
   halo_um        $macro_halo \
   ps_per_um      0.1 \
   reach_um       80]
+set macro_leaves [dict create \
+  fakeram7_64x256 $sram_leaves \
+  fakeram_256x64  $sram_leaves]
 
 # Hold repair
 # The SDC's 5 ps of hold uncertainty and this margin make the 10 ps of B0.

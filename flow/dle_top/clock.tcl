@@ -1,36 +1,75 @@
 # ============================================================================
-# clock.tcl : dle_top clock tree and repair after it (draft)
+# clock.tcl : dle_top clock tree and repair settings
 # ============================================================================
 
-source flow/lib/platform.tcl
-source flow/lib/stage.tcl
-source flow/lib/report.tcl
+# Corners of repair after the tree, slow first
+set repair_corners    {SS FF}
 
-restore_stage 4_place
-set_dont_use $dont_use_cells
-estimate_parasitics -placement
+# Tree: LVT buffers only
+set clock_net         core_clk
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_slew_ps     60
+# Register clock pins above this slew after legalisation get a leaf buffer
+set clock_repair_slew_ps 50
+set clock_leaf_buffer    BUFx4_ASAP7_75t_L
 
-# Clock tree
-# LVT buffers only; the SRAM and lane clock pins are leaves of the register tree, so
-# their arrival follows the flops they talk to.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable -apply_ndr none
-repair_clock_nets
+# SRAM clock leaves (specification section 4.2), as in the lane
+set sram_leaves [dict create \
+  lead_ps        30 \
+  tolerance_ps   5 \
+  move_rounds    3 \
+  leaf_buffer    BUFx8_ASAP7_75t_L \
+  leaf_delay_ps  20 \
+  leaf_prefix    sram_clock_leaf \
+  halo_um        $macro_halo \
+  ps_per_um      0.1 \
+  reach_um       80]
 
-# Constraints again, against the built tree
-set ::clock_tree_built 1
-read_constraints func
-estimate_parasitics -placement
+# Lane clock leaves
+# A lane's registers take its clock its own insertion delay after the
+# lane's clock pin. The pin is hung that far ahead of the top registers
+# that drive the lane, so that both sides of each lane port see one edge.
+# The insertion is the routed lane's mean at SS, which its final stage
+# writes. A lane pin needs an early tap, so the reach is wider.
+set lane_insertion_file $lane_dir/final.clock
+if {![file exists $lane_insertion_file]} {
+  error "no lane clock insertion figure: $lane_insertion_file"
+}
+set lane_insertion_ps [string trim [read [open $lane_insertion_file]]]
+set lane_leaves [dict create \
+  lead_ps        $lane_insertion_ps \
+  tolerance_ps   10 \
+  move_rounds    3 \
+  leaf_buffer    BUFx8_ASAP7_75t_L \
+  leaf_delay_ps  20 \
+  leaf_prefix    lane_clock_leaf \
+  halo_um        $macro_halo \
+  ps_per_um      0.1 \
+  reach_um       250]
 
-# Repair
-# Data nets to 65 ps and hold to 10 ps of uncertainty already cover B0.
-repair_design -slew_margin $slew_margin_pct
-repair_timing -setup
-repair_timing -hold -hold_margin 5
-detailed_placement
-global_connect
+set macro_leaves [dict create \
+  fakeram7_256x256 $sram_leaves \
+  dle_lane         $lane_leaves]
 
-set figures [placement_figures]
-write_figures 5_cts [dict merge $figures [report_setup 5_cts]]
-save_stage 5_cts
+# Hold repair
+# The SDC's 5 ps of hold uncertainty and this margin make the 10 ps of B0.
+set hold_margin_ps    5
+set hold_delay_cells  {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_area_limit   0.10
+
+# Register clock pins, lanes left out
+# A lane's clock pin is a leaf, like an SRAM's, hung after the tree; the
+# timer's register list would take the lane for a register. This replaces
+# the flow library's procedure of the same name at the top.
+proc register_clock_pins {} {
+  global macro_masters
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [$pin instance]
+    set master [get_property $inst ref_name]
+    if {$master in $macro_masters || $master eq "dle_lane"} continue
+    dict set found [get_full_name $inst] [get_full_name $pin]
+  }
+  return $found
+}

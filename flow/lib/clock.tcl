@@ -269,6 +269,56 @@ proc hang_macro_clocks {pins clock_net settings} {
   return $plan
 }
 
+# Macro clock pins hung by master: macro_leaves maps each master to the
+# settings of its leaves. A pin whose master has no settings is an error.
+proc hang_macro_clocks_by_master {pins clock_net macro_leaves} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach pair $pins {
+    set master [[[$block findInst [lindex $pair 0]] getMaster] getName]
+    if {![dict exists $macro_leaves $master]} {
+      error "no clock leaf settings for macro master $master"
+    }
+    dict lappend groups $master $pair
+  }
+  set plan {}
+  dict for {master group} $groups {
+    set settings [dict get $macro_leaves $master]
+    dict set settings leaf_prefix [dict get $settings leaf_prefix]_$master
+    set plan [dict merge $plan [hang_macro_clocks $group $clock_net $settings]]
+  }
+  return $plan
+}
+
+# Register clock pins over a slew, at the slow corner
+proc slow_clock_pins {clock_pins limit_ps} {
+  set found {}
+  dict for {inst_name pin} $clock_pins {
+    if {[get_property [get_pins $pin] slew_max] > $limit_ps} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+# A leaf buffer beside each register clock pin over the slew limit
+# Legalisation after hold repair can move a register far from the tree's
+# leaf that the tree builder gave it, and its long leaf wire then breaks
+# the clock slew limit. The buffer shortens that wire.
+proc buffer_slow_clock_pins {clock_pins limit_ps leaf_buffer} {
+  set index 0
+  foreach pin [slow_clock_pins $clock_pins $limit_ps] {
+    set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
+    set x [ord::dbu_to_microns [$box xMin]]
+    set y [ord::dbu_to_microns [$box yMin]]
+    insert_buffer -buffer_cell $leaf_buffer -load_pins [get_pins $pin] \
+      -buffer_name clock_slew_leaf_$index -net_name clock_slew_leaf_net_$index \
+      -location [list $x $y]
+    incr index
+  }
+  return $index
+}
+
 # Spread and insertion of the clock at the registers, in ps
 proc register_clock_figures {clock_pins} {
   set arrivals {}

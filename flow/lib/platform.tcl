@@ -9,6 +9,17 @@ set tie_low_pin      TIELOx1_ASAP7_75t_L/L
 set tie_high_pin     TIEHIx1_ASAP7_75t_L/H
 set threshold_flavours {L SL}
 
+# Fill and decap cells, largest first, of both flavours
+# The filler takes each gap's neighbours' implant, so SLVT cells need SLVT
+# fill. Decaps go in before detailed routing: added after it, they can
+# break spacing to the wires.
+set fill_cells {}
+foreach flavour $threshold_flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+
 # Cells kept out of mapping and repair
 # DFFHQx4 has no scan twin; SDF and ICG cells are placed only by the scan
 # script and the clock gating pass.

@@ -232,8 +232,42 @@ proc stitch_one_chain {number members} {
     }
   }
   set out_port [$block findBTerm "scan_out\[$number\]"]
+  set old_net [$out_port getNet]
   $out_port disconnect
   $out_port connect $previous
+  if {$old_net ne "NULL"} {
+    remove_dangling_net $old_net
+  }
+}
+
+# A net that drives nothing, with the buffers, inverters and ties that
+# drive only it
+# The RTL ties scan_out low through such cells. Left behind, the net keeps
+# the port's name, and a netlist written from the database gives the port a
+# second driver.
+proc remove_dangling_net {net} {
+  if {[llength [$net getBTerms]]} return
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+    lappend drivers [$iterm getInst]
+  }
+  foreach inst $drivers {
+    if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} continue
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dangling_net $input
+    }
+  }
+  if {![llength [$net getITerms]]} {
+    odb::dbNet_destroy $net
+  }
 }
 
 # Standard-cell area once the flops are swapped, for sizing the core

@@ -34,6 +34,40 @@ proc read_constraints {mode} {
   read_sdc constraints/${design}_${mode}.sdc
 }
 
+# Test inputs free for electrical repair
+# The modes hold scan_en and test_mode by case analysis, and repair skips a
+# constant net: held, scan_en drove about 7,450 scan-enable pins a level
+# unbuffered. They are freed for repair_design only and held again after
+# it, since setup repair would otherwise work on scan-enable paths that no
+# mode times. Shift paths get hold repair in the shift mode.
+proc free_test_inputs {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+proc hold_test_inputs {mode} {
+  set value [dict get {func 0 shift 1} $mode]
+  set_case_analysis $value [get_ports {scan_en test_mode}]
+}
+
+# A buffer at each test input's pin
+# Repair does not buffer a net that a port drives, so each test input
+# first gets one buffer at its pin; repair then builds the tree behind it.
+set test_input_buffer BUFx4_ASAP7_75t_L
+
+proc buffer_test_inputs {} {
+  global test_input_buffer
+  set block [ord::get_db_block]
+  foreach name {scan_en test_mode} {
+    set net [[$block findBTerm $name] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+    set box [[$block findBTerm $name] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -net $name -buffer_cell $test_input_buffer \
+      -buffer_name ${name}_pin_buffer -net_name ${name}_buffered -location [list $x $y]
+  }
+}
+
 proc restore_stage {name} {
   global build_dir
   read_views SS

@@ -13,9 +13,9 @@ restore_stage_corners 4_place $repair_corners
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
-# SRAM clock pins off the net
-set sram_clock_pins [detach_macro_clocks $clock_net]
-puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off $clock_net"
+# Macro clock pins off the net: SRAMs, and at the top the lanes
+set macro_clock_pins [detach_macro_clocks $clock_net]
+puts "cts: [llength $macro_clock_pins] macro clock pins taken off $clock_net"
 
 # Clock tree
 # Without -apply_ndr none, repair after the tree stops with ODB-0445.
@@ -31,8 +31,8 @@ read_constraints func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SRAM clock leaves
-set sram_plan [hang_macro_clocks $sram_clock_pins $clock_net $sram_leaves]
+# Macro clock leaves
+set sram_plan [hang_macro_clocks_by_master $macro_clock_pins $clock_net $macro_leaves]
 set register_pins [register_clock_pins]
 write_clock_report [report_file 5_cts.clock_before_repair.rpt] $sram_plan $register_pins $clock_slew_ps
 
@@ -44,7 +44,9 @@ set before [dict create \
 puts "cts: before repair $before"
 
 # Electrical and setup repair
+free_test_inputs
 repair_design -slew_margin $slew_margin_pct
+hold_test_inputs func
 repair_timing -setup
 
 # Hold repair at both corners, in both modes
@@ -65,6 +67,13 @@ read_constraints func
 # Legal placement
 detailed_placement
 optimize_mirroring
+global_connect
+estimate_parasitics -placement
+
+# Clock pins that legalisation left on long leaf wires
+set slow_pins [buffer_slow_clock_pins [register_clock_pins] $clock_repair_slew_ps $clock_leaf_buffer]
+puts "cts: $slow_pins clock leaf buffers for slew"
+detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

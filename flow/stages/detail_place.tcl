@@ -13,7 +13,10 @@ estimate_parasitics -placement
 # Electrical repair
 # The data-net limit is 100 ps in A0; repairing to 65 ps here already
 # covers the 70 ps of B0.
+free_test_inputs
+buffer_test_inputs
 repair_design -slew_margin $slew_margin_pct
+hold_test_inputs func
 global_connect
 
 # Legal placement

@@ -28,9 +28,18 @@ if {$global_setup_ps < $route_setup_floor_ps} {
     $global_setup_ps $route_setup_floor_ps]
 }
 
+# Fill and decap cells in the gaps, joined to the grid
+filler_placement $fill_cells
+global_connect
+check_placement
+
 # Detailed routing, on the layers set above
 set drc_report [report_file 7_route.drc.rpt]
 detailed_route -output_drc $drc_report -verbose 1
+
+# The database is written before extraction, which drops the router's
+# patches from the layout in memory.
+save_stage 7_route
 
 # Extraction and figures
 extract_routed_parasitics $build_dir/7_route.spef $repair_corners
@@ -38,6 +47,3 @@ set figures [placement_figures]
 set figures [dict merge $figures [corner_timing_figures 7_route]]
 dict set figures drc [drc_count $drc_report]
 write_figures 7_route $figures
-
-save_layout_image doc/images/${design}_routed.png
-save_stage 7_route

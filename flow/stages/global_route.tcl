@@ -22,14 +22,20 @@ global_route -congestion_report_file [report_file 6_grt.congestion.rpt] -verbose
 estimate_parasitics -global_routing
 set before [corner_timing_figures 6_grt_before_repair]
 
+# Margins over the global routes' estimate
+# In the lane's first routed run, the extracted layout read setup 7.3 ps
+# and hold 7.7 ps worse than the estimate at this stage (runs/lane_route).
+set grt_setup_margin_ps 15
+set grt_hold_margin_ps  [expr {$hold_margin_ps + 8}]
+
 # Repair on the routes' parasitics
 # The routes' wires are longer than the placement estimate, and the few
 # misses are local; the routes of changed nets are redone incrementally.
 set_dont_use $dont_use_cells
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $grt_setup_margin_ps
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $grt_hold_margin_ps
 set_dont_use $hold_delay_cells
 detailed_placement
 global_connect
