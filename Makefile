@@ -339,3 +339,4 @@ check-floorplan: $(LANE)/4_place.odb $(TOP)/4_place.odb
 # ============================================================================
 
 include mk/flat.mk
+include mk/scan.mk

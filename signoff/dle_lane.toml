@@ -78,3 +78,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Unread inputs, as the design specification (section 2.2) states
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["in_dir", "test_mode"]
+reason = "the interface carries them to every lane; the lane's logic reads neither (design specification 2.2): the top resolves direction, and the lane's reset comes synchronised"

@@ -144,8 +144,18 @@ module dle_ingress
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset. Registers power up in any state, and
+  // the synchronised reset reaches this unit a few cycles after the raw
+  // one, so gate-level runs from random states would fire them before it.
+  bit checks_on = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) checks_on <= 1'b1;
+  end
+
   // The credits keep the queue from overflowing
   a_queue_no_overflow : assert property (@(posedge core_clk)
-    !(core_rst_n && pin_valid && queue_full));
+    !(checks_on && core_rst_n && pin_valid && queue_full));
+`endif
 
 endmodule

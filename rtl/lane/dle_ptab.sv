@@ -373,9 +373,18 @@ module dle_ptab
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset. Registers power up in any state, and
+  // the synchronised reset reaches this unit a few cycles after the raw
+  // one, so gate-level runs from random states would fire them before it.
+  bit checks_on = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) checks_on <= 1'b1;
+  end
+
   // One operation per set in flight
   a_one_operation_per_set : assert property (@(posedge core_clk)
-    !(core_rst_n && (
+    !(checks_on && core_rst_n && (
         set_busy(read_stage.valid && decide_stage.valid,
                  read_stage.table_use && decide_stage.table_use,
                  read_stage.message.set, decide_stage.message.set)
@@ -385,5 +394,6 @@ module dle_ptab
      || set_busy(decide_stage.valid && write_stage.valid,
                  decide_stage.table_use && write_stage.table_use,
                  decide_stage.message.set, write_stage.message.set))));
+`endif
 
 endmodule

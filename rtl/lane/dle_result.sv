@@ -100,8 +100,18 @@ module dle_result
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset. Registers power up in any state, and
+  // the synchronised reset reaches this unit a few cycles after the raw
+  // one, so gate-level runs from random states would fire them before it.
+  bit checks_on = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) checks_on <= 1'b1;
+  end
+
   // The issue stage reserves room, so the queue never overflows
   a_result_no_overflow : assert property (@(posedge core_clk)
-    !(core_rst_n && (32'(count) + 32'(push_count) > RESULT_DEPTH)));
+    !(checks_on && core_rst_n && (32'(count) + 32'(push_count) > RESULT_DEPTH)));
+`endif
 
 endmodule

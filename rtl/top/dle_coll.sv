@@ -126,9 +126,19 @@ module dle_coll
   // Assertions
   // --------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset. Registers power up in any state, and
+  // the synchronised reset reaches this unit a few cycles after the raw
+  // one, so gate-level runs from random states would fire them before it.
+  bit checks_on = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) checks_on <= 1'b1;
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_queue_check
-    queue_overflow : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    queue_overflow : assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on)
                                       !(res_valid[lane] && count[lane] == COUNT_WIDTH'(DEPTH)));
   end
+`endif
 
 endmodule

@@ -366,9 +366,19 @@ module dle_dist
   // Assertions
   // --------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset. Registers power up in any state, and
+  // the synchronised reset reaches this unit a few cycles after the raw
+  // one, so gate-level runs from random states would fire them before it.
+  bit checks_on = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) checks_on <= 1'b1;
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_credit_check
-    credit_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    credit_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on)
                                     credit[lane] <= CREDIT_RESET);
   end
+`endif
 
 endmodule

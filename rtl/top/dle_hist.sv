@@ -274,10 +274,20 @@ module dle_hist
   // Assertions
   // --------------------------------------------------------------------------
 
-  slot_free : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+`ifndef SYNTHESIS
+  // Checks start at the first reset. Registers power up in any state, and
+  // the synchronised reset reaches this unit a few cycles after the raw
+  // one, so gate-level runs from random states would fire them before it.
+  bit checks_on = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) checks_on <= 1'b1;
+  end
+
+  slot_free : assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on)
                                (armed_banks & bank_busy) == '0);
 
-  window_word_read : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  window_word_read : assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on)
                                       (window_state != WINDOW_WRITE) || read_valid[window_address[1:0]]);
+`endif
 
 endmodule

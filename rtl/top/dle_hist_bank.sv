@@ -118,10 +118,20 @@ module dle_hist_bank
   // Assertions
   // --------------------------------------------------------------------------
 
-  one_operation : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+`ifndef SYNTHESIS
+  // Checks start at the first reset. Registers power up in any state, and
+  // the synchronised reset reaches this unit a few cycles after the raw
+  // one, so gate-level runs from random states would fire them before it.
+  bit checks_on = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) checks_on <= 1'b1;
+  end
+
+  one_operation : assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on)
                                    !(issue_valid && read_stage_valid));
 
-  init_alone : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  init_alone : assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on)
                                 !(init_write && (read_stage_valid || write_stage_valid)));
+`endif
 
 endmodule
