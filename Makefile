@@ -327,6 +327,12 @@ measure: $(LANE)/final.odb $(TOP)/final.odb
 	LEVEL=dle_lane BUILD_DIR=$(LANE) $(OPENROAD) -log $(LANE)/measure.log scripts/measure_final.tcl
 	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) $(OPENROAD) -log $(TOP)/measure.log scripts/measure_final.tcl
 
+# The specification's split of static IR drop (2% lane, 1% top), from the
+# drops that the two whole sign-off runs measured
+.PHONY: ir-split
+ir-split:
+	python3 scripts/check_ir_split.py
+
 # The placed lane and the placed top against their targets
 check-floorplan: $(LANE)/4_place.odb $(TOP)/4_place.odb
 	LEVEL=dle_lane BUILD_DIR=$(LANE) STAGE=4_place \

@@ -22,6 +22,10 @@ set_max_transition 60 -clock_path [get_clocks {core_clk apb_clk}]
 set_case_analysis 1 [get_ports scan_en]
 # Shift mode: the resets bypass their synchronisers
 set_case_analysis 1 [get_ports test_mode]
+# Shift mode: the tester holds both resets released for the whole shift,
+# so they neither launch nor cross in this mode
+set_case_analysis 1 [get_ports core_rst_n]
+set_case_analysis 1 [get_ports apb_rst_n]
 
 # ----------------------------------------------------------------------------
 # Variation and limits
@@ -70,9 +74,9 @@ set apb_outside  [at_mean_arrival apb_clk]
 set shift_budget 4000
 
 # Chain 20 is the apb_clk chain
-set apb_inputs   [get_ports {apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[20]}]
+set apb_inputs   [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[20]}]
 set apb_outputs  [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[20]}]
-set core_inputs  [get_ports {core_rst_n s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tuser* s_axis_tvalid
+set core_inputs  [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tuser* s_axis_tvalid
                              time_us* m_axis_tready scan_en test_mode}]
 set core_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid}]
 for {set chain 0} {$chain < 20} {incr chain} {

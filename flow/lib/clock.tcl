@@ -132,7 +132,9 @@ proc driving_register_pins {inst_name clock_pins} {
   return $found
 }
 
-# Location beside a macro pin, just outside the keep-out, facing the logic
+# Location beside a macro pin, just outside the keep-out of the macro edge
+# nearest the pin: the SRAMs' pins lie on a side edge, a lane's on its south
+# or north edge
 proc beside_macro_pin {inst_name pin_name halo} {
   set inst [[ord::get_db_block] findInst $inst_name]
   set macro_box [$inst getBBox]
@@ -140,12 +142,24 @@ proc beside_macro_pin {inst_name pin_name halo} {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set step [ord::microns_to_dbu [expr {$halo + 1.0}]]
-  if {[$macro_box xMax] - $pin_x < $pin_x - [$macro_box xMin]} {
+  set to_west  [expr {$pin_x - [$macro_box xMin]}]
+  set to_east  [expr {[$macro_box xMax] - $pin_x}]
+  set to_south [expr {$pin_y - [$macro_box yMin]}]
+  set to_north [expr {[$macro_box yMax] - $pin_y}]
+  set x $pin_x
+  set y $pin_y
+  if {min($to_south, $to_north) < min($to_west, $to_east)} {
+    if {$to_north < $to_south} {
+      set y [expr {[$macro_box yMax] + $step}]
+    } else {
+      set y [expr {[$macro_box yMin] - $step}]
+    }
+  } elseif {$to_east < $to_west} {
     set x [expr {[$macro_box xMax] + $step}]
   } else {
     set x [expr {[$macro_box xMin] - $step}]
   }
-  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $pin_y]]
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
 proc output_iterm {inst} {

@@ -33,10 +33,21 @@ set grt_hold_margin_ps  [expr {$hold_margin_ps + 8}]
 # misses are local; the routes of changed nets are redone incrementally.
 set_dont_use $dont_use_cells
 global_route -start_incremental
+# Slew again on the routes' wires: repaired to 65 ps on placement
+# estimates, 34 data pins of the first routed lane read 100 to 117 ps at
+# sign-off
+free_test_inputs
+repair_design -slew_margin $slew_margin_pct
+hold_test_inputs func
 repair_timing -setup -setup_margin $grt_setup_margin_ps
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $grt_hold_margin_ps
 set_dont_use $hold_delay_cells
+# Slew once more: hold cells at the input pins drove 10 data pins of the
+# second routed lane to 100 to 105 ps at sign-off
+free_test_inputs
+repair_design -slew_margin $slew_margin_pct
+hold_test_inputs func
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file [report_file 6_grt.congestion.rpt]
