@@ -15,3 +15,9 @@ dle_lane,5_cts run 3,0.0,0.0,0.5,,,6181.1,40520,0.631,de17aef
 dle_lane,6_grt run 1,-34.5,-299.2,-10.1,0,,6181.1,40520,0.631,de17aef
 dle_lane,6_grt run 2,-5.4,-11.5,-1.4,0,,6227.7,40976,0.636,de17aef
 dle_lane,7_route stopped after pass 2,,,,,1922,6227.7,40976,0.636,de17aef
+dle_lane,7_route run A,-7.3,-16.3,-3.0,0,0,6355.5,41381,0.649,5094e7c
+dle_lane,final run B,6.5,0.0,7.5,0,0,6604.3,43820,0.674,5094e7c
+dle_lane,5_cts run D,0.8,0.0,-2.3,,,6324.5,41074,0.645,9b2886f
+dle_lane,6_grt run D,6.2,0.0,9.5,0,,6674.3,44512,0.681,9b2886f
+dle_lane,7_route run D,7.9,0.0,7.5,,1,6674.3,44512,0.681,9b2886f
+dle_lane,final run D,2.2,0.0,7.5,,,6674.3,44512,0.681,9b2886f

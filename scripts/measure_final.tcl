@@ -63,16 +63,19 @@ proc data_pins_over {limit_ps} {
 }
 
 # Endpoints with hold slack below a margin, over both corners
+set path_limit 100000
+
 proc hold_endpoints_under {margin_ps} {
-  set count 0
-  foreach pin [concat [all_registers -data_pins] [get_pins -of_objects [all_outputs]]] {
-    set slack [get_property $pin slack_min]
-    if {$slack eq "" || $slack eq "INF"} continue
-    if {$slack < $margin_ps} {
-      incr count
-    }
+  global path_limit
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin_ps \
+                  -group_path_count $path_limit -endpoint_path_count 1] {
+    dict set endpoints [get_full_name [get_property $path endpoint]] 1
   }
-  return $count
+  if {[dict size $endpoints] >= $path_limit} {
+    error "hold endpoints reached the search limit of $path_limit"
+  }
+  return [dict size $endpoints]
 }
 
 set figures [placement_figures]

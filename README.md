@@ -10,58 +10,62 @@ buckets. It emits one 128-bit event per transaction and is programmed over
 APB3. The top level `dle_top` has an L outline and holds 28 SRAMs in all.
 
 The design is not signed off. The RTL, the reference model and the bench
-are complete and pass every run. The lane is placed, has its clock tree and
-is globally routed with no overflow; its detailed routing was stopped after
-two passes. The top is placed with its setup met at SS (ideal clocks).
-Routing of the top, GDS, the B0 ECO and the whole sign-off runs are not
-done. Every open item is in `signoff/pending` and in the last section below.
+are complete and pass every run. The lane `dle_lane` is routed to GDS: its
+whole sign-off run `dle_lane-a0` passes every check but two, which are
+open in `signoff/pending` (one router marker at an SRAM edge; four data
+pins at 104 to 110 ps against the 100 ps limit): its verdict is SIGNOFF
+OPEN, 25 checks passed. The top `dle_top` is
+built on the routed lane's views and reaches global routing in this
+commit's run; its detailed routing, GDS and sign-off run are open. Every
+open item is in `signoff/pending` and in the last section below.
 
-![dle_lane after its clock tree](doc/images/dle_lane_cts.png)
+![dle_lane routed](doc/images/dle_lane_routed.png)
 
 ## Targets and results
 
-The table below gives each target against the figure measured so far, with
-the commit and run that gave it. Timing rests on the SRAMs' typical-only
-view, so every timing figure is an estimate; the top's is at placement with
-ideal clocks. A dash means not measured yet.
+Each figure names its run. "Run D" is the lane's run of commit 9b2886f
+(`runs/lane_final.rst`); "sign-off" is the whole run `signoff run
+signoff/dle_lane.toml` on run D's layout, with this commit's configuration.
+Timing rests on the SRAMs' typical-only view, with 10% derate each way. A
+dash means not measured.
 
 | Target | Limit | dle_lane | dle_top | Run |
 |---|---|---|---|---|
-| Throughput, workload run | at least 0.4 messages/cycle | tested in the top | 0.4393 | bench `+test=workload`, commit 3d5d6fb |
-| Bench runs passing | 10 of 10 | 10 of 10 (tested in the top) | 10 of 10 | `signoff run --only bench`, commit 3d5d6fb |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | `signoff run --only mutants`, commit 3d5d6fb |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% | 99.4% / 99.3% | `signoff run --only coverage`, commit 3d5d6fb |
-| Cells at synthesis | ceiling 50,000 lane, 32,000 top | 32,354 | 24,734 | synthesis stage, commit 28be89a |
-| Cells after the last stage | | 40,976 (global route) | 32,693 (placement) | `runs/lane_route.rst` run 2, `runs/top_place.rst` run 4 |
-| Standard-cell utilisation | 53% at start | 53.0% at floorplan, 63.6% at global route | 10.8% placed | as above |
-| Setup slack at SS, 1.0 GHz | at least 0 | -5.4 ps (TNS -11.5 ps) after global route | +4.1 ps (TNS 0), ideal clocks | as above |
-| Hold slack, func, SS / FF | at least 0 (10 ps margin for B0) | +11.1 / -1.4 ps after global route | - | `runs/lane_route.rst` run 2 |
-| Clock-pin slew at SS | 60 ps | 36.6 ps | - | `runs/lane_cts.rst` run 3 |
-| Register clock insertion, least / mean / most | | 237.1 / 297.0 / 327.0 ps | - | `runs/lane_cts.rst` run 3 |
-| SRAM clock arrival before the driving registers' mean | 30 ps planned | 19.6 to 36.5 ps | - | `runs/lane_cts.rst` run 3 |
-| Hold-buffer area | 8% lane, 10% top | 3.8% (2,286 cells) at the clock tree | - | `runs/lane_cts.rst` run 3 |
-| Data-net transition | 100 ps (A0), 70 ps (B0) | repaired to 65 ps in func; `scan_en` unbuffered | 7,519 pins over 100 ps, nearly all on `scan_en` | `runs/top_place.rst` run 4 |
-| SLVT share of cells | at most 32% | 6.6% at global route | 9.8% placed | as above |
-| Routing overflow | none | 0 at global route | - | `runs/lane_route.rst` run 2 |
+| Throughput, workload run | at least 0.4 messages/cycle | tested in the top | 0.4393 | bench `+test=workload` |
+| Bench runs passing | 10 of 10 | 10 of 10 (tested in the top) | 10 of 10 | sign-off bench |
+| Gate-level runs (synthesised and final netlist) | all | 20 of 20 | - | lane sign-off gatesim |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | sign-off mutants |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% | 99.4% / 99.3% | sign-off coverage |
+| Cells at synthesis | ceiling 50,000 lane | 32,348 | 24,734 | sign-off size; top synthesis stage |
+| Placed cells, final | | 44,512 | - | run D final stage |
+| Standard-cell utilisation | 53% at start | 68.1% final (75.1% with macros) | - | run D; sign-off placement |
+| Setup slack, func, SS / TT / FF | at least 0 | +1.8 / +102.7 / +158.0 ps | - | lane sign-off slack |
+| Hold slack, func, SS / TT / FF | at least 0 | +23.5 / +14.2 / +7.5 ps | - | lane sign-off slack |
+| Setup / hold slack, shift, SS / FF | at least 0 | +5,651.8 ps / +23.5, +7.5 ps | - | lane sign-off slack |
+| Clock-pin slew at SS | 60 ps | 37.6 ps | - | lane sign-off clocks |
+| Register clock latency at SS / skew | | 273.6 ps / 83.5 ps | - | lane sign-off clocks |
+| SRAM clock arrival before the driving registers' mean | 30 ps planned | 19.6 to 32.5 ps at the tree | - | run D `5_cts.clock.rpt` |
+| Data-pin transition | 100 ps (A0) | 4 pins over, worst 110.1 ps (open) | - | lane sign-off electrical |
+| Data pins over 70 ps (B0, DR-9) | none in B0 | 377 | - | `scripts/measure_final.tcl` on run D |
+| Endpoints under B0's extra 5 ps of hold | none in B0 | 0 | - | `scripts/measure_final.tcl` on run D |
+| Hold-buffer share of cell area | 8% lane, 10% top | 7.81% (5,122 cells) | - | `scripts/measure_final.tcl` on run D |
+| SLVT share of cells | at most 32% | 6.3% | - | run D final stage |
+| Routing overflow / router markers | none | 0 / 1 (open) | - | run D; sign-off routing |
+| DRC (kit deck, judged rules) / LVS (metal trace) | clean | 0 / pass | - | lane sign-off drc, lvs |
+| Power, workload at 1.0 GHz | | 34.0 mW (26.0 mW SRAMs) | - | lane sign-off power |
+| Static IR drop | 3% per rail, split 2% lane, 1% top | 0.36% | - | lane sign-off ir; `make ir-split` |
 | Plain channels between lanes | at most 12 um | | 10.8 um | `runs/top_floorplan.rst` |
-| Static IR drop | 3% per rail, shared 2% lane, 1% top | - | - | no routed run |
+| Flat timing across the hierarchy | at least 0 | - | - | no routed top yet |
 
-The flow figures come from the flow of commit 28be89a on the RTL of commit
-5fc8d7e, which is unchanged since. The lane's die is 111.888 x 155.52 um.
-The top's L is a six-point die of 388.8 x 399.6 um with a notch of
-129.6 x 159.84 um at the north-east corner. The top's utilisation is low
-because the L is set by the lanes: the upper arm must hold a lane's
-155.52 um height in 40% of the die's height.
+The lane's die is 111.888 x 155.52 um. The top's L is a six-point die of
+388.8 x 399.6 um with a notch of 129.6 x 159.84 um at the north-east
+corner; its utilisation is low because the L is set by the lanes.
 
-The worst setup path of the placed lane is the hop loop's second cycle,
-from `g_context[1].u_walk.lane_select[25]` to `g_context[1].u_walk.offset[3]`
-(+40.4 ps at placement). After global route the misses are clock-gate
-enables and six address pins of `u_buf.g_buffer[0]`, the hop loop again.
-The worst path of the placed top is a scan hop of about 280 um into
-`u_dist.skid_beat[419]`; the worst functional path is `u_coll.count[1]` to
-`result_record[58]` (+55.5 ps).
-
-![dle_top placed](doc/images/dle_top_placed.png)
+In run D the lane routed with one marker left in 14.9 minutes on 8
+threads; the final database reads setup +2.2 ps and hold +7.5 ps at FF in
+the flow's own extraction. The scan flush test passes on the lane's final
+netlist (4 chains of 1,847 and 1,848 flops, 0 errors), and the four-state
+reset check finds no X or Z at its control outputs (`runs/lane_final.rst`).
 
 ## Walk contexts
 
@@ -77,26 +81,38 @@ skid and the event queue (about 4,200). Nothing was cut to meet an estimate.
 
 ## Open items
 
-- Detailed routing of the lane (stopped after two passes at 1,922
-  violations), routing of the top, GDS, hand-off views and every layout and
-  timing check of a whole sign-off run, at both levels.
-- `scan_en` drives about 7,450 scan-enable pins in each level on one net.
-  Repair runs in the functional mode, where the SDC holds it at 0, so it was
-  never buffered; shift-mode slew and timing have no figure yet.
-- Setup after the lane's global route misses by 5.4 ps and hold at FF by
-  1.4 ps. The clock gates take their clock about 100 ps before their
-  registers and their enables limit setup.
+- `dle_lane:routing`: one Metal Spacing marker on M2 between
+  `u_buf.g_buffer[1]` and `net13140`. The ECO stage's reroute of that net
+  stopped with DRT-1231 on an untouched scan-enable pin; the stage
+  therefore reroutes only nets of cells it adds.
+- `dle_lane:electrical`: four data pins at 104 to 110 ps, behind hold
+  buffers at the input pins. A second slew repair at global route took 10
+  such pins to 4; an ECO step for slew is not written yet. Changing the
+  lane changes its views and so restarts the top.
+- The top: detailed routing, ECO, GDS and its whole sign-off run. At its
+  clock tree the top misses setup by 34.0 ps on `core_ready` to the apb_clk
+  synchroniser of `u_regs` (a one-period bound on a crossing) and hold by
+  up to 15.7 ps; global route's hold repair on the lane-to-top paths into
+  `u_coll` was still running when this commit was made.
+- Flat timing (`make flat-timing`) and the top's scan flush and
+  four-state check (`make scan-flush-top x-check-top`, 33 minutes in
+  Icarus) need the top's final netlist.
 - The specification's locked limits allow 3% of static IR drop at each
-  level, but the drops of the two levels add. The plan's split (2% lane, 1%
-  top) is held by no check yet (`ir_split` in `signoff/pending`).
+  level, but the drops of the two levels add. `make ir-split` holds each
+  level to the plan's share (2% lane, 1% top); the lane reads 0.36%, the
+  top has no figure.
+- The lane's hold-buffer share is 7.81%, near its 8% limit: global route
+  repairs hold with 13 ps of margin, since the extracted layout read hold
+  7.7 ps worse than global route's estimate.
 - The lane's two mutant survivors only add stalls to the pending table
-  (`scrub_go` and `write_stage.table_use` stuck at 1), which no case of fixed
-  outcome shows; the top's survivor is bit 20 of a 32-bit counter.
-- The scan flush test, the four-state reset simulation and flat timing
-  across the hierarchy are not written yet. Every bench run is on the RTL;
-  gate-level simulation needs the final netlists.
+  (`scrub_go` and `write_stage.table_use` stuck at 1), which no case of
+  fixed outcome shows; the top's survivor is bit 20 of a 32-bit counter.
+- Flat timing counts port budgets from the mean arrival of all core_clk
+  registers, the lanes' included; the top's sign-off counts only its own.
+  Only paths that start or end at top ports differ.
 - `mix64` is written once in each level's package; a shared package would
   keep the two from drifting.
+- RTL freeze is not declared: the top's run may still call for RTL changes.
 
 ## Repository
 
@@ -119,7 +135,11 @@ skid and the event queue (about 4,200). Nothing was cut to meet an estimate.
 | `bash .ci/run` | The CI checks: model tests, case files, function sign-off of both levels, flow through placement, early sign-off |
 | `python3 -m pytest model` | The model's unit tests |
 | `python3 model/gen_cases.py` | Regenerates the case files |
-| `make` | Builds both levels through the stages that the flow has |
+| `make` | Builds both levels to GDS and runs both whole sign-off runs |
+| `make lane-final`, `make top-final` | One level to its final database and GDS |
+| `make scan-flush x-check scan-break` | Gate-level scan flush test, four-state reset check, and the flush test on a cut chain |
+| `make flat-timing` | Flat timing of the top with its four lanes, SS and FF, both modes |
+| `make measure`, `make ir-split` | Own figures of each final layout; the IR drop split |
 | `signoff run signoff/dle_top.toml` | The whole sign-off of the top |
 
 The tools are those of the machine: Yosys with `read_slang`, OpenROAD,
