@@ -14,15 +14,24 @@ that answers it. No finding eases a requirement. The state column gives
 what has been run so far: "passes" means that every bench run named there
 passes on the RTL (all ten runs, Verilator, core period 1.0 ns); "partly"
 means that only part of the answer has run; "open" means that nothing has
-run yet, because the flow reaches placement only.
+run yet.
 
-DR-6 has its reset runs passing; gate simulation from random starts has not
-run. DR-11 has the L as a six-point die in the top's floorplan; the hand-off
-DEF and LEF are not built yet. DR-10 and DR-15 have the lane's clock tree built with each SRAM clock pin on
-its own leaf buffer, 19.6 to 36.5 ps before its driving registers, at
-36.6 ps of clock-pin slew; the top's tree is not built. DR-13 stays open
-because the specification's
-locked limits allow 3% of drop at each level (see the open items).
+DR-6: the reset runs pass, and the lane's gate-level runs pass from three
+random starts and from all ones, on its synthesised and final netlists
+inside the top's bench (whole sign-off run of ``dle_lane-a0``, 20 of 20);
+the top's own gate-level runs need its final netlist. DR-9: on the lane's
+final layout, 377 data pins exceed B0's 70 ps and no endpoint has less
+than B0's extra 5 ps of hold (``scripts/measure_final.tcl``, run D of
+``runs/lane_final.rst``), so the A0 repair target of 65 ps does not yet
+cover B0's slew limit after routing; the top has no figure. DR-10 and
+DR-15: the lane's SRAM clock pins arrive 19.6 to 32.5 ps before their
+driving registers at 36.4 to 37.7 ps of slew (run D's tree). At the top's
+tree (this commit's run, not routed) three of the four histogram SRAMs
+arrive 6.6 to 11.6 ps after their registers' mean and one 16.0 ps before:
+no tap within 80 um comes early enough. DR-11: the L stands as a six-point
+die in the top's floorplan; the hand-off DEF and LEF need the top's final
+database. DR-13: the lane's static drop is 0.36% (share 2%); the top has no
+figure, and the locked limits allow 3% at each level (see the open items).
 
 1. First review
 ===============
@@ -53,7 +62,7 @@ DR-7   A reset of one domain desynchronises         high      Both handshake end
                                                               the core is in reset
 DR-8   Root-name floods starve the scrubber         medium    One table cycle in 8 reserved for it            bench run ``timeouts`` (root-name   passes
                                                                                                               flood)
-DR-9   B0 does not fit in 3% of cells               high      A0's repair targets cover B0                    A0 run's counts of nets over 70 ps  open
+DR-9   B0 does not fit in 3% of cells               high      A0's repair targets cover B0                    A0 run's counts of nets over 70 ps  partly
                                                                                                               and endpoints under B0 hold
 DR-10  A 25 fF SRAM clock pin breaks 60 ps; SRAM    high      Own leaf buffer per SRAM clock pin; planned     clock transition at SRAM pins;      partly
        inputs need 50 ps hold                                 arrival (section 4.2 of the specification)      hold-buffer area share
@@ -74,7 +83,7 @@ DR-12  A response handed to the idle context        high      Messages reach the
        reaches the pending table before its                   arrival order; a finished walk waits in its     response right behind its query
        query, which is then reported as a timeout             slot; the table's issue stage never reorders    while the other context walks a
                                                                                                               long name)
-DR-13  Lane and top can each use 3% of IR drop,     medium    Split of 1% (top) and 2% (lane), held by each   sign-off ``ir`` of both levels      open
+DR-13  Lane and top can each use 3% of IR drop,     medium    Split of 1% (top) and 2% (lane), held by each   sign-off ``ir`` of both levels      partly
        and the drops add                                      level's configuration; lanes' power loaded
                                                               into the top's analysis
 DR-14  Unanswered queries fill the table when       medium    Envelope counts answered share x round trip     interface 3.8; bench run            passes
