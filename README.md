@@ -15,8 +15,9 @@ whole sign-off run `dle_lane-a0` passes every check but two, which are
 open in `signoff/pending` (one router marker at an SRAM edge; four data
 pins at 104 to 110 ps against the 100 ps limit): its verdict is SIGNOFF
 OPEN, 25 checks passed. The top `dle_top` is
-built on the routed lane's views and reaches global routing in this
-commit's run; its detailed routing, GDS and sign-off run are open. Every
+built on the routed lane's views and reaches global route with setup
+missed by 106.4 ps (`runs/top_route.rst`); its detailed routing, GDS and
+sign-off run are open. Every
 open item is in `signoff/pending` and in the last section below.
 
 ![dle_lane routed](doc/images/dle_lane_routed.png)
@@ -24,7 +25,8 @@ open item is in `signoff/pending` and in the last section below.
 ## Targets and results
 
 Each figure names its run. "Run D" is the lane's run of commit 9b2886f
-(`runs/lane_final.rst`); "sign-off" is the whole run `signoff run
+(`runs/lane_final.rst`); the top's figures come from its run of the same
+flow on run D's views (`runs/top_route.rst`); "sign-off" is the whole run `signoff run
 signoff/dle_lane.toml` on run D's layout, with this commit's configuration.
 Timing rests on the SRAMs' typical-only view, with 10% derate each way. A
 dash means not measured.
@@ -36,21 +38,21 @@ dash means not measured.
 | Gate-level runs (synthesised and final netlist) | all | 20 of 20 | - | lane sign-off gatesim |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | sign-off mutants |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | 99.4% / 99.3% | sign-off coverage |
-| Cells at synthesis | ceiling 50,000 lane | 32,348 | 24,734 | sign-off size; top synthesis stage |
-| Placed cells, final | | 44,512 | - | run D final stage |
-| Standard-cell utilisation | 53% at start | 68.1% final (75.1% with macros) | - | run D; sign-off placement |
-| Setup slack, func, SS / TT / FF | at least 0 | +1.8 / +102.7 / +158.0 ps | - | lane sign-off slack |
-| Hold slack, func, SS / TT / FF | at least 0 | +23.5 / +14.2 / +7.5 ps | - | lane sign-off slack |
+| Cells at synthesis | ceiling 50,000 lane, 32,000 top | 32,348 | 24,734 | sign-off size; top synthesis stage |
+| Placed cells, last stage | | 44,512 (final) | 43,591 (global route) | run D; `runs/top_route.rst` |
+| Standard-cell utilisation | 53% at start | 68.1% final (75.1% with macros) | 13.7% at global route | run D, sign-off placement; `runs/top_route.rst` |
+| Setup slack, func, SS / TT / FF | at least 0 | +1.8 / +102.7 / +158.0 ps | -106.4 ps at SS, global route | lane sign-off slack; `runs/top_route.rst` |
+| Hold slack, func, SS / TT / FF | at least 0 | +23.5 / +14.2 / +7.5 ps | -0.4 ps SS, -2.4 ps FF, global route | lane sign-off slack; `runs/top_route.rst` |
 | Setup / hold slack, shift, SS / FF | at least 0 | +5,651.8 ps / +23.5, +7.5 ps | - | lane sign-off slack |
-| Clock-pin slew at SS | 60 ps | 37.6 ps | - | lane sign-off clocks |
+| Clock-pin slew at SS | 60 ps | 37.6 ps | 49.3 ps at the tree | lane sign-off clocks; `runs/top_route.rst` |
 | Register clock latency at SS / skew | | 273.6 ps / 83.5 ps | - | lane sign-off clocks |
-| SRAM clock arrival before the driving registers' mean | 30 ps planned | 19.6 to 32.5 ps at the tree | - | run D `5_cts.clock.rpt` |
+| SRAM clock arrival before the driving registers' mean | 30 ps planned | 19.6 to 32.5 ps at the tree | -11.6 to +16.0 ps at the tree | run D `5_cts.clock.rpt`; `runs/top_route.rst` |
 | Data-pin transition | 100 ps (A0) | 4 pins over, worst 110.1 ps (open) | - | lane sign-off electrical |
 | Data pins over 70 ps (B0, DR-9) | none in B0 | 377 | - | `scripts/measure_final.tcl` on run D |
 | Endpoints under B0's extra 5 ps of hold | none in B0 | 0 | - | `scripts/measure_final.tcl` on run D |
-| Hold-buffer share of cell area | 8% lane, 10% top | 7.81% (5,122 cells) | - | `scripts/measure_final.tcl` on run D |
-| SLVT share of cells | at most 32% | 6.3% | - | run D final stage |
-| Routing overflow / router markers | none | 0 / 1 (open) | - | run D; sign-off routing |
+| Hold-buffer share of cell area | 8% lane, 10% top | 7.81% (5,122 cells) | 6.9% at the tree, 2,627 more cells at global route | `scripts/measure_final.tcl` on run D; `runs/top_route.rst` |
+| SLVT share of cells | at most 32% | 6.3% | 8.4% at global route | run D; `runs/top_route.rst` |
+| Routing overflow / router markers | none | 0 / 1 (open) | 0 / not routed | run D, sign-off routing; `runs/top_route.rst` |
 | DRC (kit deck, judged rules) / LVS (metal trace) | clean | 0 / pass | - | lane sign-off drc, lvs |
 | Power, workload at 1.0 GHz | | 34.0 mW (26.0 mW SRAMs) | - | lane sign-off power |
 | Static IR drop | 3% per rail, split 2% lane, 1% top | 0.36% | - | lane sign-off ir; `make ir-split` |
@@ -89,11 +91,23 @@ skid and the event queue (about 4,200). Nothing was cut to meet an estimate.
   buffers at the input pins. A second slew repair at global route took 10
   such pins to 4; an ECO step for slew is not written yet. Changing the
   lane changes its views and so restarts the top.
-- The top: detailed routing, ECO, GDS and its whole sign-off run. At its
-  clock tree the top misses setup by 34.0 ps on `core_ready` to the apb_clk
-  synchroniser of `u_regs` (a one-period bound on a crossing) and hold by
-  up to 15.7 ps; global route's hold repair on the lane-to-top paths into
-  `u_coll` was still running when this commit was made.
+- The top reaches global route (`runs/top_route.rst`): setup -106.4 ps,
+  TNS -312.6 ps, hold -2.4 ps at FF, no overflow; detailed routing refused
+  at its -20 ps floor. The worst endpoints are scan hops into SI pins: the
+  kit's SDFH Liberty checks SI without a condition on SE, so the func mode
+  times the top's long chain hops at 1 GHz. Then the core_ready crossing
+  bound (one core_clk period) and `u_evt.count`. The worst hop runs from
+  `m_axis_tdata[53]` at the south edge to `u_dist.skid_beat[414]` through
+  about 40 repeaters: the top's chains need stitching that keeps hops short
+  across the L and around the lanes.
+- Lane clock leaves at the top are hung by the registers that drive each
+  lane; the collector's registers that the lane drives sit about 120 ps
+  later, so global route's hold repair added 2,627 buffers on lane-to-top
+  paths. The target should weigh both sides of the lane's ports.
+- Three of the top's four histogram SRAMs are clocked 6.6 to 11.6 ps after
+  their registers' mean, against 30 ps before as planned (DR-10, DR-15).
+- A trial of the top's detailed routing stopped in pin access on
+  `cfg_sample_mask[0]` of `u_lane0` and `u_lane2` (DRT-0073).
 - Flat timing (`make flat-timing`) and the top's scan flush and
   four-state check (`make scan-flush-top x-check-top`, 33 minutes in
   Icarus) need the top's final netlist.
@@ -119,11 +133,13 @@ skid and the event queue (about 4,200). Nothing was cut to meet an estimate.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL: `top/`, `lane/`, `common/` (synchronisers and SRAM wrappers) |
-| `tb/` | The self-checking bench of `dle_top` and the SRAM simulation models |
+| `tb/` | The self-checking bench of `dle_top`, the SRAM simulation models, and the gate-level scan flush and four-state reset benches (`tb/scan/`) |
 | `model/` | The Python reference model, its unit tests and the case generator |
 | `tests/cases/` | Case files written by the generator |
 | `constraints/` | SDC of each level and mode |
-| `flow/` | The Tcl flow library and the per-level setup, floorplan, clock and ECO files |
+| `flow/` | The Tcl flow library, the stages (placement to ECO, final and GDS) and the per-level setup, floorplan and clock files |
+| `mk/` | Make rules of the scan flush test, the four-state reset check and flat timing |
+| `scripts/` | Own checks: floorplan, final measurements, IR split, flat timing, scan netlists and chain tracing |
 | `signoff/` | Sign-off configurations, the specification's locked limits, open items |
 | `doc/` | Specification, interface, review table, test plan, integration notes |
 | `runs/` | Table and records of the runs |
