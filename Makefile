@@ -275,8 +275,20 @@ $(TOP)/7_route.odb: $(TOP)/7_route.inputs
 	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -log $(TOP)/7_route.log flow/stages/detail_route.tcl
 
-# Final database, netlist, parasitics and figures
-TOP_FINAL_SOURCE ?= 7_route
+# Timing ECO on the routed database, with its extracted parasitics
+.PHONY: top-eco
+top-eco: $(TOP)/7_eco.odb
+
+$(TOP)/7_eco.inputs: $(TOP)/7_route.odb FORCE
+	@$(INPUTS) $@ $(TOP)/7_route.odb $(TOP)/7_route.spef $(TOP_LANE_CLOCK) $(LANE_VIEWS) $(FLOW_LIB) \
+	  $(TOP_SETUP) $(TOP_CLOCK) flow/stages/eco.tcl $(TOP_SDC)
+
+$(TOP)/7_eco.odb: $(TOP)/7_eco.inputs
+	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) \
+	  $(OPENROAD) -log $(TOP)/7_eco.log flow/stages/eco.tcl
+
+# Final database, netlist, parasitics and figures, from the ECO
+TOP_FINAL_SOURCE ?= 7_eco
 
 $(TOP)/final.inputs: $(TOP)/$(TOP_FINAL_SOURCE).odb FORCE
 	@$(INPUTS) $@ $(TOP)/$(TOP_FINAL_SOURCE).odb $(TOP_LANE_CLOCK) $(LANE_VIEWS) $(FLOW_LIB) \

@@ -14,7 +14,9 @@ set clock_slew_ps     60
 set clock_repair_slew_ps 50
 set clock_leaf_buffer    BUFx4_ASAP7_75t_L
 
-# SRAM clock leaves (specification section 4.2), as in the lane
+# SRAM clock leaves (specification section 4.2), as in the lane, with a
+# wider reach: within 80 um of the banks' pins no tap came early enough, and
+# three of the four arrived after their registers (run of commit 1287ed9).
 set sram_leaves [dict create \
   lead_ps        30 \
   tolerance_ps   5 \
@@ -24,7 +26,7 @@ set sram_leaves [dict create \
   leaf_prefix    sram_clock_leaf \
   halo_um        $macro_halo \
   ps_per_um      0.1 \
-  reach_um       80]
+  reach_um       120]
 
 # Lane clock leaves
 # A lane's registers take its clock its own insertion delay after the

@@ -29,7 +29,8 @@ set lanes [lsort -dictionary [list u_lane0 u_lane1 u_lane2 u_lane3]]
 lassign [macro_size u_lane0] lane_width lane_height
 lassign [macro_size [lindex [macros_of_master fakeram7_256x256] 0]] bank_width bank_height
 
-set arm_width  [expr {$core_margin + $west_column_width + 2 * $lane_width + $lane_channel + $core_margin}]
+set arm_width  [expr {[snap_up [expr {$core_margin + $west_column_width}] $lane_grid_x] \
+  + 2 * $lane_width + [snap_up $lane_channel $lane_grid_x] + $core_margin}]
 set die_width  [snap_up [expr {$arm_width / (1 - $notch_width_share)}] [expr {3 * $macro_grid_y}]]
 set die_height [snap_up [expr {($lane_height + 2 * $core_margin) / $notch_height_share}] [expr {5 * $macro_grid_y}]]
 set notch_x    [expr {$die_width * (1 - $notch_width_share)}]
@@ -53,8 +54,8 @@ puts [format "floorplan: L of %.3f x %.3f um, notch %.3f x %.3f um" \
 # Lanes
 # Upper arm: u_lane0 and u_lane1 with their pin edge south. Bottom band:
 # u_lane2 and u_lane3 mirrored, pin edge north, facing the spine.
-set lane_x0 [expr {$core_margin + $west_column_width}]
-set lane_x1 [expr {$lane_x0 + $lane_width + $lane_channel}]
+set lane_x0 [snap_up [expr {$core_margin + $west_column_width}] $lane_grid_x]
+set lane_x1 [snap_up [expr {$lane_x0 + $lane_width + $lane_channel}] $lane_grid_x]
 set upper_y [expr {$die_height - $core_margin - $lane_height}]
 place_macro_at u_lane0 $lane_x0 [snap_down $upper_y $macro_grid_y] R0
 place_macro_at u_lane1 $lane_x1 [snap_down $upper_y $macro_grid_y] R0

@@ -20,23 +20,37 @@ set lane_channel        10.8
 set bank_channel        24.0
 set macro_halo          2.0
 set tap_distance        25
+# Lane origins in x on a common multiple of the site (0.054 um) and the M5
+# pitch (0.048 um): the lane's pins on M5 then lie on the top's M5 tracks.
+# At 22.68 um they sat half a pitch off, and the router found no access
+# point for a pin of two lanes (DRT-0073).
+set lane_grid_x         0.432
 
 # Pins
 set west_pin_layer      M4
+# The clock pin stands between the stream's data and its user bits, level
+# with the spine, so that the wire from the pin to the tree's root is short:
+# from the edge's north end it took 252 ps of buffers (run of commit 1287ed9).
 set west_pin_groups {
-  stream   {s_axis_*}
+  stream   {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid s_axis_tready}
   clock    {core_clk core_rst_n}
+  user     {s_axis_tuser*}
   time     {time_us*}
 }
 set south_pin_layer     M5
 # Scan chains 0 to 15 are the lanes', four a lane; 16 to 20 are the top's.
-# The west lanes' chains and the top's leave under the west column, the east
-# lanes' under the lane channel.
+# The west lanes' chains leave under the west column, the east lanes' under
+# the lane channel. A top chain runs north to south through its strip and
+# ends at the strip's south end, so its pins lie there: chains 16 and 17
+# (the west column and the spine's west part) under the west column; 18, 19
+# and 20 (the logic between the east lane and the banks, and the APB
+# registers) beside the events. Under the west column, the last hops of 18
+# and 19 took up to 530 um round the lanes (run of commit 1287ed9).
 set west_scan_pin_groups {
   scan_west {scan_en test_mode {scan_in\[[0-3]\]} {scan_in\[[89]\]} {scan_in\[1[01]\]}
-             {scan_in\[1[6-9]\]} {scan_in\[20\]}
+             {scan_in\[1[67]\]}
              {scan_out\[[0-3]\]} {scan_out\[[89]\]} {scan_out\[1[01]\]}
-             {scan_out\[1[6-9]\]} {scan_out\[20\]}}
+             {scan_out\[1[67]\]}}
 }
 set channel_scan_pin_groups {
   scan_east {{scan_in\[[4-7]\]} {scan_in\[1[2-5]\]} {scan_out\[[4-7]\]} {scan_out\[1[2-5]\]}}
@@ -44,6 +58,7 @@ set channel_scan_pin_groups {
 set south_logic_pin_groups {
   apb      {apb_*}
   events   {m_axis_*}
+  scan     {{scan_in\[1[89]\]} {scan_in\[20\]} {scan_out\[1[89]\]} {scan_out\[20\]}}
 }
 
 # Grid and routing

@@ -169,7 +169,11 @@ proc vertical_strips {insts count} {
 # is also a functional path, stays short; the long hop to it is a shift path.
 proc nearest_flop {insts port} {
   set pin [[ord::get_db_block] findBTerm $port]
-  lassign [$pin getFirstPinLocation] port_x port_y
+  # getFirstPinLocation gives a found flag before the two coordinates
+  lassign [$pin getFirstPinLocation] found port_x port_y
+  if {!$found} {
+    error "port $port has no placed pin"
+  }
   set best ""
   set best_distance 0
   foreach inst $insts {
