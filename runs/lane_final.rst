@@ -11,51 +11,75 @@ Run record: dle_lane to GDS
 ===========
 
 ``make lane-final`` on 8 threads, from an empty stage chain, on the flow
-of commit 9b2886f: placement, clock tree, global route with repair,
-detailed route with fill, the timing ECO stage (``flow/stages/eco.tcl``),
-the final stage (database, DEF, netlist, SPEF, figures) and GDS. Three
-earlier runs of the same day (runs A to C below) led to the settings of
-this one (run D). Timing in the flow is at SS and FF with the OCV derates
-and uncertainty of the SDC; after routing it reads the extracted SPEF.
+of commit 7928942 (run E): placement, clock tree, global route with
+repair, detailed route with fill, the timing ECO stage
+(``flow/stages/eco.tcl``), the final stage (database, DEF, netlist, SPEF,
+figures) and GDS. Run E differs from run D (commit 9b2886f, kept below) in
+two points: each chain now ends on the flop nearest its ``scan_out`` pin
+(``nearest_flop`` had read the pin's found flag as its x), and the ECO
+stage swaps the drivers of pins within 8 ps of the 100 ps slew limit to
+SLVT. Timing in the flow is at SS and FF with the OCV derates and
+uncertainty of the SDC; after routing it reads the extracted SPEF.
 
-2. Stages of run D
+The ECO stage of run E ran with a draft of the stage whose only
+difference from commit 7928942 lies in the branch that routes again, which
+run E did not take. The stage was run again on commit 7928942; the lane's
+abstract, its three timing views and ``final.clock`` came out identical
+(same SHA-256).
+
+2. Stages of run E
 ==================
 
 =====================================  =========  =========  =========  =========
 Figure                                 5_cts      6_grt      7_route    final
 =====================================  =========  =========  =========  =========
-Cells                                  41,074     44,512     44,512     44,512
-Cell area (um2)                        6,324.5    6,674.3    6,674.3    6,674.3
-Standard-cell utilisation              0.645      0.681      0.681      0.681
+Cells                                  40,955     44,590     44,590     44,590
+Cell area (um2)                        6,313.7    6,683.0    6,683.0    6,683.0
+Standard-cell utilisation              0.644      0.682      0.682      0.682
 SLVT share of cells                    0.066      0.063      0.063      0.063
-Worst setup, func, SS (ps)             +0.8       +6.2       +7.9       +2.2
-Worst hold, func, SS (ps)              +9.9       +23.3      +23.5      +23.5
-Worst hold, func, FF (ps)              -2.3       +9.5       +7.5       +7.5
-Worst hold, shift, SS / FF (ps)        +20.0 / +5.0  --      --         +30.9 / +11.4
-Router violations                      --         --         1          --
-Stage time (s)                         166.0      394.3      895.2      65.0
+Worst setup, func, SS (ps)             -0.9       +10.2      +10.2      +10.2
+Worst hold, func, SS (ps)              +9.9       +25.7      +23.0      +24.0
+Worst hold, func, FF (ps)              -2.2       +8.8       +8.8       +8.8
+Worst hold, shift, SS / FF (ps)        +20.2 / +5.2  --      --         +31.5 / +10.2
+Router violations                      --         --         0          --
+Stage time (s)                         156.1      405.0      810.3      66.6
 =====================================  =========  =========  =========  =========
 
-The final figures come from the final stage, on the ECO stage's database
-and its own extraction; the route stage's column comes from the extraction
-of the database in memory after routing. Global route left no overflow.
-The ECO stage found no setup or hold miss and changed nothing (0 SLVT
-swaps, 0 delay cells); its figure "drc 0" means only that it routed
-nothing. The router's one remaining marker stands in the final layout::
+Global route left no overflow; detailed routing ended with no marker in
+10.3 minutes. The ECO stage found no setup or hold miss, swapped 11 slew
+drivers to SLVT, and routed nothing; two drivers near the limit
+(``wire13233``, ``wire13192``) were SLVT already. The final stage measured
+clock insertion 237.1 / 294.1 / 322.0 ps (least / mean / most) and skew
+84.8 ps at SS; the top hangs each lane's clock pin by the mean.
 
-    violation type: Metal Spacing
-        srcs: inst:u_buf.g_buffer\[1\].u_buffer.u_macro net:net13140
-        bbox = (77.5310, 35.5500) - (77.5440, 35.5680) on Layer M2
+``scripts/measure_final.tcl`` on the final database: hold cells 5,189,
+528.1 um2, 7.90% of cell area (limit 8%); 484 data pins over 70 ps (worst
+98.6 ps; B0, DR-9); no endpoint under B0's extra 5 ps of hold.
 
-Clock tree, at SS, after repair (``5_cts.clock.rpt``): 7,389 registers,
-insertion 241.9 / 300.7 / 328.1 ps (least / mean / most), skew 86.2 ps,
-worst clock-pin slew 36.4 ps, none over 60 ps. The final stage measured
-insertion 239.7 / 295.7 / 327.6 ps on the extracted layout; the top hangs
-each lane's clock pin by the mean. Hold cells at the tree: 2,380, 3.8% of
-cell area (limit 8%).
+Whole sign-off run ``dle_lane-a0`` on run E, with the pending rows of run
+D: SIGNOFF FAIL, 26 passed; routing and electrical failed only because
+nothing failed under their pending rows any more (one rule each: "remove
+the row"). The rows were removed and the run repeated (section 5).
 
 3. Earlier runs of the day
 ==========================
+
+Run D (commit 9b2886f): 44,512 cells, setup +2.2 ps at SS and hold +7.5
+ps at FF in the final stage; one Metal Spacing marker on M2 at
+``u_buf.g_buffer[1]`` (``net13140``); four data pins at 104 to 110 ps at
+sign-off, all behind HB4 delay cells with about 5 fF of wire.
+
+The ECO stage's routing branch was tried twice on a copy of run D's routed
+database, outside make, on 4 threads. Routing only the touched nets (the
+marker's net) stopped both times in the router's first pass with DRT-1231
+on ``g_context[0].u_hash.previous_hash[63]``'s SE pin, about 110 um from
+that net; the error ends the session. With every signal wire destroyed and
+a new global route (commit 7928942), the stage routed in 30.4 minutes and
+left one marker of the same kind at the same SRAM edge, on another net
+(Metal Spacing on M2 at x = 77.531 um, ``net13223``); hold at FF fell from
++7.5 to +2.2 ps and setup read +8.5 ps. The marker sits where
+``u_buf.g_buffer[1]``'s edge meets M2; run E, placed anew, has none there.
+
 
 Run A (the flow of commit 5094e7c without its global-route margins and
 its clean-up of ``scan_out``): routed with 0
@@ -80,11 +104,11 @@ its timing repair. Run C: 10 pins over (worst 104.7 ps), all behind hold
 cells at the input pins; global route then repaired slew once more after
 hold repair (commit 9b2886f).
 
-4. Own checks on run D's final database
+4. Own checks on run E's final database
 ========================================
 
-``make scan-flush-lane x-check-lane scan-break``, on run C's final
-database (same scan stitching as run D; not rerun on D):
+``make scan-flush-lane x-check-lane scan-break`` on run E's final
+database::
 
     chain 0: 1847 flops, parity 1, 3697 bits compared, 0 errors
     chain 1: 1847 flops, parity 1, 3697 bits compared, 0 errors
@@ -94,6 +118,31 @@ database (same scan stitching as run D; not rerun on D):
     x check: lane_ready 258 cycles after release
     X CHECK PASS: 1530 port checks, no X or Z
 
-The break test cut one scan input on chain 1, which then failed, and the
-other three chains passed. The top's flush (21 chains, 33 minutes in
-Icarus on the placed databases) was not run on routed databases.
+The break test cut one scan input on chain 1, which then failed with 3,697
+errors, and the other three chains passed.
+
+5. Whole sign-off run after the pending rows were removed
+=========================================================
+
+``signoff run signoff/dle_lane.toml -j 4 --record`` on run E's layout, at
+commit 7928942 with the lane's two pending rows removed::
+
+    SIGNOFF PASS dle_lane-a0: 27 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+
+Figures of that run (``report.json``), func mode:
+
+=====================================  =========  =========  =========
+Figure                                 SS         TT         FF
+=====================================  =========  =========  =========
+Setup slack (ps)                       +10.2      +118.1     +171.2
+Hold slack (ps)                        +24.0      +14.3      +8.8
+=====================================  =========  =========  =========
+
+Shift mode: setup +5,676.3 ps at SS, hold as in func. Clock: latency
+272.0 ps, skew 80.6 ps, worst clock slew 38.7 ps. Power 34.04 mW on the
+workload at TT (SRAMs 25.97 mW). Static IR drop 0.50% on VDD (3.53 mV),
+0.40% on VSS. Wire length 305,058 um. Worst setup path at SS:
+``g_context[1].u_walk.lane_select[15]`` to a clock gate's ENA; worst hold
+at FF: ``g_context[1].u_walk.fail_slot[0]`` to
+``u_buf.g_buffer[1].u_buffer.u_macro/addr_in[4]``.
