@@ -148,9 +148,11 @@ $(LANE)/7_route.odb: $(LANE)/7_route.inputs
 .PHONY: lane-eco
 lane-eco: $(LANE)/7_eco.odb
 
+LANE_ECO_MARGINS := flow/dle_lane/eco_margins.tcl
+
 $(LANE)/7_eco.inputs: $(LANE)/7_route.odb FORCE
 	@$(INPUTS) $@ $(LANE)/7_route.odb $(LANE)/7_route.spef $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) \
-	  flow/stages/eco.tcl $(LANE_SDC)
+	  $(LANE_ECO_MARGINS) flow/stages/eco.tcl $(LANE_SDC)
 
 $(LANE)/7_eco.odb: $(LANE)/7_eco.inputs
 	LEVEL=dle_lane BUILD_DIR=$(LANE) \
@@ -276,19 +278,35 @@ $(TOP)/7_route.odb: $(TOP)/7_route.inputs
 	  $(OPENROAD) -log $(TOP)/7_route.log flow/stages/detail_route.tcl
 
 # Timing ECO on the routed database, with its extracted parasitics
+TOP_ECO_MARGINS := flow/dle_top/eco_margins.tcl
+
 .PHONY: top-eco
 top-eco: $(TOP)/7_eco.odb
 
 $(TOP)/7_eco.inputs: $(TOP)/7_route.odb FORCE
 	@$(INPUTS) $@ $(TOP)/7_route.odb $(TOP)/7_route.spef $(TOP_LANE_CLOCK) $(LANE_VIEWS) $(FLOW_LIB) \
-	  $(TOP_SETUP) $(TOP_CLOCK) flow/stages/eco.tcl $(TOP_SDC)
+	  $(TOP_SETUP) $(TOP_CLOCK) $(TOP_ECO_MARGINS) flow/stages/eco.tcl $(TOP_SDC)
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.inputs
 	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) \
 	  $(OPENROAD) -log $(TOP)/7_eco.log flow/stages/eco.tcl
 
-# Final database, netlist, parasitics and figures, from the ECO
-TOP_FINAL_SOURCE ?= 7_eco
+# A second ECO round on the first one's database: the first round's full
+# reroute can leave new hold misses of a few ps (top run of 7928942: -3.3 ps
+# at FF on a histogram SRAM's inputs)
+.PHONY: top-eco2
+top-eco2: $(TOP)/7_eco2.odb
+
+$(TOP)/7_eco2.inputs: $(TOP)/7_eco.odb FORCE
+	@$(INPUTS) $@ $(TOP)/7_eco.odb $(TOP)/7_eco.spef $(TOP_LANE_CLOCK) $(LANE_VIEWS) $(FLOW_LIB) \
+	  $(TOP_SETUP) $(TOP_CLOCK) $(TOP_ECO_MARGINS) flow/stages/eco.tcl $(TOP_SDC)
+
+$(TOP)/7_eco2.odb: $(TOP)/7_eco2.inputs
+	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) ECO_SOURCE=7_eco ECO_STAGE=7_eco2 \
+	  $(OPENROAD) -log $(TOP)/7_eco2.log flow/stages/eco.tcl
+
+# Final database, netlist, parasitics and figures, from the last ECO round
+TOP_FINAL_SOURCE ?= 7_eco2
 
 $(TOP)/final.inputs: $(TOP)/$(TOP_FINAL_SOURCE).odb FORCE
 	@$(INPUTS) $@ $(TOP)/$(TOP_FINAL_SOURCE).odb $(TOP_LANE_CLOCK) $(LANE_VIEWS) $(FLOW_LIB) \

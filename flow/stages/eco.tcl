@@ -20,6 +20,10 @@ source flow/lib/report.tcl
 source flow/lib/clock.tcl
 source flow/lib/route.tcl
 source flow/$level/clock.tcl
+# A level's own ECO margins, where it has any
+if {[file exists flow/$level/eco_margins.tcl]} {
+  source flow/$level/eco_margins.tcl
+}
 
 set eco_rounds         4
 set eco_paths          200
@@ -29,8 +33,16 @@ set eco_hold_cell      HB1xp67_ASAP7_75t_L
 set eco_slew_margin_ps 8
 set data_slew_limit_ps 100
 
+# A round reads a routed stage and writes its own: the first reads the
+# route stage, a second the first round's database, whose full reroute can
+# leave a few new hold misses.
+set source_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "7_route"}]
+set eco_stage    [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "7_eco"}]
+# Names of a round's new cells and nets begin with its tag: eco, eco2
+set eco_tag      [string range $eco_stage 2 end]
+
 # Routed database with its extracted parasitics at both corners
-restore_stage_corners 7_route $repair_corners
+restore_stage_corners $source_stage $repair_corners
 set_routing_resources $signal_layers $clock_layers
 
 proc timed_mode {mode} {
@@ -42,9 +54,9 @@ proc timed_mode {mode} {
 
 timed_mode func
 foreach corner $repair_corners {
-  read_spef -corner $corner $build_dir/7_route.spef
+  read_spef -corner $corner $build_dir/$source_stage.spef
 }
-set before [corner_timing_figures 7_eco_before]
+set before [corner_timing_figures ${eco_stage}_before]
 
 # SLVT twin of an LVT standard cell, or NULL
 proc slvt_twin {master} {
@@ -106,9 +118,18 @@ proc slew_violator_pins {limit_ps} {
   return [lsort -unique $pins]
 }
 
-# Driver instance of the net on a pin
+# Driver instance of the net on a pin or a port; NULL for an input port
 proc pin_net_driver {pin_name} {
-  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+  set pins [get_pins -quiet $pin_name]
+  if {[llength $pins]} {
+    set net [[sta::sta_to_db_pin $pins] getNet]
+  } else {
+    set bterm [[ord::get_db_block] findBTerm $pin_name]
+    if {$bterm eq "NULL"} {
+      error "eco: the slew report names $pin_name, neither a pin nor a port"
+    }
+    set net [$bterm getNet]
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return [$iterm getInst]
@@ -145,6 +166,104 @@ proc swap_slow_drivers {limit_ps} {
     incr swapped
   }
   return $swapped
+}
+
+# Repeaters for the pins that stay over a slew limit
+# A long routed wire, or a tree buffer far from its loads, leaves its far
+# loads over the limit; no footprint swap mends that. One repeater per net
+# goes two thirds of the way from the driver to the slow loads' centre and
+# takes those loads over. On a clock net the repeater is a clock buffer and
+# its net stays a clock net.
+set eco_repeater_share 0.67
+
+# Location of a load: its instance's, or a port's pin
+proc load_location {name} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins]} {
+    return [[[sta::sta_to_db_pin $pins] getInst] getLocation]
+  }
+  set bterm [[ord::get_db_block] findBTerm $name]
+  lassign [$bterm getFirstPinLocation] found x y
+  return [list $x $y]
+}
+
+# Move a load, pin or port, to another net
+proc move_load {name net} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins]} {
+    set iterm [sta::sta_to_db_pin $pins]
+    $iterm disconnect
+    $iterm connect $net
+  } else {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    $bterm disconnect
+    $bterm connect $net
+  }
+}
+
+# Net of a load, pin or port
+proc load_net {name} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins]} {
+    return [[sta::sta_to_db_pin $pins] getNet]
+  }
+  return [[[ord::get_db_block] findBTerm $name] getNet]
+}
+
+# Slow loads grouped by net; only loads, not driver pins, and only on nets
+# of the given kind (clock or data)
+proc slow_loads_by_net {limit_ps kind} {
+  set groups {}
+  foreach name [slew_violator_pins $limit_ps] {
+    set net [load_net $name]
+    if {$net eq "NULL"} continue
+    set is_clock [expr {[$net getSigType] eq "CLOCK"}]
+    if {$is_clock != ($kind eq "clock")} continue
+    set driver [pin_net_driver $name]
+    if {$driver eq "NULL"} continue
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] && [[sta::sta_to_db_pin $pins] getInst] eq $driver} continue
+    dict lappend groups [$net getName] $name
+  }
+  return $groups
+}
+
+proc insert_repeaters {groups cell_name first_index} {
+  global eco_repeater_share eco_tag
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell_name]
+  set index $first_index
+  set made {}
+  dict for {net_name loads} $groups {
+    set net [$block findNet $net_name]
+    set driver [pin_net_driver [lindex $loads 0]]
+    lassign [$driver getLocation] driver_x driver_y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [load_location $load] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $loads]}]
+    set centre_y [expr {$sum_y / [llength $loads]}]
+    set x [expr {round($driver_x + $eco_repeater_share * ($centre_x - $driver_x))}]
+    set y [expr {round($driver_y + $eco_repeater_share * ($centre_y - $driver_y))}]
+    set inst [odb::dbInst_create $block $master ${eco_tag}_repeater_$index]
+    set new_net [odb::dbNet_create $block ${eco_tag}_repeater_net_$index]
+    $new_net setSigType [$net getSigType]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $new_net
+    foreach load $loads {
+      move_load $load $new_net
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts "eco: repeater ${eco_tag}_repeater_$index on $net_name for [llength $loads] loads"
+    lappend made [list $inst $net $new_net]
+    incr index
+  }
+  return $made
 }
 
 # Nets named in a detailed router's marker report
@@ -189,24 +308,99 @@ proc destroy_signal_wires {} {
 }
 
 # Failing hold endpoints of the current mode, at any corner, as pins
+# A level may ask a wider margin on paths out of its hardened blocks:
+# block_output_hold_margin_ps for the outputs of block_instances.
+# The names are taken before the next search, which frees the paths.
 proc failing_hold_endpoints {margin_ps count} {
-  set pins {}
-  foreach path [find_timing_paths -path_delay min -slack_max $margin_ps \
-                  -group_path_count $count -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    lappend pins [get_full_name $pin]
+  global block_output_hold_margin_ps block_instances
+  set pins [path_endpoint_names [find_timing_paths -path_delay min -slack_max $margin_ps \
+    -group_path_count $count -endpoint_path_count 1]]
+  if {[info exists block_output_hold_margin_ps]} {
+    set outputs [get_pins -of_objects [get_cells $block_instances] -filter "direction == output"]
+    lappend pins {*}[path_endpoint_names [find_timing_paths -path_delay min -through $outputs \
+      -slack_max $block_output_hold_margin_ps -group_path_count $count -endpoint_path_count 1]]
   }
   return [lsort -unique $pins]
+}
+
+proc path_endpoint_names {paths} {
+  set names {}
+  foreach path $paths {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  return $names
+}
+
+# LVT twin of an SLVT standard cell, or NULL
+proc lvt_twin {master} {
+  set name [$master getName]
+  if {![string match *_ASAP7_75t_SL $name]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster [string range $name 0 end-1]]
+}
+
+# Data-path cells of a timing path: no register, no cell on a clock net
+proc data_path_insts {path} {
+  set insts {}
+  foreach point [get_property $path points] {
+    set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential]} continue
+    set clock_net 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clock_net 1
+      }
+    }
+    if {!$clock_net} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+# Hold misses by threshold swaps: the SLVT cells of each failing hold path
+# swap to their LVT twins, which are slower and have the same footprint, so
+# no wire changes. A swap that leaves a setup path failing is undone.
+proc swap_hold_paths {mode margin_ps count} {
+  timed_mode $mode
+  set setup_before [corner_slack_ps SS max]
+  set swapped {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin_ps \
+                  -group_path_count $count -endpoint_path_count 1] {
+    foreach inst [data_path_insts $path] {
+      set twin [lvt_twin [$inst getMaster]]
+      if {$twin eq "NULL"} continue
+      $inst swapMaster $twin
+      lappend swapped $inst
+    }
+  }
+  set undone 0
+  if {[corner_slack_ps SS max] < min(0.0, $setup_before)} {
+    foreach path [failing_setup_paths $count] {
+      foreach inst [data_path_insts $path] {
+        if {$inst ni $swapped} continue
+        set twin [slvt_twin [$inst getMaster]]
+        if {$twin ne "NULL"} {
+          $inst swapMaster $twin
+          incr undone
+        }
+      }
+    }
+  }
+  return [list [llength $swapped] $undone]
 }
 
 # A delay cell between an endpoint and its net, beside the endpoint, made
 # in the database
 proc delay_endpoint {pin_name cell_name index} {
+  global eco_tag
   set block [ord::get_db_block]
   set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
   set net [$iterm getNet]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell_name] eco_hold_$index]
-  set new_net [odb::dbNet_create $block eco_hold_net_$index]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell_name] ${eco_tag}_hold_$index]
+  set new_net [odb::dbNet_create $block ${eco_tag}_hold_net_$index]
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $new_net
   $iterm disconnect
@@ -243,7 +437,22 @@ set slew_swaps [swap_slow_drivers [expr {$data_slew_limit_ps - $eco_slew_margin_
 puts "eco: $slew_swaps drivers swapped to SLVT for slew"
 timed_mode func
 
-# Hold in both modes; the margin is the flow's, over the SDC's uncertainty
+# Repeaters where a pin stays over its limit: clock nets against the clock
+# limit, data nets against the data limit
+set repeaters [insert_repeaters [slow_loads_by_net $clock_slew_ps clock] $clock_root_buffer 0]
+timed_mode func
+set repeaters [concat $repeaters [insert_repeaters [slow_loads_by_net $data_slew_limit_ps data] \
+  $clock_root_buffer [llength $repeaters]]]
+puts "eco: [llength $repeaters] repeaters for slew"
+timed_mode func
+
+# Hold in both modes; the margin is the flow's, over the SDC's uncertainty.
+# Threshold swaps first, since they need no routing; delay cells for the rest.
+lassign [swap_hold_paths func $hold_margin_ps $eco_paths] hold_swaps hold_undone
+lassign [swap_hold_paths shift $hold_margin_ps $eco_paths] shift_swaps shift_undone
+incr hold_swaps $shift_swaps
+incr hold_undone $shift_undone
+puts "eco: $hold_swaps cells swapped to LVT for hold, $hold_undone swapped back for setup"
 set touched [delay_hold_endpoints func $hold_margin_ps $eco_rounds $eco_paths $eco_hold_cell 0]
 set touched [concat $touched [delay_hold_endpoints shift $hold_margin_ps $eco_rounds $eco_paths \
   $eco_hold_cell [llength $touched]]]
@@ -251,16 +460,16 @@ puts "eco: [llength $touched] hold delay cells"
 timed_mode func
 
 # The route stage's markers call for routing again
-set route_drc_report [report_file 7_route.drc.rpt]
+set route_drc_report [report_file $source_stage.drc.rpt]
 set rerouted_nets [marker_nets $route_drc_report]
 puts "eco: [llength $rerouted_nets] nets in the route stage's markers"
 
 # Legal places for the delay cells only, and new routes for their nets
-if {[llength $touched] || [llength $rerouted_nets]} {
+if {[llength $touched] || [llength $repeaters] || [llength $rerouted_nets]} {
   remove_fillers
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${eco_tag}_* [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -274,23 +483,26 @@ if {[llength $touched] || [llength $rerouted_nets]} {
   global_connect
   check_placement
   global_route
-  set drc_report [report_file 7_eco.drc.rpt]
+  set drc_report [report_file $eco_stage.drc.rpt]
   detailed_route -output_drc $drc_report -verbose 1
 } else {
   set drc_report ""
 }
-save_stage 7_eco
+save_stage $eco_stage
 
 # Extraction and figures
-extract_routed_parasitics $build_dir/7_eco.spef $repair_corners
+extract_routed_parasitics $build_dir/$eco_stage.spef $repair_corners
 set figures [placement_figures]
-set figures [dict merge $figures [corner_timing_figures 7_eco]]
+set figures [dict merge $figures [corner_timing_figures $eco_stage]]
 dict set figures drc [expr {$drc_report eq "" ? 0 : [drc_count $drc_report]}]
 dict set figures slvt_swaps $swapped
 dict set figures slew_swaps $slew_swaps
+dict set figures hold_swaps $hold_swaps
+dict set figures slew_repeaters [llength $repeaters]
+dict set figures hold_swaps_undone $hold_undone
 dict set figures marker_nets [llength $rerouted_nets]
 dict set figures hold_delay_cells [llength $touched]
 dict for {key value} $before {
   dict set figures before_$key $value
 }
-write_figures 7_eco $figures
+write_figures $eco_stage $figures

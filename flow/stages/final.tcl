@@ -17,6 +17,29 @@ set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
 
+# Each port's net takes the port's name
+# The ECO stage moves an output port onto its repeater's net; the old net
+# keeps the port's name. A netlist written so gives the port two drivers
+# and a loop through the repeater, and its SPEF names the port's net
+# otherwise than the netlist does.
+proc name_port_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getName] eq $name} continue
+    set other [$block findNet $name]
+    if {$other ne "NULL"} {
+      $other rename [$net getName]_in
+    }
+    $net rename $name
+    incr renamed
+  }
+  puts "final: $renamed port nets named after their ports"
+}
+name_port_nets
+
 # Database, layout and netlist, before extraction drops the router's patches
 write_db  $build_dir/final.odb
 write_def $build_dir/final.def

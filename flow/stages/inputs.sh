@@ -12,7 +12,9 @@ set -eu
 stamp=$1
 shift
 
-new=$stamp.new
+# A name of this process's own: two makes that share a stage would
+# otherwise write one temporary file together and garble the stamp.
+new=$stamp.new.$$
 : >"$new"
 for item in "$@"; do
   case $item in
