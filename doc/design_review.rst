@@ -18,20 +18,21 @@ run yet.
 
 DR-6: the reset runs pass, and the lane's gate-level runs pass from three
 random starts and from all ones, on its synthesised and final netlists
-inside the top's bench (whole sign-off run of ``dle_lane-a0``, 20 of 20);
-the top's own gate-level runs need its final netlist. DR-9: on the lane's
-final layout, 377 data pins exceed B0's 70 ps and no endpoint has less
-than B0's extra 5 ps of hold (``scripts/measure_final.tcl``, run D of
-``runs/lane_final.rst``), so the A0 repair target of 65 ps does not yet
-cover B0's slew limit after routing; the top has no figure. DR-10 and
-DR-15: the lane's SRAM clock pins arrive 19.6 to 32.5 ps before their
-driving registers at 36.4 to 37.7 ps of slew (run D's tree). At the top's
-tree (this commit's run, not routed) three of the four histogram SRAMs
-arrive 6.6 to 11.6 ps after their registers' mean and one 16.0 ps before:
-no tap within 80 um comes early enough. DR-11: the L stands as a six-point
-die in the top's floorplan; the hand-off DEF and LEF need the top's final
-database. DR-13: the lane's static drop is 0.36% (share 2%); the top has no
-figure, and the locked limits allow 3% at each level (see the open items).
+inside the top's bench (whole sign-off run of ``dle_lane-a0`` on run E, 20
+of 20); the top's own gate-level runs are in its whole run of
+``dle_top-a0`` (``runs/top_final.rst``). DR-9: on the final layouts, 484
+data pins of the lane and 297 of the top exceed B0's 70 ps; no lane
+endpoint and 234 top endpoints have less than B0's extra 5 ps of hold
+(``scripts/measure_final.tcl``), so the A0 repair targets do not yet cover
+B0 after routing. DR-10 and DR-15: the lane's SRAM clock pins arrive 13.3
+to 30.0 ps before their driving registers at 36.7 to 37.9 ps of slew (run
+E's tree). At the top's tree three of the four histogram SRAMs arrive 23.7
+to 50.7 ps after their registers' mean and one 23.8 ps before, against the
+planned 30 ps before; the late bank's data inputs hold the top's worst
+hold misses. DR-11: the top's final DEF carries the L as a six-point die;
+no hand-off LEF of the top is written yet. DR-13: the lane's static drop is
+0.50% (share 2%); the top's is in its whole run, and the locked limits
+allow 3% at each level (see the README's open items).
 
 1. First review
 ===============

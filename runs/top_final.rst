@@ -1,0 +1,237 @@
+..
+   ============================================================================
+   top_final.rst : dle_top from its floorplan to GDS, with two ECO rounds
+   ============================================================================
+
+#####################################
+Run record: dle_top to GDS
+#####################################
+
+1. What ran
+===========
+
+``make top-final`` on 8 threads, on the flow of commit 7928942 (run E of
+the top), on the views of the lane's run E (``runs/lane_final.rst``): the
+lane's abstract LEF and its Liberty at SS, TT and FF, each written in a
+session of its own from the final database and its extracted SPEF, without
+the SDC's driving cell. The stages ran from the floorplan through
+placement, clock tree, global route, detailed route, the ECO stage, the
+final stage and GDS.
+
+Against the run of commit 1287ed9 (``runs/top_route.rst``), the flow
+changed in four points:
+
+- The top's chains 18 to 20 have their scan pins beside the events, below
+  the south ends of their strips, and each chain ends on the flop nearest
+  its ``scan_out`` pin. The last hops of chains 18 and 19 had run up to 530
+  um round the lanes (setup -106.4 ps at global route).
+- The lanes stand on a 0.432 um grid in x, a common multiple of the site
+  and the M5 pitch, so that their M5 pins lie on the top's M5 tracks. At
+  22.68 um they sat half a pitch off, and the router found no access point
+  for ``cfg_sample_mask[0]`` of two lanes (DRT-0073). Pin access now
+  passes on every lane pin.
+- ``core_clk``'s pin stands level with the spine. From the west edge's
+  north end, the wire to the tree's root took 252 ps of buffers; mean
+  register insertion fell from 606.5 to 523.0 ps at the tree.
+- The SRAM leaves may reach taps 120 um away (80 um before).
+
+2. Stages
+=========
+
+=====================================  =========  =========  =========  =========  =========
+Figure                                 4_place    5_cts      6_grt      7_route    7_eco
+=====================================  =========  =========  =========  =========  =========
+Cells                                  33,380     39,176     43,815     43,815     43,843
+Cell area (um2)                        5,217.5    5,968.5    6,431.5    6,431.5    6,433.2
+Standard-cell utilisation              0.111      0.127      0.137      0.137      0.137
+SLVT share of cells                    0.097      0.087      0.081      0.081      0.081
+Worst setup, func, SS (ps)             +58.2      -60.5      +13.1      +21.3      +8.8
+Worst hold, func, SS / FF (ps)         --         -0.0/-7.1  +15.6/+11.9 +9.2/-1.9 +9.8/-3.3
+Router violations                      --         --         --         0          0
+Stage time (s)                         20.4       189.3      2,018.0    857.1      934.3
+=====================================  =========  =========  =========  =========  =========
+
+Placement timing is with ideal clocks. Global route began with overflow,
+which its extra iterations removed; it ended with none (``6_grt.log``)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1485005        231592           15.60%             0 /  0 /  0
+    M3             1892199        411929           21.77%             0 /  0 /  0
+    M4             1446792         94737            6.55%             0 /  0 /  0
+    M5             1517139        108276            7.14%             0 /  0 /  0
+    M6             1082815         14925            1.38%             0 /  0 /  0
+    M7             1081500          6313            0.58%             0 /  0 /  0
+    Total          8505450        867772           10.20%             0 /  0 /  0
+
+Global route's hold repair found 4,791 endpoints and inserted 2,702 hold
+buffers. Detailed routing ended with no marker in 11.8 minutes.
+
+The worst setup path at the tree (-60.5 ps) ran from ``s_axis_tvalid``
+through two HB4 delay cells, which hold repair had put on the input's
+trunk for other endpoints, into a clock gate's ENA; global route's repair
+took it to +13.1 ps.
+
+3. Clock tree
+=============
+
+``5_cts.clock.rpt``, at SS: 7,430 registers of both clocks; insertion
+170.6 / 523.0 / 595.6 ps (least / mean / most; apb_clk's registers are the
+least), worst register clock-pin slew 43.1 ps. The lane clock pins arrive
+at 193.4 to 253.4 ps against targets of 181.5 to 184.9 ps: the tree's root
+output is at about 210 ps, so no tap comes early enough. The histogram
+SRAMs arrive 23.7 to 50.7 ps after their driving registers' mean for three
+banks and 23.8 ps before it for one, against the planned 30 ps before.
+
+4. First ECO round and first whole sign-off run
+===============================================
+
+The first ECO round swapped 14 slew drivers to SLVT, put 28 delay cells
+in front of hold misses and routed every signal net again from a new
+global route, with no marker (``7_eco.figures``). The rerouting moved hold:
+-1.9 ps at FF before the round, -3.3 ps after it.
+
+``signoff run signoff/dle_top.toml -j 8`` on that layout (the final stage
+of run E's first ECO round), with the pending rows of the run of 1287ed9::
+
+    SIGNOFF FAIL dle_top-a0 (not signed off): 9 passed; failed: gatesim,
+    size, equiv, rtl, placement, macros, grid, routing, power, ir, lvs,
+    corners, parasitics, levels; open: structure, crossings, drc, slack,
+    clocks, electrical, record
+
+Every failed check failed only on its pending row, which no longer had a
+failure under it. The open ones:
+
+- structure: one constant output (``m_axis_tdata[127]``) and 20 unread
+  inputs, each as the interface specifies; listed under ``[[allow]]``.
+- crossings: the configuration had no ``[[crossing]]`` entry; entries
+  added (two-stage synchronisers, the two reset synchronisers, the resets
+  carried across, and data held under the four handshakes).
+- drc: 53,404 markers of ``V6.S.1-2-3`` (V6 spacing 45 nm) in the grid's
+  via arrays between the M6 and M7 straps; no other judged rule fails. The
+  deck ran on 312 of the die's 1,560 windows, in 2,713 s.
+- slack: hold -3.3 ps at FF on 13 endpoints, all but three at
+  ``u_hist.gen_bank[1]``'s data inputs; setup +3.8 ps at SS.
+- clocks: port skew 80.3 ps at SS (limit 50 ps) on 10 of 1,372 port
+  registers.
+- electrical: 57 pins over 100 ps at SS; the worst are ``scan_out[2]``
+  (182.1 ps) and the clock leaf buffers of two gated branches
+  (``clkbuf_leaf_41__21565_/A``, 157.6 ps), whose tree buffer stands 80 to
+  120 um from them. At the tree and at global route, with placement
+  parasitics, no clock pin exceeded 60 ps; the routed clock nets read
+  150 ps already at the route stage.
+
+Power 172.8 mW (each lane counted at its own run's 34.04 mW), static IR
+drop 0.88%, wire length 502,320 um.
+
+5. Flat timing of the first round
+=================================
+
+``make flat-timing`` (``scripts/flat_timing.tcl``) on the first round's
+final netlist and SPEF with the lane's run E: setup met in all four
+sessions (+10.2 ps at SS in func); hold missed in func at SS (-0.5 ps) and
+FF (-4.7 ps), both on lane-to-top paths, for example
+``u_lane1/res_data[52]`` to ``u_coll.queue[552]``. With the lane's timing
+view, the top read those paths at least 5 ps met. The ECO stage therefore
+holds paths out of the lanes to 16 ps at the top
+(``flow/dle_top/eco_margins.tcl``).
+
+6. The ECO rounds of the final layout
+=====================================
+
+The ECO stage was then extended (commit a38af1c): SLVT-to-LVT swaps on
+failing hold paths before delay cells; repeaters on nets whose loads stay
+over a limit (clock nets 60 ps, data nets 100 ps), two thirds of the way
+from the driver to the slow loads; and paths out of the lanes held to
+16 ps (``flow/dle_top/eco_margins.tcl``). Both rounds ran again from the
+route stage, with make's own commands, while the first sign-off run held
+the lane's files:
+
+=====================================  =========  =========  =========
+Figure                                 7_route    7_eco      7_eco2
+=====================================  =========  =========  =========
+Cells                                  43,815     45,191     45,344
+Cell area (um2)                        6,431.5    6,518.5    6,531.5
+Worst setup, func, SS (ps)             +21.3      +18.3      +18.3
+Worst hold, func, SS / FF (ps)         +9.2/-1.9  +7.4/-3.4  +0.8/-11.2
+Slew repeaters                         --         33         20
+Hold delay cells                       --         1,343      133
+SLVT swaps, setup / slew               --         0 / 14     7 / 6
+Router violations                      0          0          0
+Stage time (s)                         857.1      1,169.6    1,197.9
+=====================================  =========  =========  =========
+
+No failing hold path had an SLVT cell to swap. The first round's
+repeaters left eight gated clock nets of 16 loads each over 60 ps, and
+the second round put a second repeater on each. Its hold repair timed
+those new nets without parasitics, and the full reroute that follows
+every round moved hold again: -11.2 ps at FF after it.
+
+The final stage (``final.figures``), from the second round: setup +26.8 /
++184.8 ps at SS / FF and hold +0.8 / -11.2 ps in func; shift hold +24.1 /
+-7.1 ps; register insertion 148.0 / 493.8 / 568.8 ps at SS. It named 15
+port nets after their ports (see section 7).
+
+``scripts/measure_final.tcl`` on the final database: hold cells 9,184,
+863.2 um2, 13.22% of cell area (limit 10%, the script fails as it
+should); 297 data pins over 70 ps (worst 99.8 ps); 234 endpoints in func
+and 70 in shift under B0's extra 5 ps of hold.
+
+An own STA of the final layout at SS finds clock nets inside the tree up to
+99.8 ps (``clock_slew_leaf_029117/A``; ``clkbuf_0_apb_clk/A`` at 94.8 ps,
+whose net the pin drives, so no repeater goes there), against the tree's
+60 ps.
+
+7. Port nets and the second whole sign-off run
+==============================================
+
+A whole run started on the second round's final layout was stopped after
+its structure check found 13 loops and 13 nets with fighting drivers,
+all on the output ports that the ECO had moved onto its repeaters' nets,
+since the old nets kept the ports' names. The final stage now names each
+port's net after its port (commit a38af1c) and ran again, and the whole
+run started anew on that layout.
+
+``make flat-timing`` on that layout::
+
+    SS func   setup +10.2 ps, hold +0.8 ps (lane to top +23.9, top to lane +92.6)
+    SS shift  setup +473.8 ps, hold +24.1 ps
+    FF func   setup +207.3 ps, hold -11.2 ps, 127 endpoints (lane to top +5.4, top to lane +35.2)
+    FF shift  setup +710.9 ps, hold -7.1 ps, 48 endpoints
+
+``make x-check-top``: X CHECK PASS, 4,679 checks, no X or Z.
+
+``signoff run signoff/dle_top.toml -j 10 --record`` on that layout, at
+commit a38af1c with this commit's pending rows::
+
+    SIGNOFF FAIL dle_top-a0 (not signed off): 24 passed; failed: levels;
+    open: drc, slack, clocks, electrical; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+=====================================  =========  =========  =========
+Figure (``report.json``)               SS         TT         FF
+=====================================  =========  =========  =========
+Setup slack, func (ps)                 +25.8      +130.5     +187.0
+Hold slack, func (ps)                  +0.8       -2.5       -11.2
+Setup slack, shift (ps)                +473.8     +625.6     +710.9
+Hold slack, shift (ps)                 +0.8       -2.5       -11.2
+Port skew, core_clk (ps)               92.9       69.8       58.0
+=====================================  =========  =========  =========
+
+Register clock-pin slew 31.5 ps (TT), latency 466.4 ps and skew 176.1 ps
+at SS. Gate-level runs 20 of 20; mutants 30 of 30 (all) and 19 of 20
+(control); structure and crossings pass with the new entries. DRC: 53,521
+markers of ``V6.S.1-2-3``, no other judged rule, on 312 of 1,560 windows
+(2,043 s). Electrical: ``port_buffers`` fails on seven APB address inputs.
+
+The levels check failed: the lane's GDS had been written again by the
+final stage's new run, after the lane's own whole run had judged the
+earlier file, and the GDS carries its date. Without a judged lane the run
+counted no lane power: 36.68 mW and 0.54% of static drop (3.77 mV) leave
+the lanes out. The first round's run, with the lanes judged, read
+172.76 mW and 0.88%.
+
+8. Whole runs on the final files
+================================
+
+The lane's whole run was started again on the lane's new GDS, and the
+top's is to follow it. Written when they end.

@@ -10,64 +10,83 @@ buckets. It emits one 128-bit event per transaction and is programmed over
 APB3. The top level `dle_top` has an L outline and holds 28 SRAMs in all.
 
 The design is not signed off. The RTL, the reference model and the bench
-are complete and pass every run. The lane `dle_lane` is routed to GDS: its
-whole sign-off run `dle_lane-a0` passes every check but two, which are
-open in `signoff/pending` (one router marker at an SRAM edge; four data
-pins at 104 to 110 ps against the 100 ps limit): its verdict is SIGNOFF
-OPEN, 25 checks passed. The top `dle_top` is
-built on the routed lane's views and reaches global route with setup
-missed by 106.4 ps (`runs/top_route.rst`); its detailed routing, GDS and
-sign-off run are open. Every
-open item is in `signoff/pending` and in the last section below.
+are complete and pass every run. The lane `dle_lane` is signed off: its
+whole run `dle_lane-a0` on run E's layout reads SIGNOFF PASS, 27 checks
+passed (`runs/lane_final.rst`). The top `dle_top` is built to GDS on the
+lane's run E views, with two ECO rounds (`runs/top_final.rst`). Its whole
+run `dle_top-a0` on the final layout reads SIGNOFF FAIL, 24 checks passed:
+four items are open (drc, the grid's V6 via spacing; slack, hold at FF
+and TT; clocks, port skew; electrical, seven APB inputs without a buffer),
+and the levels check failed, since the lane's GDS was written again after
+the lane's run. Every open item is in `signoff/pending` and in the last
+section below.
+
+RTL freeze is declared at commit 94c026d, the last RTL change (assertions
+wait for the first reset; reason: the lane's gate-level runs failed). No
+report of this pass called for another RTL change: every open item is
+physical. Later RTL changes need a reason from a report, a review or a
+failing test, named in the commit.
 
 ![dle_lane routed](doc/images/dle_lane_routed.png)
+![dle_top routed](doc/images/dle_top_routed.png)
 
 ## Targets and results
 
-Each figure names its run. "Run D" is the lane's run of commit 9b2886f
-(`runs/lane_final.rst`); the top's figures come from its run of the same
-flow on run D's views (`runs/top_route.rst`); "sign-off" is the whole run `signoff run
-signoff/dle_lane.toml` on run D's layout, with this commit's configuration.
-Timing rests on the SRAMs' typical-only view, with 10% derate each way. A
-dash means not measured.
+Each figure names its run. "Run E" is the lane's run of commit 7928942
+(`runs/lane_final.rst`); "top run E" is the top's run on the flow of this
+commit on run E's views, with its two ECO rounds (`runs/top_final.rst`).
+"Lane sign-off" is the whole run `signoff run signoff/dle_lane.toml` on run
+E's layout; "top sign-off" is the whole run `signoff run
+signoff/dle_top.toml` on top run E's final layout, both with this commit's
+configuration and recorded in `runs/signoff.csv`. Timing rests on the
+SRAMs' typical-only views, with 10% derate each way. A dash means not
+measured.
 
 | Target | Limit | dle_lane | dle_top | Run |
 |---|---|---|---|---|
 | Throughput, workload run | at least 0.4 messages/cycle | tested in the top | 0.4393 | bench `+test=workload` |
 | Bench runs passing | 10 of 10 | 10 of 10 (tested in the top) | 10 of 10 | sign-off bench |
-| Gate-level runs (synthesised and final netlist) | all | 20 of 20 | - | lane sign-off gatesim |
+| Gate-level runs (synthesised and final netlist) | all | 20 of 20 | 20 of 20 | lane sign-off, top sign-off gatesim |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | sign-off mutants |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | 99.4% / 99.3% | sign-off coverage |
-| Cells at synthesis | ceiling 50,000 lane, 32,000 top | 32,348 | 24,734 | sign-off size; top synthesis stage |
-| Placed cells, last stage | | 44,512 (final) | 43,591 (global route) | run D; `runs/top_route.rst` |
-| Standard-cell utilisation | 53% at start | 68.1% final (75.1% with macros) | 13.7% at global route | run D, sign-off placement; `runs/top_route.rst` |
-| Setup slack, func, SS / TT / FF | at least 0 | +1.8 / +102.7 / +158.0 ps | -106.4 ps at SS, global route | lane sign-off slack; `runs/top_route.rst` |
-| Hold slack, func, SS / TT / FF | at least 0 | +23.5 / +14.2 / +7.5 ps | -0.4 ps SS, -2.4 ps FF, global route | lane sign-off slack; `runs/top_route.rst` |
-| Setup / hold slack, shift, SS / FF | at least 0 | +5,651.8 ps / +23.5, +7.5 ps | - | lane sign-off slack |
-| Clock-pin slew at SS | 60 ps | 37.6 ps | 49.3 ps at the tree | lane sign-off clocks; `runs/top_route.rst` |
-| Register clock latency at SS / skew | | 273.6 ps / 83.5 ps | - | lane sign-off clocks |
-| SRAM clock arrival before the driving registers' mean | 30 ps planned | 19.6 to 32.5 ps at the tree | -11.6 to +16.0 ps at the tree | run D `5_cts.clock.rpt`; `runs/top_route.rst` |
-| Data-pin transition | 100 ps (A0) | 4 pins over, worst 110.1 ps (open) | - | lane sign-off electrical |
-| Data pins over 70 ps (B0, DR-9) | none in B0 | 377 | - | `scripts/measure_final.tcl` on run D |
-| Endpoints under B0's extra 5 ps of hold | none in B0 | 0 | - | `scripts/measure_final.tcl` on run D |
-| Hold-buffer share of cell area | 8% lane, 10% top | 7.81% (5,122 cells) | 6.9% at the tree, 2,627 more cells at global route | `scripts/measure_final.tcl` on run D; `runs/top_route.rst` |
-| SLVT share of cells | at most 32% | 6.3% | 8.4% at global route | run D; `runs/top_route.rst` |
-| Routing overflow / router markers | none | 0 / 1 (open) | 0 / not routed | run D, sign-off routing; `runs/top_route.rst` |
-| DRC (kit deck, judged rules) / LVS (metal trace) | clean | 0 / pass | - | lane sign-off drc, lvs |
-| Power, workload at 1.0 GHz | | 34.0 mW (26.0 mW SRAMs) | - | lane sign-off power |
-| Static IR drop | 3% per rail, split 2% lane, 1% top | 0.36% | - | lane sign-off ir; `make ir-split` |
-| Plain channels between lanes | at most 12 um | | 10.8 um | `runs/top_floorplan.rst` |
-| Flat timing across the hierarchy | at least 0 | - | - | no routed top yet |
+| Cells at synthesis | ceiling 50,000 lane, 32,000 top | 32,348 | 24,726 | sign-off size |
+| Placed cells, final | | 44,590 | 45,344 | run E; top run E |
+| Cell area, final | | 6,683.0 um2 | 6,531.5 um2 | run E; top run E |
+| Standard-cell utilisation, final | 53% at start | 68.2% | 13.9% | run E; top run E |
+| Setup slack, func, SS / TT / FF | at least 0 | +10.2 / +118.1 / +171.2 ps | +25.8 / +130.5 / +187.0 ps | sign-off slack |
+| Hold slack, func, SS / TT / FF | at least 0 | +24.0 / +14.3 / +8.8 ps | +0.8 / -2.5 / -11.2 ps (open) | sign-off slack |
+| Setup / hold slack, shift, worst corner | at least 0 | +5,676.3 ps / +8.8 ps | +473.8 ps / -11.2 ps (open) | sign-off slack |
+| Register clock-pin slew (sign-off reads TT) | 60 ps | 38.7 ps | 31.5 ps | sign-off clocks |
+| Register clock latency / skew | | 272.0 ps / 80.6 ps | 466.4 ps / 176.1 ps | sign-off clocks |
+| Port skew at SS | 50 ps | 27.7 ps | 92.9 ps (open) | sign-off clocks |
+| Clock-net slew inside the tree at SS | 60 ps on every clock net | up to 75.3 ps (open) | up to 99.8 ps (open) | own STA on each final layout; `runs/top_final.rst` |
+| SRAM clock arrival before the driving registers' mean | 30 ps planned | 13.3 to 30.0 ps at the tree | -50.7 to +23.8 ps at the tree | `5_cts.clock.rpt` of each run |
+| Data-pin transition | 100 ps (A0) | all within (worst 98.6 ps) | all within | sign-off electrical; `scripts/measure_final.tcl` |
+| Data pins over 70 ps (B0, DR-9) | none in B0 | 484 | 297 | `scripts/measure_final.tcl` |
+| Endpoints under B0's extra 5 ps of hold | none in B0 | 0 | 234 (func) | `scripts/measure_final.tcl` |
+| Hold-buffer share of cell area | 8% lane, 10% top | 7.90% | 13.22% (open) | `scripts/measure_final.tcl` |
+| SLVT share of cells | at most 32% | 6.3% | 7.9% | run E; top run E |
+| Routing overflow / router markers | none | 0 / 0 | 0 / 0 | run E; top run E |
+| DRC (kit deck, judged rules) / LVS (metal trace) | clean | 0 / pass | 53,521 markers, one rule, V6 spacing in the grid (open) / pass | sign-off drc, lvs |
+| Power, workload at 1.0 GHz | | 34.04 mW (25.97 mW SRAMs) | 172.8 mW with the lanes (first round); 36.7 mW without them (see below) | sign-off power |
+| Static IR drop | 3% per rail, split 2% lane, 1% top | 0.50% | 0.88% with the lanes (first round); 0.54% without them | sign-off ir; `make ir-split` |
+| Plain channels between lanes | at most 12 um | | 10.8 um | `make check-floorplan` on the placed top |
+| Flat timing across the hierarchy | at least 0 | | could not run on the final (open); first round: setup +10.2 ps, hold -4.7 ps at FF | `make flat-timing`; `runs/top_final.rst` |
+| Scan flush, four-state reset check | pass | 4 chains, 0 errors; pass | 21 chains FLUSH_RESULT; pass (4,679 checks) | `make scan-flush x-check` |
+
+The top's sign-off run on its final layout (recorded in `runs/signoff.csv`)
+failed its levels check: the lane's GDS was written again after the lane's
+own run had judged it (the final stage ran again for the port-net names),
+so no run of the lane's own had judged that file. Without a judged lane,
+that run counted no lane power: its 36.7 mW and 0.54% of IR drop leave the
+lanes out. The run of the first ECO round, with the lanes judged, read
+172.8 mW and 0.88%. A new whole run of the lane, then of the top, was
+started on these files (`runs/top_final.rst`, section 8).
 
 The lane's die is 111.888 x 155.52 um. The top's L is a six-point die of
 388.8 x 399.6 um with a notch of 129.6 x 159.84 um at the north-east
-corner; its utilisation is low because the L is set by the lanes.
-
-In run D the lane routed with one marker left in 14.9 minutes on 8
-threads; the final database reads setup +2.2 ps and hold +7.5 ps at FF in
-the flow's own extraction. The scan flush test passes on the lane's final
-netlist (4 chains of 1,847 and 1,848 flops, 0 errors), and the four-state
-reset check finds no X or Z at its control outputs (`runs/lane_final.rst`).
+corner, and the final DEF carries the L; its utilisation is low because
+the L is set by the lanes.
 
 ## Walk contexts
 
@@ -83,50 +102,71 @@ skid and the event queue (about 4,200). Nothing was cut to meet an estimate.
 
 ## Open items
 
-- `dle_lane:routing`: one Metal Spacing marker on M2 between
-  `u_buf.g_buffer[1]` and `net13140`. The ECO stage's reroute of that net
-  stopped with DRT-1231 on an untouched scan-enable pin; the stage
-  therefore reroutes only nets of cells it adds.
-- `dle_lane:electrical`: four data pins at 104 to 110 ps, behind hold
-  buffers at the input pins. A second slew repair at global route took 10
-  such pins to 4; an ECO step for slew is not written yet. Changing the
-  lane changes its views and so restarts the top.
-- The top reaches global route (`runs/top_route.rst`): setup -106.4 ps,
-  TNS -312.6 ps, hold -2.4 ps at FF, no overflow; detailed routing refused
-  at its -20 ps floor. The worst endpoints are scan hops into SI pins: the
-  kit's SDFH Liberty checks SI without a condition on SE, so the func mode
-  times the top's long chain hops at 1 GHz. Then the core_ready crossing
-  bound (one core_clk period) and `u_evt.count`. The worst hop runs from
-  `m_axis_tdata[53]` at the south edge to `u_dist.skid_beat[414]` through
-  about 40 repeaters: the top's chains need stitching that keeps hops short
-  across the L and around the lanes.
-- Lane clock leaves at the top are hung by the registers that drive each
-  lane; the collector's registers that the lane drives sit about 120 ps
-  later, so global route's hold repair added 2,627 buffers on lane-to-top
-  paths. The target should weigh both sides of the lane's ports.
-- Three of the top's four histogram SRAMs are clocked 6.6 to 11.6 ps after
-  their registers' mean, against 30 ps before as planned (DR-10, DR-15).
-- A trial of the top's detailed routing stopped in pin access on
-  `cfg_sample_mask[0]` of `u_lane0` and `u_lane2` (DRT-0073).
-- Flat timing (`make flat-timing`) and the top's scan flush and
-  four-state check (`make scan-flush-top x-check-top`, 33 minutes in
-  Icarus) need the top's final netlist.
+Top (`signoff/pending`, `runs/top_final.rst`):
+
+- `dle_top:drc`: 53,404 markers of `V6.S.1-2-3` (V6 spacing 45 nm) in
+  the grid's via arrays between the M6 and M7 straps; no other judged rule
+  fails. The fix is a `-cut_pitch` on the M6-to-M7 `add_pdn_connect` in
+  `flow/lib/pdn.tcl`, which rebuilds the top from its floorplan; it was
+  found after the top's run and is not in this commit.
+- `dle_top:slack`: hold -11.2 ps at FF on 127 endpoints and -2.5 ps at TT
+  on two scan hops, in both modes; setup is met. The ECO stage routes
+  every signal net again after it adds cells, since routing only the
+  touched nets stopped in DRT-1231; each full reroute moves hold by a few
+  ps, and the second round timed its new clock repeaters without
+  parasitics. The worst endpoints are `u_hist.gen_bank[1]`'s SRAM data
+  inputs, whose clock leaf arrives 50.7 ps after its registers.
+- `dle_top:clocks`: port skew 92.9 ps at SS (limit 50 ps) on 10 of 1,372
+  port registers; the tree puts some gated branches early (`count_sent`
+  at 373.4 ps against a mean of 466.4 ps).
+- `dle_top:electrical`: seven APB address inputs reach logic with no
+  buffer; the flow has no port-buffering step. Every pin is within 100 ps.
+- Hold-buffer share 13.22% at the top (limit 10%): global route's hold
+  repair (2,702 cells) and the ECO rounds (1,476 delay cells, of which
+  1,343 hold lane-to-top paths to 16 ps) add to the tree's 3,844.
+- Flat timing cannot run on the top's final netlist: the ECO stage moved
+  seven output ports onto its repeaters' nets, and the SPEF names those
+  nets as the database does while the netlist names them by the ports
+  (26 drivers partly annotated). The check stops, as it should. On the
+  first ECO round's layout it read setup +10.2 ps and hold -4.7 ps at FF on
+  lane-to-top paths, which the lane's view had read at least 5 ps met.
+- Lane clock pins at the top arrive 8 to 69 ps after their targets: the
+  tree's root output is at about 210 ps, later than the 182 to 185 ps that
+  the lanes' 294.1 ps of insertion asks. The histogram SRAMs arrive up to
+  50.7 ps after their registers, against 30 ps before as planned (DR-10,
+  DR-15).
+- Clock nets inside the top's tree reach 99.8 ps at SS (a clock-pin leaf
+  buffer, `clock_slew_leaf_029117`, and apb_clk's root), against the 60
+  ps that the tree is built to; the register clock pins are within it. The
+  tree builder put level-2 buffers of gated branches 80 to 120 um from
+  their leaves, and routed, those nets read 150 ps; the ECO rounds' 53
+  repeaters took every pin under 100 ps but not under 60 ps.
+
+Lane:
+
+- Clock nets inside the lane's tree reach 75.3 ps at SS (the root
+  buffer's input from the pin, and the `__30077_` gated branch), against
+  the 60 ps that the tree is built to; the register clock pins read
+  38.7 ps. The ECO stage judges the lane's clock nets against 100 ps
+  (`flow/dle_lane/eco_margins.tcl`), since repeaters would route the lane
+  again and restart the top.
+- The lane's hold-buffer share is 7.90%, near its 8% limit.
+- The lane's two mutant survivors only add stalls to the pending table
+  (`scrub_go` and `write_stage` stuck at 1); the control survivor is
+  `stage_set == set` stuck at 1 in `exit_go`.
+
+Both:
+
 - The specification's locked limits allow 3% of static IR drop at each
   level, but the drops of the two levels add. `make ir-split` holds each
-  level to the plan's share (2% lane, 1% top); the lane reads 0.36%, the
-  top has no figure.
-- The lane's hold-buffer share is 7.81%, near its 8% limit: global route
-  repairs hold with 13 ps of margin, since the extracted layout read hold
-  7.7 ps worse than global route's estimate.
-- The lane's two mutant survivors only add stalls to the pending table
-  (`scrub_go` and `write_stage.table_use` stuck at 1), which no case of
-  fixed outcome shows; the top's survivor is bit 20 of a 32-bit counter.
+  level to the plan's share (2% lane, 1% top).
+- Data pins over B0's 70 ps: 484 in the lane, 297 at the top (DR-9).
 - Flat timing counts port budgets from the mean arrival of all core_clk
   registers, the lanes' included; the top's sign-off counts only its own.
-  Only paths that start or end at top ports differ.
 - `mix64` is written once in each level's package; a shared package would
   keep the two from drifting.
-- RTL freeze is not declared: the top's run may still call for RTL changes.
+
+Tools the project needs: `signoff` (the project's sign-off command).
 
 ## Repository
 
@@ -153,6 +193,7 @@ skid and the event queue (about 4,200). Nothing was cut to meet an estimate.
 | `python3 model/gen_cases.py` | Regenerates the case files |
 | `make` | Builds both levels to GDS and runs both whole sign-off runs |
 | `make lane-final`, `make top-final` | One level to its final database and GDS |
+| `make lane-eco`, `make top-eco`, `make top-eco2` | The timing ECO rounds on a routed database |
 | `make scan-flush x-check scan-break` | Gate-level scan flush test, four-state reset check, and the flush test on a cut chain |
 | `make flat-timing` | Flat timing of the top with its four lanes, SS and FF, both modes |
 | `make measure`, `make ir-split` | Own figures of each final layout; the IR drop split |
