@@ -31,8 +31,8 @@ to 50.7 ps after their registers' mean and one 23.8 ps before, against the
 planned 30 ps before; the late bank's data inputs hold the top's worst
 hold misses. DR-11: the top's final DEF carries the L as a six-point die;
 no hand-off LEF of the top is written yet. DR-13: the lane's static drop is
-0.50% (share 2%); the top's is in its whole run, and the locked limits
-allow 3% at each level (see the README's open items).
+0.50% (share 2%) and the top's 0.88% (share 1%), 1.39% together
+(``make ir-split``); the locked limits allow 3% at each level (see the README's open items).
 
 1. First review
 ===============

@@ -104,6 +104,15 @@ its timing repair. Run C: 10 pins over (worst 104.7 ps), all behind hold
 cells at the input pins; global route then repaired slew once more after
 hold repair (commit 9b2886f).
 
+An own STA of run E's final layout at SS, with its SPEF, against 60 ps on
+every pin: the register clock pins are within it, but clock tree buffers
+read up to 75.3 ps (``clkbuf_0_core_clk/A``, whose net the clock pin
+drives, and ``clkbuf_4_10_0__30077_/A`` at 74.3 ps on a gated branch).
+The ECO stage at 60 ps put repeaters on three of these nets and routed the
+lane again; that run was stopped, since new lane views restart the top,
+and the lane's ECO now judges clock nets against 100 ps
+(``flow/dle_lane/eco_margins.tcl``). The nets are an open item.
+
 4. Own checks on run E's final database
 ========================================
 

@@ -21,3 +21,13 @@ dle_lane,5_cts run D,0.8,0.0,-2.3,,,6324.5,41074,0.645,9b2886f
 dle_lane,6_grt run D,6.2,0.0,9.5,0,,6674.3,44512,0.681,9b2886f
 dle_lane,7_route run D,7.9,0.0,7.5,,1,6674.3,44512,0.681,9b2886f
 dle_lane,final run D,2.2,0.0,7.5,,,6674.3,44512,0.681,9b2886f
+dle_lane,6_grt run E,10.2,0.0,8.8,0,,6683.0,44590,0.682,7928942
+dle_lane,7_route run E,10.2,0.0,8.8,,0,6683.0,44590,0.682,7928942
+dle_lane,final run E,10.2,0.0,8.8,,,6683.0,44590,0.682,7928942
+dle_top,4_place run E,58.2,0.0,,,,5217.5,33380,0.111,7928942
+dle_top,5_cts run E,-60.5,-77.1,-7.1,,,5968.5,39176,0.127,7928942
+dle_top,6_grt run E,13.1,0.0,11.9,0,,6431.5,43815,0.137,7928942
+dle_top,7_route run E,21.3,0.0,-1.9,,0,6431.5,43815,0.137,7928942
+dle_top,7_eco run E,18.3,0.0,-3.4,,0,6518.5,45191,0.139,a38af1c
+dle_top,7_eco2 run E,18.3,0.0,-11.2,,0,6531.5,45344,0.139,a38af1c
+dle_top,final run E,26.8,0.0,-11.2,,,6531.5,45344,0.139,a38af1c

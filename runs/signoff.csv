@@ -23,7 +23,7 @@ dle_top-a0,exceptions,16
 dle_top-a0,hold_slack_ns,-0.01117
 dle_top-a0,max_delays_ns,1
 dle_top-a0,period_ns,1
-dle_top-a0,power_mw,36.683
+dle_top-a0,power_mw,172.844
 dle_top-a0,setup_slack_ns,0.025806
 dle_top-a0,synth_cells,24726
 dle_top-a0,timed_endpoints,35635

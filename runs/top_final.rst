@@ -160,7 +160,10 @@ Router violations                      0          0          0
 Stage time (s)                         857.1      1,169.6    1,197.9
 =====================================  =========  =========  =========
 
-No failing hold path had an SLVT cell to swap. The first round's
+The hold swaps found nothing to swap, though the worst hold path holds two
+SLVT gates: a probe of the final layout after the runs found that
+``lvt_twin`` cuts one letter off ``_SL`` and asks for a master ending
+``_S``, which does not exist. The first round's
 repeaters left eight gated clock nets of 16 loads each over 60 ps, and
 the second round put a second repeater on each. Its hold repair timed
 those new nets without parasitics, and the full reroute that follows
@@ -198,7 +201,24 @@ run started anew on that layout.
     FF func   setup +207.3 ps, hold -11.2 ps, 127 endpoints (lane to top +5.4, top to lane +35.2)
     FF shift  setup +710.9 ps, hold -7.1 ps, 48 endpoints
 
+The worst hold path at FF in func (``build/flat/FF_func/worst_paths.rpt``)::
+
+    280.4 ^ u_hist.gen_bank[1].u_bank.write_stage_clear$_DFF_P_/CLK
+    312.2 ^ .../QN (SDFHx1_ASAP7_75t_L)
+    329.2 ^ _30506_/Y (AND2x2_ASAP7_75t_SL)
+    350.8 ^ place18583/Y (BUFx3_ASAP7_75t_L)
+    369.4 ^ _31248_/Y (AND2x2_ASAP7_75t_SL)
+    370.2 ^ u_hist.gen_bank[1].u_bank.u_sram.u_macro/wd_in[47]   data arrival
+    347.1   clock network delay at the SRAM's clk; -20.8 reconvergence
+    50.0    library hold time                                   required 381.3
+    -11.2   slack (VIOLATED)
+
+The SRAM's clock arrives 66.7 ps after its register's at FF; the data path
+has two SLVT gates and no delay cell.
+
 ``make x-check-top``: X CHECK PASS, 4,679 checks, no X or Z.
+``make scan-flush-top``: SCAN FLUSH PASS, 21 chains, 0 errors (chains 16
+to 19 of 1,817 and 1,818 flops, chain 20 of 146).
 
 ``signoff run signoff/dle_top.toml -j 10 --record`` on that layout, at
 commit a38af1c with this commit's pending rows::
@@ -233,5 +253,20 @@ the lanes out. The first round's run, with the lanes judged, read
 8. Whole runs on the final files
 ================================
 
-The lane's whole run was started again on the lane's new GDS, and the
-top's is to follow it. Written when they end.
+``signoff run signoff/dle_lane.toml -j 8 --record`` on the lane's final
+files, its GDS included::
+
+    SIGNOFF PASS dle_lane-a0: 27 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+
+``signoff run signoff/dle_top.toml -j 12 --record`` then, at commit
+0a00708 with the same pending rows::
+
+    SIGNOFF OPEN dle_top-a0 (not signed off): 25 passed; open: drc, slack,
+    clocks, electrical; not applicable: frozen, antenna, rebuilt, faults,
+    record
+
+Slack, clocks, electrical and drc read as in section 7. Power 172.84 mW
+(macros 163.44 mW: four lanes at their run's 34.04 mW and the four banks);
+static IR drop 0.88% (6.16 mV). ``make ir-split``: lane 0.505%, top
+0.880%, 1.385% of 3%, each within its share.
