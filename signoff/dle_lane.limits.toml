@@ -1,11 +1,11 @@
-# dle_lane, the lane partition of Sitarel-DLE: the specification's limits (revision A0).
+# dle_lane, the lane partition of Sitarel-DLE: the specification's limits, common to A0 and B0.
 # Port budgets of the partition follow the top's floorplan and are the project's own.
 kind = "block"
 kit = "asap7"
 cells = 50000                      # ceiling: twice the planned 25,000 cells per partition
 
 [limits]
-ir_drop_pct = 3                    # static drop per rail
+ir_drop_pct = 2                    # static drop per rail: the lane's share of 3%; the top takes 1%
 
 [routing]
 top_layer = "M6"                   # partitions route M1 to M6
@@ -14,10 +14,10 @@ top_layer = "M6"                   # partitions route M1 to M6
 fakeram7_64x256 = 1.5
 fakeram_256x64 = 1.5
 
-[timing]
-max_slew_ns = 0.100                # data nets, A0; clock nets 60 ps in the SDC
+# Data-net transition is set by each revision's own configuration, since
+# B0 tightens it: 100 ps in A0, 70 ps in B0. Clock nets 60 ps in both.
 
-[[timing.clock]]                   # every clock and mode: [hold, setup], A0
+[[timing.clock]]                   # every clock and mode: [hold, setup]; B0 raises hold in its own configuration
 name = ["*"]
 modes = ["*"]
 uncertainty_ns = [0.005, 0.030]
@@ -31,3 +31,7 @@ period_ns = 1.0
 name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
+
+[[goal]]                           # outline at 53% utilisation, fixed at RTL freeze
+figure = "die_area_um2"
+max = 17401

@@ -1,10 +1,10 @@
-# dle_top, the top level of Sitarel-DLE: the specification's limits (revision A0).
+# dle_top, the top level of Sitarel-DLE: the specification's limits, common to A0 and B0.
 kind = "block"
 kit = "asap7"
 cells = 32000                      # ceiling: twice the planned 16,000 cells of the top's own logic
 
 [limits]
-ir_drop_pct = 3                    # static drop per rail
+ir_drop_pct = 1                    # static drop per rail: the top's share of 3%; each lane takes 2%
 
 [routing]
 top_layer = "M7"                   # the top routes M1 to M7
@@ -12,10 +12,10 @@ top_layer = "M7"                   # the top routes M1 to M7
 [power.macro_mw]                   # counted for static IR drop
 fakeram7_256x256 = 4.0
 
-[timing]
-max_slew_ns = 0.100                # data nets, A0; clock nets 60 ps in the SDC
+# Data-net transition is set by each revision's own configuration, since
+# B0 tightens it: 100 ps in A0, 70 ps in B0. Clock nets 60 ps in both.
 
-[[timing.clock]]                   # every clock and mode: [hold, setup], A0
+[[timing.clock]]                   # every clock and mode: [hold, setup]; B0 raises hold in its own configuration
 name = ["*"]
 modes = ["*"]
 uncertainty_ns = [0.005, 0.030]
@@ -72,3 +72,7 @@ load_ff = 5.0
 [[goal]]                           # sustained throughput of the workload run
 figure = "bench_msgs_per_cycle"
 min = 0.4
+
+[[goal]]                           # bounding box of the L, fixed at RTL freeze
+figure = "die_area_um2"
+max = 155365
