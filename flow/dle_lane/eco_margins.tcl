@@ -2,9 +2,7 @@
 # eco_margins.tcl : dle_lane margins of the timing ECO stage
 # ============================================================================
 
-# Repeaters on the lane's clock nets wait for its next full run: the ECO
-# stage judges them against the 100 ps pin limit of the electrical check,
-# not the tree's 60 ps. With 60 ps it put repeaters on three clock nets
-# and routed the lane again, which changes its views and restarts the top.
-# Those nets are an open item (signoff/pending, lane_clock_slew).
-set clock_slew_ps 100
+# The lane's ECO judges clock nets against the tree's 60 ps, as the flow
+# library sets it (issue 9, item 1). Run E held them to 100 ps so as not to
+# reroute the lane; its clock nets reached 75.3 ps.
+set clock_slew_ps 60

@@ -9,6 +9,11 @@ set repair_corners    {SS FF}
 set clock_net         core_clk
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+# Clock gates: a copy for each cluster of this many registers at most
+# (flow library, clock gates), and a root buffer at each clock pin
+set clock_gate_master    ICG*
+set clock_gate_max_sinks 24
+set clock_pin_ports      {core_clk apb_clk}
 set clock_slew_ps     60
 # Register clock pins above this slew after legalisation get a leaf buffer
 set clock_repair_slew_ps 50

@@ -109,6 +109,40 @@ repair_tie_fanout -separation 5 $tie_low_pin
 repair_tie_fanout -separation 5 $tie_high_pin
 global_connect
 
+# A buffer at each switching input's pin
+# Repair buffered only the inputs whose nets broke a limit: in top run E
+# seven APB address inputs reached logic with no buffer (sign-off
+# electrical). Each input that drives logic gets one here. Clocks get
+# theirs at the tree, and the test inputs, held by case analysis, at
+# placement (buffer_test_inputs); an input that drives nothing yet, such as
+# a scan input before stitching, is left to the stitcher.
+set port_buffer BUFx4_ASAP7_75t_L
+
+proc pin_location {bterm} {
+  set box [$bterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc buffer_input_ports {buffer_cell skipped} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $name in $skipped} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+    # Instance names without the bus brackets
+    set base [string map {[ _ ] _} $name]
+    insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
+      -buffer_name ${base}_pin_buffer -net_name ${base}_buffered -location [pin_location $bterm]
+    incr count
+  }
+  return $count
+}
+
+set skipped_inputs {core_clk apb_clk scan_en test_mode}
+puts "floorplan: [buffer_input_ports $port_buffer $skipped_inputs] input pins buffered"
+
 # Figures and picture
 set figures [placement_figures]
 dict set figures die_um [format "%.3f x %.3f L" $die_width $die_height]

@@ -26,12 +26,14 @@ proc read_views {corner} {
 # Constraints of one mode
 # The port budgets count from the mean clock arrival of the registers, by
 # the sign-off helper's at_mean_arrival.
+# A revision's stage may read patched copies from SDC_DIR.
 proc read_constraints {mode} {
   global design
   if {[info commands at_mean_arrival] eq ""} {
     source $::env(SIGNOFF_SDC_HELPER)
   }
-  read_sdc constraints/${design}_${mode}.sdc
+  set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+  read_sdc $sdc_dir/${design}_${mode}.sdc
 }
 
 # Test inputs free for electrical repair

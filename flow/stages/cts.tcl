@@ -6,6 +6,7 @@ source flow/lib/platform.tcl
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/lib/clock.tcl
+source flow/lib/clock_gates.tcl
 source flow/$level/clock.tcl
 
 # Placed database at the slow and fast corners
@@ -16,6 +17,14 @@ estimate_parasitics -placement
 # Macro clock pins off the net: SRAMs, and at the top the lanes
 set macro_clock_pins [detach_macro_clocks $clock_net]
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off $clock_net"
+
+# Clock gates split by placement cluster, and a buffer at each clock pin
+set gate_copies [clone_clock_gates $clock_gate_master $clock_gate_max_sinks]
+puts "cts: $gate_copies clock gate copies"
+foreach port $clock_pin_ports {
+  puts "cts: $port buffered at its pin, tree net [buffer_clock_pin $port $clock_root_buffer]"
+}
+estimate_parasitics -placement
 
 # Clock tree
 # Without -apply_ndr none, repair after the tree stops with ODB-0445.

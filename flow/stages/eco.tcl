@@ -337,7 +337,8 @@ proc lvt_twin {master} {
   if {![string match *_ASAP7_75t_SL $name]} {
     return NULL
   }
-  return [[ord::get_db] findMaster [string range $name 0 end-1]]
+  # _SL becomes _L: two letters off, one back
+  return [[ord::get_db] findMaster [string range $name 0 end-2]L]
 }
 
 # Data-path cells of a timing path: no register, no cell on a clock net
