@@ -353,15 +353,10 @@ signoff-top: $(TOP)/final.gds $(TOP)/final.odb $(LANE_VIEWS)
 # The project's own figures of each final layout: hold-buffer share
 # against its limit, and the B0 counts of DR-9
 .PHONY: measure
-measure: $(LANE)/final.odb $(TOP)/final.odb
+measure: $(LANE)/final.odb $(TOP)/final.odb $(LANE)/5_cts.odb $(LANE)/6_grt.odb \
+         $(TOP)/5_cts.odb $(TOP)/6_grt.odb
 	LEVEL=dle_lane BUILD_DIR=$(LANE) $(OPENROAD) -log $(LANE)/measure.log scripts/measure_final.tcl
 	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) $(OPENROAD) -log $(TOP)/measure.log scripts/measure_final.tcl
-
-# The specification's split of static IR drop (2% lane, 1% top), from the
-# drops that the two whole sign-off runs measured
-.PHONY: ir-split
-ir-split:
-	python3 scripts/check_ir_split.py
 
 # The placed lane and the placed top against their targets
 check-floorplan: $(LANE)/4_place.odb $(TOP)/4_place.odb
@@ -376,3 +371,4 @@ check-floorplan: $(LANE)/4_place.odb $(TOP)/4_place.odb
 
 include mk/flat.mk
 include mk/scan.mk
+include mk/measure.mk
