@@ -34,7 +34,8 @@ timeouts       Timeouts by the scrubber and by insertion into an expired way, a 
                counted twice), and a root-name flood during which timeouts are still reported.
 collisions     Queries and responses that collide on one set, retransmissions, responses to
                expired entries, scrubber and message on one set, and a response that follows
-               its query within a few beats while another context walks a long name.
+               its query within a few beats while another context walks a long name. Then
+               the pending-table issue checks of section 1.1.
 hotbucket      A flood into one bucket with APB window reads during traffic. The counts read
                plus the counts left equal the model's totals. The APB wait stays bounded.
 apb            Every register, reset values, read-only and unlisted addresses, configuration
@@ -48,6 +49,34 @@ reset_apb      ``apb_rst_n`` alone in mid-traffic and in mid-transfer; the confi
                brings the core to the reset values; an APB access in the first cycle after it.
 reset_both     Both resets at minimum length, together and overlapping, from a random state.
 =============  ===============================================================================
+
+1.1 Pending-table issue checks
+------------------------------
+
+The bench runs these checks itself after the collisions run has passed,
+with no case file. They load lane 0, the lane that the lane's sign-off
+tests. The bench fills two sets of the lane with four live entries each,
+so that a query with a fifth tag gives ``UNTRACKED`` and writes nothing.
+It then sends 16 such queries on the first set and 48 pairs of a message
+between and a query on that set, all one-beat messages with the root name,
+and times the ``UNTRACKED`` events of the 48 queries at ``m_axis``. Every
+event must come from lane 0 with the bench's tuple key, and the counts must
+be exact.
+
+==========================  =====================================  ==========================================================
+Check                       Message between                        Limit
+==========================  =====================================  ==========================================================
+Malformed message between   Query with QDCOUNT 0: malformed        Queries on one set at most 4.5 cycles apart on average:
+                            without a walk, it holds no set        4 cycles for one set (design specification 2.2.6), one
+                            (design specification 2.2.5)           cycle in 8 for the scrubber (interface specification 3.7)
+Query on another set        ``UNTRACKED`` query on the second      The same
+between                     set: it does not write the banks
+                            (interface specification 3.7)
+==========================  =====================================  ==========================================================
+
+The first check fails when a malformed message holds the operations on
+the set that its slot held last; the second, when an operation that does
+not write the banks holds operations on other sets from the write stage.
 
 2. Case file format
 ===================

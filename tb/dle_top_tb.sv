@@ -77,6 +77,63 @@ module dle_top_tb;
   localparam logic [127:0] NO_EVENT            = '1;
 
   // --------------------------------------------------------------------------
+  // Pending-table issue probe
+  // --------------------------------------------------------------------------
+  // The probe follows the collisions run, whose case ends with every lane
+  // idle and every entry expired and scrubbed.
+  localparam string        PROBE_RUN            = "collisions";
+
+  // The lane's sign-off tests the lane at dut.u_lane0, so the probe loads
+  // lane 0 alone; no other lane adds results to the collector.
+  localparam logic [1:0]   PROBE_LANE           = 2'd0;
+
+  // Design specification 2.2.6: an operation on a set issues no earlier than
+  // cycle 4 of the operation before it on that set.
+  localparam int           SAME_SET_CYCLES      = 4;
+
+  // Interface specification 3.7 and design specification 2.2.6: the scrubber
+  // takes one issue slot in eight cycles, which pushes an operation by at
+  // most one cycle.
+  localparam int           SCRUB_PERIOD         = 8;
+
+  // Interface specification 3.7: four ways to a set
+  localparam int           TABLE_WAYS           = 4;
+
+  // Lead queries on the probe's set fill the lane's 8 slots, so that every
+  // slot's record holds that set, and build a backlog; the check spans the
+  // pairs after them.
+  localparam int           PROBE_LEAD           = 16;
+  localparam int           PROBE_PAIRS          = 48;
+  localparam int           PROBE_DRAIN_LIMIT    = 20000;
+  localparam int           PROBE_SETTLE_CYCLES  = 200;
+  localparam int           PROBE_TXID_TRIES     = 65536;
+
+  // Flow of the probe: documentation addresses (RFC 3849) and a server on
+  // port 53. The client address is searched upwards from PROBE_CLIENT_FIRST
+  // until the tuple key steers the flow to PROBE_LANE: its low bits move
+  // key[63:62], which the client port's bits hardly reach.
+  localparam logic [127:0] PROBE_CLIENT_FIRST   = 128'h2001_0DB8_0000_0000_0000_0000_0000_0001;
+  localparam int           PROBE_CLIENT_TRIES   = 64;
+  localparam logic [127:0] PROBE_SERVER         = 128'h2001_0DB8_0000_0000_0000_0000_0000_0053;
+  localparam logic [15:0]  PROBE_CLIENT_PORT    = 16'd40000;
+  localparam logic [15:0]  PROBE_SERVER_PORT    = 16'd53;
+
+  // Transaction IDs: the query on the probe's set, the first candidate for
+  // the query on another set, the malformed message, and the first
+  // candidate for the queries that fill both sets.
+  localparam logic [15:0]  PROBE_SAME_TXID      = 16'h5E75;
+  localparam logic [15:0]  PROBE_OTHER_TXID     = 16'hA000;
+  localparam logic [15:0]  PROBE_MALFORMED_TXID = 16'h3A1F;
+  localparam logic [15:0]  PROBE_FILL_TXID      = 16'h0001;
+
+  // One-beat DNS queries with the root name: header, one zero byte, QTYPE A
+  // and QCLASS IN (interface specification 3.2 and 3.3).
+  localparam int           PROBE_MESSAGE_BYTES  = 17;
+  localparam logic [15:0]  DNS_FLAGS_QUERY      = 16'h0100;
+  localparam logic [15:0]  DNS_QTYPE_A          = 16'd1;
+  localparam logic [15:0]  DNS_QCLASS_IN        = 16'd1;
+
+  // --------------------------------------------------------------------------
   // Ports of the design
   // --------------------------------------------------------------------------
   logic         core_clk        = 1'b0;
@@ -205,6 +262,17 @@ module dle_top_tb;
   apb_access_t  apb_queue [$];
   bit           apb_busy             = 1'b0;
   logic [31:0]  apb_command          = '0;
+
+  // Pending-table issue probe
+  bit           probe_active         = 1'b0;
+  logic [287:0] probe_flow           = '0;
+  logic [63:0]  probe_key            = '0;
+  logic [7:0]   probe_same_set       = '0;
+  logic [7:0]   probe_other_set      = '0;
+  logic [15:0]  probe_other_txid     = '0;
+  int unsigned  probe_same_cycles [$];
+  int unsigned  probe_other_events   = 0;
+  int unsigned  probe_malformed_events = 0;
 
   // --------------------------------------------------------------------------
   // Failure report
@@ -600,8 +668,12 @@ module dle_top_tb;
   end
 
   always @(posedge core_clk) begin : event_monitor
-    if (core_rst_n && m_axis_tvalid && m_axis_tready && !failed)
-      receive_event(m_axis_tdata);
+    if (core_rst_n && m_axis_tvalid && m_axis_tready && !failed) begin
+      if (probe_active)
+        probe_receive(m_axis_tdata);
+      else
+        receive_event(m_axis_tdata);
+    end
   end
 
   // AXI4-Stream hold rule
@@ -690,6 +762,222 @@ module dle_top_tb;
                                            apb_paddr, APB_WAIT_LIMIT));
 
   // --------------------------------------------------------------------------
+  // Pending-table issue probe
+  // --------------------------------------------------------------------------
+  // Design specification 2.2.6 holds an operation at the issue stage only
+  // while a later stage holds an operation on its set, while the write stage
+  // uses the banks, or until the result queue has room for its worst case.
+  // The probe fills two sets of lane PROBE_LANE with four live entries each;
+  // a query with a fifth tag then gives UNTRACKED and writes nothing
+  // (interface specification 3.7). It sends a stream of such queries on one
+  // set, with a message between each two that holds neither: a malformed
+  // message, which passes the table without reading it (design
+  // specification 2.2.5), or such a query on the other set. Each of these
+  // reserves one result entry and a scrub four, so the room rule holds none
+  // of them while the queue of 8 drains (design specification 2.2.6 and
+  // 2.2.7). The table then issues the queries on the probe's set
+  // SAME_SET_CYCLES apart, stretched by at most one cycle in SCRUB_PERIOD.
+  // No result of these kinds waits at the top (design specification 2.1.4),
+  // so their events leave m_axis as far apart as the table issued them.
+
+  // xorshift steps of interface specification 3.1
+  function automatic logic [63:0] mix64(logic [63:0] value);
+    logic [63:0] x;
+    x = value ^ (value >> 33);
+    x = x ^ (x << 13);
+    x = x ^ (x >> 7);
+    x = x ^ (x << 17);
+    x = x ^ (x >> 29);
+    return x;
+  endfunction
+
+  // Tuple key of a first beat's metadata, interface specification 3.1
+  function automatic logic [63:0] tuple_key(logic [287:0] flow);
+    logic [143:0] source;
+    logic [143:0] destination;
+    logic [287:0] canonical;
+    logic [63:0]  folded;
+    source      = {flow[287:160], flow[31:16]};
+    destination = {flow[159:32], flow[15:0]};
+    if (source <= destination)
+      canonical = {source, destination};
+    else
+      canonical = {destination, source};
+    folded = 64'(canonical[287:256]);
+    for (int k = 0; k < 4; k++)
+      folded = folded ^ canonical[64 * k +: 64];
+    return mix64(folded);
+  endfunction
+
+  // A root name has no label, so its name hash stays 0 (interface
+  // specification 3.4), and its set is sig[7:0] of section 3.5.
+  function automatic logic [7:0] root_name_set(logic [15:0] txid);
+    logic [63:0] signature;
+    signature = mix64(mix64(probe_key) ^ 64'(txid));
+    return signature[7:0];
+  endfunction
+
+  // BEAT command of a one-beat query of the probe's flow with the root name
+  function automatic logic [639:0] probe_query(logic [15:0] txid, logic [15:0] qdcount);
+    logic [7:0]   message [PROBE_MESSAGE_BYTES];
+    logic [639:0] command;
+    message = '{txid[15:8], txid[7:0], DNS_FLAGS_QUERY[15:8], DNS_FLAGS_QUERY[7:0],
+                qdcount[15:8], qdcount[7:0],
+                8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
+                8'h00,
+                DNS_QTYPE_A[15:8], DNS_QTYPE_A[7:0], DNS_QCLASS_IN[15:8], DNS_QCLASS_IN[7:0]};
+    command = '0;
+    command[639:632] = OP_BEAT;
+    for (int k = 0; k < PROBE_MESSAGE_BYTES; k++)
+      command[8 * k +: 8] = message[k];
+    command[257 +: PROBE_MESSAGE_BYTES] = '1;
+    command[256]        = 1'b1;
+    command[289 +: 288] = probe_flow;
+    command[577]        = 1'b1;
+    return command;
+  endfunction
+
+  // Every event of the probe comes from PROBE_LANE and carries the bench's
+  // tuple key, which confirms the sets that the bench computes from it.
+  function automatic void probe_receive(logic [127:0] value);
+    logic [2:0]  kind;
+    logic [15:0] txid;
+    kind = value[126:124];
+    txid = value[85:70];
+    if (value[123:122] != PROBE_LANE || value[45:0] != probe_key[45:0])
+      bench_fail(command_index, {"table probe: event of another lane or key ", describe_event(value)});
+    else if (kind == KIND_UNTRACKED && txid == PROBE_SAME_TXID)
+      probe_same_cycles.push_back(cycle_count);
+    else if (kind == KIND_UNTRACKED && txid == probe_other_txid)
+      probe_other_events++;
+    else if (kind == KIND_MALFORMED && txid == PROBE_MALFORMED_TXID)
+      probe_malformed_events++;
+    else
+      bench_fail(command_index, {"table probe: unexpected event ", describe_event(value)});
+  endfunction
+
+  function automatic int unsigned probe_events();
+    return probe_same_cycles.size() + probe_other_events + probe_malformed_events;
+  endfunction
+
+  // TABLE_WAYS queries whose tags differ from the probe's queries fill a
+  // set with live entries, without an event. The time stands still during
+  // the probe, so they stay live.
+  task automatic probe_fill_set(logic [7:0] set);
+    logic [15:0] txid;
+    int unsigned filled;
+    int unsigned tries;
+    txid   = PROBE_FILL_TXID;
+    filled = 0;
+    tries  = 0;
+    while (filled < TABLE_WAYS && tries < PROBE_TXID_TRIES) begin
+      if (root_name_set(txid) == set && txid != PROBE_SAME_TXID && txid != probe_other_txid) begin
+        offer_beat(probe_query(txid, 16'd1));
+        filled++;
+      end
+      txid++;
+      tries++;
+    end
+    if (filled < TABLE_WAYS)
+      bench_fail(command_index, $sformatf("table probe: %0d transaction IDs fill set %0d", filled, set));
+  endtask
+
+  // PROBE_LEAD queries on the probe's set, then PROBE_PAIRS times a message
+  // between and a query on the set. The check spans the PROBE_PAIRS
+  // queries that each follow a message between.
+  task automatic probe_burst(string between_name, bit malformed_between);
+    logic [639:0] same_beat;
+    logic [639:0] between_beat;
+    int unsigned  expected;
+    int unsigned  waited;
+    int unsigned  span;
+    real          limit;
+
+    same_beat = probe_query(PROBE_SAME_TXID, 16'd1);
+    // QDCOUNT 0 makes a message malformed without a walk (interface
+    // specification 3.2); its record keeps the set of the slot's last name.
+    if (malformed_between)
+      between_beat = probe_query(PROBE_MALFORMED_TXID, 16'd0);
+    else
+      between_beat = probe_query(probe_other_txid, 16'd1);
+
+    probe_same_cycles.delete();
+    probe_other_events     = 0;
+    probe_malformed_events = 0;
+    expected = PROBE_LEAD + 2 * PROBE_PAIRS;
+
+    for (int i = 0; i < PROBE_LEAD; i++)
+      offer_beat(same_beat);
+    for (int i = 0; i < PROBE_PAIRS; i++) begin
+      offer_beat(between_beat);
+      offer_beat(same_beat);
+    end
+
+    waited = 0;
+    while (probe_events() < expected && !failed) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > PROBE_DRAIN_LIMIT)
+        bench_fail(command_index, $sformatf("table probe, %s: %0d of %0d events after %0d cycles",
+                                            between_name, probe_events(), expected, PROBE_DRAIN_LIMIT));
+    end
+    // A late extra event shows in the counts below
+    wait_cycles(PROBE_SETTLE_CYCLES);
+    if (failed)
+      return;
+    if (probe_events() != expected || probe_same_cycles.size() != PROBE_LEAD + PROBE_PAIRS) begin
+      bench_fail(command_index, $sformatf("table probe, %s: %0d events, %0d on the probe's set; expected %0d and %0d",
+                                          between_name, probe_events(), probe_same_cycles.size(),
+                                          expected, PROBE_LEAD + PROBE_PAIRS));
+      return;
+    end
+
+    span  = probe_same_cycles[PROBE_LEAD + PROBE_PAIRS - 1] - probe_same_cycles[PROBE_LEAD - 1];
+    limit = real'(SAME_SET_CYCLES) * real'(SCRUB_PERIOD + 1) / real'(SCRUB_PERIOD);
+    $display("note: table probe, %s: %0d queries on set %0d in %0d cycles, %.3f cycles apart (limit %.3f)",
+             between_name, PROBE_PAIRS, probe_same_set, span, real'(span) / real'(PROBE_PAIRS), limit);
+    if (real'(span) / real'(PROBE_PAIRS) > limit)
+      bench_fail(command_index, $sformatf("table probe, %s: queries on one set %.3f cycles apart, over %.3f",
+                                          between_name, real'(span) / real'(PROBE_PAIRS), limit));
+  endtask
+
+  task automatic probe_table_issue();
+    logic [127:0] client;
+    int unsigned  tries;
+
+    client = PROBE_CLIENT_FIRST;
+    tries  = 0;
+    do begin
+      probe_flow = {client, PROBE_SERVER, PROBE_CLIENT_PORT, PROBE_SERVER_PORT};
+      probe_key  = tuple_key(probe_flow);
+      client++;
+      tries++;
+    end while (probe_key[63:62] != PROBE_LANE && tries < PROBE_CLIENT_TRIES);
+    if (probe_key[63:62] != PROBE_LANE) begin
+      bench_fail(command_index, $sformatf("table probe: no client address steers to lane %0d", PROBE_LANE));
+      return;
+    end
+
+    probe_same_set   = root_name_set(PROBE_SAME_TXID);
+    probe_other_txid = PROBE_OTHER_TXID;
+    while (root_name_set(probe_other_txid) == probe_same_set)
+      probe_other_txid++;
+    probe_other_set  = root_name_set(probe_other_txid);
+
+    mready_pattern = '1;
+    mready_start   = cycle_count;
+    probe_active   = 1'b1;
+    probe_fill_set(probe_same_set);
+    probe_fill_set(probe_other_set);
+    wait_cycles(PROBE_SETTLE_CYCLES);
+    if (!failed)
+      probe_burst("malformed message between", 1'b1);
+    if (!failed)
+      probe_burst("query on another set between", 1'b0);
+    probe_active   = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Command interpreter
   // --------------------------------------------------------------------------
   task automatic wait_cycles(int unsigned count);
@@ -759,6 +1047,8 @@ module dle_top_tb;
       check_drops();
     else
       check_all_received();
+    if (!failed && test_name == PROBE_RUN)
+      probe_table_issue();
     if (failed)
       return;
     $display("note: %0d events received, %0d commands, longest APB access %0d apb_clk cycles",
