@@ -158,8 +158,22 @@ $(LANE)/7_eco.odb: $(LANE)/7_eco.inputs
 	LEVEL=dle_lane BUILD_DIR=$(LANE) \
 	  $(OPENROAD) -log $(LANE)/7_eco.log flow/stages/eco.tcl
 
-# Final database, netlist, parasitics and figures, from the ECO
-LANE_FINAL_SOURCE ?= 7_eco
+# A second ECO round on the first one's database: the first round's full
+# reroute of lane run F left setup -7.0 ps at SS, hold -0.6 ps at FF and
+# nine pins up to 124 ps (sign-off slack and electrical)
+.PHONY: lane-eco2
+lane-eco2: $(LANE)/7_eco2.odb
+
+$(LANE)/7_eco2.inputs: $(LANE)/7_eco.odb FORCE
+	@$(INPUTS) $@ $(LANE)/7_eco.odb $(LANE)/7_eco.spef $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) \
+	  $(LANE_ECO_MARGINS) flow/stages/eco.tcl $(LANE_SDC)
+
+$(LANE)/7_eco2.odb: $(LANE)/7_eco2.inputs
+	LEVEL=dle_lane BUILD_DIR=$(LANE) ECO_SOURCE=7_eco ECO_STAGE=7_eco2 \
+	  $(OPENROAD) -log $(LANE)/7_eco2.log flow/stages/eco.tcl
+
+# Final database, netlist, parasitics and figures, from the last ECO round
+LANE_FINAL_SOURCE ?= 7_eco2
 
 .PHONY: lane-final
 lane-final: $(LANE)/final.gds
@@ -372,3 +386,5 @@ check-floorplan: $(LANE)/4_place.odb $(TOP)/4_place.odb
 include mk/flat.mk
 include mk/scan.mk
 include mk/measure.mk
+include mk/b0.mk
+include mk/handoff.mk

@@ -7,25 +7,31 @@ design  = "designs/dle_lane.json"
 
 [vars]
 rev = "a0"
+# Folders of the revision's database and of its constraints. A0 builds in
+# build/dle_lane from the committed SDC. B0 builds in a folder of its own
+# from patched copies of the SDC, and make's signoff-lane-b0 passes both:
+# -D rev=b0 -D build_dir=build/dle_lane_b0 -D sdc_dir=build/dle_lane_b0/constraints
+build_dir = "build/dle_lane"
+sdc_dir   = "constraints"
 
 # ----------------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------------
 [files]
 synth = "build/dle_lane/1_synth.v"
-odb   = "build/dle_lane/final.odb"
-gds   = "build/dle_lane/final.gds"
+odb   = "$build_dir/final.odb"
+gds   = "$build_dir/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/dle_lane_func.sdc"]
+sdc  = ["$sdc_dir/dle_lane_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/dle_lane_shift.sdc"]
+sdc  = ["$sdc_dir/dle_lane_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Memories

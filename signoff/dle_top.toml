@@ -7,25 +7,34 @@ design  = "designs/dle_top.json"
 
 [vars]
 rev = "a0"
+# Folders of the revision's database, its constraints and the lane's views.
+# A0 builds in build/dle_top from the committed SDC, on build/dle_lane. B0
+# builds in a folder of its own from patched copies of the SDC, on the
+# lane's B0 views, and make's signoff-top-b0 passes all three:
+# -D rev=b0 -D build_dir=build/dle_top_b0 -D sdc_dir=build/dle_top_b0/constraints
+# -D lane_dir=build/dle_lane_b0
+build_dir = "build/dle_top"
+sdc_dir   = "constraints"
+lane_dir  = "build/dle_lane"
 
 # ----------------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------------
 [files]
 synth = "build/dle_top/1_synth.v"
-odb   = "build/dle_top/final.odb"
-gds   = "build/dle_top/final.gds"
+odb   = "$build_dir/final.odb"
+gds   = "$build_dir/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/dle_top_func.sdc"]
+sdc  = ["$sdc_dir/dle_top_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/dle_top_shift.sdc"]
+sdc  = ["$sdc_dir/dle_top_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Memories
@@ -47,9 +56,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 # ----------------------------------------------------------------------------
 [[macro]]
 name = "dle_lane"
-lef  = "build/dle_lane/dle_lane.lef"
-gds  = "build/dle_lane/final.gds"
-lib  = { slow = "build/dle_lane/dle_lane_SS.lib", typical = "build/dle_lane/dle_lane_TT.lib", fast = "build/dle_lane/dle_lane_FF.lib" }
+lef  = "$lane_dir/dle_lane.lef"
+gds  = "$lane_dir/final.gds"
+lib  = { slow = "$lane_dir/dle_lane_SS.lib", typical = "$lane_dir/dle_lane_TT.lib", fast = "$lane_dir/dle_lane_FF.lib" }
 
 # ----------------------------------------------------------------------------
 # Port budgets of the project's own

@@ -20,11 +20,6 @@ source flow/lib/report.tcl
 source flow/lib/clock.tcl
 source flow/lib/route.tcl
 source flow/$level/clock.tcl
-# A level's own ECO margins, where it has any
-if {[file exists flow/$level/eco_margins.tcl]} {
-  source flow/$level/eco_margins.tcl
-}
-
 set eco_rounds         4
 set eco_paths          200
 set eco_hold_cell      HB1xp67_ASAP7_75t_L
@@ -32,6 +27,16 @@ set eco_hold_cell      HB1xp67_ASAP7_75t_L
 # extraction reads a few ps apart from the flow's
 set eco_slew_margin_ps 8
 set data_slew_limit_ps 100
+# Repeaters on clock nets; a revision that freezes the tree turns them off
+set clock_repeaters    1
+
+# A level's own ECO margins, where it has any, then a revision's (ECO_MARGINS)
+if {[file exists flow/$level/eco_margins.tcl]} {
+  source flow/$level/eco_margins.tcl
+}
+if {[info exists ::env(ECO_MARGINS)]} {
+  source $::env(ECO_MARGINS)
+}
 
 # A round reads a routed stage and writes its own: the first reads the
 # route stage, a second the first round's database, whose full reroute can
@@ -440,8 +445,11 @@ timed_mode func
 
 # Repeaters where a pin stays over its limit: clock nets against the clock
 # limit, data nets against the data limit
-set repeaters [insert_repeaters [slow_loads_by_net $clock_slew_ps clock] $clock_root_buffer 0]
-timed_mode func
+set repeaters {}
+if {$clock_repeaters} {
+  set repeaters [insert_repeaters [slow_loads_by_net $clock_slew_ps clock] $clock_root_buffer 0]
+  timed_mode func
+}
 set repeaters [concat $repeaters [insert_repeaters [slow_loads_by_net $data_slew_limit_ps data] \
   $clock_root_buffer [llength $repeaters]]]
 puts "eco: [llength $repeaters] repeaters for slew"

@@ -1,0 +1,23 @@
+# ============================================================================
+# eco_margins.tcl : settings of the revision B0 ECO, both levels
+# ============================================================================
+#
+# Sourced last by the ECO stage (ECO_MARGINS), after the level's own
+# margins, so that these settings win. B0 (requirements, revision B0)
+# raises hold uncertainty from 5 to 10 ps and cuts the data-net transition
+# limit from 100 to 70 ps; clock nets stay at 60 ps. B0's SDC copies carry
+# both figures; this file sets what the ECO judges and mends against them.
+
+# Data nets are mended against B0's limit, less the ECO's own slew margin.
+set data_slew_limit_ps 70
+
+# The clock tree is frozen in B0: no repeater goes on a clock net, and the
+# clock nets keep their A0 cells and places. Clock-net slew is A0's open
+# item (signoff/pending, lane_clock_slew and top_clock_slew).
+set clock_repeaters 0
+
+# Hold slack is mended to this margin over B0's 10 ps of uncertainty, which
+# the SDC copies now hold themselves. A0 kept the same 5 ps over its own
+# 5 ps: sign-off's extraction reads hold a few ps apart from the flow's,
+# and each full reroute of an ECO round moves hold by a few ps.
+set hold_margin_ps 5

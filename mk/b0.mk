@@ -1,0 +1,219 @@
+# ============================================================================
+# b0.mk : revision B0, an ECO on A0's final routed databases
+# ============================================================================
+
+# Included by the top-level Makefile after the A0 rules, whose variables it
+# uses: BUILD, LANE, TOP, THREADS, OPENROAD, INPUTS, FLOW_LIB, PLATFORM_DIR,
+# the levels' SETUP, CLOCK, ECO_MARGINS, MACROS and FINAL_SOURCE.
+#
+#   lane-b0          the lane's B0: ECO, final database, GDS, abstract views
+#   top-b0           the top's B0 on the lane's B0 views: two ECO rounds,
+#                    final database and GDS
+#   signoff-lane-b0  whole sign-off run dle_lane-b0
+#   signoff-top-b0   whole sign-off run dle_top-b0, after the lane's
+#
+# B0 (requirements, revision B0) raises hold uncertainty from 5 to 10 ps
+# and cuts the data-net transition limit from 100 to 70 ps. A0's RTL,
+# constraints and scripts stay as they are, so that make still rebuilds A0.
+# Each B0 folder takes A0's final database and parasitics of its level as
+# its start stage, a0, and patched copies of the level's SDC (eco/).
+
+LANE_B0 := $(BUILD)/dle_lane_b0
+TOP_B0  := $(BUILD)/dle_top_b0
+
+B0_MODES       := func shift
+B0_ECO_MARGINS := flow/b0/eco_margins.tcl
+
+# A patch that no longer fits A0's SDC exactly stops the build: no fuzz,
+# and rejects discarded, since the copy is removed.
+B0_PATCH := patch --quiet --fuzz=0 --no-backup-if-mismatch --reject-file=-
+
+# ECO stages: the first round reads a0; the top's second round reads the
+# first, since each round's full reroute can leave a few new hold misses
+# (top run E: -3.3 ps at FF after its first round). A stage's new cells are
+# named after it less its first two characters: b0_hold_N, b0r2_hold_N.
+B0_ECO_STAGE  := 8_b0
+B0_ECO2_STAGE := 8_b0r2
+
+LANE_B0_FINAL_SOURCE ?= $(B0_ECO_STAGE)
+TOP_B0_FINAL_SOURCE  ?= $(B0_ECO2_STAGE)
+
+.PHONY: lane-b0 top-b0 signoff-lane-b0 signoff-top-b0
+
+lane-b0: $(LANE_B0)/final.gds $(LANE_B0)/abstract.same
+top-b0: $(TOP_B0)/final.gds
+
+$(LANE_B0) $(TOP_B0):
+	mkdir -p $@
+
+# ============================================================================
+# dle_lane, B0
+# ============================================================================
+
+LANE_B0_SDC_DIR := $(LANE_B0)/constraints
+LANE_B0_SDC     := $(foreach mode,$(B0_MODES),$(LANE_B0_SDC_DIR)/dle_lane_$(mode).sdc)
+LANE_B0_VIEWS   := $(LANE_B0)/dle_lane.lef $(LANE_B0)/dle_lane_SS.lib \
+                   $(LANE_B0)/dle_lane_TT.lib $(LANE_B0)/dle_lane_FF.lib
+
+# B0's constraints: A0's SDC with the patch of eco/
+$(LANE_B0_SDC): $(LANE_B0_SDC_DIR)/%.sdc: constraints/%.sdc eco/%.sdc.patch
+	@mkdir -p $(@D)
+	$(B0_PATCH) -o $@ constraints/$*.sdc eco/$*.sdc.patch || { rm -f $@; exit 1; }
+
+# Start: A0's final database and parasitics, and the router's markers on
+# it. A0's final stage reroutes nothing, so its markers are those of the
+# last stage that routed: its ECO round, or the route stage where the round
+# changed no cell.
+$(LANE_B0)/a0.inputs: $(LANE)/final.odb $(LANE)/final.spef FORCE | $(LANE_B0)
+	@$(INPUTS) $@ $(LANE)/final.odb $(LANE)/final.spef
+
+$(LANE_B0)/a0.odb: $(LANE_B0)/a0.inputs
+	mkdir -p $(LANE_B0)/reports
+	cp $(LANE)/final.odb $(LANE_B0)/a0.odb
+	cp $(LANE)/final.spef $(LANE_B0)/a0.spef
+	for stage in $(LANE_FINAL_SOURCE) 7_route; do \
+	  if [ -f $(LANE)/reports/$$stage.drc.rpt ]; then \
+	    cp $(LANE)/reports/$$stage.drc.rpt $(LANE_B0)/reports/a0.drc.rpt; exit 0; \
+	  fi; \
+	done; echo "b0: no router marker report in $(LANE)/reports"; exit 1
+
+$(LANE_B0)/a0.spef: $(LANE_B0)/a0.odb ;
+
+# ECO round on A0's database, against B0's constraints and margins
+$(LANE_B0)/$(B0_ECO_STAGE).inputs: $(LANE_B0)/a0.odb $(LANE_B0_SDC) FORCE
+	@$(INPUTS) $@ $(LANE_B0)/a0.odb $(LANE_B0)/a0.spef $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) \
+	  $(LANE_ECO_MARGINS) $(B0_ECO_MARGINS) flow/stages/eco.tcl $(LANE_B0_SDC)
+
+$(LANE_B0)/$(B0_ECO_STAGE).odb: $(LANE_B0)/$(B0_ECO_STAGE).inputs
+	LEVEL=dle_lane BUILD_DIR=$(LANE_B0) ECO_SOURCE=a0 ECO_STAGE=$(B0_ECO_STAGE) \
+	  SDC_DIR=$(LANE_B0_SDC_DIR) ECO_MARGINS=$(B0_ECO_MARGINS) \
+	  $(OPENROAD) -log $(LANE_B0)/$(B0_ECO_STAGE).log flow/stages/eco.tcl
+
+# Final database, netlist, parasitics and figures
+$(LANE_B0)/final.inputs: $(LANE_B0)/$(LANE_B0_FINAL_SOURCE).odb $(LANE_B0_SDC) FORCE
+	@$(INPUTS) $@ $(LANE_B0)/$(LANE_B0_FINAL_SOURCE).odb $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) \
+	  flow/stages/final.tcl $(LANE_B0_SDC)
+
+$(LANE_B0)/final.odb: $(LANE_B0)/final.inputs
+	LEVEL=dle_lane BUILD_DIR=$(LANE_B0) SOURCE_STAGE=$(LANE_B0_FINAL_SOURCE) \
+	  SDC_DIR=$(LANE_B0_SDC_DIR) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(LANE_B0)/final.log flow/stages/final.tcl
+
+$(LANE_B0)/final.spef $(LANE_B0)/final.v $(LANE_B0)/final.clock: $(LANE_B0)/final.odb ;
+
+# GDS; the SRAMs have no GDS in the kit
+$(LANE_B0)/final.gds: $(LANE_B0)/final.odb flow/stages/gds.sh
+	flow/stages/gds.sh dle_lane $(LANE_B0) \
+	  "$(foreach macro,$(LANE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" "" \
+	  > $(LANE_B0)/gds.log 2>&1 || { tail -20 $(LANE_B0)/gds.log; exit 1; }
+
+# Abstract and timing views, one corner a session, from B0's constraints
+$(LANE_B0)/abstract.inputs: $(LANE_B0)/final.odb $(LANE_B0)/final.spef $(LANE_B0_SDC) FORCE
+	@$(INPUTS) $@ $(LANE_B0)/final.odb $(LANE_B0)/final.spef $(FLOW_LIB) $(LANE_SETUP) \
+	  flow/stages/abstract.tcl $(LANE_B0_SDC)
+
+$(LANE_B0)/dle_lane.lef: $(LANE_B0)/abstract.inputs
+	for corner in SS TT FF; do \
+	  LEVEL=dle_lane BUILD_DIR=$(LANE_B0) CORNER=$$corner VIEW_STAGE=final SDC_DIR=$(LANE_B0_SDC_DIR) \
+	    $(OPENROAD) -log $(LANE_B0)/abstract_$$corner.log flow/stages/abstract.tcl || exit 1; \
+	done
+
+$(LANE_B0)/dle_lane_SS.lib $(LANE_B0)/dle_lane_TT.lib $(LANE_B0)/dle_lane_FF.lib: $(LANE_B0)/dle_lane.lef ;
+
+# The top's B0 keeps its lane placements and routes, so the lane's abstract
+# must be A0's to the byte. A differing abstract is set aside and stops the
+# build.
+$(LANE_B0)/abstract.same: $(LANE_B0)/dle_lane.lef $(LANE)/dle_lane.lef
+	if cmp -s $(LANE)/dle_lane.lef $(LANE_B0)/dle_lane.lef; then \
+	  touch $@; \
+	else \
+	  diff $(LANE)/dle_lane.lef $(LANE_B0)/dle_lane.lef | head -20; \
+	  mv $(LANE_B0)/dle_lane.lef $(LANE_B0)/dle_lane.lef.differs; \
+	  echo "b0: the lane's B0 abstract differs from A0's"; exit 1; \
+	fi
+
+# ============================================================================
+# dle_top, B0
+# ============================================================================
+
+TOP_B0_SDC_DIR := $(TOP_B0)/constraints
+TOP_B0_SDC     := $(foreach mode,$(B0_MODES),$(TOP_B0_SDC_DIR)/dle_top_$(mode).sdc)
+TOP_B0_LANE    := $(LANE_B0)/final.clock $(LANE_B0_VIEWS)
+
+$(TOP_B0_SDC): $(TOP_B0_SDC_DIR)/%.sdc: constraints/%.sdc eco/%.sdc.patch
+	@mkdir -p $(@D)
+	$(B0_PATCH) -o $@ constraints/$*.sdc eco/$*.sdc.patch || { rm -f $@; exit 1; }
+
+# Start: A0's final database, parasitics and markers, as for the lane
+$(TOP_B0)/a0.inputs: $(TOP)/final.odb $(TOP)/final.spef FORCE | $(TOP_B0)
+	@$(INPUTS) $@ $(TOP)/final.odb $(TOP)/final.spef
+
+$(TOP_B0)/a0.odb: $(TOP_B0)/a0.inputs
+	mkdir -p $(TOP_B0)/reports
+	cp $(TOP)/final.odb $(TOP_B0)/a0.odb
+	cp $(TOP)/final.spef $(TOP_B0)/a0.spef
+	for stage in $(TOP_FINAL_SOURCE) 7_route; do \
+	  if [ -f $(TOP)/reports/$$stage.drc.rpt ]; then \
+	    cp $(TOP)/reports/$$stage.drc.rpt $(TOP_B0)/reports/a0.drc.rpt; exit 0; \
+	  fi; \
+	done; echo "b0: no router marker report in $(TOP)/reports"; exit 1
+
+$(TOP_B0)/a0.spef: $(TOP_B0)/a0.odb ;
+
+# First ECO round, on the lane's B0 views, whose abstract is A0's
+$(TOP_B0)/$(B0_ECO_STAGE).inputs: $(TOP_B0)/a0.odb $(TOP_B0_SDC) $(TOP_B0_LANE) \
+                                  $(LANE_B0)/abstract.same FORCE
+	@$(INPUTS) $@ $(TOP_B0)/a0.odb $(TOP_B0)/a0.spef $(TOP_B0_LANE) $(FLOW_LIB) $(TOP_SETUP) \
+	  $(TOP_CLOCK) $(TOP_ECO_MARGINS) $(B0_ECO_MARGINS) flow/stages/eco.tcl $(TOP_B0_SDC)
+
+$(TOP_B0)/$(B0_ECO_STAGE).odb: $(TOP_B0)/$(B0_ECO_STAGE).inputs
+	LEVEL=dle_top BUILD_DIR=$(TOP_B0) LANE_DIR=$(LANE_B0) ECO_SOURCE=a0 ECO_STAGE=$(B0_ECO_STAGE) \
+	  SDC_DIR=$(TOP_B0_SDC_DIR) ECO_MARGINS=$(B0_ECO_MARGINS) \
+	  $(OPENROAD) -log $(TOP_B0)/$(B0_ECO_STAGE).log flow/stages/eco.tcl
+
+# Second ECO round, on the first one's database
+$(TOP_B0)/$(B0_ECO2_STAGE).inputs: $(TOP_B0)/$(B0_ECO_STAGE).odb FORCE
+	@$(INPUTS) $@ $(TOP_B0)/$(B0_ECO_STAGE).odb $(TOP_B0)/$(B0_ECO_STAGE).spef $(TOP_B0_LANE) \
+	  $(FLOW_LIB) $(TOP_SETUP) $(TOP_CLOCK) $(TOP_ECO_MARGINS) $(B0_ECO_MARGINS) \
+	  flow/stages/eco.tcl $(TOP_B0_SDC)
+
+$(TOP_B0)/$(B0_ECO2_STAGE).odb: $(TOP_B0)/$(B0_ECO2_STAGE).inputs
+	LEVEL=dle_top BUILD_DIR=$(TOP_B0) LANE_DIR=$(LANE_B0) \
+	  ECO_SOURCE=$(B0_ECO_STAGE) ECO_STAGE=$(B0_ECO2_STAGE) \
+	  SDC_DIR=$(TOP_B0_SDC_DIR) ECO_MARGINS=$(B0_ECO_MARGINS) \
+	  $(OPENROAD) -log $(TOP_B0)/$(B0_ECO2_STAGE).log flow/stages/eco.tcl
+
+# Final database, netlist, parasitics and figures, from the last round
+$(TOP_B0)/final.inputs: $(TOP_B0)/$(TOP_B0_FINAL_SOURCE).odb $(TOP_B0_SDC) FORCE
+	@$(INPUTS) $@ $(TOP_B0)/$(TOP_B0_FINAL_SOURCE).odb $(TOP_B0_LANE) $(FLOW_LIB) \
+	  $(TOP_SETUP) $(TOP_CLOCK) flow/stages/final.tcl $(TOP_B0_SDC)
+
+$(TOP_B0)/final.odb: $(TOP_B0)/final.inputs
+	LEVEL=dle_top BUILD_DIR=$(TOP_B0) LANE_DIR=$(LANE_B0) SOURCE_STAGE=$(TOP_B0_FINAL_SOURCE) \
+	  SDC_DIR=$(TOP_B0_SDC_DIR) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(TOP_B0)/final.log flow/stages/final.tcl
+
+$(TOP_B0)/final.spef $(TOP_B0)/final.v: $(TOP_B0)/final.odb ;
+
+# GDS, with the lane's B0 GDS
+$(TOP_B0)/final.gds: $(TOP_B0)/final.odb $(LANE_B0)/final.gds $(LANE_B0)/abstract.same flow/stages/gds.sh
+	flow/stages/gds.sh dle_top $(TOP_B0) \
+	  "$(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(LANE_B0)/dle_lane.lef" \
+	  "$(LANE_B0)/final.gds" > $(TOP_B0)/gds.log 2>&1 || { tail -20 $(TOP_B0)/gds.log; exit 1; }
+
+# ============================================================================
+# Sign-off of B0
+# ============================================================================
+
+# The configurations name A0's folders; these entries of [vars] point them
+# at B0's. The frozen check's start, a0.odb, lies only in a B0 folder.
+LANE_B0_SIGNOFF := -D rev=b0 -D build_dir=$(LANE_B0) -D sdc_dir=$(LANE_B0_SDC_DIR)
+TOP_B0_SIGNOFF  := -D rev=b0 -D build_dir=$(TOP_B0) -D sdc_dir=$(TOP_B0_SDC_DIR) \
+                   -D lane_dir=$(LANE_B0)
+
+signoff-lane-b0: $(LANE_B0)/final.gds $(LANE_B0)/final.odb $(LANE_B0)/a0.odb $(LANE_B0_SDC)
+	signoff run signoff/dle_lane.toml $(LANE_B0_SIGNOFF) -j $(THREADS)
+
+signoff-top-b0: $(TOP_B0)/final.gds $(TOP_B0)/final.odb $(TOP_B0)/a0.odb $(TOP_B0_SDC) \
+                $(LANE_B0_VIEWS) $(LANE_B0)/final.gds
+	signoff run signoff/dle_top.toml $(TOP_B0_SIGNOFF) -j $(THREADS)
