@@ -155,3 +155,58 @@ workload at TT (SRAMs 25.97 mW). Static IR drop 0.50% on VDD (3.53 mV),
 ``g_context[1].u_walk.lane_select[15]`` to a clock gate's ENA; worst hold
 at FF: ``g_context[1].u_walk.fail_slot[0]`` to
 ``u_buf.g_buffer[1].u_buffer.u_macro/addr_in[4]``.
+
+6. Run F (commit 01e2cd3, second ECO round added)
+=================================================
+
+``make lane-final`` on 8 threads on the flow of commit 01e2cd3: each
+clock gate with more than 24 registers copied per k-means cluster of its
+registers (219 copies), a BUFx12f at the ``core_clk`` pin, and the ECO
+stage judging clock nets against 60 ps. The first ECO round left setup
+-7.0 ps, so a second round (``7_eco2``, Makefile of this record's commit)
+ran on its database. The ECO stage file of commit 01e2cd3 made both
+rounds; the later commit 27b0e2a only adds a revision's settings to it,
+which A0 does not use, but make runs the lane's ECO rounds again on it.
+The first round's log was lost when a stopped make started that round
+again; its figures file stands.
+
+=====================================  =========  =========  =========  =========  =========
+Figure                                 5_cts      6_grt      7_route    7_eco      7_eco2
+=====================================  =========  =========  =========  =========  =========
+Cells                                  41,271     44,246     44,246     44,264     44,399
+Cell area (um2)                        6,417.8    6,721.8    6,721.8    6,725.5    6,735.2
+Worst setup, func, SS (ps)             -5.6       -3.1       -4.6       -7.0       +7.6
+Worst hold, func, SS (ps)              +7.8       +23.4      +21.3      +11.8      +4.6
+Worst hold, func, FF (ps)              -2.6       +4.9       +1.3       -0.6       -6.7
+Router violations                      --         --         0          1          0
+Stage time (s)                         154.6      327.0      811.7      1,364.5    about 1,250
+=====================================  =========  =========  =========  =========  =========
+
+Round 1 swapped 25 cells to SLVT for setup and 8 slew drivers, put 13
+repeaters on clock nets over 60 ps and 5 delay cells, and routed every
+signal net again. Round 2 swapped 44 cells to SLVT, 9 slew drivers, 8
+cells from SLVT to LVT for hold (the mended ``lvt_twin``), put 9
+repeaters and 126 delay cells, and routed again. Its worst setup path of
+round 1 ended on a clock gate's enable: the gate copies stand at the
+leaves and take their clock about 80 ps before the launching register.
+
+Whole sign-off run ``dle_lane-a0 --record`` on the final files: SIGNOFF
+FAIL, 26 passed; failed slack (hold -6.7 ps at FF and -1.3 ps at TT on 7
+scan-input hops, worst ``g_context[0].u_hash.signature[33]`` to
+``u_order.tracked[6]/SI``; setup +7.6 / +113.1 / +164.3 ps) and electrical
+(7 pins over 100 ps, worst ``place9582/A`` 110.2 ps). Their pending rows
+were written after the run started. Clock latency 297.4 ps, skew 79.6 ps,
+port skew 42.0 ps, clock-pin slew 30.2 ps; 35.17 mW; IR 0.44%; drc, lvs,
+equiv, rtl, gatesim (20 of 20) pass. The round-1 database's whole run read
+setup -7.0 ps, hold -0.6 ps at FF and 9 pins up to 124.3 ps.
+
+``make clock-report`` (``scripts/clock_report.tcl``) on the final layout:
+1,538 clock nets, one over 60 ps at SS (``_30051_``, 66.4 ps, an ICGx1
+output to its ECO repeater; run E: 75.3 ps); insertion 278.5 / 321.2 /
+364.3 ps at SS, skew 85.8 ps; 173.3 / 196.3 / 232.3 ps at FF. ``make
+measure``: hold cells 7.10% of cell area (tree 2,340, global route 2,278,
+ECO rounds 131); placeable utilisation 68.6%; B0 would touch about 207
+cells, 0.47%.
+
+Each round's full reroute moves hold and slew by several ps; the fix is
+the incremental ECO of issue 9, item 3 (``signoff/pending``).

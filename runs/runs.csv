@@ -31,3 +31,9 @@ dle_top,7_route run E,21.3,0.0,-1.9,,0,6431.5,43815,0.137,7928942
 dle_top,7_eco run E,18.3,0.0,-3.4,,0,6518.5,45191,0.139,a38af1c
 dle_top,7_eco2 run E,18.3,0.0,-11.2,,0,6531.5,45344,0.139,a38af1c
 dle_top,final run E,26.8,0.0,-11.2,,,6531.5,45344,0.139,a38af1c
+dle_top,5_cts trial gate copies on run E placement,-1.3,-2.3,3.3,,,6026.2,39002,0.128,01e2cd3
+dle_top,5_cts trial gate copies and gate clusters 8/50 um,-10.0,-60.3,-38.2,,,6005.4,38827,0.128,01e2cd3
+dle_lane,5_cts run F,-5.6,-14.8,-2.6,,,6417.8,41271,0.655,01e2cd3
+dle_lane,6_grt run F,-3.1,-11.3,4.9,0,,6721.8,44246,0.686,01e2cd3
+dle_lane,7_route run F,-4.6,-13.3,1.3,,0,6721.8,44246,0.686,01e2cd3
+dle_lane,7_eco run F,-7.0,-22.9,-0.6,,1,6725.5,44264,0.686,01e2cd3

@@ -270,3 +270,38 @@ Slack, clocks, electrical and drc read as in section 7. Power 172.84 mW
 (macros 163.44 mW: four lanes at their run's 34.04 mW and the four banks);
 static IR drop 0.88% (6.16 mV). ``make ir-split``: lane 0.505%, top
 0.880%, 1.385% of 3%, each within its share.
+
+9. Clock tree trials on run E's placement (commit 01e2cd3)
+==========================================================
+
+Issue 9 asks for a tree designed for the hierarchy. Two trials ran the
+tree stage of commit 01e2cd3 on a copy of top run E's placed database,
+with lane run E's views. Neither is a full run.
+
+Trial 1: every clock gate with more than 24 registers copied per k-means
+cluster of its registers (239 copies), and a BUFx12f at the ``core_clk``
+and ``apb_clk`` pins. Trial 2: as trial 1, with the tree builder's gate
+clusters cut from fours up to 311 um across to eights up to 50 um
+(``-macro_clustering_size 8 -macro_clustering_max_diameter 50``).
+
+=====================================  =========  =========  =========
+Figure after the tree stage (SS, FF)   run E      trial 1    trial 2
+=====================================  =========  =========  =========
+Worst setup, func, SS (ps)             -60.5      -1.3       -10.0
+Worst hold, func, SS / FF (ps)         0.0 / -7.1 +4.6 / +3.3 -3.0 / -38.2
+Hold buffers of the stage              3,844      3,334      3,196
+Mean register insertion, SS (ps)       523.0      487.5      457.8
+=====================================  =========  =========  =========
+
+The mean counts the 154 ``apb_clk`` registers too; they arrive near
+166 ps. In trial 1, 7,276 ``core_clk`` registers arrive from 400 to
+600 ps, 95% of them between 450 and 550 ps. The worst path's clock shows
+the cause: the tree builder puts the clock gates on a tree of their own,
+clustered as macros, and holds the ungated registers back to it with
+seven delay buffers in a row at the root (``delaybuf_67_core_clk`` to
+``delaybuf_73_core_clk``, 175 ps) before their own eight-level tree.
+Smaller gate clusters (trial 2) took 30 ps off the mean but left the
+tree less balanced: hold at FF after repair fell to -38.2 ps. Trial 1's
+settings went into the flow; trial 2's did not. A tree whose gated and
+ungated registers share one balanced trunk, with the lanes on early taps,
+is still to be built (``signoff/pending``, top_clock_tree).

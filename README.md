@@ -10,15 +10,21 @@ buckets. It emits one 128-bit event per transaction and is programmed over
 APB3. The top level `dle_top` has an L outline and holds 28 SRAMs in all.
 
 The design is not signed off. The RTL, the reference model and the bench
-are complete and pass every run. The lane `dle_lane` is signed off: its
-whole run `dle_lane-a0` on run E's layout reads SIGNOFF PASS, 27 checks
-passed (`runs/lane_final.rst`). The top `dle_top` is built to GDS on the
-lane's run E views, with two ECO rounds (`runs/top_final.rst`). Its whole
-run `dle_top-a0` on the final layout reads SIGNOFF OPEN, 25 checks passed,
-four items open: drc (the grid's V6 via spacing), slack (hold at FF and
-TT), clocks (port skew) and electrical (seven APB inputs without a
-buffer). Every open item is in `signoff/pending` and in the last
-section below.
+are complete and pass every run. Commit 01e2cd3 changed the flow for
+issue 9 (clock gates copied per placement cluster, a root buffer at each
+clock pin, the grid's V6 cut pitch, buffers at the top's input pins, the
+ECO's hold swaps), and the lane was rebuilt on it (lane run F,
+`runs/lane_final.rst`, section 6). Its whole run `dle_lane-a0` reads
+SIGNOFF FAIL, 26 passed, failed slack (hold -6.7 ps at FF, -1.3 ps at TT,
+on 7 scan-input hops) and electrical (7 pins up to 110.2 ps); the pending
+rows for both were written after the run started. Lane run E, of the
+earlier flow, had passed (27 checks, `runs/lane_final.rst`). The top
+`dle_top` was not rebuilt on lane run F: its figures below are still top
+run E's, built on lane run E's views by the flow of commit a38af1c, whose
+whole run read SIGNOFF OPEN, 25 passed, four items open (drc, slack,
+clocks, electrical; `runs/top_final.rst`). `make` on this commit rebuilds
+the top on lane run F. Every open item is in `signoff/pending` and in the
+last section below.
 
 RTL freeze is declared at commit 94c026d, the last RTL change (assertions
 wait for the first reset; reason: the lane's gate-level runs failed). No
@@ -32,13 +38,15 @@ failing test, named in the commit.
 ## Targets and results
 
 CI dry run of commit a38af1c from a fresh clone with an empty HOME: 7
-passed, 0 failed. Each figure names its run. "Run E" is the lane's run of commit 7928942
-(`runs/lane_final.rst`); "top run E" is the top's run on the flow of this
-commit on run E's views, with its two ECO rounds (`runs/top_final.rst`).
-"Lane sign-off" is the whole run `signoff run signoff/dle_lane.toml` on run
-E's layout; "top sign-off" is the whole run `signoff run
-signoff/dle_top.toml` on top run E's final layout, both with this commit's
-configuration and recorded in `runs/signoff.csv`. Timing rests on the
+passed, 0 failed; later commits were not run through CI in this session.
+Each figure names its run. "Lane run F" is the lane's run of commit
+01e2cd3 with its second ECO round (`make lane-final`,
+`runs/lane_final.rst`, section 6); "lane sign-off" is the whole run
+`signoff run signoff/dle_lane.toml --record` on it (`runs/signoff.csv`).
+"Top run E" is the top's run of commit a38af1c on lane run E's views
+(`runs/top_final.rst`); "top sign-off" is its whole run of commit
+d8655e0. Own scripts (`make clock-report`, `make measure`) ran on lane run
+F's final layout, and on copies of top run E's. Timing rests on the
 SRAMs' typical-only views, with 10% derate each way. A dash means not
 measured.
 
@@ -47,36 +55,38 @@ measured.
 | Throughput, workload run | at least 0.4 messages/cycle | tested in the top | 0.4393 | bench `+test=workload` |
 | Bench runs passing | 10 of 10 | 10 of 10 (tested in the top) | 10 of 10 | sign-off bench |
 | Gate-level runs (synthesised and final netlist) | all | 20 of 20 | 20 of 20 | lane sign-off, top sign-off gatesim |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | sign-off mutants |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | 30 of 30 / 19 of 20 (before the probe of commit 488580c) | sign-off mutants (lane: `--only bench,mutants` on 488580c) |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | 99.4% / 99.3% | sign-off coverage |
 | Cells at synthesis | ceiling 50,000 lane, 32,000 top | 32,348 | 24,726 | sign-off size |
-| Placed cells, final | | 44,590 | 45,344 | run E; top run E |
-| Cell area, final | | 6,683.0 um2 | 6,531.5 um2 | run E; top run E |
-| Standard-cell utilisation, final | 53% at start | 68.2% | 13.9% | run E; top run E |
-| Setup slack, func, SS / TT / FF | at least 0 | +10.2 / +118.1 / +171.2 ps | +25.8 / +130.5 / +187.0 ps | sign-off slack |
-| Hold slack, func, SS / TT / FF | at least 0 | +24.0 / +14.3 / +8.8 ps | +0.8 / -2.5 / -11.2 ps (open) | sign-off slack |
-| Setup / hold slack, shift, worst corner | at least 0 | +5,676.3 ps / +8.8 ps | +473.8 ps / -11.2 ps (open) | sign-off slack |
-| Register clock-pin slew (sign-off reads TT) | 60 ps | 38.7 ps | 31.5 ps | sign-off clocks |
-| Register clock latency / skew | | 272.0 ps / 80.6 ps | 466.4 ps / 176.1 ps | sign-off clocks |
-| Port skew at SS | 50 ps | 27.7 ps | 92.9 ps (open) | sign-off clocks |
-| Clock-net slew inside the tree at SS | 60 ps on every clock net | up to 75.3 ps (open) | up to 99.8 ps (open) | own STA on each final layout; `runs/top_final.rst` |
-| SRAM clock arrival before the driving registers' mean | 30 ps planned | 13.3 to 30.0 ps at the tree | -50.7 to +23.8 ps at the tree | `5_cts.clock.rpt` of each run |
-| Data-pin transition | 100 ps (A0) | all within (worst 98.6 ps) | all within | sign-off electrical; `scripts/measure_final.tcl` |
-| Data pins over 70 ps (B0, DR-9) | none in B0 | 484 | 297 | `scripts/measure_final.tcl` |
-| Endpoints under B0's extra 5 ps of hold | none in B0 | 0 | 234 (func) | `scripts/measure_final.tcl` |
-| Hold-buffer share of cell area | 8% lane, 10% top | 7.90% | 13.22% (open) | `scripts/measure_final.tcl` |
-| SLVT share of cells | at most 32% | 6.3% | 7.9% | run E; top run E |
-| Routing overflow / router markers | none | 0 / 0 | 0 / 0 | run E; top run E |
-| DRC (kit deck, judged rules) / LVS (metal trace) | clean | 0 / pass | 53,521 markers, one rule, V6 spacing in the grid (open) / pass | sign-off drc, lvs |
-| Power, workload at 1.0 GHz | | 34.04 mW (25.97 mW SRAMs) | 172.84 mW (lanes 4 x 34.04 mW, banks included in 163.44 mW of macros) | sign-off power |
-| Static IR drop | 3% per rail, split 2% lane, 1% top | 0.50% | 0.88% (6.16 mV); `make ir-split` passes, 1.39% of 3% | sign-off ir; `make ir-split` |
+| Placed cells, final | | 44,399 | 45,344 | lane run F; top run E |
+| Cell area, final | | 6,735.2 um2 | 6,531.5 um2 | lane run F; top run E |
+| Standard-cell utilisation of the placeable area, final | 53% at start | 68.6% (9,823.4 um2) | 13.9% (46,950.3 um2) | `make measure`: lane run F; copy of top run E |
+| Setup slack, func, SS / TT / FF | at least 0 | +7.6 / +113.1 / +164.3 ps | +25.8 / +130.5 / +187.0 ps | sign-off slack |
+| Hold slack, func, SS / TT / FF | at least 0 | +4.6 / -1.3 / -6.7 ps (open) | +0.8 / -2.5 / -11.2 ps (open) | sign-off slack |
+| Setup / hold slack, shift, worst corner | at least 0 | +5,667.9 ps / -6.7 ps (open) | +473.8 ps / -7.1 ps (open) | sign-off slack; top: final stage |
+| Register clock-pin slew (sign-off reads TT) | 60 ps | 30.2 ps | 31.5 ps | sign-off clocks |
+| Register clock latency / skew | | 297.4 ps / 79.6 ps | 466.4 ps / 176.1 ps | sign-off clocks |
+| Port skew at SS | 50 ps | 42.0 ps | 92.9 ps (open) | sign-off clocks |
+| Clock-net slew inside the tree at SS | 60 ps on every clock net | 1 of 1,538 nets over, 66.4 ps (open) | 11 nets over, up to 99.8 ps (open) | `make clock-report`: lane run F; copy of top run E |
+| SRAM clock arrival before the driving registers' mean | 30 ps planned | 19.4 to 34.7 ps (final layout) | -50.7 to +23.8 ps at the tree | `make clock-report`: lane run F; top run E's `5_cts.clock.rpt` |
+| Data-pin transition | 100 ps (A0) | 7 pins over, worst 110.2 ps (open) | all within | sign-off electrical |
+| Data pins over 70 ps (B0, DR-9) | none in B0 | 576 | 297 | `make measure` |
+| Endpoints under B0's extra 5 ps of hold | none in B0 | 21 (func) | 234 (func) | `make measure` |
+| Hold-buffer share of cell area | 8% lane, 10% top | 7.10% (tree 2,340, global route 2,278, ECO 131 cells) | 13.22% (open) | `make measure` |
+| Cells B0 would touch (estimate) | at most 3% | 207, 0.47% | 383, 0.84% | `make measure` |
+| SLVT share of cells | at most 32% | 6.4% | 7.9% | lane run F; top run E |
+| Routing overflow / router markers | none | 0 / 0 | 0 / 0 | lane run F; top run E |
+| DRC (kit deck, judged rules) / LVS (metal trace) | clean | 0 / pass | 53,521 markers, one rule, V6 spacing in the grid (open; cut pitch mended in 01e2cd3, not rebuilt) / pass | sign-off drc, lvs |
+| Power, workload at 1.0 GHz | | 35.17 mW (25.97 mW SRAMs) | 172.84 mW (lane run E's 4 x 34.04 mW, banks included in 163.44 mW of macros) | sign-off power |
+| Static IR drop | 2% lane, 1% top (locked limits) | 0.44% (3.05 mV) | 0.88% (6.16 mV), judged then against 3% | sign-off ir |
 | Plain channels between lanes | at most 12 um | | 10.8 um | `make check-floorplan` on the placed top |
-| Flat timing across the hierarchy | at least 0 | | could not run on the final (open); first round: setup +10.2 ps, hold -4.7 ps at FF | `make flat-timing`; `runs/top_final.rst` |
-| Scan flush, four-state reset check | pass | 4 chains, 0 errors; pass | 21 chains, 0 errors; pass (4,679 checks) | `make scan-flush x-check` |
+| Flat timing across the hierarchy | at least 0 | | top run E with lane run E: setup met in all four sessions; hold -11.2 ps at FF in func, -7.1 ps in shift, inside the top (open); not run on lane run F | `make flat-timing`; `runs/top_final.rst` |
+| Scan flush, four-state reset check | pass | run E: 4 chains, 0 errors; pass (not run on lane run F) | top run E: 21 chains, 0 errors; pass (4,679 checks) | `make scan-flush x-check` |
 
-The top's figures come from its second whole run on the final files
-(recorded in `runs/signoff.csv`), after the lane's run had judged the
-lane's final GDS (`runs/top_final.rst`, sections 7 and 8).
+The top's figures come from its second whole run on top run E's final
+files, after lane run E's run had judged the lane's final GDS
+(`runs/top_final.rst`, sections 7 and 8). `runs/signoff.csv` now holds
+lane run F's figures and top run E's.
 
 The lane's die is 111.888 x 155.52 um. The top's L is a six-point die of
 388.8 x 399.6 um with a notch of 129.6 x 159.84 um at the north-east
@@ -97,71 +107,38 @@ skid and the event queue (about 4,200). Nothing was cut to meet an estimate.
 
 ## Open items
 
-Top (`signoff/pending`, `runs/top_final.rst`):
+Closed in this session (issue 9): the lane's three mutant survivors are
+caught by the bench's pending-table issue probe (30 of 30, 20 of 20); the
+ECO's hold swaps work (8 SLVT cells swapped to LVT in lane run F's second
+round); the locked limits hold the IR split, and `make ir-split` is gone;
+own scripts report every clock net, hold cells by origin, the placeable
+area and B0's cell estimate; B0's configurations, patches and make rules
+and the hand-off rules are written.
 
-- `dle_top:drc`: 53,404 markers of `V6.S.1-2-3` (V6 spacing 45 nm) in
-  the grid's via arrays between the M6 and M7 straps; no other judged rule
-  fails. The fix is a `-cut_pitch` on the M6-to-M7 `add_pdn_connect` in
-  `flow/lib/pdn.tcl`, which rebuilds the top from its floorplan; it was
-  found after the top's run and is not in this commit.
-- `dle_top:slack`: hold -11.2 ps at FF on 127 endpoints and -2.5 ps at TT
-  on two scan hops, in both modes; setup is met. The ECO stage routes
-  every signal net again after it adds cells, since routing only the
-  touched nets stopped in DRT-1231; each full reroute moves hold by a few
-  ps, and the second round timed its new clock repeaters without
-  parasitics. The worst endpoints are `u_hist.gen_bank[1]`'s SRAM data
-  inputs, whose clock leaf arrives 50.7 ps after its registers.
-- The ECO stage's hold swaps did nothing: `lvt_twin` in
-  `flow/stages/eco.tcl` cuts one letter off `_SL` and asks for a master
-  ending `_S`, which does not exist. The worst hold path at FF holds two
-  SLVT AND2 cells that the step should have swapped. Found by a probe
-  after the top's runs; not mended in this commit, so that `make` still
-  gives the figures above.
-- `dle_top:clocks`: port skew 92.9 ps at SS (limit 50 ps) on 10 of 1,372
-  port registers; the tree puts some gated branches early (`count_sent`
-  at 373.4 ps against a mean of 466.4 ps).
-- `dle_top:electrical`: seven APB address inputs reach logic with no
-  buffer; the flow has no port-buffering step. Every pin is within 100 ps.
-- Hold-buffer share 13.22% at the top (limit 10%): global route's hold
-  repair (2,702 cells) and the ECO rounds (1,476 delay cells, of which
-  1,343 hold lane-to-top paths to 16 ps) add to the tree's 3,844.
-- Flat timing cannot run on the top's final netlist: the ECO stage moved
-  seven output ports onto its repeaters' nets, and the SPEF names those
-  nets as the database does while the netlist names them by the ports
-  (26 drivers partly annotated). The check stops, as it should. On the
-  first ECO round's layout it read setup +10.2 ps and hold -4.7 ps at FF on
-  lane-to-top paths, which the lane's view had read at least 5 ps met.
-- Lane clock pins at the top arrive 8 to 69 ps after their targets: the
-  tree's root output is at about 210 ps, later than the 182 to 185 ps that
-  the lanes' 294.1 ps of insertion asks. The histogram SRAMs arrive up to
-  50.7 ps after their registers, against 30 ps before as planned (DR-10,
-  DR-15).
-- Clock nets inside the top's tree reach 99.8 ps at SS (a clock-pin leaf
-  buffer, `clock_slew_leaf_029117`, and apb_clk's root), against the 60
-  ps that the tree is built to; the register clock pins are within it. The
-  tree builder put level-2 buffers of gated branches 80 to 120 um from
-  their leaves, and routed, those nets read 150 ps; the ECO rounds' 53
-  repeaters took every pin under 100 ps but not under 60 ps.
+Open (`signoff/pending`), with the cause of each:
 
-Lane:
-
-- Clock nets inside the lane's tree reach 75.3 ps at SS (the root
-  buffer's input from the pin, and the `__30077_` gated branch), against
-  the 60 ps that the tree is built to; the register clock pins read
-  38.7 ps. The ECO stage judges the lane's clock nets against 100 ps
-  (`flow/dle_lane/eco_margins.tcl`), since repeaters would route the lane
-  again and restart the top.
-- The lane's hold-buffer share is 7.90%, near its 8% limit.
-- The lane's two mutant survivors only add stalls to the pending table
-  (`scrub_go` and `write_stage` stuck at 1); the control survivor is
-  `stage_set == set` stuck at 1 in `exit_go`.
-
-Both:
-
-- The specification's locked limits allow 3% of static IR drop at each
-  level, but the drops of the two levels add. `make ir-split` holds each
-  level to the plan's share (2% lane, 1% top).
-- Data pins over B0's 70 ps: 484 in the lane, 297 at the top (DR-9).
+- Lane slack and electrical (lane run F): hold -6.7 ps at FF and -1.3 ps
+  at TT on 7 scan-input hops, and 7 data pins up to 110.2 ps. Each ECO
+  round destroys every signal wire and routes again from a new global
+  route; round 1 left setup -7.0 ps (a clock-gate enable, since the gate
+  copies stand at the leaves and take their clock 80 ps before the
+  launching register), round 2 mended setup and moved hold. The
+  incremental ECO of issue 9, item 3 (locked cells, wires destroyed only
+  on changed nets, incremental global route) is the fix, not yet written.
+- Lane clock net `_30051_` at 66.4 ps (limit 60 ps): an ICGx1 gate drives
+  a long net to its ECO repeater; the gate is not upsized.
+- Top: not rebuilt on commit 01e2cd3. Its drc (V6 spacing, 53,404
+  markers), electrical (7 APB inputs), slack (hold -11.2 ps at FF),
+  clocks (port skew 92.9 ps), clock-net slew (99.8 ps), hold share
+  (13.22%) and flat timing stand as in top run E. The grid's cut pitch
+  (probe: 48 nm between V6 cuts, was 34 nm) and the input buffers (657
+  pins in a floorplan trial) are in the flow.
+- The top's tree is still the tree builder's: it holds the ungated
+  registers 175 ps behind seven delay buffers to match the clock gates'
+  own tree, and core_clk registers arrive 400 to 600 ps after the pin
+  (`runs/top_final.rst`, section 9). A balanced trunk along the spine
+  with the lanes on early taps is to be built.
+- B0 has not run; `make handoff` has run for A0 on copies of run E only.
 - Flat timing counts port budgets from the mean arrival of all core_clk
   registers, the lanes' included; the top's sign-off counts only its own.
 - `mix64` is written once in each level's package; a shared package would
@@ -179,9 +156,10 @@ Tools the project needs: `signoff` (the project's sign-off command).
 | `tests/cases/` | Case files written by the generator |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | The Tcl flow library, the stages (placement to ECO, final and GDS) and the per-level setup, floorplan and clock files |
-| `mk/` | Make rules of the scan flush test, the four-state reset check and flat timing |
-| `scripts/` | Own checks: floorplan, final measurements, IR split, flat timing, scan netlists and chain tracing |
-| `signoff/` | Sign-off configurations, the specification's locked limits, open items |
+| `mk/` | Make rules of the scan flush test, the four-state reset check, flat timing, the clock report, revision B0 and the hand-off |
+| `scripts/` | Own checks: floorplan, final measurements, clock report, flat timing, scan netlists and chain tracing, lane pin order and the top's LEF outline |
+| `signoff/` | Sign-off configurations (revisions A0 and B0 under `rev/`), the specification's locked limits, open items |
+| `eco/` | B0's constraint patches |
 | `doc/` | Specification, interface, review table, test plan, integration notes |
 | `runs/` | Table and records of the runs |
 
@@ -194,10 +172,13 @@ Tools the project needs: `signoff` (the project's sign-off command).
 | `python3 model/gen_cases.py` | Regenerates the case files |
 | `make` | Builds both levels to GDS and runs both whole sign-off runs |
 | `make lane-final`, `make top-final` | One level to its final database and GDS |
-| `make lane-eco`, `make top-eco`, `make top-eco2` | The timing ECO rounds on a routed database |
+| `make lane-eco`, `make lane-eco2`, `make top-eco`, `make top-eco2` | The timing ECO rounds on a routed database |
+| `make lane-b0`, `make top-b0`, `make signoff-lane-b0`, `make signoff-top-b0` | Revision B0 by ECO on A0's final databases, and its sign-off (not yet run) |
+| `make handoff` | The hand-off views of each revision and level, under `build/handoff` |
+| `make clock-report` | Every clock net's slew, insertion and skew, SRAM and lane clock pins against their targets |
 | `make scan-flush x-check scan-break` | Gate-level scan flush test, four-state reset check, and the flush test on a cut chain |
 | `make flat-timing` | Flat timing of the top with its four lanes, SS and FF, both modes |
-| `make measure`, `make ir-split` | Own figures of each final layout; the IR drop split |
+| `make measure` | Own figures of each final layout: utilisation, hold cells by origin, B0 estimate |
 | `signoff run signoff/dle_top.toml` | The whole sign-off of the top |
 
 The tools are those of the machine: Yosys with `read_slang`, OpenROAD,
