@@ -210,3 +210,48 @@ cells, 0.47%.
 
 Each round's full reroute moves hold and slew by several ps; the fix is
 the incremental ECO of issue 9, item 3 (``signoff/pending``).
+
+7. Trials after run F
+====================
+
+Incremental ECO. ``flow/stages/eco.tcl`` gained ``ECO_REROUTE=touched``:
+fillers removed and ``global_route -start_incremental`` before the edits,
+unchanged cells locked around detailed placement, wires destroyed only on
+the nets of new or moved cells and of the route stage's markers, then
+``global_route -end_incremental`` and ``detailed_route``. The stage now
+counts the cells it added, resized and moved against its start database.
+The default stays ``full``, so make gives A0 the results above. On a copy
+of lane run F's routed database, 6 threads, ``ECO_REROUTE=touched``:
+
+=====================================  =========  =========  =========
+Figure                                 7_route    round 1    round 2
+=====================================  =========  =========  =========
+Worst setup, func, SS (ps)             -4.6       -11.1      +5.5
+Worst hold, func, SS / FF (ps)         +21.3 / +1.3  +10.2 / -2.7  +11.5 / -1.2
+Touched nets (with wires)              --         36 (18)    14 (7)
+Cells added / resized / moved          --         18 / 33 / 0  7 / 32 / 0
+Router violations, final               --         0          0
+=====================================  =========  =========  =========
+
+Round 1 made the same edits as run F's first round (the same 25 setup
+swaps, 8 slew swaps, 13 clock repeaters and 5 delay cells) and routed
+them in three passes (314, 17, 0 violations), with no DRT-1231. Its setup
+fell further than the full reroute's (-11.1 against -7.0 ps): the clock
+repeaters move the arrival of their branches, and the hold and setup
+decisions after them are taken on nets without parasitics. Round 2, on
+round 1's extracted parasitics, mended setup to +5.5 ps and left hold at
+-1.2 ps at FF; it took about 10.5 minutes, of which detailed routing about
+8 (176, 10, 0 violations). A third round and a whole sign-off run are
+still to do.
+
+B0 on copies of lane run E (the B0 make rules of commit 27b0e2a, a test
+copy with BUFx4 data repeaters, since BUFx12f repeaters could not be
+legalised with every other cell locked, DPL-0036): 570 slew swaps, 60
+repeaters, 1 hold swap, 9 hold cells, every signal net routed again, no
+marker. Whole run ``dle_lane-b0``: SIGNOFF FAIL, 26 passed; frozen 7 of 7
+(ports, logic, clock tree, placement, pins, pin order, outline); 640 cells
+changed (69 added, 571 resized, 0 moved) against 1,337; hold -0.4 ps at
+FF on 3 scan hops; 168 pins over 70 ps, worst 96.1 ps. The lane's B0 LEF
+differs from A0's (an obstruction edge at x = 0.421 against 0.469 um),
+which the B0 rules stop on. The top's first B0 round changed 1,342 cells
+(of 1,360) before it was stopped in detailed route.

@@ -305,3 +305,18 @@ tree less balanced: hold at FF after repair fell to -38.2 ps. Trial 1's
 settings went into the flow; trial 2's did not. A tree whose gated and
 ungated registers share one balanced trunk, with the lanes on early taps,
 is still to be built (``signoff/pending``, top_clock_tree).
+
+10. Top on lane run F's views, tree stage (started at landing)
+==============================================================
+
+``make build/dle_top/6_grt.odb`` on 8 threads, on the flow of commit
+a62e169 and lane run F's views: the floorplan buffers 657 input pins, the
+tree copies the clock gates. After the tree stage's repair: setup -64.7 ps
+at SS (-285.5 ps before repair), hold +12.8 ps at SS and -5.5 ps at FF,
+3,259 hold buffers (5.4% of cell area). The top's registers arrive near
+575 ps. The pin buffer drives 76 ps of wire to the tree builder's root
+buffer in the middle of the sinks, and the root net then runs through a
+chain of more than ten delay buffers (``delaybuf_35_core_clk`` onwards,
+about 17 ps each). The lanes' clock pins arrive 255.0 to 329.6 ps, against
+targets of 251.6 to 255.4 ps: ``u_lane0`` 74.4 ps and ``u_lane1`` 52.0 ps
+late. The designed tree of issue 9, item 1 is the fix.

@@ -63,6 +63,52 @@ foreach corner $repair_corners {
 }
 set before [corner_timing_figures ${eco_stage}_before]
 
+# Cells of the start database: master and place of each, for the counts of
+# added, resized and moved cells (B0 may change 3% of a level's cells)
+proc cell_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
+proc changed_cell_counts {start} {
+  set added 0
+  set resized 0
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[is_physical_only $master]} continue
+    set name [$inst getName]
+    if {![dict exists $start $name]} {
+      incr added
+      continue
+    }
+    lassign [dict get $start $name] start_master start_place
+    if {[$master getName] ne $start_master} {
+      incr resized
+    }
+    if {[$inst getLocation] ne $start_place} {
+      incr moved
+    }
+  }
+  return [list $added $resized $moved]
+}
+set start_cells [cell_snapshot]
+
+# Rerouting: every signal net from a new global route (full), or only the
+# nets whose pins changed or moved (touched), from an incremental global
+# route that starts before the edits
+set eco_reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "full"}]
+if {$eco_reroute ni {full touched}} {
+  error "eco: ECO_REROUTE must be full or touched, not $eco_reroute"
+}
+if {$eco_reroute eq "touched"} {
+  remove_fillers
+  global_route -start_incremental
+}
+
 # SLVT twin of an LVT standard cell, or NULL
 proc slvt_twin {master} {
   set name [$master getName]
@@ -473,9 +519,42 @@ set route_drc_report [report_file $source_stage.drc.rpt]
 set rerouted_nets [marker_nets $route_drc_report]
 puts "eco: [llength $rerouted_nets] nets in the route stage's markers"
 
+# Signal nets of the cells that are new or moved since a snapshot, and the
+# marker nets: the nets whose pins changed or moved
+proc touched_nets {start marker_nets} {
+  set nets {}
+  foreach net $marker_nets {
+    dict set nets [$net getName] $net
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name] && [lindex [dict get $start $name] 1] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+proc destroy_net_wires {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
 # Legal places for the delay cells only, and new routes for their nets
 if {[llength $touched] || [llength $repeaters] || [llength $rerouted_nets]} {
-  remove_fillers
+  if {$eco_reroute eq "full"} {
+    remove_fillers
+  }
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${eco_tag}_* [$inst getName]]} {
@@ -487,15 +566,29 @@ if {[llength $touched] || [llength $repeaters] || [llength $rerouted_nets]} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  puts "eco: wires of [destroy_signal_wires] signal nets destroyed"
+  if {$eco_reroute eq "full"} {
+    puts "eco: wires of [destroy_signal_wires] signal nets destroyed"
+  } else {
+    set nets [touched_nets $start_cells $rerouted_nets]
+    puts "eco: wires of [destroy_net_wires $nets] of [llength $nets] touched nets destroyed"
+  }
   filler_placement $fill_cells
   global_connect
   check_placement
-  global_route
+  if {$eco_reroute eq "full"} {
+    global_route
+  } else {
+    global_route -end_incremental
+  }
   set drc_report [report_file $eco_stage.drc.rpt]
   detailed_route -output_drc $drc_report -verbose 1
 } else {
   set drc_report ""
+  if {$eco_reroute eq "touched"} {
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+  }
 }
 save_stage $eco_stage
 
@@ -511,6 +604,11 @@ dict set figures slew_repeaters [llength $repeaters]
 dict set figures hold_swaps_undone $hold_undone
 dict set figures marker_nets [llength $rerouted_nets]
 dict set figures hold_delay_cells [llength $touched]
+lassign [changed_cell_counts $start_cells] cells_added cells_resized cells_moved
+dict set figures cells_added   $cells_added
+dict set figures cells_resized $cells_resized
+dict set figures cells_moved   $cells_moved
+dict set figures reroute       $eco_reroute
 dict for {key value} $before {
   dict set figures before_$key $value
 }
