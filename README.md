@@ -123,8 +123,11 @@ Open (`signoff/pending`), with the cause of each:
   route; round 1 left setup -7.0 ps (a clock-gate enable, since the gate
   copies stand at the leaves and take their clock 80 ps before the
   launching register), round 2 mended setup and moved hold. The
-  incremental ECO of issue 9, item 3 (locked cells, wires destroyed only
-  on changed nets, incremental global route) is the fix, not yet written.
+  incremental ECO of issue 9, item 3 is the fix: the stage has it now
+  (`ECO_REROUTE=touched`, commit b1dfb57), and two rounds on a copy of
+  lane run F's routed database routed clean, setup +5.5 ps, hold -1.2 ps
+  at FF (`runs/lane_final.rst`, section 7); it is not yet the default or
+  run through make and sign-off.
 - Lane clock net `_30051_` at 66.4 ps (limit 60 ps): an ICGx1 gate drives
   a long net to its ECO repeater; the gate is not upsized.
 - Top: not rebuilt on commit 01e2cd3. Its drc (V6 spacing, 53,404
@@ -138,7 +141,10 @@ Open (`signoff/pending`), with the cause of each:
   own tree, and core_clk registers arrive 400 to 600 ps after the pin
   (`runs/top_final.rst`, section 9). A balanced trunk along the spine
   with the lanes on early taps is to be built.
-- B0 has not run; `make handoff` has run for A0 on copies of run E only.
+- B0 ran once, on copies of lane run E: `dle_lane-b0` SIGNOFF FAIL, 26
+  passed (hold -0.4 ps at FF, 168 pins over 70 ps; frozen passed; 640
+  cells changed of 1,337). The ECO still swaps clock-net drivers when the
+  tree is frozen. `make handoff` has run for A0 on copies of run E only.
 - Flat timing counts port budgets from the mean arrival of all core_clk
   registers, the lanes' included; the top's sign-off counts only its own.
 - `mix64` is written once in each level's package; a shared package would
