@@ -150,12 +150,16 @@ lane-eco: $(LANE)/7_eco.odb
 
 LANE_ECO_MARGINS := flow/dle_lane/eco_margins.tcl
 
+# The lane's rounds reroute only the nets they touch (lane run F's full
+# reroutes moved hold by several ps each round; runs/lane_final.rst)
+LANE_ECO_REROUTE ?= touched
+
 $(LANE)/7_eco.inputs: $(LANE)/7_route.odb FORCE
-	@$(INPUTS) $@ $(LANE)/7_route.odb $(LANE)/7_route.spef $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) \
-	  $(LANE_ECO_MARGINS) flow/stages/eco.tcl $(LANE_SDC)
+	@$(INPUTS) $@ ECO_REROUTE=$(LANE_ECO_REROUTE) $(LANE)/7_route.odb $(LANE)/7_route.spef \
+	  $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) $(LANE_ECO_MARGINS) flow/stages/eco.tcl $(LANE_SDC)
 
 $(LANE)/7_eco.odb: $(LANE)/7_eco.inputs
-	LEVEL=dle_lane BUILD_DIR=$(LANE) \
+	LEVEL=dle_lane BUILD_DIR=$(LANE) ECO_REROUTE=$(LANE_ECO_REROUTE) \
 	  $(OPENROAD) -log $(LANE)/7_eco.log flow/stages/eco.tcl
 
 # A second ECO round on the first one's database: the first round's full
@@ -165,15 +169,25 @@ $(LANE)/7_eco.odb: $(LANE)/7_eco.inputs
 lane-eco2: $(LANE)/7_eco2.odb
 
 $(LANE)/7_eco2.inputs: $(LANE)/7_eco.odb FORCE
-	@$(INPUTS) $@ $(LANE)/7_eco.odb $(LANE)/7_eco.spef $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) \
-	  $(LANE_ECO_MARGINS) flow/stages/eco.tcl $(LANE_SDC)
+	@$(INPUTS) $@ ECO_REROUTE=$(LANE_ECO_REROUTE) $(LANE)/7_eco.odb $(LANE)/7_eco.spef \
+	  $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) $(LANE_ECO_MARGINS) flow/stages/eco.tcl $(LANE_SDC)
 
 $(LANE)/7_eco2.odb: $(LANE)/7_eco2.inputs
-	LEVEL=dle_lane BUILD_DIR=$(LANE) ECO_SOURCE=7_eco ECO_STAGE=7_eco2 \
+	LEVEL=dle_lane BUILD_DIR=$(LANE) ECO_SOURCE=7_eco ECO_STAGE=7_eco2 ECO_REROUTE=$(LANE_ECO_REROUTE) \
 	  $(OPENROAD) -log $(LANE)/7_eco2.log flow/stages/eco.tcl
 
+# A third round: on a copy of lane run F, two incremental rounds left hold
+# at -1.2 ps at FF
+$(LANE)/7_eco3.inputs: $(LANE)/7_eco2.odb FORCE
+	@$(INPUTS) $@ ECO_REROUTE=$(LANE_ECO_REROUTE) $(LANE)/7_eco2.odb $(LANE)/7_eco2.spef \
+	  $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) $(LANE_ECO_MARGINS) flow/stages/eco.tcl $(LANE_SDC)
+
+$(LANE)/7_eco3.odb: $(LANE)/7_eco3.inputs
+	LEVEL=dle_lane BUILD_DIR=$(LANE) ECO_SOURCE=7_eco2 ECO_STAGE=7_eco3 ECO_REROUTE=$(LANE_ECO_REROUTE) \
+	  $(OPENROAD) -log $(LANE)/7_eco3.log flow/stages/eco.tcl
+
 # Final database, netlist, parasitics and figures, from the last ECO round
-LANE_FINAL_SOURCE ?= 7_eco2
+LANE_FINAL_SOURCE ?= 7_eco3
 
 .PHONY: lane-final
 lane-final: $(LANE)/final.gds
