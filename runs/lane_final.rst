@@ -255,3 +255,44 @@ FF on 3 scan hops; 168 pins over 70 ps, worst 96.1 ps. The lane's B0 LEF
 differs from A0's (an obstruction edge at x = 0.421 against 0.469 um),
 which the B0 rules stop on. The top's first B0 round changed 1,342 cells
 (of 1,360) before it was stopped in detailed route.
+
+8. Run G (commit 3573fbd): incremental ECO rounds
+=================================================
+
+``make lane-final`` on 8 threads: lane run F's routed database (its
+stages up to ``7_route`` were unchanged), then three ECO rounds with
+``ECO_REROUTE=touched``, each on the last round's extracted parasitics,
+the final stage and GDS. Rounds 1 and 2 repeated the trial of section 7
+to the figure, at 8 threads against 6.
+
+=====================================  =========  =========  =========  =========
+Figure                                 7_route    7_eco      7_eco2     7_eco3
+=====================================  =========  =========  =========  =========
+Cells                                  44,246     44,264     44,271     44,277
+Worst setup, func, SS (ps)             -4.6       -11.1      +5.5       +5.5
+Worst hold, func, SS (ps)              +21.3      +10.2      +11.5      +19.4
+Worst hold, func, FF (ps)              +1.3       -2.7       -1.2       +2.3
+Cells added / resized / moved          --         18 / 33 / 0  7 / 32 / 0  6 / 0 / 0
+Touched nets (with wires)              --         36 (18)    14 (7)     12 (6)
+Router violations                      0          0          0          0
+Stage time (s)                         811.7      570.2      571.5      598.5
+=====================================  =========  =========  =========  =========
+
+The three rounds added 31 cells and resized 65 against run F's routed
+database, and moved none. Round 3 put 3 clock repeaters and 3 delay
+cells. ``make clock-report``: 1,540 clock nets, two over 60 ps at SS
+(``_30053_`` 65.0 ps and ``_30055_`` 60.9 ps, ICGx1 gate outputs to ECO
+repeaters); insertion 270.8 / 310.7 / 349.1 ps at SS, skew 78.3 ps;
+166.4 / 190.9 / 219.4 ps at FF; SRAM clock pins within -4.7 to +7.9 ps of
+their targets. ``make measure``: hold cells 7.00% of cell area (tree
+2,340, global route 2,278, ECO rounds 9); placeable utilisation 68.5%;
+524 data pins over 70 ps, 1 endpoint under B0's extra 5 ps; B0 would
+touch about 180 cells, 0.41%.
+
+Whole sign-off run ``dle_lane-a0 --record`` on run G's final files, after
+the pending rows of run F were removed (the first attempt failed only on
+them: "nothing fails under the pending row"): SIGNOFF PASS, 28 checks
+passed. Setup +5.5 / +112.6 / +154.5 ps (SS / TT / FF), hold +19.4 /
++8.7 / +2.3 ps, in both modes; clock latency 287.8 ps, skew 75.0 ps, port
+skew 37.4 ps, clock-pin slew 36.1 ps; 35.16 mW; IR 0.43% (3.04 mV, limit
+2%); drc, lvs, equiv, rtl and gatesim (20 of 20) pass.

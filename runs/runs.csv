@@ -37,3 +37,9 @@ dle_lane,5_cts run F,-5.6,-14.8,-2.6,,,6417.8,41271,0.655,01e2cd3
 dle_lane,6_grt run F,-3.1,-11.3,4.9,0,,6721.8,44246,0.686,01e2cd3
 dle_lane,7_route run F,-4.6,-13.3,1.3,,0,6721.8,44246,0.686,01e2cd3
 dle_lane,7_eco run F,-7.0,-22.9,-0.6,,1,6725.5,44264,0.686,01e2cd3
+dle_lane,7_eco2 run F,7.6,0.0,-6.7,,0,6735.2,44399,0.687,01e2cd3
+dle_lane,7_eco run G incremental,-11.1,-42.2,-2.7,,0,6725.5,44264,0.686,3573fbd
+dle_lane,7_eco2 run G incremental,5.5,0.0,-1.2,,0,6727.1,44271,0.686,3573fbd
+dle_lane,7_eco3 run G incremental,5.5,0.0,2.3,,0,6728.1,44277,0.687,3573fbd
+dle_top,5_cts on lane run F,-64.7,-1342.1,-5.5,,,6069.2,39292,0.129,a62e169
+dle_top,6_grt on lane run F,-10.6,-36.2,-134.1,0,,6410.0,42691,0.136,a62e169

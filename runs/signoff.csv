@@ -1,18 +1,18 @@
 name,figure,value
 dle_lane-a0,bench_cycles,19615
 dle_lane-a0,bench_msgs_per_cycle,0.4393
-dle_lane-a0,cell_area_um2,6735.2
+dle_lane-a0,cell_area_um2,6728.09
 dle_lane-a0,core_area_um2,16827.9
 dle_lane-a0,die_area_um2,17400.8
 dle_lane-a0,excepted_endpoints,0
 dle_lane-a0,exceptions,4
-dle_lane-a0,hold_slack_ns,-0.00666
+dle_lane-a0,hold_slack_ns,0.00231
 dle_lane-a0,period_ns,1
-dle_lane-a0,power_mw,35.1738
-dle_lane-a0,setup_slack_ns,0.007619
+dle_lane-a0,power_mw,35.1597
+dle_lane-a0,setup_slack_ns,0.005464
 dle_lane-a0,synth_cells,32348
 dle_lane-a0,timed_endpoints,32020
-dle_lane-a0,wire_length_um,307739
+dle_lane-a0,wire_length_um,307883
 dle_top-a0,bench_cycles,19615
 dle_top-a0,bench_msgs_per_cycle,0.4393
 dle_top-a0,cell_area_um2,6531.52

@@ -320,3 +320,8 @@ chain of more than ten delay buffers (``delaybuf_35_core_clk`` onwards,
 about 17 ps each). The lanes' clock pins arrive 255.0 to 329.6 ps, against
 targets of 251.6 to 255.4 ps: ``u_lane0`` 74.4 ps and ``u_lane1`` 52.0 ps
 late. The designed tree of issue 9, item 1 is the fix.
+
+Global route of the same run (``6_grt``): no overflow; setup -10.6 ps at
+SS after repair (-114.3 ps before), hold +15.9 ps at SS and -134.1 ps at
+FF (-304.3 ps before repair). The run was not routed, and the paths
+of the FF hold miss were not read.

@@ -13,18 +13,16 @@ The design is not signed off. The RTL, the reference model and the bench
 are complete and pass every run. Commit 01e2cd3 changed the flow for
 issue 9 (clock gates copied per placement cluster, a root buffer at each
 clock pin, the grid's V6 cut pitch, buffers at the top's input pins, the
-ECO's hold swaps), and the lane was rebuilt on it (lane run F,
-`runs/lane_final.rst`, section 6). Its whole run `dle_lane-a0` reads
-SIGNOFF FAIL, 26 passed, failed slack (hold -6.7 ps at FF, -1.3 ps at TT,
-on 7 scan-input hops) and electrical (7 pins up to 110.2 ps); the pending
-rows for both were written after the run started. Lane run E, of the
-earlier flow, had passed (27 checks, `runs/lane_final.rst`). The top
-`dle_top` was not rebuilt on lane run F: its figures below are still top
-run E's, built on lane run E's views by the flow of commit a38af1c, whose
-whole run read SIGNOFF OPEN, 25 passed, four items open (drc, slack,
-clocks, electrical; `runs/top_final.rst`). `make` on this commit rebuilds
-the top on lane run F. Every open item is in `signoff/pending` and in the
-last section below.
+ECO's hold swaps), and commit 3573fbd made the lane's ECO rounds reroute
+only the nets they touch. The lane `dle_lane` is signed off on this flow:
+lane run G's whole run `dle_lane-a0` reads SIGNOFF PASS, 28 checks passed
+(`runs/lane_final.rst`, section 8). The top `dle_top` was not rebuilt on
+it to GDS: its figures below are still top run E's, built on lane run E's
+views by the flow of commit a38af1c, whose whole run read SIGNOFF OPEN, 25
+passed, four items open (drc, slack, clocks, electrical;
+`runs/top_final.rst`). A top run on lane run F's views reached global
+route with hold -134.1 ps at FF (`runs/top_final.rst`, section 10). Every
+open item is in `signoff/pending` and in the last section below.
 
 RTL freeze is declared at commit 94c026d, the last RTL change (assertions
 wait for the first reset; reason: the lane's gate-level runs failed). No
@@ -39,14 +37,15 @@ failing test, named in the commit.
 
 CI dry run of commit a38af1c from a fresh clone with an empty HOME: 7
 passed, 0 failed; later commits were not run through CI in this session.
-Each figure names its run. "Lane run F" is the lane's run of commit
-01e2cd3 with its second ECO round (`make lane-final`,
-`runs/lane_final.rst`, section 6); "lane sign-off" is the whole run
-`signoff run signoff/dle_lane.toml --record` on it (`runs/signoff.csv`).
+Each figure names its run. "Lane run G" is the lane's run of commit
+3573fbd: lane run F's routed database (flow of 01e2cd3) and three
+incremental ECO rounds (`make lane-final`, `runs/lane_final.rst`,
+sections 6 and 8); "lane sign-off" is the whole run `signoff run
+signoff/dle_lane.toml --record` on it (`runs/signoff.csv`).
 "Top run E" is the top's run of commit a38af1c on lane run E's views
 (`runs/top_final.rst`); "top sign-off" is its whole run of commit
 d8655e0. Own scripts (`make clock-report`, `make measure`) ran on lane run
-F's final layout, and on copies of top run E's. Timing rests on the
+G's final layout, and on copies of top run E's. Timing rests on the
 SRAMs' typical-only views, with 10% derate each way. A dash means not
 measured.
 
@@ -58,35 +57,35 @@ measured.
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | 30 of 30 / 19 of 20 (before the probe of commit 488580c) | sign-off mutants (lane: `--only bench,mutants` on 488580c) |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | 99.4% / 99.3% | sign-off coverage |
 | Cells at synthesis | ceiling 50,000 lane, 32,000 top | 32,348 | 24,726 | sign-off size |
-| Placed cells, final | | 44,399 | 45,344 | lane run F; top run E |
-| Cell area, final | | 6,735.2 um2 | 6,531.5 um2 | lane run F; top run E |
-| Standard-cell utilisation of the placeable area, final | 53% at start | 68.6% (9,823.4 um2) | 13.9% (46,950.3 um2) | `make measure`: lane run F; copy of top run E |
-| Setup slack, func, SS / TT / FF | at least 0 | +7.6 / +113.1 / +164.3 ps | +25.8 / +130.5 / +187.0 ps | sign-off slack |
-| Hold slack, func, SS / TT / FF | at least 0 | +4.6 / -1.3 / -6.7 ps (open) | +0.8 / -2.5 / -11.2 ps (open) | sign-off slack |
-| Setup / hold slack, shift, worst corner | at least 0 | +5,667.9 ps / -6.7 ps (open) | +473.8 ps / -7.1 ps (open) | sign-off slack; top: final stage |
-| Register clock-pin slew (sign-off reads TT) | 60 ps | 30.2 ps | 31.5 ps | sign-off clocks |
-| Register clock latency / skew | | 297.4 ps / 79.6 ps | 466.4 ps / 176.1 ps | sign-off clocks |
-| Port skew at SS | 50 ps | 42.0 ps | 92.9 ps (open) | sign-off clocks |
-| Clock-net slew inside the tree at SS | 60 ps on every clock net | 1 of 1,538 nets over, 66.4 ps (open) | 11 nets over, up to 99.8 ps (open) | `make clock-report`: lane run F; copy of top run E |
-| SRAM clock arrival before the driving registers' mean | 30 ps planned | 19.4 to 34.7 ps (final layout) | -50.7 to +23.8 ps at the tree | `make clock-report`: lane run F; top run E's `5_cts.clock.rpt` |
-| Data-pin transition | 100 ps (A0) | 7 pins over, worst 110.2 ps (open) | all within | sign-off electrical |
-| Data pins over 70 ps (B0, DR-9) | none in B0 | 576 | 297 | `make measure` |
-| Endpoints under B0's extra 5 ps of hold | none in B0 | 21 (func) | 234 (func) | `make measure` |
-| Hold-buffer share of cell area | 8% lane, 10% top | 7.10% (tree 2,340, global route 2,278, ECO 131 cells) | 13.22% (open) | `make measure` |
-| Cells B0 would touch (estimate) | at most 3% | 207, 0.47% | 383, 0.84% | `make measure` |
-| SLVT share of cells | at most 32% | 6.4% | 7.9% | lane run F; top run E |
-| Routing overflow / router markers | none | 0 / 0 | 0 / 0 | lane run F; top run E |
+| Placed cells, final | | 44,277 | 45,344 | lane run G; top run E |
+| Cell area, final | | 6,728.1 um2 | 6,531.5 um2 | lane run G; top run E |
+| Standard-cell utilisation of the placeable area, final | 53% at start | 68.5% (9,823.4 um2) | 13.9% (46,950.3 um2) | `make measure`: lane run G; copy of top run E |
+| Setup slack, func, SS / TT / FF | at least 0 | +5.5 / +112.6 / +154.5 ps | +25.8 / +130.5 / +187.0 ps | sign-off slack |
+| Hold slack, func, SS / TT / FF | at least 0 | +19.4 / +8.7 / +2.3 ps | +0.8 / -2.5 / -11.2 ps (open) | sign-off slack |
+| Setup / hold slack, shift, worst corner | at least 0 | +5,669.1 ps / +2.3 ps | +473.8 ps / -7.1 ps (open) | sign-off slack; top: final stage |
+| Register clock-pin slew (sign-off reads TT) | 60 ps | 36.1 ps | 31.5 ps | sign-off clocks |
+| Register clock latency / skew | | 287.8 ps / 75.0 ps | 466.4 ps / 176.1 ps | sign-off clocks |
+| Port skew at SS | 50 ps | 37.4 ps | 92.9 ps (open) | sign-off clocks |
+| Clock-net slew inside the tree at SS | 60 ps on every clock net | 2 of 1,540 nets over, up to 65.0 ps (open) | 11 nets over, up to 99.8 ps (open) | `make clock-report`: lane run G; copy of top run E |
+| SRAM clock arrival before the driving registers' mean | 30 ps planned | 22.1 to 34.7 ps (final layout) | -50.7 to +23.8 ps at the tree | `make clock-report`: lane run G; top run E's `5_cts.clock.rpt` |
+| Data-pin transition | 100 ps (A0) | all within | all within | sign-off electrical |
+| Data pins over 70 ps (B0, DR-9) | none in B0 | 524 | 297 | `make measure` |
+| Endpoints under B0's extra 5 ps of hold | none in B0 | 1 (func) | 234 (func) | `make measure` |
+| Hold-buffer share of cell area | 8% lane, 10% top | 7.00% (tree 2,340, global route 2,278, ECO 9 cells) | 13.22% (open) | `make measure` |
+| Cells B0 would touch (estimate) | at most 3% | 180, 0.41% | 383, 0.84% | `make measure` |
+| SLVT share of cells | at most 32% | 6.4% | 7.9% | lane run G; top run E |
+| Routing overflow / router markers | none | 0 / 0 | 0 / 0 | lane run G; top run E |
 | DRC (kit deck, judged rules) / LVS (metal trace) | clean | 0 / pass | 53,521 markers, one rule, V6 spacing in the grid (open; cut pitch mended in 01e2cd3, not rebuilt) / pass | sign-off drc, lvs |
-| Power, workload at 1.0 GHz | | 35.17 mW (25.97 mW SRAMs) | 172.84 mW (lane run E's 4 x 34.04 mW, banks included in 163.44 mW of macros) | sign-off power |
-| Static IR drop | 2% lane, 1% top (locked limits) | 0.44% (3.05 mV) | 0.88% (6.16 mV), judged then against 3% | sign-off ir |
+| Power, workload at 1.0 GHz | | 35.16 mW (25.97 mW SRAMs) | 172.84 mW (lane run E's 4 x 34.04 mW, banks included in 163.44 mW of macros) | sign-off power |
+| Static IR drop | 2% lane, 1% top (locked limits) | 0.43% (3.04 mV) | 0.88% (6.16 mV), judged then against 3% | sign-off ir |
 | Plain channels between lanes | at most 12 um | | 10.8 um | `make check-floorplan` on the placed top |
-| Flat timing across the hierarchy | at least 0 | | top run E with lane run E: setup met in all four sessions; hold -11.2 ps at FF in func, -7.1 ps in shift, inside the top (open); not run on lane run F | `make flat-timing`; `runs/top_final.rst` |
-| Scan flush, four-state reset check | pass | run E: 4 chains, 0 errors; pass (not run on lane run F) | top run E: 21 chains, 0 errors; pass (4,679 checks) | `make scan-flush x-check` |
+| Flat timing across the hierarchy | at least 0 | | top run E with lane run E: setup met in all four sessions; hold -11.2 ps at FF in func, -7.1 ps in shift, inside the top (open); not run on lane run G | `make flat-timing`; `runs/top_final.rst` |
+| Scan flush, four-state reset check | pass | run E: 4 chains, 0 errors; pass (not run on lane run G) | top run E: 21 chains, 0 errors; pass (4,679 checks) | `make scan-flush x-check` |
 
 The top's figures come from its second whole run on top run E's final
 files, after lane run E's run had judged the lane's final GDS
 (`runs/top_final.rst`, sections 7 and 8). `runs/signoff.csv` now holds
-lane run F's figures and top run E's.
+lane run G's figures and top run E's.
 
 The lane's die is 111.888 x 155.52 um. The top's L is a six-point die of
 388.8 x 399.6 um with a notch of 129.6 x 159.84 um at the north-east
@@ -107,7 +106,9 @@ skid and the event queue (about 4,200). Nothing was cut to meet an estimate.
 
 ## Open items
 
-Closed in this session (issue 9): the lane's three mutant survivors are
+Closed in this session (issue 9): lane run G, on the new flow with
+incremental ECO rounds, is signed off (SIGNOFF PASS, 28 checks; hold
++2.3 ps at FF, setup +5.5 ps at SS); the lane's three mutant survivors are
 caught by the bench's pending-table issue probe (30 of 30, 20 of 20); the
 ECO's hold swaps work (8 SLVT cells swapped to LVT in lane run F's second
 round); the locked limits hold the IR split, and `make ir-split` is gone;
@@ -117,19 +118,12 @@ and the hand-off rules are written.
 
 Open (`signoff/pending`), with the cause of each:
 
-- Lane slack and electrical (lane run F): hold -6.7 ps at FF and -1.3 ps
-  at TT on 7 scan-input hops, and 7 data pins up to 110.2 ps. Each ECO
-  round destroys every signal wire and routes again from a new global
-  route; round 1 left setup -7.0 ps (a clock-gate enable, since the gate
-  copies stand at the leaves and take their clock 80 ps before the
-  launching register), round 2 mended setup and moved hold. The
-  incremental ECO of issue 9, item 3 is the fix: the stage has it now
-  (`ECO_REROUTE=touched`, commit b1dfb57), and two rounds on a copy of
-  lane run F's routed database routed clean, setup +5.5 ps, hold -1.2 ps
-  at FF (`runs/lane_final.rst`, section 7); it is not yet the default or
-  run through make and sign-off.
-- Lane clock net `_30051_` at 66.4 ps (limit 60 ps): an ICGx1 gate drives
-  a long net to its ECO repeater; the gate is not upsized.
+- Lane clock nets `_30053_` (65.0 ps) and `_30055_` (60.9 ps) over the
+  tree's 60 ps in lane run G: ICGx1 gates drive long nets to their ECO
+  repeaters; the gates are not upsized.
+- The top's ECO rounds still reroute every signal net; the lane's
+  incremental mode (lane run G: three rounds, 31 cells added and 65
+  resized, no marker) is to be used there too.
 - Top: not rebuilt on commit 01e2cd3. Its drc (V6 spacing, 53,404
   markers), electrical (7 APB inputs), slack (hold -11.2 ps at FF),
   clocks (port skew 92.9 ps), clock-net slew (99.8 ps), hold share
