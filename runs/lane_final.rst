@@ -296,3 +296,7 @@ passed. Setup +5.5 / +112.6 / +154.5 ps (SS / TT / FF), hold +19.4 /
 +8.7 / +2.3 ps, in both modes; clock latency 287.8 ps, skew 75.0 ps, port
 skew 37.4 ps, clock-pin slew 36.1 ps; 35.16 mW; IR 0.43% (3.04 mV, limit
 2%); drc, lvs, equiv, rtl and gatesim (20 of 20) pass.
+
+``make scan-flush-lane x-check-lane`` on run G's final netlist: SCAN FLUSH
+PASS, 4 chains (1,847 to 1,848 flops), 0 errors; X CHECK PASS, 1,530 port
+checks, ``lane_ready`` 258 cycles after reset release.

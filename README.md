@@ -80,7 +80,7 @@ measured.
 | Static IR drop | 2% lane, 1% top (locked limits) | 0.43% (3.04 mV) | 0.88% (6.16 mV), judged then against 3% | sign-off ir |
 | Plain channels between lanes | at most 12 um | | 10.8 um | `make check-floorplan` on the placed top |
 | Flat timing across the hierarchy | at least 0 | | top run E with lane run E: setup met in all four sessions; hold -11.2 ps at FF in func, -7.1 ps in shift, inside the top (open); not run on lane run G | `make flat-timing`; `runs/top_final.rst` |
-| Scan flush, four-state reset check | pass | run E: 4 chains, 0 errors; pass (not run on lane run G) | top run E: 21 chains, 0 errors; pass (4,679 checks) | `make scan-flush x-check` |
+| Scan flush, four-state reset check | pass | lane run G: 4 chains, 0 errors; pass (1,530 port checks) | top run E: 21 chains, 0 errors; pass (4,679 checks) | `make scan-flush x-check` |
 
 The top's figures come from its second whole run on top run E's final
 files, after lane run E's run had judged the lane's final GDS
