@@ -271,7 +271,7 @@ $(TOP)/4_place.odb: $(TOP)/4_place.inputs
 
 # Clock tree, SRAM and lane clock leaves, and repair at SS and FF in both
 # modes. The lanes' clock pins are hung by the routed lane's insertion.
-TOP_CLOCK     := flow/dle_top/clock.tcl
+TOP_CLOCK     := flow/dle_top/clock.tcl flow/dle_top/clock_tree.tcl
 TOP_LANE_CLOCK := $(LANE)/final.clock
 
 .PHONY: top-cts top-route top-final
@@ -308,33 +308,48 @@ $(TOP)/7_route.odb: $(TOP)/7_route.inputs
 # Timing ECO on the routed database, with its extracted parasitics
 TOP_ECO_MARGINS := flow/dle_top/eco_margins.tcl
 
+# The top's rounds reroute only the nets they touch, as the lane's: each
+# full reroute of top run E moved hold by several ps (runs/top_final.rst)
+TOP_ECO_REROUTE ?= touched
+
 .PHONY: top-eco
 top-eco: $(TOP)/7_eco.odb
 
 $(TOP)/7_eco.inputs: $(TOP)/7_route.odb FORCE
-	@$(INPUTS) $@ $(TOP)/7_route.odb $(TOP)/7_route.spef $(TOP_LANE_CLOCK) $(LANE_VIEWS) $(FLOW_LIB) \
+	@$(INPUTS) $@ ECO_REROUTE=$(TOP_ECO_REROUTE) $(TOP)/7_route.odb $(TOP)/7_route.spef \
+	  $(TOP_LANE_CLOCK) $(LANE_VIEWS) $(FLOW_LIB) \
 	  $(TOP_SETUP) $(TOP_CLOCK) $(TOP_ECO_MARGINS) flow/stages/eco.tcl $(TOP_SDC)
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.inputs
-	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) \
+	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) ECO_REROUTE=$(TOP_ECO_REROUTE) \
 	  $(OPENROAD) -log $(TOP)/7_eco.log flow/stages/eco.tcl
 
-# A second ECO round on the first one's database: the first round's full
-# reroute can leave new hold misses of a few ps (top run of 7928942: -3.3 ps
-# at FF on a histogram SRAM's inputs)
+# A second and a third round, each on the one before: a round can leave
+# new hold misses of a few ps (top run of 7928942: -3.3 ps at FF on a
+# histogram SRAM's inputs)
 .PHONY: top-eco2
 top-eco2: $(TOP)/7_eco2.odb
 
 $(TOP)/7_eco2.inputs: $(TOP)/7_eco.odb FORCE
-	@$(INPUTS) $@ $(TOP)/7_eco.odb $(TOP)/7_eco.spef $(TOP_LANE_CLOCK) $(LANE_VIEWS) $(FLOW_LIB) \
+	@$(INPUTS) $@ ECO_REROUTE=$(TOP_ECO_REROUTE) $(TOP)/7_eco.odb $(TOP)/7_eco.spef \
+	  $(TOP_LANE_CLOCK) $(LANE_VIEWS) $(FLOW_LIB) \
 	  $(TOP_SETUP) $(TOP_CLOCK) $(TOP_ECO_MARGINS) flow/stages/eco.tcl $(TOP_SDC)
 
 $(TOP)/7_eco2.odb: $(TOP)/7_eco2.inputs
 	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) ECO_SOURCE=7_eco ECO_STAGE=7_eco2 \
-	  $(OPENROAD) -log $(TOP)/7_eco2.log flow/stages/eco.tcl
+	  ECO_REROUTE=$(TOP_ECO_REROUTE) $(OPENROAD) -log $(TOP)/7_eco2.log flow/stages/eco.tcl
+
+$(TOP)/7_eco3.inputs: $(TOP)/7_eco2.odb FORCE
+	@$(INPUTS) $@ ECO_REROUTE=$(TOP_ECO_REROUTE) $(TOP)/7_eco2.odb $(TOP)/7_eco2.spef \
+	  $(TOP_LANE_CLOCK) $(LANE_VIEWS) $(FLOW_LIB) \
+	  $(TOP_SETUP) $(TOP_CLOCK) $(TOP_ECO_MARGINS) flow/stages/eco.tcl $(TOP_SDC)
+
+$(TOP)/7_eco3.odb: $(TOP)/7_eco3.inputs
+	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) ECO_SOURCE=7_eco2 ECO_STAGE=7_eco3 \
+	  ECO_REROUTE=$(TOP_ECO_REROUTE) $(OPENROAD) -log $(TOP)/7_eco3.log flow/stages/eco.tcl
 
 # Final database, netlist, parasitics and figures, from the last ECO round
-TOP_FINAL_SOURCE ?= 7_eco2
+TOP_FINAL_SOURCE ?= 7_eco3
 
 $(TOP)/final.inputs: $(TOP)/$(TOP_FINAL_SOURCE).odb FORCE
 	@$(INPUTS) $@ $(TOP)/$(TOP_FINAL_SOURCE).odb $(TOP_LANE_CLOCK) $(LANE_VIEWS) $(FLOW_LIB) \

@@ -80,3 +80,7 @@ proc register_clock_pins {} {
   }
   return $found
 }
+
+# The designed tree: register tree, gates on its taps, the lanes' trunk
+# and the root chain (flow/dle_top/clock_tree.tcl)
+source flow/dle_top/clock_tree.tcl
