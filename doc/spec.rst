@@ -169,6 +169,15 @@ Every hand-off view carries the L.
   column MY and east column R0, so that both pin edges face a channel of
   read-modify-write logic between them; ``evt`` and ``regs`` between the
   banks and the spine's east end.
+- The banks stand at the south edge of the region under the notch
+  (y = 2.160 to 174.720 um), not against the notch's floor
+  (y = 239.760 um). The band between them and the notch is the spine's
+  east end, which holds ``evt``, ``regs`` and the spine's cells; banks
+  wedged against the notch would cut that band and leave a 65 um strip at
+  the south edge, away from the spine. The position does not bind the
+  read-modify-write paths: from each bank's read data to its write data
+  they have 135.2 to 177.1 ps of slack at SS (top run H, tree stage,
+  placement parasitics; bank 3 the least).
 - Plain channels between lanes are at most 12 um.
 - Stream input and time bus on the west edge; events, APB and scan on the
   south edge.

@@ -24,6 +24,11 @@ TOP_B0  := $(BUILD)/dle_top_b0
 B0_MODES       := func shift
 B0_ECO_MARGINS := flow/b0/eco_margins.tcl
 
+# B0's rounds reroute only the nets they touch: a full reroute moves every
+# wire of a frozen layout, and in the first B0 trial (lane run E's copy) it
+# changed the lane's abstract (its obstructions), which the top's B0 keeps.
+B0_ECO_REROUTE ?= touched
+
 # A patch that no longer fits A0's SDC exactly stops the build: no fuzz,
 # and rejects discarded, since the copy is removed.
 B0_PATCH := patch --quiet --fuzz=0 --no-backup-if-mismatch --reject-file=-
@@ -81,12 +86,12 @@ $(LANE_B0)/a0.spef: $(LANE_B0)/a0.odb ;
 
 # ECO round on A0's database, against B0's constraints and margins
 $(LANE_B0)/$(B0_ECO_STAGE).inputs: $(LANE_B0)/a0.odb $(LANE_B0_SDC) FORCE
-	@$(INPUTS) $@ $(LANE_B0)/a0.odb $(LANE_B0)/a0.spef $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) \
+	@$(INPUTS) $@ ECO_REROUTE=$(B0_ECO_REROUTE) $(LANE_B0)/a0.odb $(LANE_B0)/a0.spef $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) \
 	  $(LANE_ECO_MARGINS) $(B0_ECO_MARGINS) flow/stages/eco.tcl $(LANE_B0_SDC)
 
 $(LANE_B0)/$(B0_ECO_STAGE).odb: $(LANE_B0)/$(B0_ECO_STAGE).inputs
 	LEVEL=dle_lane BUILD_DIR=$(LANE_B0) ECO_SOURCE=a0 ECO_STAGE=$(B0_ECO_STAGE) \
-	  SDC_DIR=$(LANE_B0_SDC_DIR) ECO_MARGINS=$(B0_ECO_MARGINS) \
+	  SDC_DIR=$(LANE_B0_SDC_DIR) ECO_MARGINS=$(B0_ECO_MARGINS) ECO_REROUTE=$(B0_ECO_REROUTE) \
 	  $(OPENROAD) -log $(LANE_B0)/$(B0_ECO_STAGE).log flow/stages/eco.tcl
 
 # Final database, netlist, parasitics and figures
@@ -163,24 +168,24 @@ $(TOP_B0)/a0.spef: $(TOP_B0)/a0.odb ;
 # First ECO round, on the lane's B0 views, whose abstract is A0's
 $(TOP_B0)/$(B0_ECO_STAGE).inputs: $(TOP_B0)/a0.odb $(TOP_B0_SDC) $(TOP_B0_LANE) \
                                   $(LANE_B0)/abstract.same FORCE
-	@$(INPUTS) $@ $(TOP_B0)/a0.odb $(TOP_B0)/a0.spef $(TOP_B0_LANE) $(FLOW_LIB) $(TOP_SETUP) \
+	@$(INPUTS) $@ ECO_REROUTE=$(B0_ECO_REROUTE) $(TOP_B0)/a0.odb $(TOP_B0)/a0.spef $(TOP_B0_LANE) $(FLOW_LIB) $(TOP_SETUP) \
 	  $(TOP_CLOCK) $(TOP_ECO_MARGINS) $(B0_ECO_MARGINS) flow/stages/eco.tcl $(TOP_B0_SDC)
 
 $(TOP_B0)/$(B0_ECO_STAGE).odb: $(TOP_B0)/$(B0_ECO_STAGE).inputs
 	LEVEL=dle_top BUILD_DIR=$(TOP_B0) LANE_DIR=$(LANE_B0) ECO_SOURCE=a0 ECO_STAGE=$(B0_ECO_STAGE) \
-	  SDC_DIR=$(TOP_B0_SDC_DIR) ECO_MARGINS=$(B0_ECO_MARGINS) \
+	  SDC_DIR=$(TOP_B0_SDC_DIR) ECO_MARGINS=$(B0_ECO_MARGINS) ECO_REROUTE=$(B0_ECO_REROUTE) \
 	  $(OPENROAD) -log $(TOP_B0)/$(B0_ECO_STAGE).log flow/stages/eco.tcl
 
 # Second ECO round, on the first one's database
 $(TOP_B0)/$(B0_ECO2_STAGE).inputs: $(TOP_B0)/$(B0_ECO_STAGE).odb FORCE
-	@$(INPUTS) $@ $(TOP_B0)/$(B0_ECO_STAGE).odb $(TOP_B0)/$(B0_ECO_STAGE).spef $(TOP_B0_LANE) \
+	@$(INPUTS) $@ ECO_REROUTE=$(B0_ECO_REROUTE) $(TOP_B0)/$(B0_ECO_STAGE).odb $(TOP_B0)/$(B0_ECO_STAGE).spef $(TOP_B0_LANE) \
 	  $(FLOW_LIB) $(TOP_SETUP) $(TOP_CLOCK) $(TOP_ECO_MARGINS) $(B0_ECO_MARGINS) \
 	  flow/stages/eco.tcl $(TOP_B0_SDC)
 
 $(TOP_B0)/$(B0_ECO2_STAGE).odb: $(TOP_B0)/$(B0_ECO2_STAGE).inputs
 	LEVEL=dle_top BUILD_DIR=$(TOP_B0) LANE_DIR=$(LANE_B0) \
 	  ECO_SOURCE=$(B0_ECO_STAGE) ECO_STAGE=$(B0_ECO2_STAGE) \
-	  SDC_DIR=$(TOP_B0_SDC_DIR) ECO_MARGINS=$(B0_ECO_MARGINS) \
+	  SDC_DIR=$(TOP_B0_SDC_DIR) ECO_MARGINS=$(B0_ECO_MARGINS) ECO_REROUTE=$(B0_ECO_REROUTE) \
 	  $(OPENROAD) -log $(TOP_B0)/$(B0_ECO2_STAGE).log flow/stages/eco.tcl
 
 # Final database, netlist, parasitics and figures, from the last round

@@ -325,3 +325,68 @@ Global route of the same run (``6_grt``): no overflow; setup -10.6 ps at
 SS after repair (-114.3 ps before), hold +15.9 ps at SS and -134.1 ps at
 FF (-304.3 ps before repair). The run was not routed, and the paths
 of the FF hold miss were not read.
+
+11. The designed tree (commit 7dc8d3b), top run H
+=================================================
+
+Top run H is ``make build/dle_top/final.gds`` on 8 threads, on the flow
+of commit 7dc8d3b and lane run G's views: floorplan and placement anew,
+then the designed tree of ``flow/dle_top/clock_tree.tcl``. The tree was
+worked out in five tree-stage trials on the same placement (4 threads,
+trial folders); each trial's cause and fix:
+
+=====  ==================================================  =========================================
+Trial  Seen                                                Fix for the next
+=====  ==================================================  =========================================
+1      Gates hung one by one on taps of the register       Gates get a tree of their own from the
+       tree: gates in the west column had no tap within    tree builder, balanced as a whole
+       60 um; moving them took minutes a round
+2      A second call of the tree builder stopped with      One call for every tree (``-clk_nets``)
+       CTS-0065
+3      Gates driving their clusters unbuffered: 5,337      Each gate's own net listed, so each gets
+       register clock pins over 60 ps, up to 182 ps        its small tree
+4      The tree builder moved the pin buffer 180 um        Pin buffers put back at their pins; each
+       into the core (112 ps of port wire, buffered by     lane pair on its own trunk from the pin
+       repair with data buffers); the eastern lanes fed
+       through the western junction came 71 ps later
+5      Balance buffers went in front of a repair buffer    Balance buffers in front of the register
+       that feeds both trees, so both moved together       tree's own branch
+=====  ==================================================  =========================================
+
+The tree, as built in run H (tree stage, SS, placement parasitics):
+
+- ``core_clk``: the tree builder's register tree for 1,345 ungated sinks
+  (6 to 7 buffers deep), and a tree for the 281 clock gates (270 of them
+  with more than 8 registers on ICGx3) with a small tree behind each gate.
+  Ungated registers at 353.1 ps and gated at 387.0 ps; one balance round
+  put them at 387.3 and 381.8 ps.
+- The lanes: a trunk of BUFx12f repeaters (at most 80 um apart) from the
+  pin buffer to each lane pair's x on the spine, a BUFx8 leaf beside each
+  lane pin. Lane pins at 140.6 ps (``u_lane0``, ``u_lane2``) and 192.9 ps
+  (``u_lane1``, ``u_lane3``) against targets of 166.4 to 171.2 ps; two
+  chain buffers at the registers' root, then two delay buffers in front of
+  each western leaf.
+- ``apb_clk``: ungated 151.8 ps, gated 152.2 ps.
+
+=====================================  ==============  ==============
+Figure after the tree stage            lane run F      run H
+                                       views, tree     designed tree
+                                       builder's tree
+=====================================  ==============  ==============
+Setup, func, SS, after repair (ps)     -64.7           -4.6
+Hold, func, SS / FF (ps)               +12.8 / -5.5    +14.9 / +4.1
+Hold buffers of the stage              3,259           2,429
+Hold-buffer share of cell area         5.4%            4.1%
+Mean register insertion, SS (ps)       579.4           492.3
+Lane pins against targets (ps)         -0.4 to +74.4   -6.1 to -0.3
+=====================================  ==============  ==============
+
+The lane pins' offsets are arrival less target (``5_cts.clock.rpt``).
+The mean counts the 154 ``apb_clk`` registers too. Run H's tree stage
+repeated trial 5 to the last digit, at 8 threads against 4.
+
+Left in the tree: repair of long wires put eight SLVT buffers
+(``wire25269`` to ``wire25275``, BUFx12f and BUFx10) on clock nets after
+the tree, against the plan's LVT clock buffers; the chain and balance
+buffers (BUFx4, spread up to 90 um apart) drive wires long enough for
+repair to split. Stronger chain buffers are the fix; it is not in run H.

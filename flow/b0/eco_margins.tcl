@@ -15,6 +15,11 @@ set data_slew_limit_ps 70
 # clock nets keep their A0 cells and places. Clock-net slew is A0's open
 # item (signoff/pending, lane_clock_slew and top_clock_slew).
 set clock_repeaters 0
+set clock_tree_frozen 1
+
+# Data repeaters: a BUFx12f could not be legalised among B0's locked cells
+# (DPL-0036, B0 trial on lane run E); a BUFx4 takes a third of its width.
+set data_repeater_cell BUFx4_ASAP7_75t_L
 
 # Hold slack is mended to this margin over B0's 10 ps of uncertainty, which
 # the SDC copies now hold themselves. A0 kept the same 5 ps over its own

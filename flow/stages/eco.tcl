@@ -29,6 +29,13 @@ set eco_slew_margin_ps 8
 set data_slew_limit_ps 100
 # Repeaters on clock nets; a revision that freezes the tree turns them off
 set clock_repeaters    1
+# A frozen tree (revision B0) also keeps its cells' masters: no clock-net
+# driver is swapped for slew
+set clock_tree_frozen  0
+# Data-net repeaters: A0 used the tree's root buffer. B0's locked cells
+# leave too little room to legalise it (DPL-0036 in its first trial), so
+# its margins name a smaller one.
+set data_repeater_cell $clock_root_buffer
 
 # A level's own ECO margins, where it has any, then a revision's (ECO_MARGINS)
 if {[file exists flow/$level/eco_margins.tcl]} {
@@ -191,7 +198,19 @@ proc pin_net_driver {pin_name} {
 
 # Drivers of the pins near the slew limit swap to their SLVT twins
 # A driver met twice, or already SLVT, is counted once.
+proc drives_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc swap_slow_drivers {limit_ps} {
+  global clock_tree_frozen
   set drivers {}
   foreach pin [slew_violator_pins $limit_ps] {
     set inst [pin_net_driver $pin]
@@ -204,6 +223,10 @@ proc swap_slow_drivers {limit_ps} {
   set swapped 0
   dict for {name inst} $drivers {
     set master [$inst getMaster]
+    if {$clock_tree_frozen && [drives_clock_net $inst]} {
+      puts "eco: slew behind $name not mended: it drives a clock net of the frozen tree"
+      continue
+    }
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       puts "eco: slew behind $name not mended: it is SLVT already"
       continue
@@ -497,7 +520,7 @@ if {$clock_repeaters} {
   timed_mode func
 }
 set repeaters [concat $repeaters [insert_repeaters [slow_loads_by_net $data_slew_limit_ps data] \
-  $clock_root_buffer [llength $repeaters]]]
+  $data_repeater_cell [llength $repeaters]]]
 puts "eco: [llength $repeaters] repeaters for slew"
 timed_mode func
 
