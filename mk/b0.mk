@@ -29,8 +29,14 @@ B0_ECO_MARGINS := flow/b0/eco_margins.tcl
 # changed the lane's abstract (its obstructions), which the top's B0 keeps.
 B0_ECO_REROUTE ?= touched
 
+# B0's stages run on 4 threads, pinned, so that they repeat exactly and can
+# run beside an 8-thread A0 stage on the machine's 15 cores
+B0_THREADS := 4
+
 # A patch that no longer fits A0's SDC exactly stops the build: no fuzz,
-# and rejects discarded, since the copy is removed.
+# and rejects discarded, since the copy is removed. The copy goes through
+# standard output: patch will not create a file under a symbolic link
+# (build/ is one).
 B0_PATCH := patch --quiet --fuzz=0 --no-backup-if-mismatch --reject-file=-
 
 # ECO stages: the first round reads a0; the top's second round reads the
@@ -63,7 +69,8 @@ LANE_B0_VIEWS   := $(LANE_B0)/dle_lane.lef $(LANE_B0)/dle_lane_SS.lib \
 # B0's constraints: A0's SDC with the patch of eco/
 $(LANE_B0_SDC): $(LANE_B0_SDC_DIR)/%.sdc: constraints/%.sdc eco/%.sdc.patch
 	@mkdir -p $(@D)
-	$(B0_PATCH) -o $@ constraints/$*.sdc eco/$*.sdc.patch || { rm -f $@; exit 1; }
+	$(B0_PATCH) -o - constraints/$*.sdc eco/$*.sdc.patch > $@.new || { rm -f $@.new; exit 1; }
+	mv $@.new $@
 
 # Start: A0's final database and parasitics, and the router's markers on
 # it. A0's final stage reroutes nothing, so its markers are those of the
@@ -90,7 +97,7 @@ $(LANE_B0)/$(B0_ECO_STAGE).inputs: $(LANE_B0)/a0.odb $(LANE_B0_SDC) FORCE
 	  $(LANE_ECO_MARGINS) $(B0_ECO_MARGINS) flow/stages/eco.tcl $(LANE_B0_SDC)
 
 $(LANE_B0)/$(B0_ECO_STAGE).odb: $(LANE_B0)/$(B0_ECO_STAGE).inputs
-	LEVEL=dle_lane BUILD_DIR=$(LANE_B0) ECO_SOURCE=a0 ECO_STAGE=$(B0_ECO_STAGE) \
+	THREADS=$(B0_THREADS) LEVEL=dle_lane BUILD_DIR=$(LANE_B0) ECO_SOURCE=a0 ECO_STAGE=$(B0_ECO_STAGE) \
 	  SDC_DIR=$(LANE_B0_SDC_DIR) ECO_MARGINS=$(B0_ECO_MARGINS) ECO_REROUTE=$(B0_ECO_REROUTE) \
 	  $(OPENROAD) -log $(LANE_B0)/$(B0_ECO_STAGE).log flow/stages/eco.tcl
 
@@ -100,7 +107,7 @@ $(LANE_B0)/final.inputs: $(LANE_B0)/$(LANE_B0_FINAL_SOURCE).odb $(LANE_B0_SDC) F
 	  flow/stages/final.tcl $(LANE_B0_SDC)
 
 $(LANE_B0)/final.odb: $(LANE_B0)/final.inputs
-	LEVEL=dle_lane BUILD_DIR=$(LANE_B0) SOURCE_STAGE=$(LANE_B0_FINAL_SOURCE) \
+	THREADS=$(B0_THREADS) LEVEL=dle_lane BUILD_DIR=$(LANE_B0) SOURCE_STAGE=$(LANE_B0_FINAL_SOURCE) \
 	  SDC_DIR=$(LANE_B0_SDC_DIR) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -log $(LANE_B0)/final.log flow/stages/final.tcl
 
@@ -119,7 +126,7 @@ $(LANE_B0)/abstract.inputs: $(LANE_B0)/final.odb $(LANE_B0)/final.spef $(LANE_B0
 
 $(LANE_B0)/dle_lane.lef: $(LANE_B0)/abstract.inputs
 	for corner in SS TT FF; do \
-	  LEVEL=dle_lane BUILD_DIR=$(LANE_B0) CORNER=$$corner VIEW_STAGE=final SDC_DIR=$(LANE_B0_SDC_DIR) \
+	  THREADS=$(B0_THREADS) LEVEL=dle_lane BUILD_DIR=$(LANE_B0) CORNER=$$corner VIEW_STAGE=final SDC_DIR=$(LANE_B0_SDC_DIR) \
 	    $(OPENROAD) -log $(LANE_B0)/abstract_$$corner.log flow/stages/abstract.tcl || exit 1; \
 	done
 
@@ -147,7 +154,8 @@ TOP_B0_LANE    := $(LANE_B0)/final.clock $(LANE_B0_VIEWS)
 
 $(TOP_B0_SDC): $(TOP_B0_SDC_DIR)/%.sdc: constraints/%.sdc eco/%.sdc.patch
 	@mkdir -p $(@D)
-	$(B0_PATCH) -o $@ constraints/$*.sdc eco/$*.sdc.patch || { rm -f $@; exit 1; }
+	$(B0_PATCH) -o - constraints/$*.sdc eco/$*.sdc.patch > $@.new || { rm -f $@.new; exit 1; }
+	mv $@.new $@
 
 # Start: A0's final database, parasitics and markers, as for the lane
 $(TOP_B0)/a0.inputs: $(TOP)/final.odb $(TOP)/final.spef FORCE | $(TOP_B0)
@@ -172,7 +180,7 @@ $(TOP_B0)/$(B0_ECO_STAGE).inputs: $(TOP_B0)/a0.odb $(TOP_B0_SDC) $(TOP_B0_LANE) 
 	  $(TOP_CLOCK) $(TOP_ECO_MARGINS) $(B0_ECO_MARGINS) flow/stages/eco.tcl $(TOP_B0_SDC)
 
 $(TOP_B0)/$(B0_ECO_STAGE).odb: $(TOP_B0)/$(B0_ECO_STAGE).inputs
-	LEVEL=dle_top BUILD_DIR=$(TOP_B0) LANE_DIR=$(LANE_B0) ECO_SOURCE=a0 ECO_STAGE=$(B0_ECO_STAGE) \
+	THREADS=$(B0_THREADS) LEVEL=dle_top BUILD_DIR=$(TOP_B0) LANE_DIR=$(LANE_B0) ECO_SOURCE=a0 ECO_STAGE=$(B0_ECO_STAGE) \
 	  SDC_DIR=$(TOP_B0_SDC_DIR) ECO_MARGINS=$(B0_ECO_MARGINS) ECO_REROUTE=$(B0_ECO_REROUTE) \
 	  $(OPENROAD) -log $(TOP_B0)/$(B0_ECO_STAGE).log flow/stages/eco.tcl
 
@@ -183,7 +191,7 @@ $(TOP_B0)/$(B0_ECO2_STAGE).inputs: $(TOP_B0)/$(B0_ECO_STAGE).odb FORCE
 	  flow/stages/eco.tcl $(TOP_B0_SDC)
 
 $(TOP_B0)/$(B0_ECO2_STAGE).odb: $(TOP_B0)/$(B0_ECO2_STAGE).inputs
-	LEVEL=dle_top BUILD_DIR=$(TOP_B0) LANE_DIR=$(LANE_B0) \
+	THREADS=$(B0_THREADS) LEVEL=dle_top BUILD_DIR=$(TOP_B0) LANE_DIR=$(LANE_B0) \
 	  ECO_SOURCE=$(B0_ECO_STAGE) ECO_STAGE=$(B0_ECO2_STAGE) \
 	  SDC_DIR=$(TOP_B0_SDC_DIR) ECO_MARGINS=$(B0_ECO_MARGINS) ECO_REROUTE=$(B0_ECO_REROUTE) \
 	  $(OPENROAD) -log $(TOP_B0)/$(B0_ECO2_STAGE).log flow/stages/eco.tcl
@@ -194,7 +202,7 @@ $(TOP_B0)/final.inputs: $(TOP_B0)/$(TOP_B0_FINAL_SOURCE).odb $(TOP_B0_SDC) FORCE
 	  $(TOP_SETUP) $(TOP_CLOCK) flow/stages/final.tcl $(TOP_B0_SDC)
 
 $(TOP_B0)/final.odb: $(TOP_B0)/final.inputs
-	LEVEL=dle_top BUILD_DIR=$(TOP_B0) LANE_DIR=$(LANE_B0) SOURCE_STAGE=$(TOP_B0_FINAL_SOURCE) \
+	THREADS=$(B0_THREADS) LEVEL=dle_top BUILD_DIR=$(TOP_B0) LANE_DIR=$(LANE_B0) SOURCE_STAGE=$(TOP_B0_FINAL_SOURCE) \
 	  SDC_DIR=$(TOP_B0_SDC_DIR) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -log $(TOP_B0)/final.log flow/stages/final.tcl
 
