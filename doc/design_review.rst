@@ -19,21 +19,23 @@ run yet.
 DR-6: the reset runs pass, and the lane's gate-level runs pass from three
 random starts and from all ones, on its synthesised and final netlists
 inside the top's bench (whole sign-off run of ``dle_lane-a0`` on lane run
-G, 20 of 20); the top's own are in its whole run of ``dle_top-a0`` on top
-run E (``runs/top_final.rst``). DR-9: on lane run G's final layout 524
-data pins exceed B0's 70 ps and 1 endpoint has less than B0's extra
-5 ps of hold; B0 would touch about 180 cells, 0.41% of the lane (``make
-measure``). On copies of top run E: 297 pins, 234 endpoints, about 383
-cells, 0.84%. A0's repair targets of 65 ps and 10 ps were not applied.
-DR-10 and DR-15: lane run G's SRAM clock pins arrive 22.1 to 34.7 ps
-before their driving registers' mean (``make clock-report``). At top run
-E's tree three of the four histogram SRAMs arrive 23.7 to 50.7 ps after
-their registers' mean, against the planned 30 ps before. DR-11: the top's
+G, 20 of 20); the top's own pass in the whole run of ``dle_top-a0`` on top
+run H (gatesim 20 of 20, ``runs/top_final.rst``, section 11). DR-9: on
+lane run G's final layout 524 data pins exceed B0's 70 ps and 1 endpoint
+has less than B0's extra 5 ps of hold; B0 would touch about 180 cells,
+0.41% of the lane (``make measure``). On top run H: 203 pins, no
+endpoint, about 107 cells, 0.25%. A0's repair targets of 65 ps and 10 ps
+were not applied. Lane B0's first ECO round did not finish (DRT-1231), so
+the estimate is not yet checked by a B0 run. DR-10 and DR-15: lane run
+G's SRAM clock pins arrive 22.1 to 34.7 ps before their driving
+registers' mean, top run H's histogram SRAMs 1.6 to 16.3 ps before at SS
+(``make clock-report``), against the planned 30 ps; no SRAM clock pin is
+late, and both levels pass hold and the hold-cell share. DR-11: the top's
 final DEF carries the L as a six-point die, and ``make handoff`` writes
 its LEF with the L as an OVERLAP polygon (run on a copy of top run E).
-DR-13: the locked limits now hold the split (2% lane, 1% top) and
-sign-off's ``ir`` judges it: lane run G 0.43%; top run E 0.88%, judged
-then against 3%.
+DR-13: the locked limits hold the split (2% lane, 1% top) and sign-off's
+``ir`` judges it: lane run G 0.43%; top run H 1.012% on VDD and 1.034% on
+VSS, over its 1% (open, ``signoff/pending``).
 
 1. First review
 ===============

@@ -43,3 +43,9 @@ dle_lane,7_eco2 run G incremental,5.5,0.0,-1.2,,0,6727.1,44271,0.686,3573fbd
 dle_lane,7_eco3 run G incremental,5.5,0.0,2.3,,0,6728.1,44277,0.687,3573fbd
 dle_top,5_cts on lane run F,-64.7,-1342.1,-5.5,,,6069.2,39292,0.129,a62e169
 dle_top,6_grt on lane run F,-10.6,-36.2,-134.1,0,,6410.0,42691,0.136,a62e169
+dle_top,5_cts run H designed tree,-4.6,-7.2,4.1,,,5990.6,38577,0.127,7dc8d3b
+dle_top,6_grt run H,14.6,0.0,12.5,0,,6339.0,42044,0.135,7dc8d3b
+dle_top,7_route run H,28.4,0.0,6.7,,0,6339.0,42044,0.135,7dc8d3b
+dle_top,7_eco run H incremental,26.2,0.0,-0.8,,0,6355.7,42260,0.135,7dc8d3b
+dle_top,7_eco2 run H incremental,29.8,0.0,3.8,,0,6357.2,42272,0.135,7dc8d3b
+dle_top,7_eco3 run H incremental,29.8,0.0,5.6,,0,6357.4,42275,0.135,7dc8d3b

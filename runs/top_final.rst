@@ -329,9 +329,11 @@ of the FF hold miss were not read.
 11. The designed tree (commit 7dc8d3b), top run H
 =================================================
 
-Top run H is ``make build/dle_top/final.gds`` on 8 threads, on the flow
-of commit 7dc8d3b and lane run G's views: floorplan and placement anew,
-then the designed tree of ``flow/dle_top/clock_tree.tcl``. The tree was
+Top run H is ``make build/dle_top/final.gds`` on 8 threads on lane run
+G's views: floorplan and placement anew, then the designed tree of
+``flow/dle_top/clock_tree.tcl`` (commit 7dc8d3b). The ECO rounds read the
+ECO script of commit 117bfe5, which was written while global route ran; the
+stage stamps of the whole run equal the files of commit 117bfe5. The tree was
 worked out in five tree-stage trials on the same placement (4 threads,
 trial folders); each trial's cause and fix:
 
@@ -385,8 +387,76 @@ The lane pins' offsets are arrival less target (``5_cts.clock.rpt``).
 The mean counts the 154 ``apb_clk`` registers too. Run H's tree stage
 repeated trial 5 to the last digit, at 8 threads against 4.
 
-Left in the tree: repair of long wires put eight SLVT buffers
-(``wire25269`` to ``wire25275``, BUFx12f and BUFx10) on clock nets after
-the tree, against the plan's LVT clock buffers; the chain and balance
-buffers (BUFx4, spread up to 90 um apart) drive wires long enough for
-repair to split. Stronger chain buffers are the fix; it is not in run H.
+Left in the tree: the electrical repair after the tree put eight SLVT
+buffers (``wire25268`` to ``wire25275``, BUFx12f and BUFx10) on long clock
+wires, against the plan's LVT clock buffers (trials below).
+
+Top run H, stage by stage (8 threads; figures at SS and FF from each
+stage's ``reports/*.figures``):
+
+==========  =========  ======  ===========  ===========  ========  ========
+Stage       Time (s)   Cells   Setup SS     Hold SS/FF   Overflow  Markers
+                               (ps)         (ps)
+==========  =========  ======  ===========  ===========  ========  ========
+5_cts       271.6      38,577  -4.6         +14.9/+4.1   -         -
+6_grt       1,121.5    42,044  +14.6        +18.7/+12.5  0         -
+7_route     969.3      42,044  +28.4        +22.0/+6.7   -         0
+7_eco       720.4      42,260  +26.2        +13.0/-0.8   -         0
+7_eco2      645.7      42,272  +29.8        +19.6/+3.8   -         0
+7_eco3      674.4      42,275  +29.8        +21.6/+5.6   -         0
+==========  =========  ======  ===========  ===========  ========  ========
+
+Global route's repair started from setup -50.4 ps and hold -0.1 ps at FF
+(lane run F's views with the tree builder's tree: -114.3 ps and
+-304.3 ps). The three ECO rounds rerouted only touched nets: the first
+added 20 repeaters (port nets among them) and 196 hold delay cells and
+swapped 24 cells to LVT, the second 8 and the third 3 hold cells; the
+first round's repeaters cost 7.5 ps of hold at FF, which the next two
+took back.
+
+Own scripts on run H's final layout:
+
+- ``make clock-report``: 1,601 clock nets, none over 60 ps at SS (worst
+  55.2 ps, ``eco_repeater_net_1``, an ECO repeater on a gate-tree leaf
+  net). ``core_clk`` registers at SS: 416.0 to 516.2 ps, mean 466.8 ps,
+  skew 100.2 ps; at FF 257.1 to 332.7 ps. Lane pins 11.1 to 16.7 ps after
+  their targets at SS and 2.8 to 14.2 ps at FF, against the lane's 310.7 ps
+  of insertion; SRAM clock pins 1.6 to 16.3 ps before their registers'
+  mean at SS (planned 30 ps).
+- ``make measure``: hold cells 5,365, 8.39% of cell area (tree stage
+  2,428, global route 2,730, ECO rounds 207); 203 data pins over 70 ps
+  (worst 87.8 ps); no endpoint under B0's extra 5 ps of hold; B0 would
+  touch about 107 cells (0.25%).
+- ``make flat-timing`` (top run H with lane run G): met in all four
+  sessions. SS func: setup +5.5 ps, hold +19.4 ps (top-to-lane +66.2,
+  lane-to-top +20.8 ps). FF func: setup +194.4 ps, hold +2.3 ps
+  (top-to-lane +20.4, lane-to-top +13.8 ps). SS shift: hold +23.4 ps; FF
+  shift: hold +5.8 ps. The worst figures lie inside the lane and equal
+  lane run G's own.
+
+First whole sign-off of run H (``signoff run signoff/dle_top.toml -j 8
+--record``, pending file of commit 117bfe5): SIGNOFF FAIL, 24 passed.
+Failed: ir (1.0119% VDD, 1.0339% VSS, at most 1%; worst at (201.528,
+80.103) um inside ``u_lane3``), and drc, slack, clocks and electrical only
+because their pending rows named no failure any more ("nothing fails
+under the pending row"). Setup +29.8 / +142.9 / +198.8 ps and hold +21.6 /
++10.2 / +5.6 ps in func at SS / TT / FF; shift setup +522.2 ps at SS;
+power 178.46 mW; drc judged 312 of the die's 1,560 windows with no
+marker in the judged rules. The rows went; ``dle_top:ir`` came in.
+
+Second whole sign-off of run H, same command, with the pending file of
+the commit after 225d67d: SIGNOFF OPEN dle_top-a0, 28 passed; open: ir;
+not applicable: frozen, antenna, rebuilt, faults, record. Its 15 figures
+are in ``runs/signoff.csv``.
+
+Scan on run H's final netlist (``make scan-flush-top x-check-top``): 21
+chains flushed, longest 1,848 flops, 0 errors; four-state reset check
+4,679 checks, no X or Z.
+
+Trials after run H on its placement (tree stage only, not in the flow):
+BUFx12f chain and balance buffers, and a second repair of clock nets after
+the lanes and SRAMs, both left the eight SLVT buffers in place. They lie
+on long branches of the tree builder's own trees (for example
+``clkbuf_4_0_0_core_clk_gate_root_net`` to the west column's gate-tree
+leaves) and behind the chain's head, and come from the electrical repair
+after the tree.
