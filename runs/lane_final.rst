@@ -300,3 +300,31 @@ skew 37.4 ps, clock-pin slew 36.1 ps; 35.16 mW; IR 0.43% (3.04 mV, limit
 ``make scan-flush-lane x-check-lane`` on run G's final netlist: SCAN FLUSH
 PASS, 4 chains (1,847 to 1,848 flops), 0 errors; X CHECK PASS, 1,530 port
 checks, ``lane_ready`` 258 cycles after reset release.
+
+9. B0 on lane run G (first attempt)
+===================================
+
+``make lane-b0`` at the flow of commit 117bfe5 and the make rules of
+225d67d (4 threads, incremental reroute), on lane run G's final database
+and parasitics, against B0's SDC (10 ps of hold uncertainty, 70 ps on
+data nets). The first ECO round, ``8_b0``:
+
+- slew: 623 drivers swapped to SLVT; 109 drivers not mended for want of
+  an SLVT twin (flops), 29 already SLVT, one (``_55008_``) left because it
+  drives a clock net of the frozen tree; then 70 BUFx4 repeaters;
+- hold: 4 cells swapped to LVT, 35 HB1 delay cells;
+- reroute: wires of 102 of the 207 touched nets destroyed, incremental
+  global route, detailed route.
+
+The detailed route began with 6,122 violations after its first pass
+(lane run G's incremental rounds: 314), 473 after the next, and stopped
+in the one after with DRT-1231: no access point on
+``g_context[1].u_hash.end_mixed[50]$_DFF_P_/SE``, a pin no edit touched.
+``signoff help closing`` gives the cure: destroy that pin's net's wires
+too and route again. The stage does not do that yet, so B0 stops there;
+no B0 figure exists for the lane, and top B0 has not run. The round's
+edits are 627 resized cells (623 for slew, 4 for hold) and 105 added (70
+repeaters, 35 delay cells): 732 of the lane's 1,328 (3%), before any cell
+that legalisation moved. ``make measure`` had estimated 180 cells: it counts the
+drivers of pins over 70 ps, while the ECO swaps every driver of a pin
+over 62 ps (B0's 70 ps less the ECO's 8 ps slew margin).

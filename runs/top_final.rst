@@ -444,8 +444,9 @@ under the pending row"). Setup +29.8 / +142.9 / +198.8 ps and hold +21.6 /
 power 178.46 mW; drc judged 312 of the die's 1,560 windows with no
 marker in the judged rules. The rows went; ``dle_top:ir`` came in.
 
-Second whole sign-off of run H, same command, with the pending file of
-the commit after 225d67d: SIGNOFF OPEN dle_top-a0, 28 passed; open: ir;
+Second whole sign-off of run H, same command, with the pending rows of
+commit ea91431 by name (two of their reasons were reworded after the run
+started): SIGNOFF OPEN dle_top-a0, 28 passed; open: ir;
 not applicable: frozen, antenna, rebuilt, faults, record. Its 15 figures
 are in ``runs/signoff.csv``.
 

@@ -36,6 +36,10 @@ failing test, named in the commit.
 
 ## Targets and results
 
+CI dry run of commit 225d67d from a fresh clone with an empty HOME
+(`bash .ci/run`): 7 passed, 0 failed; the commits after it change only
+documents and records.
+
 Each figure names its run. "Lane run G" is the lane's run of commit
 3573fbd: lane run F's routed database (flow of 01e2cd3) and three
 incremental ECO rounds (`make lane-final`, `runs/lane_final.rst`,
@@ -46,8 +50,8 @@ commit 117bfe5 (the tree of 7dc8d3b, the ECO script of 117bfe5)
 (`runs/top_final.rst`, section 11); "top sign-off" is the whole run
 `signoff run signoff/dle_top.toml --record` on it: the first at commit
 117bfe5 (SIGNOFF FAIL, 24 passed, on stale pending rows and ir), the
-second with this commit's pending file (SIGNOFF OPEN, 28 passed, open:
-ir). No later commit changed an input of the top's build. `runs/signoff.csv`
+second with the pending rows of commit ea91431 (SIGNOFF OPEN, 28 passed,
+open: ir). No later commit changed an input of the top's build. `runs/signoff.csv`
 holds both runs' figures. Own scripts (`make clock-report`, `make
 measure`, `make flat-timing`, `make scan-flush x-check`) ran on lane run G
 and top run H. Timing rests on the SRAMs' typical-only views, with 10%
