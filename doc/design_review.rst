@@ -22,11 +22,12 @@ inside the top's bench (whole sign-off run of ``dle_lane-a0`` on lane run
 G, 20 of 20); the top's own pass in the whole run of ``dle_top-a0`` on top
 run H (gatesim 20 of 20, ``runs/top_final.rst``, section 11). DR-9: on
 lane run G's final layout 524 data pins exceed B0's 70 ps and 1 endpoint
-has less than B0's extra 5 ps of hold; B0 would touch about 180 cells,
-0.41% of the lane (``make measure``). On top run H: 203 pins, no
-endpoint, about 107 cells, 0.25%. A0's repair targets of 65 ps and 10 ps
-were not applied. Lane B0's first ECO round did not finish (DRT-1231), so
-the estimate is not yet checked by a B0 run. DR-10 and DR-15: lane run
+has less than B0's extra 5 ps of hold. The ECO mends slew to 62 ps (B0's
+70 ps less its margin), so B0 would touch 762 cells, 1.72% of the lane
+(``make measure``: the drivers of pins over 62 ps); lane B0's first ECO
+round edited 732 before its route stopped (DRT-1231). On top run H: 203
+pins over 70 ps, no endpoint, 510 cells, 1.21%. A0's repair targets of
+65 ps and 10 ps were not applied. DR-10 and DR-15: lane run
 G's SRAM clock pins arrive 22.1 to 34.7 ps before their driving
 registers' mean, top run H's histogram SRAMs 1.6 to 16.3 ps before at SS
 (``make clock-report``), against the planned 30 ps; no SRAM clock pin is

@@ -325,6 +325,8 @@ too and route again. The stage does not do that yet, so B0 stops there;
 no B0 figure exists for the lane, and top B0 has not run. The round's
 edits are 627 resized cells (623 for slew, 4 for hold) and 105 added (70
 repeaters, 35 delay cells): 732 of the lane's 1,328 (3%), before any cell
-that legalisation moved. ``make measure`` had estimated 180 cells: it counts the
+that legalisation moved. ``make measure`` had estimated 180 cells: it counted the
 drivers of pins over 70 ps, while the ECO swaps every driver of a pin
-over 62 ps (B0's 70 ps less the ECO's 8 ps slew margin).
+over 62 ps (B0's 70 ps less the ECO's 8 ps slew margin). The script now
+counts at 62 ps too: 761 drivers on lane run G, against the 762 that the
+round met (623 swapped, 109 flops, 29 SLVT, one on the frozen tree).

@@ -9,11 +9,12 @@
 #   less macros, their halos and placement blockages;
 # - SLVT share, hold-cell share of cell area against its limit, and the
 #   hold cells by origin: tree stage, global route, each ECO round;
-# - for B0 (DR-9), in both modes, the data pins over 70 ps and the
-#   endpoints with less hold slack than the 5 ps that B0's larger
-#   uncertainty takes; and the standard cells that B0 would need to touch
-#   for them, against the 3% of a level's standard cells that B0 may change
-#   (specification, section 9).
+# - for B0 (DR-9), in both modes, the data pins over 70 ps and over the
+#   ECO's 62 ps, and the endpoints with less hold slack than the 5 ps that
+#   B0's larger uncertainty takes; and the standard cells that B0's ECO
+#   would touch for them (the drivers of pins over 62 ps and a cell for
+#   each short endpoint), against the 3% of a level's standard cells that
+#   B0 may change (specification, section 9).
 # A hold share or a B0 share over its limit, or a missing input, fails the
 # run.
 
@@ -36,6 +37,11 @@ proc tighter_limit {name limit} {
 }
 
 set b0_slew_ps        70
+# The ECO mends slew to B0's limit less its own margin (eco_slew_margin_ps
+# in the ECO stage, 8 ps): every driver of a pin over 62 ps is touched.
+# Lane B0's first round swapped 623 drivers where the 70 ps count had
+# given 180 (runs/lane_final.rst, section 9).
+set b0_eco_slew_ps    62
 set b0_hold_extra_ps  5
 set hold_limit        [expr {[info exists ::env(HOLD_LIMIT)] ? $::env(HOLD_LIMIT) : $hold_area_limit}]
 # Specification, section 9: B0 adds, resizes or moves at most 3% of a
@@ -392,6 +398,7 @@ if {$share > $hold_limit} {
 # that mending them would touch. Each slow net needs its driver resized or
 # buffered, and each short endpoint at least one delay cell.
 set slow_drivers {}
+set eco_drivers {}
 set short_endpoints {}
 foreach mode {func shift} {
   set ::clock_tree_built 1
@@ -403,15 +410,21 @@ foreach mode {func shift} {
   foreach pin $pins {
     dict set slow_drivers [slow_pin_driver $pin] 1
   }
+  lassign [data_pins_over $b0_eco_slew_ps] over worst pins
+  dict set figures ${mode}_pins_over_${b0_eco_slew_ps}_ps $over
+  foreach pin $pins {
+    dict set eco_drivers [slow_pin_driver $pin] 1
+  }
   set endpoints [hold_endpoints_under $b0_hold_extra_ps]
   dict set figures ${mode}_hold_under_${b0_hold_extra_ps}_ps [llength $endpoints]
   foreach endpoint $endpoints {
     dict set short_endpoints $endpoint 1
   }
 }
-set touched [expr {[dict size $slow_drivers] + [dict size $short_endpoints]}]
+set touched [expr {[dict size $eco_drivers] + [dict size $short_endpoints]}]
 set touch_share [expr {double($touched) / [dict get $figures cells]}]
 dict set figures b0_slow_net_drivers    [dict size $slow_drivers]
+dict set figures b0_eco_slow_net_drivers [dict size $eco_drivers]
 dict set figures b0_short_hold_endpoints [dict size $short_endpoints]
 dict set figures b0_touched_cells       $touched
 dict set figures b0_touched_share       [format %.4f $touch_share]

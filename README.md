@@ -80,7 +80,7 @@ derate each way. A dash means not measured.
 | Data pins over 70 ps (B0, DR-9) | none in B0 | 524 | 203 | `make measure` |
 | Endpoints under B0's extra 5 ps of hold | none in B0 | 1 (func) | 0 | `make measure` |
 | Hold-buffer share of cell area | 8% lane, 10% top | 7.00% (tree 2,340, global route 2,278, ECO 9 cells) | 8.39% (tree 2,428, global route 2,730, ECO 207 cells) | `make measure` |
-| Cells B0 would touch (estimate) | at most 3% | 180, 0.41% | 107, 0.25% | `make measure` |
+| Cells B0's ECO would touch (estimate: drivers of data pins over the ECO's 62 ps, and short hold endpoints) | at most 3% | 762, 1.72% (179 at 70 ps) | 510, 1.21% (107 at 70 ps) | `make measure` |
 | SLVT share of cells | at most 32% | 6.4% | 8.5% | lane run G; top run H |
 | Routing overflow / router markers | none | 0 / 0 | 0 / 0 | lane run G; top run H |
 | DRC (kit deck, judged rules) / LVS (metal trace) | clean | 0 / pass | 0 / pass | sign-off drc, lvs |
