@@ -37,8 +37,8 @@ failing test, named in the commit.
 ## Targets and results
 
 CI dry run of commit 225d67d from a fresh clone with an empty HOME
-(`bash .ci/run`): 7 passed, 0 failed; the commits after it change only
-documents and records.
+(`bash .ci/run`): 7 passed, 0 failed; the commits after it change
+documents, records and `make measure`'s script, which CI does not run.
 
 Each figure names its run. "Lane run G" is the lane's run of commit
 3573fbd: lane run F's routed database (flow of 01e2cd3) and three
