@@ -15,8 +15,7 @@ run G's whole run `dle_lane-a0` reads SIGNOFF PASS, 28 checks
 (`runs/lane_final.rst`, section 8). The top `dle_top` was rebuilt from its
 floorplan on lane run G's views with a designed clock tree (top run H,
 whose stage inputs are those of commit 117bfe5; `runs/top_final.rst`,
-section 11). Its whole run
-`dle_top-a0` reads SIGNOFF OPEN, 28 passed, open: ir. Slack, clocks,
+section 11). Its whole run `dle_top-a0` reads SIGNOFF OPEN, 28 passed, open: ir. Slack, clocks,
 electrical and drc, which top run E had failed, pass; one limit is
 missed: static IR drop reads 1.012% on VDD and 1.034% on VSS against the
 top's 1%. Flat timing across the hierarchy is met in all four
@@ -51,8 +50,10 @@ commit 117bfe5 (the tree of 7dc8d3b, the ECO script of 117bfe5)
 `signoff run signoff/dle_top.toml --record` on it: the first at commit
 117bfe5 (SIGNOFF FAIL, 24 passed, on stale pending rows and ir), the
 second with the pending rows of commit ea91431 (SIGNOFF OPEN, 28 passed,
-open: ir). No later commit changed an input of the top's build. `runs/signoff.csv`
-holds both runs' figures. Own scripts (`make clock-report`, `make
+open: ir). No later commit changed an input of the top's build. Lane run
+G's three ECO rounds, rerun on the ECO script of 117bfe5, wrote
+byte-identical databases. `runs/signoff.csv` holds the figures of lane
+run G's whole run and of the top's second. Own scripts (`make clock-report`, `make
 measure`, `make flat-timing`, `make scan-flush x-check`) ran on lane run G
 and top run H. Timing rests on the SRAMs' typical-only views, with 10%
 derate each way. A dash means not measured.
