@@ -14,6 +14,8 @@ SIGNOFF_SDC_HELPER ?= $(abspath $(dir $(realpath $(shell command -v signoff)))..
 export FLOW_HOME THREADS SIGNOFF_SDC_HELPER
 
 OPENROAD := openroad -no_init -no_splash -exit
+# An ECO round, run again where its router finds a pin without access point
+ECO_RUN  := flow/stages/eco_run.sh
 YOSYS    := yosys -q -c
 INPUTS   := flow/stages/inputs.sh
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
@@ -156,11 +158,11 @@ LANE_ECO_REROUTE ?= touched
 
 $(LANE)/7_eco.inputs: $(LANE)/7_route.odb FORCE
 	@$(INPUTS) $@ ECO_REROUTE=$(LANE_ECO_REROUTE) $(LANE)/7_route.odb $(LANE)/7_route.spef \
-	  $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) $(LANE_ECO_MARGINS) flow/stages/eco.tcl $(LANE_SDC)
+	  $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) $(LANE_ECO_MARGINS) flow/stages/eco.tcl $(ECO_RUN) $(LANE_SDC)
 
 $(LANE)/7_eco.odb: $(LANE)/7_eco.inputs
 	LEVEL=dle_lane BUILD_DIR=$(LANE) ECO_REROUTE=$(LANE_ECO_REROUTE) \
-	  $(OPENROAD) -log $(LANE)/7_eco.log flow/stages/eco.tcl
+	  $(ECO_RUN) $(LANE)/7_eco.log $(OPENROAD)
 
 # A second ECO round on the first one's database: the first round's full
 # reroute of lane run F left setup -7.0 ps at SS, hold -0.6 ps at FF and
@@ -170,21 +172,21 @@ lane-eco2: $(LANE)/7_eco2.odb
 
 $(LANE)/7_eco2.inputs: $(LANE)/7_eco.odb FORCE
 	@$(INPUTS) $@ ECO_REROUTE=$(LANE_ECO_REROUTE) $(LANE)/7_eco.odb $(LANE)/7_eco.spef \
-	  $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) $(LANE_ECO_MARGINS) flow/stages/eco.tcl $(LANE_SDC)
+	  $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) $(LANE_ECO_MARGINS) flow/stages/eco.tcl $(ECO_RUN) $(LANE_SDC)
 
 $(LANE)/7_eco2.odb: $(LANE)/7_eco2.inputs
 	LEVEL=dle_lane BUILD_DIR=$(LANE) ECO_SOURCE=7_eco ECO_STAGE=7_eco2 ECO_REROUTE=$(LANE_ECO_REROUTE) \
-	  $(OPENROAD) -log $(LANE)/7_eco2.log flow/stages/eco.tcl
+	  $(ECO_RUN) $(LANE)/7_eco2.log $(OPENROAD)
 
 # A third round: on a copy of lane run F, two incremental rounds left hold
 # at -1.2 ps at FF
 $(LANE)/7_eco3.inputs: $(LANE)/7_eco2.odb FORCE
 	@$(INPUTS) $@ ECO_REROUTE=$(LANE_ECO_REROUTE) $(LANE)/7_eco2.odb $(LANE)/7_eco2.spef \
-	  $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) $(LANE_ECO_MARGINS) flow/stages/eco.tcl $(LANE_SDC)
+	  $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) $(LANE_ECO_MARGINS) flow/stages/eco.tcl $(ECO_RUN) $(LANE_SDC)
 
 $(LANE)/7_eco3.odb: $(LANE)/7_eco3.inputs
 	LEVEL=dle_lane BUILD_DIR=$(LANE) ECO_SOURCE=7_eco2 ECO_STAGE=7_eco3 ECO_REROUTE=$(LANE_ECO_REROUTE) \
-	  $(OPENROAD) -log $(LANE)/7_eco3.log flow/stages/eco.tcl
+	  $(ECO_RUN) $(LANE)/7_eco3.log $(OPENROAD)
 
 # Final database, netlist, parasitics and figures, from the last ECO round
 LANE_FINAL_SOURCE ?= 7_eco3
@@ -318,11 +320,11 @@ top-eco: $(TOP)/7_eco.odb
 $(TOP)/7_eco.inputs: $(TOP)/7_route.odb FORCE
 	@$(INPUTS) $@ ECO_REROUTE=$(TOP_ECO_REROUTE) $(TOP)/7_route.odb $(TOP)/7_route.spef \
 	  $(TOP_LANE_CLOCK) $(LANE_VIEWS) $(FLOW_LIB) \
-	  $(TOP_SETUP) $(TOP_CLOCK) $(TOP_ECO_MARGINS) flow/stages/eco.tcl $(TOP_SDC)
+	  $(TOP_SETUP) $(TOP_CLOCK) $(TOP_ECO_MARGINS) flow/stages/eco.tcl $(ECO_RUN) $(TOP_SDC)
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.inputs
 	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) ECO_REROUTE=$(TOP_ECO_REROUTE) \
-	  $(OPENROAD) -log $(TOP)/7_eco.log flow/stages/eco.tcl
+	  $(ECO_RUN) $(TOP)/7_eco.log $(OPENROAD)
 
 # A second and a third round, each on the one before: a round can leave
 # new hold misses of a few ps (top run of 7928942: -3.3 ps at FF on a
@@ -333,20 +335,20 @@ top-eco2: $(TOP)/7_eco2.odb
 $(TOP)/7_eco2.inputs: $(TOP)/7_eco.odb FORCE
 	@$(INPUTS) $@ ECO_REROUTE=$(TOP_ECO_REROUTE) $(TOP)/7_eco.odb $(TOP)/7_eco.spef \
 	  $(TOP_LANE_CLOCK) $(LANE_VIEWS) $(FLOW_LIB) \
-	  $(TOP_SETUP) $(TOP_CLOCK) $(TOP_ECO_MARGINS) flow/stages/eco.tcl $(TOP_SDC)
+	  $(TOP_SETUP) $(TOP_CLOCK) $(TOP_ECO_MARGINS) flow/stages/eco.tcl $(ECO_RUN) $(TOP_SDC)
 
 $(TOP)/7_eco2.odb: $(TOP)/7_eco2.inputs
 	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) ECO_SOURCE=7_eco ECO_STAGE=7_eco2 \
-	  ECO_REROUTE=$(TOP_ECO_REROUTE) $(OPENROAD) -log $(TOP)/7_eco2.log flow/stages/eco.tcl
+	  ECO_REROUTE=$(TOP_ECO_REROUTE) $(ECO_RUN) $(TOP)/7_eco2.log $(OPENROAD)
 
 $(TOP)/7_eco3.inputs: $(TOP)/7_eco2.odb FORCE
 	@$(INPUTS) $@ ECO_REROUTE=$(TOP_ECO_REROUTE) $(TOP)/7_eco2.odb $(TOP)/7_eco2.spef \
 	  $(TOP_LANE_CLOCK) $(LANE_VIEWS) $(FLOW_LIB) \
-	  $(TOP_SETUP) $(TOP_CLOCK) $(TOP_ECO_MARGINS) flow/stages/eco.tcl $(TOP_SDC)
+	  $(TOP_SETUP) $(TOP_CLOCK) $(TOP_ECO_MARGINS) flow/stages/eco.tcl $(ECO_RUN) $(TOP_SDC)
 
 $(TOP)/7_eco3.odb: $(TOP)/7_eco3.inputs
 	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) ECO_SOURCE=7_eco2 ECO_STAGE=7_eco3 \
-	  ECO_REROUTE=$(TOP_ECO_REROUTE) $(OPENROAD) -log $(TOP)/7_eco3.log flow/stages/eco.tcl
+	  ECO_REROUTE=$(TOP_ECO_REROUTE) $(ECO_RUN) $(TOP)/7_eco3.log $(OPENROAD)
 
 # Final database, netlist, parasitics and figures, from the last ECO round
 TOP_FINAL_SOURCE ?= 7_eco3

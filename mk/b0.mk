@@ -94,12 +94,12 @@ $(LANE_B0)/a0.spef: $(LANE_B0)/a0.odb ;
 # ECO round on A0's database, against B0's constraints and margins
 $(LANE_B0)/$(B0_ECO_STAGE).inputs: $(LANE_B0)/a0.odb $(LANE_B0_SDC) FORCE
 	@$(INPUTS) $@ ECO_REROUTE=$(B0_ECO_REROUTE) $(LANE_B0)/a0.odb $(LANE_B0)/a0.spef $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) \
-	  $(LANE_ECO_MARGINS) $(B0_ECO_MARGINS) flow/stages/eco.tcl $(LANE_B0_SDC)
+	  $(LANE_ECO_MARGINS) $(B0_ECO_MARGINS) flow/stages/eco.tcl $(ECO_RUN) $(LANE_B0_SDC)
 
 $(LANE_B0)/$(B0_ECO_STAGE).odb: $(LANE_B0)/$(B0_ECO_STAGE).inputs
 	THREADS=$(B0_THREADS) LEVEL=dle_lane BUILD_DIR=$(LANE_B0) ECO_SOURCE=a0 ECO_STAGE=$(B0_ECO_STAGE) \
 	  SDC_DIR=$(LANE_B0_SDC_DIR) ECO_MARGINS=$(B0_ECO_MARGINS) ECO_REROUTE=$(B0_ECO_REROUTE) \
-	  $(OPENROAD) -log $(LANE_B0)/$(B0_ECO_STAGE).log flow/stages/eco.tcl
+	  $(ECO_RUN) $(LANE_B0)/$(B0_ECO_STAGE).log $(OPENROAD)
 
 # Final database, netlist, parasitics and figures
 $(LANE_B0)/final.inputs: $(LANE_B0)/$(LANE_B0_FINAL_SOURCE).odb $(LANE_B0_SDC) FORCE
@@ -177,24 +177,24 @@ $(TOP_B0)/a0.spef: $(TOP_B0)/a0.odb ;
 $(TOP_B0)/$(B0_ECO_STAGE).inputs: $(TOP_B0)/a0.odb $(TOP_B0_SDC) $(TOP_B0_LANE) \
                                   $(LANE_B0)/abstract.same FORCE
 	@$(INPUTS) $@ ECO_REROUTE=$(B0_ECO_REROUTE) $(TOP_B0)/a0.odb $(TOP_B0)/a0.spef $(TOP_B0_LANE) $(FLOW_LIB) $(TOP_SETUP) \
-	  $(TOP_CLOCK) $(TOP_ECO_MARGINS) $(B0_ECO_MARGINS) flow/stages/eco.tcl $(TOP_B0_SDC)
+	  $(TOP_CLOCK) $(TOP_ECO_MARGINS) $(B0_ECO_MARGINS) flow/stages/eco.tcl $(ECO_RUN) $(TOP_B0_SDC)
 
 $(TOP_B0)/$(B0_ECO_STAGE).odb: $(TOP_B0)/$(B0_ECO_STAGE).inputs
 	THREADS=$(B0_THREADS) LEVEL=dle_top BUILD_DIR=$(TOP_B0) LANE_DIR=$(LANE_B0) ECO_SOURCE=a0 ECO_STAGE=$(B0_ECO_STAGE) \
 	  SDC_DIR=$(TOP_B0_SDC_DIR) ECO_MARGINS=$(B0_ECO_MARGINS) ECO_REROUTE=$(B0_ECO_REROUTE) \
-	  $(OPENROAD) -log $(TOP_B0)/$(B0_ECO_STAGE).log flow/stages/eco.tcl
+	  $(ECO_RUN) $(TOP_B0)/$(B0_ECO_STAGE).log $(OPENROAD)
 
 # Second ECO round, on the first one's database
 $(TOP_B0)/$(B0_ECO2_STAGE).inputs: $(TOP_B0)/$(B0_ECO_STAGE).odb FORCE
 	@$(INPUTS) $@ ECO_REROUTE=$(B0_ECO_REROUTE) $(TOP_B0)/$(B0_ECO_STAGE).odb $(TOP_B0)/$(B0_ECO_STAGE).spef $(TOP_B0_LANE) \
 	  $(FLOW_LIB) $(TOP_SETUP) $(TOP_CLOCK) $(TOP_ECO_MARGINS) $(B0_ECO_MARGINS) \
-	  flow/stages/eco.tcl $(TOP_B0_SDC)
+	  flow/stages/eco.tcl $(ECO_RUN) $(TOP_B0_SDC)
 
 $(TOP_B0)/$(B0_ECO2_STAGE).odb: $(TOP_B0)/$(B0_ECO2_STAGE).inputs
 	THREADS=$(B0_THREADS) LEVEL=dle_top BUILD_DIR=$(TOP_B0) LANE_DIR=$(LANE_B0) \
 	  ECO_SOURCE=$(B0_ECO_STAGE) ECO_STAGE=$(B0_ECO2_STAGE) \
 	  SDC_DIR=$(TOP_B0_SDC_DIR) ECO_MARGINS=$(B0_ECO_MARGINS) ECO_REROUTE=$(B0_ECO_REROUTE) \
-	  $(OPENROAD) -log $(TOP_B0)/$(B0_ECO2_STAGE).log flow/stages/eco.tcl
+	  $(ECO_RUN) $(TOP_B0)/$(B0_ECO2_STAGE).log $(OPENROAD)
 
 # Final database, netlist, parasitics and figures, from the last round
 $(TOP_B0)/final.inputs: $(TOP_B0)/$(TOP_B0_FINAL_SOURCE).odb $(TOP_B0_SDC) FORCE

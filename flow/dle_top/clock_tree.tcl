@@ -670,3 +670,53 @@ proc hang_macro_clocks_by_master {pins clock_net macro_leaves} {
   }
   return $plan
 }
+
+# ---------------------------------------------------------------------------
+# LVT clock buffers after each electrical repair
+# ---------------------------------------------------------------------------
+
+# The plan's clock buffers are LVT. The electrical repair splits a long clock
+# wire with the first buffer that meets its limits, and in top run H that
+# was SLVT eight times (wire25268 to wire25275, after the tree). A buffer
+# that drives a clock pin takes its LVT twin, which has the same footprint,
+# so nothing moves. Repair of data nets is left as it was.
+set slvt_suffix _ASAP7_75t_SL
+set lvt_suffix  _ASAP7_75t_L
+
+# Nets of the clock network, by name, as the timer traces them now
+proc clock_net_names {} {
+  set names {}
+  foreach net [sta::find_all_clk_nets] {
+    dict set names [$net getName] 1
+  }
+  return $names
+}
+
+proc clock_buffers_to_lvt {} {
+  global slvt_suffix lvt_suffix
+  set db [ord::get_db]
+  set clock_nets [clock_net_names]
+  set swapped 0
+  foreach inst [[db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match BUF*$slvt_suffix $name]} continue
+    set output [output_net $inst]
+    if {$output eq "NULL" || ![dict exists $clock_nets [$output getName]]} continue
+    set twin [$db findMaster [string map [list $slvt_suffix $lvt_suffix] $name]]
+    if {$twin eq "NULL"} {
+      error "clock buffer [$inst getName]: no LVT twin of $name"
+    }
+    $inst swapMaster $twin
+    incr swapped
+  }
+  puts "clock tree: $swapped SLVT buffers on clock nets swapped to LVT"
+  return $swapped
+}
+
+if {[info commands repair_design] ne "" && [info commands electrical_repair] eq ""} {
+  rename repair_design electrical_repair
+  proc repair_design {args} {
+    electrical_repair {*}$args
+    clock_buffers_to_lvt
+  }
+}

@@ -96,6 +96,16 @@ place_pin_groups bottom $south_pin_layer $channel_x0 $lane_x1 $channel_scan_pin_
 place_pin_groups bottom $south_pin_layer $logic_x0 $logic_x1 $south_logic_pin_groups
 
 # Power grid
+# The top's M7 straps at half the flow library's pitch. Sign-off draws each
+# lane's current at the middle of its M6 straps, and reaches it there over
+# the lane's M6 from the nearest top M7 strap of the net. At a 10.8 um
+# pitch, the middles of u_lane1 and u_lane3 lay 4.4 um from a VDD strap
+# and 5.0 um from a VSS strap, and dropped 1.012% on VDD and 1.034% on VSS
+# (top run H; limit 1%). Those of u_lane0 and u_lane2, 0.5 and 1.2 um from
+# theirs, dropped 0.43% and 0.58%. At 5.4 um no lane middle lies more than
+# 1.2 um from a strap of each net. M7 carried 0.56% of its signal capacity
+# in top run H, so the straps take no needed track.
+set strap_m7 {0.544 0.096 5.400 1.000}
 connect_supplies
 define_core_grid $grid_pin_layers
 add_top_straps

@@ -366,8 +366,9 @@ proc marker_nets {path} {
 # global route's guides
 # Routing only the touched nets stopped the router in its first pass with
 # DRT-1231 (no access point) on the scan-enable pin of a flop far from them,
-# twice on run D's routed lane; the error ends the session, so it cannot be
-# caught and retried.
+# twice on run D's routed lane. The error ends the session, so the round
+# runs again from its start (flow/stages/eco_run.sh) with that pin's net
+# among the destroyed ones.
 proc destroy_signal_wires {} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
@@ -542,6 +543,37 @@ set route_drc_report [report_file $source_stage.drc.rpt]
 set rerouted_nets [marker_nets $route_drc_report]
 puts "eco: [llength $rerouted_nets] nets in the route stage's markers"
 
+# Nets of the pins that had no access point in an earlier attempt of this
+# round (DRT-1231; flow/stages/eco_run.sh names them): their wires are
+# destroyed and routed again too. A pin is the database's instance name,
+# escapes kept, a slash and the cell's pin.
+proc access_point_nets {path} {
+  set nets {}
+  if {$path eq "" || ![file exists $path]} {
+    return $nets
+  }
+  set channel [open $path r]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  foreach pin_name $lines {
+    if {$pin_name eq ""} continue
+    set slash [string last / $pin_name]
+    set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$slash < 0 || $inst eq "NULL"} {
+      error "eco: pin $pin_name without access point: no such instance"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: pin $pin_name without access point: no such pin or no net"
+    }
+    lappend nets [$iterm getNet]
+  }
+  return $nets
+}
+set access_file [expr {[info exists ::env(ECO_ACCESS_PINS)] ? $::env(ECO_ACCESS_PINS) : ""}]
+set access_nets [access_point_nets $access_file]
+puts "eco: [llength $access_nets] nets of pins without access point in an earlier attempt"
+
 # Signal nets of the cells that are new or moved since a snapshot, and the
 # marker nets: the nets whose pins changed or moved
 proc touched_nets {start marker_nets} {
@@ -574,7 +606,7 @@ proc destroy_net_wires {nets} {
 }
 
 # Legal places for the delay cells only, and new routes for their nets
-if {[llength $touched] || [llength $repeaters] || [llength $rerouted_nets]} {
+if {[llength $touched] || [llength $repeaters] || [llength $rerouted_nets] || [llength $access_nets]} {
   if {$eco_reroute eq "full"} {
     remove_fillers
   }
@@ -592,7 +624,7 @@ if {[llength $touched] || [llength $repeaters] || [llength $rerouted_nets]} {
   if {$eco_reroute eq "full"} {
     puts "eco: wires of [destroy_signal_wires] signal nets destroyed"
   } else {
-    set nets [touched_nets $start_cells $rerouted_nets]
+    set nets [touched_nets $start_cells [concat $rerouted_nets $access_nets]]
     puts "eco: wires of [destroy_net_wires $nets] of [llength $nets] touched nets destroyed"
   }
   filler_placement $fill_cells
@@ -626,6 +658,7 @@ dict set figures hold_swaps $hold_swaps
 dict set figures slew_repeaters [llength $repeaters]
 dict set figures hold_swaps_undone $hold_undone
 dict set figures marker_nets [llength $rerouted_nets]
+dict set figures access_nets [llength $access_nets]
 dict set figures hold_delay_cells [llength $touched]
 lassign [changed_cell_counts $start_cells] cells_added cells_resized cells_moved
 dict set figures cells_added   $cells_added
