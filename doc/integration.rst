@@ -234,7 +234,7 @@ M1     Rails along the cell rows    0.018         --             Row pitch    --
 M2     Rails over the M1 rails      0.018         --             Row pitch    --           Lane, top
 M5     Vertical straps              0.120         0.072          5.400        0.300        Lane, top
 M6     Horizontal straps            0.288         0.096          5.400        0.513        Lane, top
-M7     Vertical straps              0.544         0.096          10.800       1.000        Top only
+M7     Vertical straps              0.544         0.096          5.400        1.000        Top only
 =====  ===========================  ============  =============  ===========  ===========  ============
 
 Vias join M1 to M2, M2 to M5, M5 to M6 and, at the top, M6 to M7. The
@@ -246,10 +246,18 @@ SRAMs' M4 supply pins are joined by the M5 straps that cross them.
 - The lane's supply pins are its M6 straps: 29 ``VDD`` and 29 ``VSS``,
   horizontal, 0.288 um wide, 5.400 um apart, from x = 1.080 to
   110.808 um (section 5 gives the lane's own table).
-- The top's supply pins are its M7 straps: 36 ``VDD`` and 36 ``VSS``,
-  vertical, 0.544 um wide, 10.800 um apart (top run E's DEF; the hand-off's
-  ``pins.rst`` of the top lists them). The chip joins them from M8 and
-  above.
+- The top's supply pins are its M7 straps: 72 ``VDD`` and 72 ``VSS``,
+  vertical, 0.544 um wide, 5.400 um apart, the first ``VDD`` strap at
+  x = 2.448 um and the first ``VSS`` strap at x = 1.808 um (top run I's
+  floorplan; the hand-off's ``pins.rst`` of the top lists them). Straps
+  east of the notch end at its lower edge. The chip joins them from M8
+  and above.
+- The M7 pitch is half the flow library's 10.8 um
+  (``flow/dle_top/floorplan.tcl``). Sign-off draws a lane's current at the
+  middle of its M6 straps. At 10.8 um, the middles of ``u_lane1`` and
+  ``u_lane3`` lay 4.4 um from a ``VDD`` strap and 5.0 um from a ``VSS``
+  strap, and the top's drop read 1.012% and 1.034% (top run H) against its
+  1% share.
 
 4.3 Where the top joins the lanes
 ---------------------------------
@@ -257,8 +265,8 @@ SRAMs' M4 supply pins are joined by the M5 straps that cross them.
 Over each lane the top has only its M7 straps: in top run E's DEF no M5
 or M6 strap of the top crosses a lane. The top's grid for hardened blocks
 (``define_block_grid``) puts V6 vias wherever a top M7 strap crosses a
-lane M6 strap of the same net. Top run E's DEF has 20 to 22 M7 strap
-segments over each lane.
+lane M6 strap of the same net. At the 5.4 um pitch, 20 or 21 M7 straps
+of each net cross each lane, which is 111.9 um wide.
 
 5. Lane pin order
 =================

@@ -6,6 +6,8 @@
 # the functional mode, and writes reports/final.clock_report:
 # - the slew of every clock net of the tree, worst per net, with the nets
 #   over the limit at SS named;
+# - the Vt of each cell that drives a clock net (the plan's clock buffers
+#   are LVT);
 # - register insertion (min, mean, max) and skew per clock;
 # - each SRAM clock pin's arrival against its target, 30 ps before the mean
 #   arrival at the registers that drive it (specification, section 4.2);
@@ -15,7 +17,8 @@
 # Both corners share one session. core_clk and apb_clk are plain clocks, so
 # their latencies do not mix corners as a generated clock's would; each
 # figure is taken from the paths of its own corner. A clock net over the
-# limit at SS, or a missing input, fails the run.
+# limit at SS, a clock-net driver that is not LVT, or a missing input,
+# fails the run.
 
 source flow/lib/platform.tcl
 source flow/lib/stage.tcl
@@ -45,6 +48,9 @@ set gate_clock_pin      CLK
 set gate_output_pin     GCLK
 set lane_master         dle_lane
 set worst_net_rows      20
+# Plan, Vt: clock buffers LVT. A clock net's driver of another Vt fails.
+set clock_cell_vt       _ASAP7_75t_L
+set vt_suffixes         {_ASAP7_75t_SL SLVT _ASAP7_75t_L LVT _ASAP7_75t_R RVT}
 set out_path            $build_dir/reports/final.clock_report
 
 # A report of an earlier run must not stand for this one, nor feed the top
@@ -355,6 +361,32 @@ proc lane_insertion_ps {corner} {
   return $value
 }
 
+# The cell that drives each net of the tree, as {instance master}; a port
+# drives the root and is left out
+proc clock_net_drivers {tree} {
+  set drivers {}
+  dict for {net_name pins} $tree {
+    foreach pin $pins {
+      if {[$pin is_top_level_port] || ![$pin is_driver]} continue
+      set inst [$pin instance]
+      dict set drivers [get_full_name $inst] [get_property $inst ref_name]
+    }
+  }
+  return $drivers
+}
+
+# Vt of a master by its name's suffix; none for a cell outside the kit's
+# three flavours (a macro)
+proc master_vt {master} {
+  global vt_suffixes
+  foreach {suffix vt} $vt_suffixes {
+    if {[string match *$suffix $master]} {
+      return $vt
+    }
+  }
+  return none
+}
+
 # ============================================================================
 # Report
 # ============================================================================
@@ -425,6 +457,30 @@ foreach corner $report_corners {
     lappend failures [format "%d clock nets over %s ps at %s, worst %s at %.1f ps" \
       [llength $over] $clock_net_limit_ps $corner $worst_net $worst_slew]
   }
+}
+
+# Clock cells by Vt
+set drivers [clock_net_drivers $tree]
+set vt_counts [dict create SLVT 0 LVT 0 RVT 0 none 0]
+set off_vt {}
+dict for {inst master} $drivers {
+  set vt [master_vt $master]
+  dict incr vt_counts $vt
+  if {$vt ne "none" && ![string match *$clock_cell_vt $master]} {
+    lappend off_vt "$inst ($master)"
+  }
+}
+line "Cells driving clock nets: [dict size $drivers]"
+dict for {vt count} $vt_counts {
+  line [format "  %-6s %6d" $vt $count]
+  figure clock_driver_cells_$vt $count
+}
+foreach cell [lrange $off_vt 0 [expr {$worst_net_rows - 1}]] {
+  line "  not LVT: $cell"
+}
+line ""
+if {[llength $off_vt]} {
+  lappend failures "[llength $off_vt] cells driving clock nets are not LVT, first [lindex $off_vt 0]"
 }
 
 # Register insertion per clock
@@ -547,7 +603,7 @@ if {[llength $failures]} {
     line "FAIL $failure"
   }
 } else {
-  line "PASS clock nets within $clock_net_limit_ps ps at $judged_corner"
+  line "PASS clock nets within $clock_net_limit_ps ps at $judged_corner, clock cells LVT"
 }
 
 file mkdir [file dirname $out_path]

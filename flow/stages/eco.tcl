@@ -196,8 +196,8 @@ proc pin_net_driver {pin_name} {
   return NULL
 }
 
-# Drivers of the pins near the slew limit swap to their SLVT twins
-# A driver met twice, or already SLVT, is counted once.
+# Drivers of the pins near the slew limit swap to their SLVT twins, clock
+# buffers left out. A driver met twice, or already SLVT, is counted once.
 proc drives_clock_net {inst} {
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -225,6 +225,13 @@ proc swap_slow_drivers {limit_ps} {
     set master [$inst getMaster]
     if {$clock_tree_frozen && [drives_clock_net $inst]} {
       puts "eco: slew behind $name not mended: it drives a clock net of the frozen tree"
+      continue
+    }
+    # The plan's clock buffers are LVT: a clock net's driver is not swapped,
+    # and its slow loads get a clock repeater below. Top run H's rounds
+    # swapped three tree buffers to SLVT here.
+    if {[drives_clock_net $inst]} {
+      puts "eco: slew behind $name left to a repeater: clock buffers stay LVT"
       continue
     }
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
