@@ -21,6 +21,15 @@ set clock_tree_frozen 1
 # (DPL-0036, B0 trial on lane run E); a BUFx4 takes a third of its width.
 set data_repeater_cell BUFx4_ASAP7_75t_L
 
+# A weak driver gets its repeater beside it, so that it drives the repeater
+# alone and the repeater drives the wire: a hold delay cell, a flop of the
+# smallest drive, a buffer under the repeater's x4. Placed two thirds of the
+# way along, as A0 places them, two repeaters behind HB4xp67 delay cells
+# cost 91 ps on the path from in_bytes[1] and broke setup by 35.4 ps at SS
+# (lane B0 on the ECO script of commit 1172330; A0 had +48.5 ps there).
+set weak_driver_share    0.0
+set weak_driver_patterns {HB*xp67_ASAP7_* SDF*x1_ASAP7_* BUFx2_ASAP7_* BUFx3_ASAP7_*}
+
 # Hold slack is mended to this margin over B0's 10 ps of uncertainty, which
 # the SDC copies now hold themselves. A0 kept the same 5 ps over its own
 # 5 ps: sign-off's extraction reads hold a few ps apart from the flow's,

@@ -36,6 +36,13 @@ set clock_tree_frozen  0
 # leave too little room to legalise it (DPL-0036 in its first trial), so
 # its margins name a smaller one.
 set data_repeater_cell $clock_root_buffer
+# A repeater goes this share of the way from its net's driver to the slow
+# loads' centre. A driver whose master matches weak_driver_patterns gets
+# its repeater weak_driver_share of the way instead; A0 treats every
+# driver alike.
+set eco_repeater_share   0.67
+set weak_driver_share    0.67
+set weak_driver_patterns {}
 
 # A level's own ECO margins, where it has any, then a revision's (ECO_MARGINS)
 if {[file exists flow/$level/eco_margins.tcl]} {
@@ -253,9 +260,19 @@ proc swap_slow_drivers {limit_ps} {
 # A long routed wire, or a tree buffer far from its loads, leaves its far
 # loads over the limit; no footprint swap mends that. One repeater per net
 # goes two thirds of the way from the driver to the slow loads' centre and
-# takes those loads over. On a clock net the repeater is a clock buffer and
-# its net stays a clock net.
-set eco_repeater_share 0.67
+# takes those loads over (eco_repeater_share, or weak_driver_share for a
+# weak driver). On a clock net the repeater is a clock buffer and its net
+# stays a clock net.
+proc repeater_share {driver} {
+  global eco_repeater_share weak_driver_share weak_driver_patterns
+  set master [[$driver getMaster] getName]
+  foreach pattern $weak_driver_patterns {
+    if {[string match $pattern $master]} {
+      return $weak_driver_share
+    }
+  }
+  return $eco_repeater_share
+}
 
 # Location of a load: its instance's, or a port's pin
 proc load_location {name} {
@@ -310,7 +327,7 @@ proc slow_loads_by_net {limit_ps kind} {
 }
 
 proc insert_repeaters {groups cell_name first_index} {
-  global eco_repeater_share eco_tag
+  global eco_tag
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell_name]
   set index $first_index
@@ -328,8 +345,9 @@ proc insert_repeaters {groups cell_name first_index} {
     }
     set centre_x [expr {$sum_x / [llength $loads]}]
     set centre_y [expr {$sum_y / [llength $loads]}]
-    set x [expr {round($driver_x + $eco_repeater_share * ($centre_x - $driver_x))}]
-    set y [expr {round($driver_y + $eco_repeater_share * ($centre_y - $driver_y))}]
+    set share [repeater_share $driver]
+    set x [expr {round($driver_x + $share * ($centre_x - $driver_x))}]
+    set y [expr {round($driver_y + $share * ($centre_y - $driver_y))}]
     set inst [odb::dbInst_create $block $master ${eco_tag}_repeater_$index]
     set new_net [odb::dbNet_create $block ${eco_tag}_repeater_net_$index]
     $new_net setSigType [$net getSigType]
