@@ -618,6 +618,18 @@ proc touched_nets {start marker_nets} {
   return [dict values $nets]
 }
 
+# Signal nets with two or more pins and no wire
+proc unrouted_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
 proc destroy_net_wires {nets} {
   set count 0
   foreach net $nets {
@@ -666,9 +678,25 @@ if {[llength $touched] || [llength $repeaters] || [llength $rerouted_nets] || [l
   set drc_report ""
   if {$eco_reroute eq "touched"} {
     global_route -end_incremental
+    # The incremental global route drops the wires of the nets on a cell
+    # that changed master: in top run I's third round, which only swapped
+    # two hold cells to SLVT, their four nets lost their wires, and the
+    # round had no detailed route. Such nets are routed here.
+    set lost [unrouted_nets]
+    puts "eco: [llength $lost] nets without wires after the global route"
     filler_placement $fill_cells
     global_connect
+    if {[llength $lost]} {
+      set drc_report [report_file $eco_stage.drc.rpt]
+      detailed_route -output_drc $drc_report -verbose 1
+    }
   }
+}
+
+# No signal net leaves the round without wires
+set left [unrouted_nets]
+if {[llength $left]} {
+  error "eco: [llength $left] signal nets without wires, first [[lindex $left 0] getName]"
 }
 save_stage $eco_stage
 
