@@ -21,13 +21,16 @@ set clock_tree_frozen 1
 # (DPL-0036, B0 trial on lane run E); a BUFx4 takes a third of its width.
 set data_repeater_cell BUFx4_ASAP7_75t_L
 
-# A weak driver gets its repeater beside it, so that it drives the repeater
-# alone and the repeater drives the wire: a hold delay cell, a flop of the
-# smallest drive, a buffer under the repeater's x4. Placed two thirds of the
-# way along, as A0 places them, two repeaters behind HB4xp67 delay cells
-# cost 91 ps on the path from in_bytes[1] and broke setup by 35.4 ps at SS
-# (lane B0 on the ECO script of commit 1172330; A0 had +48.5 ps there).
-set weak_driver_share    0.0
+# A weak driver gets its repeater a quarter of the way to its loads, so
+# that it drives a short wire and the repeater drives the rest: a hold
+# delay cell, a flop of the smallest drive, a buffer under the repeater's
+# x4. Placed two thirds of the way along, as A0 places them, two repeaters
+# behind HB4xp67 delay cells cost 91 ps on the path from in_bytes[1] and
+# broke setup by 35.4 ps at SS (lane B0 on the ECO script of commit
+# 1172330; A0 had +48.5 ps there). Beside the driver, two of them could
+# not be legalised among the locked cells at the die's south-west corner
+# (DPL-0036, ECO script of commit 17fa269).
+set weak_driver_share    0.25
 set weak_driver_patterns {HB*xp67_ASAP7_* SDF*x1_ASAP7_* BUFx2_ASAP7_* BUFx3_ASAP7_*}
 
 # Hold slack is mended to this margin over B0's 10 ps of uncertainty, which
