@@ -15,16 +15,16 @@ dle_lane-a0,timed_endpoints,32020
 dle_lane-a0,wire_length_um,307883
 dle_top-a0,bench_cycles,19615
 dle_top-a0,bench_msgs_per_cycle,0.4393
-dle_top-a0,cell_area_um2,6357.4
+dle_top-a0,cell_area_um2,6326.07
 dle_top-a0,core_area_um2,153666
 dle_top-a0,die_area_um2,155364
 dle_top-a0,excepted_endpoints,394
 dle_top-a0,exceptions,16
-dle_top-a0,hold_slack_ns,0.005613
+dle_top-a0,hold_slack_ns,0.00522
 dle_top-a0,max_delays_ns,1
 dle_top-a0,period_ns,1
-dle_top-a0,power_mw,178.461
-dle_top-a0,setup_slack_ns,0.029754
+dle_top-a0,power_mw,178.464
+dle_top-a0,setup_slack_ns,0.038616
 dle_top-a0,synth_cells,24726
 dle_top-a0,timed_endpoints,36113
-dle_top-a0,wire_length_um,501068
+dle_top-a0,wire_length_um,500396

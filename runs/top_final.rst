@@ -461,3 +461,82 @@ on long branches of the tree builder's own trees (for example
 ``clkbuf_4_0_0_core_clk_gate_root_net`` to the west column's gate-tree
 leaves) and behind the chain's head, and come from the electrical repair
 after the tree.
+
+12. Grid, LVT clock cells and ECO fixes, top run I
+==================================================
+
+Top run I is the top rebuilt from its floorplan on lane run G's views, 8
+threads, for the two open items of run H: the static drop (1.012% /
+1.034% against 1%) and the eight SLVT buffers on clock nets. Its stages
+and the commits whose files they read:
+
+- Floorplan to route (commit 8ba2e86): the top's M7 straps at a 5.4 um
+  pitch in place of 10.8 um (``flow/dle_top/floorplan.tcl``); each
+  electrical repair at the top followed by a swap of every SLVT buffer on
+  a clock net to its LVT twin (``flow/dle_top/clock_tree.tcl``).
+- ECO rounds 1 and 2 (commit 1172330): a clock net's driver is no longer
+  swapped to SLVT for slew; its slow loads get a clock repeater. The
+  rounds were rerun from the route stage for this.
+- ECO round 3 and the final stage (commit 17fa269). The first round 3
+  only swapped two hold delay cells to SLVT; the incremental global route
+  then dropped the wires of their four nets (``eco2_hold_net_7``,
+  ``eco2_hold_net_8``, ``net16238``, ``net16282``, in front of bank 2's
+  address pins) and the round had no detailed route. ``make flat-timing``
+  stopped on them (SPEF does not annotate 4 loaded drivers). The round now
+  routes the nets left without wires and fails if any remains; rerun, it
+  reported 4 nets without wires after the global route and routed them.
+  ECO rounds 1 and 2 were kept (make's ``-o``): the later scripts differ
+  from theirs only in the branch of a round that adds no cell, which they
+  did not take, and in the final check for unrouted nets, which they
+  pass. This is read from the scripts, not rerun.
+
+Stage by stage (figures at SS and FF from each stage's
+``reports/*.figures``):
+
+==========  =========  ======  ===========  ===========  ========  ========
+Stage       Time (s)   Cells   Setup SS     Hold SS/FF   Overflow  Markers
+                               (ps)         (ps)
+==========  =========  ======  ===========  ===========  ========  ========
+5_cts       248.4      38,281  -17.3        +2.7/-7.7    -         -
+6_grt       1,194.0    41,778  -9.2         +16.3/+11.0  0         -
+7_route     934.7      41,778  +29.3        +14.1/+0.1   -         0
+7_eco       666.2      42,006  +38.7        +8.3/-4.9    -         0
+7_eco2      681.0      42,025  +38.6        +18.5/+5.2   -         0
+7_eco3      -          42,025  +38.6        +18.5/+5.2   -         0
+==========  =========  ======  ===========  ===========  ========  ========
+
+The tree stage swapped 10 SLVT buffers on clock nets to LVT; global route
+swapped none. Round 1 added 14 repeaters (10 on clock nets, BUFx12f
+LVT), 214 hold delay cells and swapped 22 cells to LVT for hold and 8
+data drivers to SLVT for slew; it left two tree buffers
+(``clkbuf_4_14__f_core_clk_root_regs``, ``clkbuf_4_10_0_core_clk_gate_root_net``)
+to repeaters. Round 2 added 17 hold cells and 2 repeaters; round 3
+swapped 2 drivers.
+
+Own scripts on run I's final layout:
+
+- ``make clock-report-top``: 1,597 clock nets, none over 60 ps at SS
+  (worst 57.5 ps, ``clknet_4_11__leaf_core_clk_root_regs``); 1,595 cells
+  drive clock nets, all LVT. The clock report now counts clock-net
+  drivers by Vt and fails on one that is not LVT; on run H's final layout
+  it failed with 11 SLVT (the eight repair buffers and three tree buffers
+  that its ECO rounds swapped for slew).
+
+Whole sign-off of run I (``signoff run signoff/dle_top.toml -j 8
+--record``, pending file of commit ac275a7): SIGNOFF FAIL dle_top-a0, 28
+passed; failed: clocks. ir passes: 0.491% (3.44 mV) on VDD, 0.48% on VSS,
+against 1%. Setup +38.6 / +157.9 / +205.8 ps and hold +18.5 / +10.8 /
++5.2 ps in func at SS / TT / FF; power 178.46 mW; drc, lvs, routing and
+electrical pass. clocks fails on port skew: 64.2 ps at SS and 53.1 ps at
+TT against 50 ps. The mean of the 7,276 ``core_clk`` register clock pins
+is 447.4 ps at SS; 157 of the 1,373 port registers arrive more than 50 ps
+after it, worst ``lane_data[54]`` at 511.6 ps. The late registers are
+the input distributor's (``u_dist.stage1_data`` 114, ``lane_data`` 105,
+``u_dist.stage2_data`` 99, ``u_dist.skid_beat`` 77, ``u_dist.main_beat``
+76 of the registers over 497.4 ps), all behind clock gates. The tree stage
+balances the gate tree against the register tree by their means (after
+its balance: ungated 390.4 ps, gated 375.6 ps at placement), not each
+gate's branch; run H, on another placement, passed port skew at the same
+settings. The row ``dle_top:clocks`` holds it. The mutant check passed;
+its one control survivor is bit 20 of ``u_stats.counter``'s adder stuck at
+0.
