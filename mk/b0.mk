@@ -39,14 +39,15 @@ B0_THREADS := 4
 # (build/ is one).
 B0_PATCH := patch --quiet --fuzz=0 --no-backup-if-mismatch --reject-file=-
 
-# ECO stages: the first round reads a0; the top's second round reads the
-# first, since each round's full reroute can leave a few new hold misses
-# (top run E: -3.3 ps at FF after its first round). A stage's new cells are
+# ECO stages: the first round reads a0; the second reads the first, since
+# the first judges A0's parasitics and its new cells' nets are timed only
+# once routed (top run E: -3.3 ps of hold at FF after its first round;
+# lane B0: 70 pins over 70 ps at SS after it). A stage's new cells are
 # named after it less its first two characters: b0_hold_N, b0r2_hold_N.
 B0_ECO_STAGE  := 8_b0
 B0_ECO2_STAGE := 8_b0r2
 
-LANE_B0_FINAL_SOURCE ?= $(B0_ECO_STAGE)
+LANE_B0_FINAL_SOURCE ?= $(B0_ECO2_STAGE)
 TOP_B0_FINAL_SOURCE  ?= $(B0_ECO2_STAGE)
 
 .PHONY: lane-b0 top-b0 signoff-lane-b0 signoff-top-b0
@@ -100,6 +101,21 @@ $(LANE_B0)/$(B0_ECO_STAGE).odb: $(LANE_B0)/$(B0_ECO_STAGE).inputs
 	THREADS=$(B0_THREADS) LEVEL=dle_lane BUILD_DIR=$(LANE_B0) ECO_SOURCE=a0 ECO_STAGE=$(B0_ECO_STAGE) \
 	  SDC_DIR=$(LANE_B0_SDC_DIR) ECO_MARGINS=$(B0_ECO_MARGINS) ECO_REROUTE=$(B0_ECO_REROUTE) \
 	  $(ECO_RUN) $(LANE_B0)/$(B0_ECO_STAGE).log $(OPENROAD)
+
+# Second ECO round, on the first one's database and extracted parasitics:
+# the first round mends slew on A0's parasitics, and its new repeaters and
+# rerouted nets left 70 pins over 70 ps at SS in sign-off (lane B0, B0
+# settings of commit 4e7f05e)
+$(LANE_B0)/$(B0_ECO2_STAGE).inputs: $(LANE_B0)/$(B0_ECO_STAGE).odb FORCE
+	@$(INPUTS) $@ ECO_REROUTE=$(B0_ECO_REROUTE) $(LANE_B0)/$(B0_ECO_STAGE).odb $(LANE_B0)/$(B0_ECO_STAGE).spef \
+	  $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) $(LANE_ECO_MARGINS) $(B0_ECO_MARGINS) \
+	  flow/stages/eco.tcl $(ECO_RUN) $(LANE_B0_SDC)
+
+$(LANE_B0)/$(B0_ECO2_STAGE).odb: $(LANE_B0)/$(B0_ECO2_STAGE).inputs
+	THREADS=$(B0_THREADS) LEVEL=dle_lane BUILD_DIR=$(LANE_B0) \
+	  ECO_SOURCE=$(B0_ECO_STAGE) ECO_STAGE=$(B0_ECO2_STAGE) \
+	  SDC_DIR=$(LANE_B0_SDC_DIR) ECO_MARGINS=$(B0_ECO_MARGINS) ECO_REROUTE=$(B0_ECO_REROUTE) \
+	  $(ECO_RUN) $(LANE_B0)/$(B0_ECO2_STAGE).log $(OPENROAD)
 
 # Final database, netlist, parasitics and figures
 $(LANE_B0)/final.inputs: $(LANE_B0)/$(LANE_B0_FINAL_SOURCE).odb $(LANE_B0_SDC) FORCE
