@@ -20,23 +20,21 @@ DR-6: the reset runs pass, and the lane's gate-level runs pass from three
 random starts and from all ones, on its synthesised and final netlists
 inside the top's bench (whole sign-off run of ``dle_lane-a0`` on lane run
 G, 20 of 20); the top's own pass in the whole run of ``dle_top-a0`` on top
-run H (gatesim 20 of 20, ``runs/top_final.rst``, section 11). DR-9: on
+run I (gatesim 20 of 20, ``runs/top_final.rst``, section 12). DR-9: on
 lane run G's final layout 524 data pins exceed B0's 70 ps and 1 endpoint
-has less than B0's extra 5 ps of hold. The ECO mends slew to 62 ps (B0's
-70 ps less its margin), so B0 would touch 762 cells, 1.72% of the lane
-(``make measure``: the drivers of pins over 62 ps); lane B0's first ECO
-round edited 732 before its route stopped (DRT-1231). On top run H: 203
-pins over 70 ps, no endpoint, 510 cells, 1.21%. A0's repair targets of
-65 ps and 10 ps were not applied. DR-10 and DR-15: lane run
-G's SRAM clock pins arrive 22.1 to 34.7 ps before their driving
-registers' mean, top run H's histogram SRAMs 1.6 to 16.3 ps before at SS
+has less than B0's extra 5 ps of hold; lane B0's ECO edited 730 cells
+(105 added, 625 resized, 0 moved), 1.65% of the lane, inside the 3%
+(1,328). It breaks setup on one input path (-35.8 ps at SS, open). A0's
+repair targets of 65 ps and 10 ps were not applied. DR-10 and DR-15: lane
+run G's SRAM clock pins arrive 22.1 to 34.7 ps before their driving
+registers' mean, top run I's histogram SRAMs 11.4 to 13.7 ps before at SS
 (``make clock-report``), against the planned 30 ps; no SRAM clock pin is
-late, and both levels pass hold and the hold-cell share. DR-11: the top's
-final DEF carries the L as a six-point die, and ``make handoff`` writes
-its LEF with the L as an OVERLAP polygon (run on a copy of top run E).
-DR-13: the locked limits hold the split (2% lane, 1% top) and sign-off's
-``ir`` judges it: lane run G 0.43%; top run H 1.012% on VDD and 1.034% on
-VSS, over its 1% (open, ``signoff/pending``).
+late, and both levels pass hold. DR-11: the top's final DEF carries the L
+as a six-point die, and ``make handoff`` writes its LEF with the L as an
+OVERLAP polygon (run on a copy of top run E). DR-13: the locked limits
+hold the split (2% lane, 1% top) and sign-off's ``ir`` judges it: lane run
+G 0.43%; top run I 0.491% on VDD and 0.48% on VSS, with its M7 straps at
+a 5.4 um pitch (top run H, at 10.8 um: 1.012% and 1.034%).
 
 1. First review
 ===============
@@ -88,7 +86,7 @@ DR-12  A response handed to the idle context        high      Messages reach the
        reaches the pending table before its                   arrival order; a finished walk waits in its     response right behind its query
        query, which is then reported as a timeout             slot; the table's issue stage never reorders    while the other context walks a
                                                                                                               long name)
-DR-13  Lane and top can each use 3% of IR drop,     medium    Split of 1% (top) and 2% (lane), held by each   sign-off ``ir`` of both levels      partly
+DR-13  Lane and top can each use 3% of IR drop,     medium    Split of 1% (top) and 2% (lane), held by each   sign-off ``ir`` of both levels      passes
        and the drops add                                      level's configuration; lanes' power loaded
                                                               into the top's analysis
 DR-14  Unanswered queries fill the table when       medium    Envelope counts answered share x round trip     interface 3.8; bench run            passes

@@ -330,3 +330,52 @@ drivers of pins over 70 ps, while the ECO swaps every driver of a pin
 over 62 ps (B0's 70 ps less the ECO's 8 ps slew margin). The script now
 counts at 62 ps too: 761 drivers on lane run G, against the 762 that the
 round met (623 swapped, 109 flops, 29 SLVT, one on the frozen tree).
+
+10. B0 on lane run G, with the retry and a second round
+======================================================
+
+The lane's A0 ECO rounds were rerun first on the ECO script of commit
+8ba2e86 (which adds the retry on DRT-1231): round 3's database equals
+lane run G's to the byte (SHA-256 ``d4ed7836...``), so the final stage
+and the views did not change. The later ECO changes (commits 1172330,
+17fa269) act on clock-net drivers, which the lane's rounds never swapped
+(the clock report counts 1,539 LVT clock-net drivers and no other), and
+on rounds without cells; the lane's rounds were not rerun on them.
+
+``make lane-b0`` (4 threads, incremental reroute), B0 settings as named:
+
+=========  ==============================  ==================================================
+Attempt    Settings                        Outcome
+=========  ==============================  ==================================================
+2          commit 8ba2e86                  Stopped with DRT-1231 on
+                                           ``g_context[1].u_hash.end_mixed[50]$_DFF_P_/SE``,
+                                           then ran again with that pin's net (``net14719``)
+                                           rerouted: routed, 0 markers. Setup -35.4 ps at SS
+3          commit dd16659: repeaters       DPL-0036: ``b0_repeater_34`` and ``b0_repeater_65``
+           beside weak drivers             could not be legalised at the die's south-west corner
+4          commit 4e7f05e: a quarter of    Routed after one DRT-1231 retry, 0 markers; setup
+           the way                         -35.8 ps at SS, hold +17.2 / +4.5 ps (SS / FF)
+=========  ==============================  ==================================================
+
+Each attempt edited 730 cells: 105 added (70 BUFx4 repeaters, 35 HB1
+delay cells) and 625 resized (the round swapped 623 drivers to SLVT for
+slew and 4 cells to LVT for hold; its count of resized cells is 625), none
+moved: 1.65% of the lane's 44,277 cells
+against 3% (1,328). The abstract equals A0's.
+
+The setup miss is one endpoint, ``u_ingress.pin_beat[91]`` from the input
+``in_bytes[1]`` through two A0 hold cells (HB4xp67). A0's slack there is
++48.5 ps. B0 swapped both hold cells to SLVT and put a repeater behind
+each; legalisation among the locked cells moved the second repeater away
+from its driver, so ``hold15419`` still drives 8.2 fF (108.8 ps of slew)
+and the two repeaters add about 115 ps. Moving that hold cell beside its
+load, instead of adding a repeater, is the next fix; not run.
+
+Sign-off of attempt 4 (``signoff run signoff/dle_lane.toml -D rev=b0 -D
+build_dir=build/dle_lane_b0 -D sdc_dir=build/dle_lane_b0/constraints -j 4
+--record``): SIGNOFF FAIL dle_lane-b0, 27 passed; failed: electrical;
+open: slack. frozen passes, 7 of 7 items. electrical: 70 pins over 70 ps at SS, 11 at
+TT, 1 at FF, worst ``b0_repeater_65/A`` at 137.7 ps. The one round mends
+slew on A0's parasitics; its new repeaters' and rerouted nets are timed
+only after the route. The lane now gets a second round, as the top has
+(commit of this record).
