@@ -47,7 +47,11 @@ B0_PATCH := patch --quiet --fuzz=0 --no-backup-if-mismatch --reject-file=-
 B0_ECO_STAGE  := 8_b0
 B0_ECO2_STAGE := 8_b0r2
 
-LANE_B0_FINAL_SOURCE ?= $(B0_ECO2_STAGE)
+# The lane's second round stops in legalisation (DPL-0036: five repeaters
+# near the pin band among the locked cells, B0 settings of commit 4e7f05e),
+# so the lane's final stage reads the first round; make
+# LANE_B0_FINAL_SOURCE=8_b0r2 lane-b0 runs the second.
+LANE_B0_FINAL_SOURCE ?= $(B0_ECO_STAGE)
 TOP_B0_FINAL_SOURCE  ?= $(B0_ECO2_STAGE)
 
 .PHONY: lane-b0 top-b0 signoff-lane-b0 signoff-top-b0
