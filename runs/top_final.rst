@@ -540,3 +540,36 @@ gate's branch; run H, on another placement, passed port skew at the same
 settings. The row ``dle_top:clocks`` holds it. The mutant check passed;
 its one control survivor is bit 20 of ``u_stats.counter``'s adder stuck at
 0.
+
+13. B0 on top run I, on lane B0's views (trial)
+===============================================
+
+``make top-b0`` (4 threads, incremental reroute) on top run I's final
+database, against B0's SDC (10 ps of hold uncertainty, 70 ps on data
+nets), timed on lane B0 attempt 4's views (``runs/lane_final.rst``,
+section 10), whose abstract equals A0's. B0 settings of commit 4e7f05e.
+It is a trial: lane B0 itself fails sign-off.
+
+=========  ==========================================  ==========  ===========  =======
+Round      Edits                                       Setup SS    Hold SS/FF   Markers
+                                                       (ps)        (ps)
+=========  ==========================================  ==========  ===========  =======
+8_b0       500 drivers to SLVT and 31 BUFx4 repeaters  +38.7       +22.6/+4.6   0
+           for slew; 18 cells to LVT and 57 HB1 cells
+           for hold; 88 added, 494 resized, 0 moved
+8_b0r2     52 drivers to SLVT, 6 repeaters, 9 cells    +38.7       +22.6/+3.8   0
+           to LVT, 1 HB1 cell; 7 added, 43 resized
+=========  ==========================================  ==========  ===========  =======
+
+Hold is read with B0's 10 ps of uncertainty. Cells: 42,120 against run
+I's 42,025; SLVT share 9.9%.
+
+Whole sign-off (``signoff run signoff/dle_top.toml -D rev=b0 -D
+build_dir=build/dle_top_b0 -D sdc_dir=build/dle_top_b0/constraints -D
+lane_dir=build/dle_lane_b0 -j 6 --record``): TOP_B0_VERDICT. frozen
+passes (7 of 7 items) and slack passes (39 of 39). electrical fails: 15
+pins over 70 ps at SS in each mode, worst ``b0_hold_53/Y`` at 90.7 ps and
+``eco_hold_111/Y`` at 89.3 ps: the outputs of hold delay cells (HB1xp67),
+B0's own and A0's. The second round's slew step did not mend them; why it
+passed them over was not read in this run. clocks is open on A0's port skew (64.1 ps at SS), which the frozen
+tree keeps.
