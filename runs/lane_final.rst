@@ -373,8 +373,9 @@ load, instead of adding a repeater, is the next fix; not run.
 
 Sign-off of attempt 4 (``signoff run signoff/dle_lane.toml -D rev=b0 -D
 build_dir=build/dle_lane_b0 -D sdc_dir=build/dle_lane_b0/constraints -j 4
---record``): SIGNOFF FAIL dle_lane-b0, 27 passed; failed: electrical;
-open: slack. frozen passes, 7 of 7 items. electrical: 70 pins over 70 ps at SS, 11 at
+--record``, pending file of commit 0c5cbce): SIGNOFF FAIL dle_lane-b0, 27
+passed; failed: electrical; open: slack (setup -37.3 ps, hold +4.5 ps).
+goals pass: ``b0_cells_changed`` 730. frozen passes, 7 of 7 items. electrical: 70 pins over 70 ps at SS, 11 at
 TT, 1 at FF, worst ``b0_repeater_65/A`` at 137.7 ps. The one round mends
 slew on A0's parasitics; its new repeaters' and rerouted nets are timed
 only after the route. The lane now gets a second round, as the top has

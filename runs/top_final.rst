@@ -566,7 +566,13 @@ I's 42,025; SLVT share 9.9%.
 
 Whole sign-off (``signoff run signoff/dle_top.toml -D rev=b0 -D
 build_dir=build/dle_top_b0 -D sdc_dir=build/dle_top_b0/constraints -D
-lane_dir=build/dle_lane_b0 -j 6 --record``): TOP_B0_VERDICT. frozen
+lane_dir=build/dle_lane_b0 -j 6 --record``, pending file of commit
+ff09ebe): SIGNOFF FAIL dle_top-b0, 27 passed; failed: electrical, levels;
+open: clocks. goals pass: ``b0_cells_changed`` is 626 against A0's start
+(95 added, 531 resized, 0 moved), 1.49% of 42,025 cells, limit 1,260.
+Setup +38.7 ps and hold +3.5 ps, the worst of the corners and modes,
+with B0's 10 ps of hold uncertainty; ir 0.491%; power 178.57 mW; drc,
+lvs and routing pass. levels fails because lane B0's own run fails. frozen
 passes (7 of 7 items) and slack passes (39 of 39). electrical fails: 15
 pins over 70 ps at SS in each mode, worst ``b0_hold_53/Y`` at 90.7 ps and
 ``eco_hold_111/Y`` at 89.3 ps: the outputs of hold delay cells (HB1xp67),

@@ -10,18 +10,20 @@ buckets. It emits one 128-bit event per transaction and is programmed over
 APB3. The top level `dle_top` has an L outline and holds 28 SRAMs in all.
 
 The design is not signed off. The RTL, the reference model and the bench
-are complete and pass every run. The lane `dle_lane` is signed off: lane
-run G's whole run `dle_lane-a0` reads SIGNOFF PASS, 28 checks
-(`runs/lane_final.rst`, section 8). The top `dle_top` was rebuilt from its
-floorplan on lane run G's views with a designed clock tree (top run H,
-whose stage inputs are those of commit 117bfe5; `runs/top_final.rst`,
-section 11). Its whole run `dle_top-a0` reads SIGNOFF OPEN, 28 passed, open: ir. Slack, clocks,
-electrical and drc, which top run E had failed, pass; one limit is
-missed: static IR drop reads 1.012% on VDD and 1.034% on VSS against the
-top's 1%. Flat timing across the hierarchy is met in all four
-sessions, the clock nets are within 60 ps, the hold cells take 8.39% of
-the top's cell area. Revision B0 has not passed: lane B0's first ECO round
-stopped in detailed routing (DRT-1231), and top B0 has not run. Every open
+are complete and pass every run. Revision A0: the lane `dle_lane` is
+signed off (lane run G, whole run `dle_lane-a0` SIGNOFF PASS, 28 checks,
+`runs/lane_final.rst`, section 8). The top `dle_top` was rebuilt from its
+floorplan with its M7 straps at half the pitch and LVT cells on every
+clock net (top run I, `runs/top_final.rst`, section 12): its whole run
+`dle_top-a0` reads SIGNOFF FAIL, 28 passed, failed: clocks. Port skew is
+64.2 ps at SS against 50 ps; static IR drop, which top run H missed
+(1.012%), now reads 0.491%. The row `dle_top:clocks` in `signoff/pending`
+holds the port skew. Revision B0 is not signed off. Both levels keep
+their frozen items and change under 3% of their cells (lane 730, 1.65%;
+top 626, 1.49%). Lane B0's whole run reads SIGNOFF FAIL, 27 passed,
+failed: electrical (70 pins over 70 ps), open: slack (-37.3 ps on one
+input path); top B0's, on the lane's B0 views, SIGNOFF FAIL, 27 passed,
+failed: electrical (15 pins over 70 ps), levels; open: clocks. Every open
 item is in `signoff/pending` and in the last section below.
 
 RTL freeze is declared at commit 94c026d, the last RTL change (assertions
@@ -36,64 +38,78 @@ failing test, named in the commit.
 ## Targets and results
 
 CI dry run of commit 225d67d from a fresh clone with an empty HOME
-(`bash .ci/run`): 7 passed, 0 failed; the commits after it change
-documents, records and `make measure`'s script, which CI does not run.
+(`bash .ci/run`): 7 passed, 0 failed. The commits after it change the
+flow, documents and records; CI runs the flow through the lane's global
+placement, whose scripts did not change after 225d67d except
+`flow/stages/eco.tcl`, which CI does not run. CI was not run again.
 
 Each figure names its run. "Lane run G" is the lane's run of commit
 3573fbd: lane run F's routed database (flow of 01e2cd3) and three
 incremental ECO rounds (`make lane-final`, `runs/lane_final.rst`,
-sections 6 and 8); "lane sign-off" is the whole run `signoff run
-signoff/dle_lane.toml --record` on it. "Top run H" is `make
-build/dle_top/final.gds` on lane run G's views, its stage inputs those of
-commit 117bfe5 (the tree of 7dc8d3b, the ECO script of 117bfe5)
-(`runs/top_final.rst`, section 11); "top sign-off" is the whole run
-`signoff run signoff/dle_top.toml --record` on it: the first at commit
-117bfe5 (SIGNOFF FAIL, 24 passed, on stale pending rows and ir), the
-second with the pending rows of commit ea91431 (SIGNOFF OPEN, 28 passed,
-open: ir). No later commit changed an input of the top's build. Lane run
-G's three ECO rounds, rerun on the ECO script of 117bfe5, wrote
-byte-identical databases. `runs/signoff.csv` holds the figures of lane
-run G's whole run and of the top's second. Own scripts (`make clock-report`, `make
-measure`, `make flat-timing`, `make scan-flush x-check`) ran on lane run G
-and top run H. Timing rests on the SRAMs' typical-only views, with 10%
-derate each way. A dash means not measured.
+sections 6 and 8; its rounds rerun on the ECO script of 8ba2e86 gave the
+same database to the byte, section 10); "lane sign-off" is the whole run
+`signoff run signoff/dle_lane.toml --record` on it. "Top run I" is `make
+top-final` on lane run G's views, 8 threads: floorplan to route on the
+files of commit 8ba2e86, ECO rounds 1 and 2 on those of 1172330, round 3
+and the final stage on those of 17fa269 (`runs/top_final.rst`, section
+12); "top sign-off" is the whole run `signoff run signoff/dle_top.toml -j
+8 --record` on it, with the pending file of commit ac275a7. Own scripts
+(`make clock-report`, `make measure`, `make flat-timing`, `make
+scan-flush-top x-check-top`) ran on lane run G and top run I; the lane's
+scan figures are lane run G's. `runs/signoff.csv` holds the figures of the
+last whole run of each configuration. Timing rests on the SRAMs'
+typical-only views, with 10% derate each way. A dash means not measured.
 
-| Target | Limit | dle_lane | dle_top | Run |
+| Target | Limit | dle_lane (A0) | dle_top (A0) | Run |
 |---|---|---|---|---|
+| Whole sign-off run | SIGNOFF PASS | PASS, 28 checks | FAIL, 28 passed, failed: clocks (port skew) | lane sign-off; top sign-off |
 | Throughput, workload run | at least 0.4 messages/cycle | tested in the top | 0.4393 | bench `+test=workload` |
 | Bench runs passing | 10 of 10 | 10 of 10 (tested in the top) | 10 of 10 | sign-off bench |
 | Gate-level runs (synthesised and final netlist) | all | 20 of 20 | 20 of 20 | lane sign-off, top sign-off gatesim |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | 30 of 30 / 19 of 20 (before the probe of commit 488580c) | sign-off mutants (lane: `--only bench,mutants` on 488580c) |
+| Mutants caught | sign-off's draw | pass | pass; one control survivor (bit 20 of `u_stats.counter`'s adder stuck at 0) | sign-off mutants |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | 99.4% / 99.3% | sign-off coverage |
 | Cells at synthesis | ceiling 50,000 lane, 32,000 top | 32,348 | 24,726 | sign-off size |
-| Placed cells, final | | 44,277 | 42,275 | lane run G; top run H |
-| Cell area, final | | 6,728.1 um2 | 6,357.4 um2 | lane run G; top run H |
-| Standard-cell utilisation of the placeable area, final | 53% at start | 68.5% (9,823.4 um2) | 13.5% (46,950.3 um2) | `make measure`: lane run G; top run H |
-| Setup slack, func, SS / TT / FF | at least 0 | +5.5 / +112.6 / +154.5 ps | +29.8 / +142.9 / +198.8 ps | sign-off slack |
-| Hold slack, func, SS / TT / FF | at least 0 | +19.4 / +8.7 / +2.3 ps | +21.6 / +10.2 / +5.6 ps | sign-off slack |
-| Setup / hold slack, shift, worst corner | at least 0 | +5,669.1 ps / +2.3 ps | +522.2 ps / +5.6 ps | sign-off slack |
-| Register clock-pin slew (sign-off reads TT) | 60 ps | 36.1 ps | within (sign-off clocks passed) | sign-off clocks |
-| Register clock latency / skew, core_clk at SS | | 287.8 ps / 75.0 ps | 466.8 ps / 100.2 ps | lane sign-off clocks; top `make clock-report` |
-| Port skew at SS | 50 ps | 37.4 ps | within (sign-off clocks passed) | sign-off clocks |
-| Clock-net slew inside the tree at SS | 60 ps on every clock net | 2 of 1,540 nets over, up to 65.0 ps (open) | 0 of 1,601 nets over, worst 55.2 ps | `make clock-report`: lane run G; top run H |
-| SRAM clock arrival before the driving registers' mean | 30 ps planned | 22.1 to 34.7 ps (final layout) | 1.6 to 16.3 ps at SS (final layout) | `make clock-report`: lane run G; top run H |
+| Placed cells, final | | 44,277 | 42,025 | lane run G; top run I |
+| Cell area, final | | 6,728.1 um2 | 6,326.1 um2 | lane run G; top run I |
+| Standard-cell utilisation of the placeable area, final | 53% at start | 68.5% (9,823.4 um2) | 13.5% (46,950.3 um2) | `make measure` |
+| Setup slack, func, SS / TT / FF | at least 0 | +5.5 / +112.6 / +154.5 ps | +38.6 / +157.9 / +205.8 ps | sign-off slack |
+| Hold slack, func, SS / TT / FF | at least 0 | +19.4 / +8.7 / +2.3 ps | +18.5 / +10.8 / +5.2 ps | sign-off slack |
+| Setup / hold slack, shift, worst corner | at least 0 | +5,669.1 ps / +2.3 ps | +522.6 ps / +5.2 ps | sign-off slack |
+| Port skew at SS | 50 ps | 37.4 ps | 64.2 ps (open; 53.1 ps at TT) | sign-off clocks |
+| Register clock latency / skew, core_clk at SS | | 287.8 ps / 75.0 ps | 480.2 ps / 146.2 ps | lane sign-off clocks; top `make clock-report` |
+| Clock-net slew inside the tree at SS | 60 ps on every clock net | 2 of 1,540 nets over, up to 65.0 ps (open) | 0 of 1,597 nets over, worst 57.5 ps | `make clock-report` |
+| Cells driving clock nets | LVT (plan) | 1,539, all LVT | 1,595, all LVT | `make clock-report` |
+| SRAM clock arrival before the driving registers' mean | 30 ps planned | 22.1 to 34.7 ps | 11.4 to 13.7 ps at SS | `make clock-report` |
+| Lane clock pins against their targets at SS | 0 | | 16.9 to 28.5 ps late | `make clock-report` |
 | Data-pin transition | 100 ps (A0) | all within | all within | sign-off electrical |
-| Data pins over 70 ps (B0, DR-9) | none in B0 | 524 | 203 | `make measure` |
-| Endpoints under B0's extra 5 ps of hold | none in B0 | 1 (func) | 0 | `make measure` |
-| Hold-buffer share of cell area | 8% lane, 10% top | 7.00% (tree 2,340, global route 2,278, ECO 9 cells) | 8.39% (tree 2,428, global route 2,730, ECO 207 cells) | `make measure` |
-| Cells B0's ECO would touch (estimate: drivers of data pins over the ECO's 62 ps, and short hold endpoints) | at most 3% | 762, 1.72% (179 at 70 ps) | 510, 1.21% (107 at 70 ps) | `make measure` |
-| SLVT share of cells | at most 32% | 6.4% | 8.5% | lane run G; top run H |
-| Routing overflow / router markers | none | 0 / 0 | 0 / 0 | lane run G; top run H |
+| Data pins over 70 ps (B0, DR-9) | none in B0 | 524 | 181 | `make measure` |
+| Hold-buffer share of cell area | 8% lane, 10% top | 7.00% (tree 2,340, global route 2,278, ECO 9 cells) | 8.04% (tree 2,231, global route 2,666, ECO 231 cells) | `make measure` |
+| Cells B0's ECO would touch (estimate at the ECO's 62 ps) | at most 3% | 762, 1.72% | 538, 1.28% | `make measure` |
+| SLVT share of cells | at most 32% | 6.4% | 8.7% | lane run G; top run I |
+| Routing overflow / router markers | none | 0 / 0 | 0 / 0 | lane run G; top run I |
 | DRC (kit deck, judged rules) / LVS (metal trace) | clean | 0 / pass | 0 / pass | sign-off drc, lvs |
 | Power, workload at 1.0 GHz | | 35.16 mW (25.97 mW SRAMs) | 178.46 mW (lane run G's 4 x 35.16 mW included) | sign-off power |
-| Static IR drop | 2% lane, 1% top (locked limits) | 0.43% (3.04 mV) | 1.012% VDD, 1.034% VSS (7.08 / 7.24 mV; open) | sign-off ir |
-| Plain channels between lanes | at most 12 um | | 10.8 um | `make check-floorplan` on the placed top |
-| Flat timing across the hierarchy, worst of the four sessions | at least 0 | | setup +5.5 ps (SS func), hold +2.3 ps (FF func); top-to-lane hold +20.4 ps, lane-to-top hold +13.8 ps at FF | `make flat-timing` on top run H and lane run G |
-| Scan flush, four-state reset check | pass | lane run G: 4 chains, 0 errors; pass (1,530 port checks) | top run H: 21 chains, 0 errors; pass (4,679 checks) | `make scan-flush x-check` |
+| Static IR drop | 2% lane, 1% top (locked limits) | 0.43% (3.04 mV) | 0.491% VDD (3.44 mV), 0.48% VSS | sign-off ir |
+| Plain channels between lanes | at most 12 um | | 10.8 um | `make check-floorplan` on the placed top (run H's floorplan, same lane places) |
+| Flat timing across the hierarchy, worst of the four sessions | at least 0 | | setup +5.5 ps (SS func), hold +2.3 ps (FF func); top-to-lane hold +19.8 ps, lane-to-top hold +17.1 ps at FF | `make flat-timing` on top run I and lane run G |
+| Scan flush, four-state reset check | pass | lane run G: 4 chains, 0 errors; pass (1,530 port checks) | top run I: 21 chains, 0 errors; pass (4,679 checks) | `make scan-flush x-check` |
 
-The top's figures come from top run H's final files (`runs/top_final.rst`,
-section 11). Flat timing's worst hold (+2.3 ps at FF) and setup (+5.5 ps
-at SS) lie inside the lane.
+Flat timing's worst hold (+2.3 ps at FF) and setup (+5.5 ps at SS) lie
+inside the lane.
+
+Revision B0 (ECO on the A0 databases; 10 ps of hold uncertainty, 70 ps on
+data nets):
+
+| Target | Limit | dle_lane (B0) | dle_top (B0) | Run |
+|---|---|---|---|---|
+| Whole sign-off run | SIGNOFF PASS | FAIL, 27 passed; failed: electrical; open: slack | FAIL, 27 passed; failed: electrical, levels (lane B0 fails); open: clocks | lane B0 sign-off (attempt 4, pending file of 0c5cbce); top B0 sign-off (pending file of ff09ebe) |
+| Cells added / resized / moved against A0 | at most 3% (1,328 lane, 1,260 top) | 105 / 625 / 0, 730 (1.65%) | 95 / 531 / 0, 626 (1.49%) | sign-off goals (b0_cells_changed) |
+| Frozen items (tree, logic, pins, pin order, outline, placement) | unchanged | pass | pass | sign-off frozen |
+| Setup / hold slack | at least 0 | -37.3 ps (open) / +4.5 ps, worst corner | +38.7 ps / +3.5 ps, worst corner | sign-off slack |
+| Data-pin transition | 70 ps | 70 pins over at SS, worst 137.7 ps (open) | 15 pins over at SS, worst 90.7 ps, hold delay cells' outputs (open) | sign-off electrical |
+
+The lane's B0 attempts and their causes are in `runs/lane_final.rst`,
+section 10; the top's in `runs/top_final.rst`, section 13.
 
 The lane's die is 111.888 x 155.52 um. The top's L is a six-point die of
 388.8 x 399.6 um with a notch of 129.6 x 159.84 um at the north-east
@@ -114,41 +130,46 @@ skid and the event queue (about 4,200). Nothing was cut to meet an estimate.
 
 ## Open items
 
-Closed in this session (issue 9): the top's clock tree is designed
-(`flow/dle_top/clock_tree.tcl`): the tree builder's register tree for the
-ungated registers, a tree of its own for the 281 clock gates balanced
-against it, a trunk from the `core_clk` pin to each lane pair on the spine,
-a chain at the registers' root so that each lane's registers arrive the
-lane's insertion after its pin. On it, top run H passed slack (hold +5.6 ps
-at FF, setup +29.8 ps at SS), clocks (port skew within 50 ps), electrical
-and drc (the V6 cut pitch of 01e2cd3 holds); its clock nets are within
-60 ps (worst 55.2 ps), its hold cells take 8.39% of cell area, flat timing
-is met in all four sessions. The top's ECO rounds reroute only touched
-nets (three rounds: 216, 12 and 3 cells added). The histogram banks' south
-position is recorded in the specification (section 6.1) with the RMW
-paths' slack. The B0 ECO keeps a frozen tree's clock-net drivers.
+Closed in this session (issue 9): the top's static IR drop (0.491%, its
+M7 straps at a 5.4 um pitch); LVT cells on every clock net at the top
+(each electrical repair is followed by a swap of SLVT clock buffers to
+their LVT twins, and the A0 ECO gives a slow clock net a repeater instead
+of an SLVT driver); the clock report fails on a clock-net driver that is
+not LVT. The ECO stage runs a round again when its router stops on a pin
+without an access point (DRT-1231), routes the nets that an incremental
+global route left without wires, and fails when a signal net stays
+unrouted. Each finding is recorded with its run in `runs/top_final.rst`,
+section 12, and `runs/lane_final.rst`, section 10.
 
 Open (`signoff/pending`), with the cause of each:
 
-- Top static IR drop: 1.012% on VDD and 1.034% on VSS against the top's
-  1% (top run H). The top's M7 straps (0.544 um at a 10.8 um pitch) over
-  36 supply pin shapes feed four lanes of 35.16 mW each. A wider or denser
-  M7 grid, or a supply layer above M7 as the plan allows, needs a rebuild
-  from the floorplan; not run.
+- Top port skew (`dle_top:clocks`): 64.2 ps at SS and 53.1 ps at TT
+  against 50 ps (top run I). 157 of 1,373 port registers, all behind
+  clock gates of the input distributor (`u_dist` stage and beat registers,
+  `lane_data`), arrive more than 50 ps after the registers' mean. The tree
+  stage balances the gate tree against the register tree by their means
+  only; top run H passed on another placement. Balancing each gate's
+  branch of port registers is the next fix; not run.
 - Lane clock nets `_30053_` (65.0 ps) and `_30055_` (60.9 ps) over the
-  tree's 60 ps in lane run G: ICGx1 gates drive long nets to their ECO
-  repeaters; the gates are not upsized.
-- Eight SLVT buffers on the top's clock nets (top run H): the electrical
-  repair after the tree splits long branches of the tree builder's trees
-  with SLVT buffers; the plan has LVT clock buffers. Stronger chain
-  buffers and a second repair of clock nets did not remove them (trials);
-  barring SLVT from that repair is the next fix.
-- B0: lane B0 on lane run G (`make lane-b0`) put 70 BUFx4 repeaters and 35
-  hold delay cells among the locked cells and swapped 623 drivers to SLVT
-  for slew; its detailed route stopped with DRT-1231 (no access point on a
-  flop's SE pin). The stage does not yet destroy the named pin's net and
-  route again. Top B0 has not run. `make handoff` has run for A0 on copies
-  of run E only.
+  tree's 60 ps in lane run G (`lane_clock_slew`): ICGx1 gates drive long
+  nets to their ECO repeaters; the gates are not upsized, which needs the
+  lane rebuilt from its tree and the top on its new views.
+- B0, lane (`dle_lane-b0:slack`, `b0_trial`): setup -35.8 ps at SS on
+  `u_ingress.pin_beat[91]` from `in_bytes[1]` (-37.3 ps in sign-off), where two A0 hold cells got
+  repeaters that legalisation moved from their drivers; and 70 pins over
+  70 ps at SS after the single ECO round. A second lane round
+  (`make LANE_B0_FINAL_SOURCE=8_b0r2 lane-b0`) stopped in legalisation
+  (DPL-0036: five repeaters by the pin band among the locked cells).
+  Moving such a hold cell beside its load, and a legal place searched for
+  each repeater before it is committed, are the next fixes; not run.
+- B0, top (`dle_top-b0:electrical`, `dle_top-b0:levels`): 15 pins over
+  70 ps at SS, the outputs of hold delay cells (HB1xp67), B0's and A0's,
+  which its second round's slew step left; levels fails with lane B0.
+  Port skew stays A0's (frozen tree).
+- `make handoff` has run for A0 on copies of run E, and for the lane of
+  A0 on lane run G (`build/handoff/a0/dle_lane`, 34 files); not for run
+  I or for B0. Release 1.0 has not been made: no level and revision but
+  `dle_lane-a0` passes.
 - Flat timing counts port budgets from the mean arrival of all core_clk
   registers, the lanes' included; the top's sign-off counts only its own.
 - `mix64` is written once in each level's package; a shared package would
@@ -183,7 +204,7 @@ Tools the project needs: `signoff` (the project's sign-off command).
 | `make` | Builds both levels to GDS and runs both whole sign-off runs |
 | `make lane-final`, `make top-final` | One level to its final database and GDS |
 | `make lane-eco`, `make lane-eco2`, `make top-eco`, `make top-eco2` | The timing ECO rounds on a routed database (three a level, the third by its file name) |
-| `make lane-b0`, `make top-b0`, `make signoff-lane-b0`, `make signoff-top-b0` | Revision B0 by ECO on A0's final databases, and its sign-off (lane B0's first round stops with DRT-1231; top B0 not run) |
+| `make lane-b0`, `make top-b0`, `make signoff-lane-b0`, `make signoff-top-b0` | Revision B0 by ECO on A0's final databases, and its sign-off (lane B0 routes, with one retry on DRT-1231, and fails sign-off on slew and one setup path; its second round, `LANE_B0_FINAL_SOURCE=8_b0r2`, stops in legalisation) |
 | `make handoff` | The hand-off views of each revision and level, under `build/handoff` |
 | `make clock-report` | Every clock net's slew, insertion and skew, SRAM and lane clock pins against their targets |
 | `make scan-flush x-check scan-break` | Gate-level scan flush test, four-state reset check, and the flush test on a cut chain |
