@@ -579,3 +579,29 @@ pins over 70 ps at SS in each mode, worst ``b0_hold_53/Y`` at 90.7 ps and
 B0's own and A0's. The second round's slew step did not mend them; why it
 passed them over was not read in this run. clocks is open on A0's port skew (64.1 ps at SS), which the frozen
 tree keeps.
+
+Excerpts from run I. Global route's final congestion report
+(``6_grt.log``)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1478800        234306           15.84%             0 /  0 /  0
+    M3             1885695        405593           21.51%             0 /  0 /  0
+    M4             1441969         95910            6.65%             0 /  0 /  0
+    M5             1512261        111877            7.40%             0 /  0 /  0
+    M6             1075697         13961            1.30%             0 /  0 /  0
+    M7              947649          6167            0.65%             0 /  0 /  0
+    Total          8342071        867814           10.40%             0 /  0 /  0
+
+Sign-off's worst setup paths, func at SS (``timing/func/SS/setup.rpt``,
+start, end, slack in ns)::
+
+    u_dist.stage2_start$_DFF_P_      _38856__copy_10 (clock gate)    0.0386
+    u_dist.stage2_start$_DFF_P_      _38856__copy_13 (clock gate)    0.0386
+    u_coll.last_lane[0]$_SDFFE_PN0P_ result_record[24]$_DFF_P_       0.0402
+
+Sign-off's verdict and its one failing check::
+
+    FAIL  clocks       14 of 16 items passed, 615 s
+      fail port_skew/func/SS/core_clk: 0.064195 ns (at most 0.05), lane_data[54]$_DFF_P_/CLK at 0.5116, mean 0.4474; 157 of 1373 port registers over
+      fail port_skew/func/TT/core_clk: 0.053079 ns (at most 0.05), lane_data[54]$_DFF_P_/CLK at 0.3937, mean 0.3406; 2 of 1373 port registers over
+    SIGNOFF FAIL dle_top-a0 (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
