@@ -337,10 +337,11 @@ round met (623 swapped, 109 flops, 29 SLVT, one on the frozen tree).
 The lane's A0 ECO rounds were rerun first on the ECO script of commit
 8ba2e86 (which adds the retry on DRT-1231): round 3's database equals
 lane run G's to the byte (SHA-256 ``d4ed7836...``), so the final stage
-and the views did not change. The later ECO changes (commits 1172330,
-17fa269) act on clock-net drivers, which the lane's rounds never swapped
-(the clock report counts 1,539 LVT clock-net drivers and no other), and
-on rounds without cells; the lane's rounds were not rerun on them.
+and the views did not change. The three rounds were run again on the ECO
+script of commit 17fa269 (the last change to ``flow/stages/eco.tcl``), in
+a copy folder from lane run G's route stage (4 threads): each round's
+database equals lane run G's to the byte (``e4793ddd...``,
+``a7b0651e...``, ``d4ed7836...``).
 
 ``make lane-b0`` (4 threads, incremental reroute), B0 settings as named:
 

@@ -46,8 +46,8 @@ placement, whose scripts did not change after 225d67d except
 Each figure names its run. "Lane run G" is the lane's run of commit
 3573fbd: lane run F's routed database (flow of 01e2cd3) and three
 incremental ECO rounds (`make lane-final`, `runs/lane_final.rst`,
-sections 6 and 8; its rounds rerun on the ECO script of 8ba2e86 gave the
-same database to the byte, section 10); "lane sign-off" is the whole run
+sections 6 and 8; its rounds rerun on the ECO scripts of 8ba2e86 and
+17fa269 gave the same databases to the byte, section 10); "lane sign-off" is the whole run
 `signoff run signoff/dle_lane.toml --record` on it. "Top run I" is `make
 top-final` on lane run G's views, 8 threads: floorplan to route on the
 files of commit 8ba2e86, ECO rounds 1 and 2 on those of 1172330, round 3
@@ -166,10 +166,11 @@ Open (`signoff/pending`), with the cause of each:
   70 ps at SS, the outputs of hold delay cells (HB1xp67), B0's and A0's,
   which its second round's slew step left; levels fails with lane B0.
   Port skew stays A0's (frozen tree).
-- `make handoff` has run for A0 on copies of run E, and for the lane of
-  A0 on lane run G (`build/handoff/a0/dle_lane`, 34 files); not for run
-  I or for B0. Release 1.0 has not been made: no level and revision but
-  `dle_lane-a0` passes.
+- `make handoff` has run on lane run G and top run I (A0) and on lane B0
+  attempt 4 and the top B0 run (B0): 34 files for each lane and 33 for
+  each top under `build/handoff/REV/LEVEL`, each listed in its MANIFEST.
+  Release 1.0 has not been made: no level and revision but `dle_lane-a0`
+  passes.
 - Flat timing counts port budgets from the mean arrival of all core_clk
   registers, the lanes' included; the top's sign-off counts only its own.
 - `mix64` is written once in each level's package; a shared package would
