@@ -37,11 +37,10 @@ failing test, named in the commit.
 
 ## Targets and results
 
-CI dry run of commit 225d67d from a fresh clone with an empty HOME
-(`bash .ci/run`): 7 passed, 0 failed. The commits after it change the
-flow, documents and records; CI runs the flow through the lane's global
-placement, whose scripts did not change after 225d67d except
-`flow/stages/eco.tcl`, which CI does not run. CI was not run again.
+CI dry run of commit ff09ebe from a fresh clone with an empty HOME
+(`bash .ci/run`): 7 passed, 0 failed, in about 16 minutes. The commits
+after it change records, documents and `signoff/pending` (rows of the
+B0 configurations, which CI does not run).
 
 Each figure names its run. "Lane run G" is the lane's run of commit
 3573fbd: lane run F's routed database (flow of 01e2cd3) and three
