@@ -89,7 +89,7 @@ typical-only views, with 10% derate each way. A dash means not measured.
 | DRC (kit deck, judged rules) / LVS (metal trace) | clean | 0 / pass | 0 / pass | sign-off drc, lvs |
 | Power, workload at 1.0 GHz | | 35.16 mW (25.97 mW SRAMs) | 178.46 mW (lane run G's 4 x 35.16 mW included) | sign-off power |
 | Static IR drop | 2% lane, 1% top (locked limits) | 0.43% (3.04 mV) | 0.491% VDD (3.44 mV), 0.48% VSS | sign-off ir |
-| Plain channels between lanes | at most 12 um | | 10.8 um | `make check-floorplan` on the placed top (run H's floorplan, same lane places) |
+| Plain channels between lanes | at most 12 um | | within 12 um (passes; 10.8 um read on run H, whose lane places run I keeps) | `make check-floorplan` on top run I's placement |
 | Flat timing across the hierarchy, worst of the four sessions | at least 0 | | setup +5.5 ps (SS func), hold +2.3 ps (FF func); top-to-lane hold +19.8 ps, lane-to-top hold +17.1 ps at FF | `make flat-timing` on top run I and lane run G |
 | Scan flush, four-state reset check | pass | lane run G: 4 chains, 0 errors; pass (1,530 port checks) | top run I: 21 chains, 0 errors; pass (4,679 checks) | `make scan-flush x-check` |
 
