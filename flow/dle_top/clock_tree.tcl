@@ -37,6 +37,23 @@ set gate_root_buffer     BUFx12f_ASAP7_75t_L
 set balance_buffer       BUFx4_ASAP7_75t_L
 set balance_tolerance_ps 8
 set balance_rounds       4
+# Branches behind the repair's repeaters: a branch whose registers arrive
+# later than the rest of its tree by more than branch_late_ps is fed again
+# from the tree's root by a trunk, then held back to the rest's mean plus
+# the tree's allowance, within the tolerance
+set branch_late_ps       15
+set branch_tolerance_ps  8
+set branch_max_delays    6
+# The gates' tree keeps 30 ps of its late branch. The enable paths into
+# the gates at the south-west corner (input distributor, lane data) cross
+# the die through chains of repair buffers and live on that lateness: in a
+# trial with the branch at the rest's mean, the enable of _38856__copy_4
+# fell to -72.1 ps at SS after the tree stage's repair, where top run I,
+# with the branch 63 ps late, had about -17 ps there and +52.9 ps on its
+# final layout. Port skew needs the branch no later than about 35 ps: in
+# run I, 63 ps late gave 64.2 ps against the 50 ps limit.
+set register_branch_allowance_ps 0
+set gate_branch_allowance_ps     30
 
 # Lane trunk: a repeater at least every trunk step, strong buffers
 set trunk_buffer        BUFx12f_ASAP7_75t_L
@@ -287,7 +304,7 @@ if {[info commands clock_tree_synthesis] ne "" && [info commands tree_builder] e
 
 # Buffers in front of a branch: new buffers from its input's net, the
 # branch's input moved behind them, spread from the net's driver to it
-proc delay_branch {iterm count prefix} {
+proc delay_branch {iterm count prefix {first ""}} {
   global balance_buffer
   set block [db_block]
   set source [$iterm getNet]
@@ -301,7 +318,13 @@ proc delay_branch {iterm count prefix} {
   if {$from eq ""} {
     set from $to
   }
-  set existing [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ${prefix}_*]]
+  # Names go on from the buffers of the same prefix, unless the caller
+  # gives the first index (a scan of every cell name is slow)
+  if {$first eq ""} {
+    set existing [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ${prefix}_*]]
+  } else {
+    set existing [expr {$first - 1}]
+  }
   set net $source
   for {set i 1} {$i <= $count} {incr i} {
     set fraction [expr {double($i) / ($count + 1)}]
@@ -396,9 +419,197 @@ proc balance_gate_tree {gates port root} {
   estimate_parasitics -placement
 }
 
+# ---------------------------------------------------------------------------
+# 2b. Branches behind the repair's repeaters fed again from the root
+# ---------------------------------------------------------------------------
+#
+# The tree builder balances each tree it builds, but the repair of long
+# clock wires after it puts repeaters on some branches only. In top run I
+# the clock gates at the die's south-west corner hung behind two of them
+# (wire25181, load_slew25180) on one branch of the gates' tree, and their
+# registers arrived at 497 to 511 ps at SS, against a mean of 447.4 ps at
+# the port registers: 157 port registers over 50 ps after the mean. The
+# ungated registers behind such repeaters came 30 to 80 ps after the rest.
+# Holding every other branch back to the late ones instead (a trial on top
+# run I's placement, 1,366 delay buffers) took away the skew that the
+# clock gates' enable paths live on: -62.9 ps at SS after the tree stage's
+# repair, against -17.3 ps. So each late branch is fed again: a trunk of
+# strong buffers from its tree's root net to the first repeater of the
+# branch, then delay buffers in front of that repeater until the branch's
+# registers arrive at the rest of the tree's mean.
+
+# Register clock pins below a net, through buffers and clock gates
+proc registers_below {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[string match BUF* $master]} {
+        set output [[output_iterm $inst] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $found
+}
+
+# The first buffer that the tree builder did not make on each branch of a
+# tree: a repeater of the clock-net repair, below a buffer of the tree
+proc repair_heads {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {![string match clkbuf_* [$inst getName]]} {
+        lappend found $inst
+        continue
+      }
+      set output [[output_iterm $inst] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+  return $found
+}
+
+# A tree buffer left without loads goes, and so on up the tree to the
+# tree's first buffer, which stays
+proc remove_unloaded {net keep} {
+  while {$net ne "NULL"} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "" || $driver eq $keep || [llength [$net getBTerms]]} return
+    set above [[$driver findITerm A] getNet]
+    puts "clock tree: [$driver getName] removed, left without loads"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+# The delay buffer right in front of a clock input taken out again
+proc remove_delay_buffer {input} {
+  set buffer [net_driver $input]
+  set source [[$buffer findITerm A] getNet]
+  set net [$input getNet]
+  $input disconnect
+  $input connect $source
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+# Registers of a tree less those of one branch
+proc pins_less {pins branch_pins} {
+  set skip {}
+  foreach pin $branch_pins {
+    dict set skip $pin 1
+  }
+  set rest {}
+  foreach pin $pins {
+    if {![dict exists $skip $pin]} {
+      lappend rest $pin
+    }
+  }
+  return $rest
+}
+
+# A tree's late branches fed again from the tree's root net. The tree is
+# everything below the tree builder's first buffer on a net.
+proc refeed_late_branches {tree_net_name prefix allowance_ps} {
+  global branch_late_ps branch_tolerance_ps branch_max_delays
+  set block [db_block]
+  set top [$block findInst clkbuf_0_$tree_net_name]
+  if {$top eq "NULL"} {
+    error "no tree builder buffer clkbuf_0_$tree_net_name"
+  }
+  set root_net [[$top findITerm A] getNet]
+  set tree_pins [registers_below [output_net $top]]
+  set index 0
+  set added 0
+  set top_location [inst_location_um $top]
+  foreach head [repair_heads [output_net $top]] {
+    if {[output_net $head] eq "NULL"} continue
+    estimate_parasitics -placement
+    set branch_pins [registers_below [output_net $head]]
+    if {![llength $branch_pins]} continue
+    set rest_pins [pins_less $tree_pins $branch_pins]
+    set rest_ps [mean_arrival_ps $rest_pins]
+    set branch_ps [mean_arrival_ps $branch_pins]
+    set late [expr {$branch_ps - $rest_ps}]
+    puts [format "clock tree: %s behind %s, %d registers, %.1f ps after the rest of its tree" \
+      $tree_net_name [$head getName] [llength $branch_pins] $late]
+    if {$late <= max($branch_late_ps, $allowance_ps + $branch_tolerance_ps)} continue
+    set last [trunk_to $root_net $top_location [inst_location_um $head] ${prefix}_${index}_trunk]
+    # The trunk's first buffer shares the tree's root net with its first
+    # buffer: the trunk's length is the difference in buffers above them
+    set trunk [expr {[llength [buffers_above $last]] - [llength [buffers_above $top]] + 1}]
+    set input [$head findITerm A]
+    set old_net [$input getNet]
+    $input disconnect
+    $input connect [output_net $last]
+    remove_unloaded $old_net $top
+    # Delay buffers one at a time until the branch is no longer early;
+    # the last one stays only if it brings the branch nearer its target
+    set delays 0
+    set previous ""
+    while {1} {
+      estimate_parasitics -placement
+      set late [expr {[mean_arrival_ps $branch_pins] - [mean_arrival_ps $rest_pins]}]
+      if {$late >= $allowance_ps - $branch_tolerance_ps || $delays >= $branch_max_delays} break
+      set previous $late
+      incr delays
+      delay_branch $input 1 ${prefix}_${index}_delay $delays
+    }
+    if {$previous ne "" && abs($previous - $allowance_ps) < abs($late - $allowance_ps)} {
+      remove_delay_buffer $input
+      incr delays -1
+      estimate_parasitics -placement
+      set late [expr {[mean_arrival_ps $branch_pins] - [mean_arrival_ps $rest_pins]}]
+    }
+    puts [format "clock tree: %s fed again from %s, %d delays, %.1f ps after the rest, allowance %.1f ps" \
+      [$head getName] [$root_net getName] $delays $late $allowance_ps]
+    incr added [expr {$trunk + $delays}]
+    incr index
+  }
+  return $added
+}
+
 proc hang_clock_gates {gates} {
   set block [db_block]
   foreach port [lsort -unique [lmap pair $gates {lindex $pair 1}]] {
+    set gate_net [[output_net [$block findInst ${port}_gate_root]] getName]
+    # The tree builder names the register tree's net after the pin
+    # buffer's net, with _regs
+    foreach {net prefix allowance} [list \
+        ${port}_root_regs ${port}_register_feed $::register_branch_allowance_ps \
+        $gate_net ${port}_gate_feed $::gate_branch_allowance_ps] {
+      set added [refeed_late_branches $net $prefix $allowance]
+      puts "clock tree: $net, $added buffers to feed late branches again"
+    }
     balance_gate_tree $gates $port [$block findInst ${port}_gate_root]
   }
 }
