@@ -33,6 +33,13 @@ set data_repeater_cell BUFx4_ASAP7_75t_L
 set weak_driver_share    0.25
 set weak_driver_patterns {HB*xp67_ASAP7_* SDF*x1_ASAP7_* BUFx2_ASAP7_* BUFx3_ASAP7_*}
 
+# A driver pin over the limit stands for its net's loads where they carry
+# no limit of their own (SRAM and lane input pins): top B0 on run I left
+# 12 hold delay cells in front of such pins at 85 to 91 ps. Loads are
+# placed at their pins.
+set driver_pins_stand_for_loads 1
+set loads_at_their_pins         1
+
 # Hold slack is mended to this margin over B0's 10 ps of uncertainty, which
 # the SDC copies now hold themselves. A0 kept the same 5 ps over its own
 # 5 ps: sign-off's extraction reads hold a few ps apart from the flow's,

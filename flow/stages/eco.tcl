@@ -43,6 +43,15 @@ set data_repeater_cell $clock_root_buffer
 set eco_repeater_share   0.67
 set weak_driver_share    0.67
 set weak_driver_patterns {}
+# A driver pin over the limit whose loads carry no limit of their own (an
+# SRAM's or a lane's input pin) names no load to mend. With this set, such
+# a pin stands for all its net's loads, and the net gets a repeater. In
+# top B0 on run I, 12 hold delay cells in front of such pins stayed at 85
+# to 91 ps, since the slew step only swaps drivers and they were SLVT
+# already. Such loads are placed at their pins (loads_at_their_pins), not
+# at their macro's origin. A0 mends loads only, placed at their cells (0).
+set driver_pins_stand_for_loads 0
+set loads_at_their_pins         0
 
 # A level's own ECO margins, where it has any, then a revision's (ECO_MARGINS)
 if {[file exists flow/$level/eco_margins.tcl]} {
@@ -274,11 +283,21 @@ proc repeater_share {driver} {
   return $eco_repeater_share
 }
 
-# Location of a load: its instance's, or a port's pin
+# Location of a load: its instance's, or a port's pin. With
+# loads_at_their_pins, a pin's own place: an SRAM's or a lane's origin is
+# far from the pin that a repeater drives.
 proc load_location {name} {
+  global loads_at_their_pins
   set pins [get_pins -quiet $name]
   if {[llength $pins]} {
-    return [[[sta::sta_to_db_pin $pins] getInst] getLocation]
+    set iterm [sta::sta_to_db_pin $pins]
+    if {$loads_at_their_pins} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        return [list $x $y]
+      }
+    }
+    return [[$iterm getInst] getLocation]
   }
   set bterm [[ord::get_db_block] findBTerm $name]
   lassign [$bterm getFirstPinLocation] found x y
@@ -308,9 +327,27 @@ proc load_net {name} {
   return [[[ord::get_db_block] findBTerm $name] getNet]
 }
 
-# Slow loads grouped by net; only loads, not driver pins, and only on nets
-# of the given kind (clock or data)
+# Load names of a net, pins and output ports, as the timer names them
+proc net_load_names {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}
+
+# Slow loads grouped by net, only on nets of the given kind (clock or
+# data); a driver pin counts only where driver_pins_stand_for_loads is set,
+# and then for its net's loads
 proc slow_loads_by_net {limit_ps kind} {
+  global driver_pins_stand_for_loads
   set groups {}
   foreach name [slew_violator_pins $limit_ps] {
     set net [load_net $name]
@@ -320,10 +357,37 @@ proc slow_loads_by_net {limit_ps kind} {
     set driver [pin_net_driver $name]
     if {$driver eq "NULL"} continue
     set pins [get_pins -quiet $name]
-    if {[llength $pins] && [[sta::sta_to_db_pin $pins] getInst] eq $driver} continue
+    if {[llength $pins] && [[sta::sta_to_db_pin $pins] getInst] eq $driver} {
+      if {!$driver_pins_stand_for_loads} continue
+      foreach load [net_load_names $net] {
+        dict lappend groups [$net getName] $load
+      }
+      continue
+    }
     dict lappend groups [$net getName] $name
   }
+  if {$driver_pins_stand_for_loads} {
+    dict for {net_name loads} $groups {
+      dict set groups $net_name [lsort -unique $loads]
+    }
+  }
   return $groups
+}
+
+# Location of a net's driver: its cell's, or with loads_at_their_pins its
+# output pin's on the net (a lane's output pin is far from its origin)
+proc driver_location {driver net} {
+  global loads_at_their_pins
+  if {$loads_at_their_pins} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $driver || ![$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        return [list $x $y]
+      }
+    }
+  }
+  return [$driver getLocation]
 }
 
 proc insert_repeaters {groups cell_name first_index} {
@@ -335,7 +399,7 @@ proc insert_repeaters {groups cell_name first_index} {
   dict for {net_name loads} $groups {
     set net [$block findNet $net_name]
     set driver [pin_net_driver [lindex $loads 0]]
-    lassign [$driver getLocation] driver_x driver_y
+    lassign [driver_location $driver $net] driver_x driver_y
     set sum_x 0.0
     set sum_y 0.0
     foreach load $loads {
