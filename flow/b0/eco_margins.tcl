@@ -40,6 +40,12 @@ set weak_driver_patterns {HB*xp67_ASAP7_* SDF*x1_ASAP7_* BUFx2_ASAP7_* BUFx3_ASA
 set driver_pins_stand_for_loads 1
 set loads_at_their_pins         1
 
+# A repeater goes in only where the rows within 3 um of its place have
+# free area for two of it; in the die's full corners legalisation put
+# them 30 to 36 um away (lane B0 attempt 4).
+set repeater_room_um    3
+set repeater_room_cells 2
+
 # Hold slack is mended to this margin over B0's 10 ps of uncertainty, which
 # the SDC copies now hold themselves. A0 kept the same 5 ps over its own
 # 5 ps: sign-off's extraction reads hold a few ps apart from the flow's,

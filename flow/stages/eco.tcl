@@ -52,6 +52,15 @@ set weak_driver_patterns {}
 # at their macro's origin. A0 mends loads only, placed at their cells (0).
 set driver_pins_stand_for_loads 0
 set loads_at_their_pins         0
+# A repeater needs room where it goes. Among locked cells, legalisation put
+# lane B0's repeaters of the die's full south-west corner 30 to 36 um from
+# their drivers (lane B0 attempt 4 and a trial with a tenth of the way),
+# where the drivers' wires came to 137 ps against 83 ps in A0. With
+# repeater_room_um above 0, a repeater goes in only where the rows within
+# that many um of its place have free area for repeater_room_cells
+# repeaters; elsewhere the net keeps its driver alone. A0 does not look (0).
+set repeater_room_um    0
+set repeater_room_cells 2
 
 # A level's own ECO margins, where it has any, then a revision's (ECO_MARGINS)
 if {[file exists flow/$level/eco_margins.tcl]} {
@@ -390,12 +399,75 @@ proc driver_location {driver net} {
   return [$driver getLocation]
 }
 
+# Free row area by 1 um bin: rows less placed cells, macros and
+# placement blockages. A cell counts in the bin of its centre; a macro or a
+# blockage in every bin it covers.
+set room_bin_dbu 1000
+
+proc add_box_to_bins {bins_name box sign} {
+  global room_bin_dbu
+  upvar $bins_name bins
+  lassign $box x0 y0 x1 y1
+  for {set i [expr {$x0 / $room_bin_dbu}]} {$i * $room_bin_dbu < $x1} {incr i} {
+    for {set j [expr {$y0 / $room_bin_dbu}]} {$j * $room_bin_dbu < $y1} {incr j} {
+      set overlap_x [expr {min($x1, ($i + 1) * $room_bin_dbu) - max($x0, $i * $room_bin_dbu)}]
+      set overlap_y [expr {min($y1, ($j + 1) * $room_bin_dbu) - max($y0, $j * $room_bin_dbu)}]
+      if {$overlap_x <= 0 || $overlap_y <= 0} continue
+      dict incr bins "$i $j" [expr {$sign * $overlap_x * $overlap_y}]
+    }
+  }
+}
+
+proc free_area_bins {} {
+  global room_bin_dbu
+  set block [ord::get_db_block]
+  set bins {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    add_box_to_bins bins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    add_box_to_bins bins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] -1
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      add_box_to_bins bins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] -1
+      continue
+    }
+    set bin "[expr {([$box xMin] + [$box xMax]) / 2 / $room_bin_dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $room_bin_dbu}]"
+    dict incr bins $bin [expr {-([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+  }
+  return $bins
+}
+
+# Free area within reach_dbu of a point, from the bins
+proc free_area_near {bins x y reach_dbu} {
+  global room_bin_dbu
+  set free 0
+  for {set i [expr {($x - $reach_dbu) / $room_bin_dbu}]} {$i <= ($x + $reach_dbu) / $room_bin_dbu} {incr i} {
+    for {set j [expr {($y - $reach_dbu) / $room_bin_dbu}]} {$j <= ($y + $reach_dbu) / $room_bin_dbu} {incr j} {
+      if {[dict exists $bins "$i $j"]} {
+        set free [expr {$free + max(0, [dict get $bins "$i $j"])}]
+      }
+    }
+  }
+  return $free
+}
+
 proc insert_repeaters {groups cell_name first_index} {
-  global eco_tag
+  global eco_tag repeater_room_um repeater_room_cells
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell_name]
   set index $first_index
   set made {}
+  if {$repeater_room_um > 0} {
+    set bins [free_area_bins]
+    set reach [ord::microns_to_dbu $repeater_room_um]
+    set needed [expr {$repeater_room_cells * [$master getWidth] * [$master getHeight]}]
+  }
   dict for {net_name loads} $groups {
     set net [$block findNet $net_name]
     set driver [pin_net_driver [lindex $loads 0]]
@@ -412,6 +484,11 @@ proc insert_repeaters {groups cell_name first_index} {
     set share [repeater_share $driver]
     set x [expr {round($driver_x + $share * ($centre_x - $driver_x))}]
     set y [expr {round($driver_y + $share * ($centre_y - $driver_y))}]
+    if {$repeater_room_um > 0 && [free_area_near $bins $x $y $reach] < $needed} {
+      puts [format "eco: no room for a repeater on %s near (%.1f, %.1f) um" $net_name \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      continue
+    }
     set inst [odb::dbInst_create $block $master ${eco_tag}_repeater_$index]
     set new_net [odb::dbNet_create $block ${eco_tag}_repeater_net_$index]
     $new_net setSigType [$net getSigType]
