@@ -443,18 +443,21 @@ proc free_area_bins {} {
   return $bins
 }
 
-# Free area within reach_dbu of a point, from the bins
+# Free area within reach_dbu of a point, from the bins. The bins are
+# summed before the total is clipped: a cell counts in one bin only, so a
+# bin beside a wide cell's centre reads free while the centre's reads
+# below zero.
 proc free_area_near {bins x y reach_dbu} {
   global room_bin_dbu
   set free 0
   for {set i [expr {($x - $reach_dbu) / $room_bin_dbu}]} {$i <= ($x + $reach_dbu) / $room_bin_dbu} {incr i} {
     for {set j [expr {($y - $reach_dbu) / $room_bin_dbu}]} {$j <= ($y + $reach_dbu) / $room_bin_dbu} {incr j} {
       if {[dict exists $bins "$i $j"]} {
-        set free [expr {$free + max(0, [dict get $bins "$i $j"])}]
+        set free [expr {$free + [dict get $bins "$i $j"]}]
       }
     }
   }
-  return $free
+  return [expr {max(0, $free)}]
 }
 
 proc insert_repeaters {groups cell_name first_index} {
