@@ -23,6 +23,10 @@
 #      get delay in front of their leaves.
 #   4. The SRAMs are hung on taps of the register tree as before.
 #
+# Between 2 and 3, branches that the clock-net repair left late are fed
+# again from their tree's root (2b), and the groups that hold port
+# registers are held back to the port registers' mean (2c).
+#
 # cts.tcl calls clone_clock_gates, clock_tree_synthesis and
 # hang_macro_clocks_by_master; this file wraps or replaces them at the top,
 # so that the lane's flow is unchanged.
@@ -54,6 +58,19 @@ set branch_max_delays    6
 # run I, 63 ps late gave 64.2 ps against the 50 ps limit.
 set register_branch_allowance_ps 0
 set gate_branch_allowance_ps     30
+# Port registers: the sign-off holds the registers on port paths within
+# 50 ps of their mean at SS. The groups that hold port registers (a gate's
+# registers, or the port registers on one leaf of the register tree) more
+# than the window before the port registers' mean get delay buffers.
+# Ports that start or end no port path: clocks, resets and test ports.
+set port_group_window_ps 20
+set port_group_rounds    3
+set port_group_max_delays 4
+# A scan output is a data port in the functional mode: the sign-off of top
+# run I counted lane_data[54], which ends chain 17 at scan_out[17], among
+# its 1,373 port registers, and not lane_data[23] or lane_data[48], which
+# arrived later and drive lane pins only.
+set non_data_ports       {core_clk apb_clk *_rst_n scan_en scan_in* test_mode}
 
 # Lane trunk: a repeater at least every trunk step, strong buffers
 set trunk_buffer        BUFx12f_ASAP7_75t_L
@@ -436,7 +453,8 @@ proc balance_gate_tree {gates port root} {
 # repair, against -17.3 ps. So each late branch is fed again: a trunk of
 # strong buffers from its tree's root net to the first repeater of the
 # branch, then delay buffers in front of that repeater until the branch's
-# registers arrive at the rest of the tree's mean.
+# registers arrive at the rest of the tree's mean, plus the tree's
+# allowance.
 
 # Register clock pins below a net, through buffers and clock gates
 proc registers_below {net} {
@@ -598,6 +616,203 @@ proc refeed_late_branches {tree_net_name prefix allowance_ps} {
   return $added
 }
 
+# ---------------------------------------------------------------------------
+# 2c. Port registers' groups brought to their mean
+# ---------------------------------------------------------------------------
+#
+# After 2b, the port registers of the gates' late branch (the input
+# distributor) set the port registers' mean, and the ungated port
+# registers of the valid and ready handshake (u_dist.main_valid,
+# s_axis_tready, m_axis_tvalid, u_evt's pointers) came about 65 ps before
+# it at SS on top run J's tree stage (placement parasitics, after repair;
+# 63.8 ps at most from the mean, against 69.8 ps in run I). Each
+# group that holds port registers and comes more than the window before
+# their mean gets delay: in front of its gate, or, on a leaf of the
+# register tree, a chain of its own for the leaf's port registers only.
+
+proc data_port {name} {
+  foreach pattern $::non_data_ports {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [$inst findITerm CLK] ne "NULL"
+    && ![string match ICG* [$master getName]]}]
+}
+
+# Registers on a combinational path from a data input port or to a data
+# output port, by instance name
+proc port_registers {} {
+  set block [db_block]
+  set found {}
+  # Forward from the inputs to the registers' data pins
+  set seen {}
+  set pending {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [data_port [$bterm getName]]} {
+      lappend pending [$bterm getNet]
+    }
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        if {[[$iterm getMTerm] getName] ni {CLK SI SE}} {
+          dict set found [$inst getName] 1
+        }
+        continue
+      }
+      if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  # Backward from the outputs to the registers that drive them
+  set seen {}
+  set pending {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [data_port [$bterm getName]]} {
+      lappend pending [$bterm getNet]
+    }
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        dict set found [$inst getName] 1
+        continue
+      }
+      if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} continue
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Port register clock pins of a clock port, by group: the gate's name, or
+# the leaf buffer's name with a prefix, since a leaf's port registers get a
+# chain of their own
+proc port_groups {port registers} {
+  set groups {}
+  set pending [list [list [[[db_block] findBTerm $port] getNet] ""]]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net gate
+    set pending [lrange $pending 1 end]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend pending [list [[$inst findITerm GCLK] getNet] [$inst getName]]
+      } elseif {[string match BUF* $master]} {
+        set output [[output_iterm $inst] getNet]
+        if {$output ne "NULL"} {
+          lappend pending [list $output $gate]
+        }
+      } elseif {[dict exists $registers [$inst getName]]} {
+        set key [expr {$gate ne "" ? "gate $gate" : "leaf $driver"}]
+        dict lappend groups $key "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $groups
+}
+
+# Delay buffers for a group: in front of its gate, or a chain at the
+# centre of a leaf's port registers, on the leaf's net
+proc delay_port_group {key pins count prefix} {
+  global balance_buffer
+  lassign $key kind name
+  set block [db_block]
+  if {$kind eq "gate"} {
+    delay_branch [[$block findInst $name] findITerm CLK] $count $prefix 1
+    return
+  }
+  set iterms {}
+  set insts {}
+  foreach pin $pins {
+    set inst [$block findInst [file dirname $pin]]
+    lappend insts $inst
+    lappend iterms [$inst findITerm [file tail $pin]]
+  }
+  set location [centroid_um $insts]
+  set net [[lindex $iterms 0] getNet]
+  for {set i 1} {$i <= $count} {incr i} {
+    set net [output_net [make_clock_buffer $balance_buffer ${prefix}_$i $net $location]]
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc trim_port_groups {port registers} {
+  global port_group_window_ps port_group_rounds port_group_max_delays chain_step_ps
+  set groups [port_groups $port $registers]
+  set pins [concat {*}[dict values $groups]]
+  if {![llength $pins]} {
+    return 0
+  }
+  set delays {}
+  set added 0
+  set index 0
+  for {set round 0} {$round < $port_group_rounds} {incr round} {
+    estimate_parasitics -placement
+    set mean_ps [mean_arrival_ps $pins]
+    set count_round 0
+    dict for {key group_pins} $groups {
+      set group_ps [mean_arrival_ps $group_pins]
+      set early [expr {$mean_ps - $group_ps}]
+      if {$early <= $port_group_window_ps} continue
+      set done [expr {[dict exists $delays $key] ? [dict get $delays $key] : 0}]
+      set count [expr {min(int(floor($early / $chain_step_ps + 0.5)), $port_group_max_delays - $done)}]
+      if {$count < 1} continue
+      delay_port_group $key $group_pins $count ${port}_port_delay_$index
+      incr index
+      dict set delays $key [expr {$done + $count}]
+      incr count_round $count
+    }
+    puts [format "clock tree: %s port registers' mean %.1f ps, %d delay buffers in round %d" \
+      $port $mean_ps $count_round $round]
+    incr added $count_round
+    if {!$count_round} break
+  }
+  estimate_parasitics -placement
+  set arrivals [lmap pin $pins {clock_arrival_ps $pin}]
+  puts [format "clock tree: %s %d port registers, %d groups, %.1f to %.1f ps, mean %.1f ps" \
+    $port [llength $pins] [dict size $groups] [tcl::mathfunc::min {*}$arrivals] \
+    [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
+  return $added
+}
+
 proc hang_clock_gates {gates} {
   set block [db_block]
   foreach port [lsort -unique [lmap pair $gates {lindex $pair 1}]] {
@@ -611,6 +826,11 @@ proc hang_clock_gates {gates} {
       puts "clock tree: $net, $added buffers to feed late branches again"
     }
     balance_gate_tree $gates $port [$block findInst ${port}_gate_root]
+  }
+  set registers [port_registers]
+  puts "clock tree: [dict size $registers] port registers"
+  foreach port [lsort -unique [lmap pair $gates {lindex $pair 1}]] {
+    puts "clock tree: $port, [trim_port_groups $port $registers] buffers for port registers"
   }
 }
 
