@@ -13,21 +13,21 @@ dle_lane-a0,setup_slack_ns,0.005464
 dle_lane-a0,synth_cells,32348
 dle_lane-a0,timed_endpoints,32020
 dle_lane-a0,wire_length_um,307883
-dle_lane-b0,b0_cells_changed,730
+dle_lane-b0,b0_cells_changed,692
 dle_lane-b0,bench_cycles,19615
 dle_lane-b0,bench_msgs_per_cycle,0.4393
-dle_lane-b0,cell_area_um2,6737.27
+dle_lane-b0,cell_area_um2,6733.39
 dle_lane-b0,core_area_um2,16827.9
 dle_lane-b0,die_area_um2,17400.8
 dle_lane-b0,excepted_endpoints,0
 dle_lane-b0,exceptions,4
-dle_lane-b0,hold_slack_ns,0.004527
+dle_lane-b0,hold_slack_ns,0.004702
 dle_lane-b0,period_ns,1
-dle_lane-b0,power_mw,35.1829
-dle_lane-b0,setup_slack_ns,-0.037321
+dle_lane-b0,power_mw,35.178
+dle_lane-b0,setup_slack_ns,0.015635
 dle_lane-b0,synth_cells,32348
 dle_lane-b0,timed_endpoints,32020
-dle_lane-b0,wire_length_um,308365
+dle_lane-b0,wire_length_um,308328
 dle_top-a0,bench_cycles,19615
 dle_top-a0,bench_msgs_per_cycle,0.4393
 dle_top-a0,cell_area_um2,6326.07
