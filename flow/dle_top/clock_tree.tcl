@@ -63,7 +63,11 @@ set gate_branch_allowance_ps     30
 # registers, or the port registers on one leaf of the register tree) more
 # than the window before the port registers' mean get delay buffers.
 # Ports that start or end no port path: clocks, resets and test ports.
+# No group stays more than the spread before the latest group either: in
+# top run K (window only) the sign-off read 59.7 ps, the distributor's
+# gates late and the port registers' mean held down by the rest.
 set port_group_window_ps 20
+set port_group_spread_ps 35
 set port_group_rounds    3
 set port_group_max_delays 4
 # A scan output is a data port in the functional mode: the sign-off of top
@@ -774,8 +778,47 @@ proc delay_port_group {key pins count prefix} {
   }
 }
 
+# Port registers later than their mean by more than port_register_late_ps
+# move up their gate's own tree, one level at a time: the clock pin goes
+# to the net in front of its buffer, a buffer of the gate's tree or the
+# gate's output, which keeps the register behind the same gate. In top run
+# K the sign-off's latest port register was lane_data[54] (end of scan
+# chain 17, behind the distributor's gates), 59.7 ps after the mean at SS,
+# 27.7 ps after it at the tree stage. Returns the number of moves.
+set port_register_late_ps 15
+set port_register_lifts   2
+
+proc lift_late_registers {pins} {
+  global port_register_late_ps port_register_lifts
+  set block [db_block]
+  set moves 0
+  for {set lift 0} {$lift < $port_register_lifts} {incr lift} {
+    estimate_parasitics -placement
+    set mean_ps [mean_arrival_ps $pins]
+    set moved 0
+    foreach pin $pins {
+      if {[clock_arrival_ps $pin] - $mean_ps <= $port_register_late_ps} continue
+      set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
+      set buffer [net_driver $iterm]
+      if {$buffer eq "NULL" || ![string match clkbuf_* [$buffer getName]]} continue
+      set above [net_driver [$buffer findITerm A]]
+      if {$above eq "NULL"} continue
+      set master [[$above getMaster] getName]
+      if {!([string match ICG* $master] || [string match clkbuf_* [$above getName]])} continue
+      $iterm disconnect
+      $iterm connect [[$buffer findITerm A] getNet]
+      puts "clock tree: $pin moved up from [$buffer getName]"
+      incr moved
+    }
+    incr moves $moved
+    if {!$moved} break
+  }
+  return $moves
+}
+
 proc trim_port_groups {port registers} {
-  global port_group_window_ps port_group_rounds port_group_max_delays chain_step_ps
+  global port_group_window_ps port_group_spread_ps port_group_rounds port_group_max_delays
+  global chain_step_ps
   set groups [port_groups $port $registers]
   set pins [concat {*}[dict values $groups]]
   if {![llength $pins]} {
@@ -787,24 +830,30 @@ proc trim_port_groups {port registers} {
   for {set round 0} {$round < $port_group_rounds} {incr round} {
     estimate_parasitics -placement
     set mean_ps [mean_arrival_ps $pins]
+    set group_means {}
+    dict for {key group_pins} $groups {
+      dict set group_means $key [mean_arrival_ps $group_pins]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $group_means]]
+    set floor [expr {max($mean_ps - $port_group_window_ps, $latest - $port_group_spread_ps)}]
     set count_round 0
     dict for {key group_pins} $groups {
-      set group_ps [mean_arrival_ps $group_pins]
-      set early [expr {$mean_ps - $group_ps}]
-      if {$early <= $port_group_window_ps} continue
+      set early [expr {$floor - [dict get $group_means $key]}]
+      if {$early <= 0} continue
       set done [expr {[dict exists $delays $key] ? [dict get $delays $key] : 0}]
-      set count [expr {min(int(floor($early / $chain_step_ps + 0.5)), $port_group_max_delays - $done)}]
+      set count [expr {min(int(ceil($early / $chain_step_ps)), $port_group_max_delays - $done)}]
       if {$count < 1} continue
       delay_port_group $key $group_pins $count ${port}_port_delay_$index
       incr index
       dict set delays $key [expr {$done + $count}]
       incr count_round $count
     }
-    puts [format "clock tree: %s port registers' mean %.1f ps, %d delay buffers in round %d" \
-      $port $mean_ps $count_round $round]
+    puts [format "clock tree: %s port registers' mean %.1f ps, latest group %.1f ps, floor %.1f ps, %d delay buffers in round %d" \
+      $port $mean_ps $latest $floor $count_round $round]
     incr added $count_round
     if {!$count_round} break
   }
+  incr added [lift_late_registers $pins]
   estimate_parasitics -placement
   set arrivals [lmap pin $pins {clock_arrival_ps $pin}]
   puts [format "clock tree: %s %d port registers, %d groups, %.1f to %.1f ps, mean %.1f ps" \
