@@ -605,3 +605,109 @@ Sign-off's verdict and its one failing check::
       fail port_skew/func/SS/core_clk: 0.064195 ns (at most 0.05), lane_data[54]$_DFF_P_/CLK at 0.5116, mean 0.4474; 157 of 1373 port registers over
       fail port_skew/func/TT/core_clk: 0.053079 ns (at most 0.05), lane_data[54]$_DFF_P_/CLK at 0.3937, mean 0.3406; 2 of 1373 port registers over
     SIGNOFF FAIL dle_top-a0 (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+14. Port skew: late branches fed again, port groups held to their mean
+=======================================================================
+
+Diagnosis on top run I. Sign-off's clock arrivals of run I (func, SS)
+were read by gate. Each gate's registers arrive within 1 to 2 ps of one
+another; the gates' means spread from 395 to 511 ps. Every gate later
+than 488 ps sits at the die's south-west corner (x 3 to 15 um, y 50 to
+100 um) behind two repeaters that the clock-net repair after the tree
+builder put on one branch of the gates' tree (``wire25181``,
+``load_slew25180``, below ``clkbuf_4_0_0_core_clk_gate_root_net``). The
+ungated registers behind the repair's repeaters ``wire25182`` to
+``wire25188`` and behind the ECO rounds' clock repeaters came 30 to 80 ps
+after the rest of the register tree. Sign-off's port registers include
+the end of each scan chain: ``lane_data[54]``, its worst at 511.6 ps,
+drives ``scan_out[17]``, while ``lane_data[23]`` (531.3 ps, behind a
+slew leaf buffer) and ``lane_data[48]`` (512.0 ps), which drive lane pins
+only, were not counted.
+
+The enable paths into the lane-data gates cross the die: from
+``u_dist.stage2_key[62]`` through about 25 repair buffers (BUFx2 and
+BUFx3, SLVT, about 9 um apart) from (110, 167) um to the gates at the
+south-west corner, about 500 ps of the path. They live on the late
+branch: in run I, ``_38856__copy_4/ENA`` had -17.3 ps after the tree
+stage and +52.9 ps on the final layout, and the sign-off's worst setup
+path (+38.6 ps) ended at ``_38856__copy_10``.
+
+Trials of the tree stage on run I's placement (``5_cts`` only, a copy
+of the build folder; worst setup at SS after the stage's repair):
+
+==============================================================  ============  =============
+Tree stage                                                      Buffers       Setup SS (ps)
+==============================================================  ============  =============
+Run I: gated and ungated trees balanced by their means only     --            -17.3
+Every group (gate, or leaf of the register tree) held back to   1,366         -62.9
+the latest less 40 ps
+Late branches fed again from their tree's root, to the rest's   21            -72.1
+mean
+As above, the gates' late branch kept 30 ps late (run J)        20            -48.3
+As above, and the groups of port registers held back to the     66            -48.3
+port registers' mean (run K's settings, without scan outputs)
+==============================================================  ============  =============
+
+Holding every group back kept the tree balanced but took away the skew
+that the enable paths live on; feeding the late branch again at the
+rest's mean did the same on the enable of ``_38856__copy_4``. A branch
+is now fed again by a trunk of BUFx12f from its tree's root net to its
+first repeater, and held back by BUFx4 delays: register-tree branches to
+the rest's mean, the gates' branch to 30 ps after it (34.6 ps, from 63.1
+ps). In the last trial the port registers arrived from 428.2 to 465.5 ps
+at the tree stage, against a mean of 450.4 ps.
+
+Top run J (commit ac62530: the late branches fed again, no port groups)
+was stopped at its first ECO round. Its route stage read +27.5 ps setup
+and +17.9 / +1.5 ps hold at SS / FF (run I: +29.3, +14.1 / +0.1). A probe
+session of the port registers' clock arrival at SS, on the flow's SDC
+and its derates (so its times run above the sign-off's), read at most
+65.0 ps from their mean on run J's routed layout against 67.1 ps on run
+I's final layout: the ungated valid and ready registers came about 65 ps
+before the mean, set by the distributor's gates. The port groups of run
+K hold those back.
+
+Top run K (commit f140a41: late branches fed again, port groups held to
+within 20 ps of their mean) ran ``make top-final`` from the tree stage, 8
+threads, on lane run G's views. The tree stage read the port registers at
+428.2 to 478.1 ps against a mean of 450.4 ps (46 delay buffers).
+
+==========  ======  ===========  ===========  ========  ========
+Stage       Cells   Setup SS     Hold SS/FF   Overflow  Markers
+                    (ps)         (ps)
+==========  ======  ===========  ===========  ========  ========
+5_cts       38,478  -48.3        -4.2/-11.1   -         -
+6_grt       42,126  -7.1         +18.2/+11.2  0         -
+7_route     42,126  +32.7        +14.5/+1.3   -         0
+7_eco       42,264  +18.2        +10.1/-2.1   -         0
+7_eco2      -       +14.5        +15.0/+0.6   -         0
+7_eco3      42,301  +14.6        +16.2/+5.1   -         0
+==========  ======  ===========  ===========  ========  ========
+
+The first ECO round put 12 repeaters on clock nets over 60 ps (five on
+the gates' tree's level-4 nets); the port registers behind them came 5
+to 26 ps earlier, while ``lane_data[54]`` did not move.
+
+Whole sign-off of run K (``signoff run signoff/dle_top.toml -j 8
+--record``, the row ``dle_top:clocks`` taken out of the pending file of
+commit b316db9): SIGNOFF FAIL dle_top-a0, 28 passed; failed: clocks.
+Port skew 59.7 ps at SS, 2 of 1,373 port registers over 50 ps (run I:
+64.2 ps, 157 over), worst ``lane_data[54]`` at 513.4 ps against a mean of
+453.7 ps; TT now passes. Setup +15.0 / +148.4 / +205.5 ps and hold +16.2
+/ +8.6 / +5.1 ps in func at SS / TT / FF; power 178.67 mW; ir 0.515%
+(3.60 mV); drc, lvs, routing and electrical pass. Setup is 23.6 ps below
+run I's, as the gates' late branch is 28.5 ps earlier.
+
+::
+
+    FAIL  clocks       15 of 16 items passed, 445 s
+      fail port_skew/func/SS/core_clk: 0.059659 ns (at most 0.05), lane_data[54]$_DFF_P_/CLK at 0.5134, mean 0.4537; 2 of 1373 port registers over
+    SIGNOFF FAIL dle_top-a0 (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Top run L (commit 93803a3) adds two steps to the tree stage: no port
+group stays more than 35 ps before the latest port group, and a port
+register more than 15 ps after the port registers' mean moves up its
+gate's own tree (at most two levels). Its tree stage read 70 delay
+buffers for port groups, two registers lifted (``lane_data[54]`` and
+``lane_data[52]``), and the port registers at 443.0 to 469.0 ps against a
+mean of 456.7 ps.
