@@ -101,14 +101,15 @@ data nets):
 
 | Target | Limit | dle_lane (B0) | dle_top (B0) | Run |
 |---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | FAIL, 27 passed; failed: electrical; open: slack | FAIL, 27 passed; failed: electrical, levels (lane B0 fails); open: clocks | lane B0 sign-off (attempt 4, pending file of 0c5cbce); top B0 sign-off (pending file of ff09ebe) |
-| Cells added / resized / moved against A0 | at most 3% (1,328 lane, 1,260 top) | 105 / 625 / 0, 730 (1.65%) | 95 / 531 / 0, 626 (1.49%) | sign-off goals (b0_cells_changed) |
+| Whole sign-off run | SIGNOFF PASS | OPEN, 28 passed; open: electrical | FAIL, 27 passed; failed: electrical, levels; open: clocks (trial on top run I) | lane B0 sign-off (attempt 5, pending file of dda04ed); top B0 sign-off (pending file of ff09ebe) |
+| Cells added / resized / moved against A0 | at most 3% (1,328 lane, 1,260 top on run I) | 67 / 625 / 0, 692 (1.56%) | 95 / 531 / 0, 626 (1.49%) | sign-off goals (b0_cells_changed) |
 | Frozen items (tree, logic, pins, pin order, outline, placement) | unchanged | pass | pass | sign-off frozen |
-| Setup / hold slack | at least 0 | -37.3 ps (open) / +4.5 ps, worst corner | +38.7 ps / +3.5 ps, worst corner | sign-off slack |
-| Data-pin transition | 70 ps | 70 pins over at SS, worst 137.7 ps (open) | 15 pins over at SS, worst 90.7 ps, hold delay cells' outputs (open) | sign-off electrical |
+| Setup / hold slack | at least 0 | +15.6 ps / +4.7 ps, worst corner | +38.7 ps / +3.5 ps, worst corner | sign-off slack |
+| Data-pin transition | 70 ps | 134 pins over at SS, worst 119.8 ps (open; attempt 4: 70 pins, worst 137.7 ps, with setup -37.3 ps) | 15 pins over at SS, worst 90.7 ps, hold delay cells' outputs (open) | sign-off electrical |
 
 The lane's B0 attempts and their causes are in `runs/lane_final.rst`,
-section 10; the top's in `runs/top_final.rst`, section 13.
+sections 10 and 11; the top's in `runs/top_final.rst`, section 13. The
+top's B0 has not been run on the A0 top of this session's runs.
 
 The lane's die is 111.888 x 155.52 um. The top's L is a six-point die of
 388.8 x 399.6 um with a notch of 129.6 x 159.84 um at the north-east
@@ -153,14 +154,13 @@ Open (`signoff/pending`), with the cause of each:
   tree's 60 ps in lane run G (`lane_clock_slew`): ICGx1 gates drive long
   nets to their ECO repeaters; the gates are not upsized, which needs the
   lane rebuilt from its tree and the top on its new views.
-- B0, lane (`dle_lane-b0:slack`, `b0_trial`): setup -35.8 ps at SS on
-  `u_ingress.pin_beat[91]` from `in_bytes[1]` (-37.3 ps in sign-off), where two A0 hold cells got
-  repeaters that legalisation moved from their drivers; and 70 pins over
-  70 ps at SS after the single ECO round. A second lane round
-  (`make LANE_B0_FINAL_SOURCE=8_b0r2 lane-b0`) stopped in legalisation
-  (DPL-0036: five repeaters by the pin band among the locked cells).
-  Moving such a hold cell beside its load, and a legal place searched for
-  each repeater before it is committed, are the next fixes; not run.
+- B0, lane (`dle_lane-b0:electrical`, `b0_trial`): 134 pins over 70 ps
+  at SS, worst 119.8 ps (attempt 5). A0 leaves 524 data pins over 70 ps,
+  many in the die's full south-west corner, where legalisation among the
+  locked cells put repeaters 30 to 36 um from their drivers; attempt 5
+  puts a repeater only where its rows have room and closes setup, and the
+  drivers left alone stay over. The fix lies in A0 (data nets repaired to
+  B0's limit before the lane is frozen, DR-9); not run.
 - B0, top (`dle_top-b0:electrical`, `dle_top-b0:levels`): 15 pins over
   70 ps at SS, the outputs of hold delay cells (HB1xp67), B0's and A0's,
   which its second round's slew step left; levels fails with lane B0.
