@@ -711,3 +711,55 @@ gate's own tree (at most two levels). Its tree stage read 70 delay
 buffers for port groups, two registers lifted (``lane_data[54]`` and
 ``lane_data[52]``), and the port registers at 443.0 to 469.0 ps against a
 mean of 456.7 ps.
+
+Top run L: ``make top-final`` from the tree stage, 8 threads, on lane run
+G's views, files of commit 93803a3 (the ECO script of commit 4fb5bd1,
+whose A0 path is that of 17fa269).
+
+==========  =========  ======  ===========  ===========  ========  ========
+Stage       Time (s)   Cells   Setup SS     Hold SS/FF   Overflow  Markers
+                               (ps)         (ps)
+==========  =========  ======  ===========  ===========  ========  ========
+5_cts       383.2      38,553  -48.3        -3.4/-9.5    -         -
+6_grt       881.0      42,095  -7.4         +18.3/+11.2  0         -
+7_route     762.8      42,095  +28.8        +14.1/+3.9   -         0
+7_eco       590.0      42,248  +20.9        +11.2/-1.6   -         0
+7_eco2      657.2      42,282  +20.9        +15.8/+5.1   -         0
+7_eco3      150.5      42,282  +20.9        +15.8/+5.1   -         0
+==========  =========  ======  ===========  ===========  ========  ========
+
+Round 1 put 16 repeaters on slow nets (clock nets among them), 137 hold
+delay cells, 18 swaps to LVT for hold and 6 to SLVT for slew; round 2, 2
+repeaters and 32 delay cells; round 3 changed nothing. The probe session
+of run J read the port registers at most 19.0 ps from their mean on run
+L's routed layout and 28.3 ps after its first round (run K: 39.4 and
+48.1 ps).
+
+Whole sign-off of run L (``signoff run signoff/dle_top.toml -j 8
+--record``, pending file of commit bb09b46, without a row for the top's
+A0): SIGNOFF PASS dle_top-a0, 29 passed. Port skew 45.7 / 37.7 / 32.4 ps
+at SS / TT / FF, 0 of 1,373 port registers over 50 ps, the latest
+``u_dist.main_beat[428]`` at 505.5 ps against a mean of 459.7 ps. Setup
++20.9 / +146.8 / +206.3 ps and hold +15.8 / +8.7 / +5.1 ps in func at SS
+/ TT / FF; shift setup +486.0 ps at SS; power 178.72 mW; ir 0.515% (3.61
+mV, VDD) against 1%; drc, lvs, routing, electrical and mutants pass::
+
+    PASS  clocks       16 of 16 items passed, 462 s
+    SIGNOFF PASS dle_top-a0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Own scripts on run L's final layout:
+
+- ``make clock-report-top``: PASS, 1,684 clock nets, none over 60 ps at
+  SS (worst 57.4 ps, ``clknet_4_14_0_core_clk_gate_root_net``), 1,682
+  clock-net drivers, all LVT. core_clk registers at SS: 435.4 / 493.1 /
+  577.0 ps (least / mean / most). The lanes' clock pins arrive 6.7 to 13.2
+  ps after their targets at SS. The SRAMs arrive 35.1, 11.1, 6.2 ps before
+  their registers' mean and, bank 3, 6.7 ps after it, against the plan's
+  30 ps before (run I: 11.4 to 13.7 ps before): the port groups' delays
+  moved the banks' registers, and the SRAM leaves were hung after them.
+- ``make measure``: hold cells 8.36% of cell area (tree stage 2,418,
+  global route 2,742, ECO rounds 137 and 32 cells), limit 10%; 181 data
+  pins over 70 ps, worst 90.5 ps; B0's estimate 568 cells, 1.34%.
+- ``make flat-timing`` on run L and lane run G: met in all four sessions;
+  worst setup +5.5 ps (SS func, inside the lane), worst hold +2.3 ps (FF
+  func); at FF, top-to-lane hold +29.6 ps and lane-to-top hold +8.9 ps.
