@@ -763,3 +763,27 @@ Own scripts on run L's final layout:
 - ``make flat-timing`` on run L and lane run G: met in all four sessions;
   worst setup +5.5 ps (SS func, inside the lane), worst hold +2.3 ps (FF
   func); at FF, top-to-lane hold +29.6 ps and lane-to-top hold +8.9 ps.
+
+15. B0 on top run L, on lane B0 attempt 5's views
+=================================================
+
+``make top-b0`` (4 threads, incremental reroute) on top run L's final
+database, against B0's SDC, timed on lane B0 attempt 5's views, whose
+abstract equals A0's; ECO scripts of commit 4fb5bd1 (a driver pin over
+the limit stands for its net's loads; loads and drivers placed at their
+pins; a repeater only where its rows have room).
+
+=========  ==========================================  ==========  ===========  =======
+Round      Edits                                       Setup SS    Hold SS/FF   Markers
+                                                       (ps)        (ps)
+=========  ==========================================  ==========  ===========  =======
+8_b0       549 drivers to SLVT and 24 BUFx4 repeaters  +19.7       +17.2/+3.8   0
+           for slew (3 left out for want of room);
+           1 cell to LVT and 53 HB1 cells for hold;
+           77 added, 548 resized, 0 moved
+8_b0r2     26 drivers to SLVT, 8 repeaters, 2 HB1      +19.7       +17.2/+5.0   0
+           cells; 10 added, 25 resized
+=========  ==========================================  ==========  ===========  =======
+
+Hold is read with B0's 10 ps of uncertainty. Cells: 42,369 against run
+L's 42,282.

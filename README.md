@@ -9,22 +9,19 @@ and folds latency and response-code class into histograms for 1,024 domain
 buckets. It emits one 128-bit event per transaction and is programmed over
 APB3. The top level `dle_top` has an L outline and holds 28 SRAMs in all.
 
-The design is not signed off. The RTL, the reference model and the bench
-are complete and pass every run. Revision A0: the lane `dle_lane` is
-signed off (lane run G, whole run `dle_lane-a0` SIGNOFF PASS, 28 checks,
-`runs/lane_final.rst`, section 8). The top `dle_top` was rebuilt from its
-floorplan with its M7 straps at half the pitch and LVT cells on every
-clock net (top run I, `runs/top_final.rst`, section 12): its whole run
-`dle_top-a0` reads SIGNOFF FAIL, 28 passed, failed: clocks. Port skew is
-64.2 ps at SS against 50 ps; static IR drop, which top run H missed
-(1.012%), now reads 0.491%. The row `dle_top:clocks` in `signoff/pending`
-holds the port skew. Revision B0 is not signed off. Both levels keep
-their frozen items and change under 3% of their cells (lane 730, 1.65%;
-top 626, 1.49%). Lane B0's whole run reads SIGNOFF FAIL, 27 passed,
-failed: electrical (70 pins over 70 ps), open: slack (-37.3 ps on one
-input path); top B0's, on the lane's B0 views, SIGNOFF FAIL, 27 passed,
-failed: electrical (15 pins over 70 ps), levels; open: clocks. Every open
-item is in `signoff/pending` and in the last section below.
+Revision A0 is signed off at both levels. The lane `dle_lane` passes its
+whole run (lane run G, `dle_lane-a0` SIGNOFF PASS, 28 checks,
+`runs/lane_final.rst`, section 8); the top `dle_top` passes its own on
+the lane's views (top run L, `dle_top-a0` SIGNOFF PASS, 29 checks,
+`runs/top_final.rst`, section 14). Top run L's tree feeds the branches
+that the clock-net repair left late again from their tree's root and
+holds the groups of port registers to their mean: port skew 45.7 ps at SS
+against 50 ps (run I: 64.2 ps). The own scripts pass on both levels but
+for two lane clock nets over 60 ps (`lane_clock_slew`). Revision B0 is
+not signed off: lane B0 reads SIGNOFF OPEN, 28 passed, open: electrical
+(134 pins over 70 ps); the top's B0 was last signed off as a trial on top
+run I (FAIL, electrical and levels). Release 1.0 has not been made. Every
+open item is in `signoff/pending` and in the last section below.
 
 RTL freeze is declared at commit 94c026d, the last RTL change (assertions
 wait for the first reset; reason: the lane's gate-level runs failed). No
@@ -37,60 +34,60 @@ failing test, named in the commit.
 
 ## Targets and results
 
-CI dry run of commit ff09ebe from a fresh clone with an empty HOME
-(`bash .ci/run`): 7 passed, 0 failed, in about 16 minutes. The commits
-after it change records, documents and `signoff/pending` (rows of the
-B0 configurations, which CI does not run).
+CI dry run of commit 5694df5 from a fresh clone with an empty HOME
+(`bash .ci/run`): 7 passed, 0 failed, in about 19 minutes. The commits
+after it change records, documents, `signoff/pending` and the B0 goal.
 
 Each figure names its run. "Lane run G" is the lane's run of commit
 3573fbd: lane run F's routed database (flow of 01e2cd3) and three
 incremental ECO rounds (`make lane-final`, `runs/lane_final.rst`,
 sections 6 and 8; its rounds rerun on the ECO scripts of 8ba2e86 and
 17fa269 gave the same databases to the byte, section 10); "lane sign-off" is the whole run
-`signoff run signoff/dle_lane.toml --record` on it. "Top run I" is `make
-top-final` on lane run G's views, 8 threads: floorplan to route on the
-files of commit 8ba2e86, ECO rounds 1 and 2 on those of 1172330, round 3
-and the final stage on those of 17fa269 (`runs/top_final.rst`, section
-12); "top sign-off" is the whole run `signoff run signoff/dle_top.toml -j
-8 --record` on it, with the pending file of commit ac275a7. Own scripts
-(`make clock-report`, `make measure`, `make flat-timing`, `make
-scan-flush-top x-check-top`) ran on lane run G and top run I; the lane's
-scan figures are lane run G's. `runs/signoff.csv` holds the figures of the
+`signoff run signoff/dle_lane.toml --record` on it. "Top run L" is `make
+top-final` on lane run G's views, 8 threads: floorplan and placement of
+top run I (files of commit 8ba2e86), tree stage to final on the files of
+commit 93803a3 (`runs/top_final.rst`, section 14); "top sign-off" is the
+whole run `signoff run signoff/dle_top.toml -j 8 --record` on it, with the
+pending file of commit bb09b46. Own scripts (`make clock-report-top`,
+`make measure`, `make flat-timing`) ran on top run L; the scan flush and
+four-state figures of the top are top run I's, whose netlist run L
+changes only in clock, hold and repair cells. The lane's own figures are
+lane run G's. `runs/signoff.csv` holds the figures of the
 last whole run of each configuration. Timing rests on the SRAMs'
 typical-only views, with 10% derate each way. A dash means not measured.
 
 | Target | Limit | dle_lane (A0) | dle_top (A0) | Run |
 |---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | PASS, 28 checks | FAIL, 28 passed, failed: clocks (port skew) | lane sign-off; top sign-off |
+| Whole sign-off run | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | lane sign-off; top sign-off |
 | Throughput, workload run | at least 0.4 messages/cycle | tested in the top | 0.4393 | bench `+test=workload` |
 | Bench runs passing | 10 of 10 | 10 of 10 (tested in the top) | 10 of 10 | sign-off bench |
 | Gate-level runs (synthesised and final netlist) | all | 20 of 20 | 20 of 20 | lane sign-off, top sign-off gatesim |
 | Mutants caught | sign-off's draw | pass | pass; one control survivor (bit 20 of `u_stats.counter`'s adder stuck at 0) | sign-off mutants |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | 99.4% / 99.3% | sign-off coverage |
 | Cells at synthesis | ceiling 50,000 lane, 32,000 top | 32,348 | 24,726 | sign-off size |
-| Placed cells, final | | 44,277 | 42,025 | lane run G; top run I |
-| Cell area, final | | 6,728.1 um2 | 6,326.1 um2 | lane run G; top run I |
+| Placed cells, final | | 44,277 | 42,282 | lane run G; top run L |
+| Cell area, final | | 6,728.1 um2 | 6,355.0 um2 | lane run G; top run L |
 | Standard-cell utilisation of the placeable area, final | 53% at start | 68.5% (9,823.4 um2) | 13.5% (46,950.3 um2) | `make measure` |
-| Setup slack, func, SS / TT / FF | at least 0 | +5.5 / +112.6 / +154.5 ps | +38.6 / +157.9 / +205.8 ps | sign-off slack |
-| Hold slack, func, SS / TT / FF | at least 0 | +19.4 / +8.7 / +2.3 ps | +18.5 / +10.8 / +5.2 ps | sign-off slack |
-| Setup / hold slack, shift, worst corner | at least 0 | +5,669.1 ps / +2.3 ps | +522.6 ps / +5.2 ps | sign-off slack |
-| Port skew at SS | 50 ps | 37.4 ps | 64.2 ps (open; 53.1 ps at TT) | sign-off clocks |
-| Register clock latency / skew, core_clk at SS | | 287.8 ps / 75.0 ps | 480.2 ps / 146.2 ps | lane sign-off clocks; top `make clock-report` |
-| Clock-net slew inside the tree at SS | 60 ps on every clock net | 2 of 1,540 nets over, up to 65.0 ps (open) | 0 of 1,597 nets over, worst 57.5 ps | `make clock-report` |
-| Cells driving clock nets | LVT (plan) | 1,539, all LVT | 1,595, all LVT | `make clock-report` |
-| SRAM clock arrival before the driving registers' mean | 30 ps planned | 22.1 to 34.7 ps | 11.4 to 13.7 ps at SS | `make clock-report` |
-| Lane clock pins against their targets at SS | 0 | | 16.9 to 28.5 ps late | `make clock-report` |
+| Setup slack, func, SS / TT / FF | at least 0 | +5.5 / +112.6 / +154.5 ps | +20.9 / +146.8 / +206.3 ps | sign-off slack |
+| Hold slack, func, SS / TT / FF | at least 0 | +19.4 / +8.7 / +2.3 ps | +15.8 / +8.7 / +5.1 ps | sign-off slack |
+| Setup / hold slack, shift, worst corner | at least 0 | +5,669.1 ps / +2.3 ps | +486.0 ps / +5.1 ps | sign-off slack |
+| Port skew at SS | 50 ps | 37.4 ps | 45.7 ps (37.7 at TT, 32.4 at FF; run I 64.2 ps) | sign-off clocks |
+| Register clock latency / skew, core_clk at SS | | 287.8 ps / 75.0 ps | 493.1 ps / 141.6 ps | lane sign-off clocks; top `make clock-report` |
+| Clock-net slew inside the tree at SS | 60 ps on every clock net | 2 of 1,540 nets over, up to 65.0 ps (open) | 0 of 1,684 nets over, worst 57.4 ps | `make clock-report` |
+| Cells driving clock nets | LVT (plan) | 1,539, all LVT | 1,682, all LVT | `make clock-report` |
+| SRAM clock arrival before the driving registers' mean | 30 ps planned | 22.1 to 34.7 ps | 35.1, 11.1, 6.2 ps; bank 3 6.7 ps after, at SS | `make clock-report` |
+| Lane clock pins against their targets at SS | 0 | | 6.7 to 13.2 ps late | `make clock-report` |
 | Data-pin transition | 100 ps (A0) | all within | all within | sign-off electrical |
 | Data pins over 70 ps (B0, DR-9) | none in B0 | 524 | 181 | `make measure` |
-| Hold-buffer share of cell area | 8% lane, 10% top | 7.00% (tree 2,340, global route 2,278, ECO 9 cells) | 8.04% (tree 2,231, global route 2,666, ECO 231 cells) | `make measure` |
-| Cells B0's ECO would touch (estimate at the ECO's 62 ps) | at most 3% | 762, 1.72% | 538, 1.28% | `make measure` |
-| SLVT share of cells | at most 32% | 6.4% | 8.7% | lane run G; top run I |
-| Routing overflow / router markers | none | 0 / 0 | 0 / 0 | lane run G; top run I |
+| Hold-buffer share of cell area | 8% lane, 10% top | 7.00% (tree 2,340, global route 2,278, ECO 9 cells) | 8.36% (tree 2,418, global route 2,742, ECO 169 cells) | `make measure` |
+| Cells B0's ECO would touch (estimate at the ECO's 62 ps) | at most 3% | 762, 1.72% | 568, 1.34% | `make measure` |
+| SLVT share of cells | at most 32% | 6.4% | 8.5% | lane run G; top run L |
+| Routing overflow / router markers | none | 0 / 0 | 0 / 0 | lane run G; top run L |
 | DRC (kit deck, judged rules) / LVS (metal trace) | clean | 0 / pass | 0 / pass | sign-off drc, lvs |
-| Power, workload at 1.0 GHz | | 35.16 mW (25.97 mW SRAMs) | 178.46 mW (lane run G's 4 x 35.16 mW included) | sign-off power |
-| Static IR drop | 2% lane, 1% top (locked limits) | 0.43% (3.04 mV) | 0.491% VDD (3.44 mV), 0.48% VSS | sign-off ir |
-| Plain channels between lanes | at most 12 um | | within 12 um (passes; 10.8 um read on run H, whose lane places run I keeps) | `make check-floorplan` on top run I's placement |
-| Flat timing across the hierarchy, worst of the four sessions | at least 0 | | setup +5.5 ps (SS func), hold +2.3 ps (FF func); top-to-lane hold +19.8 ps, lane-to-top hold +17.1 ps at FF | `make flat-timing` on top run I and lane run G |
+| Power, workload at 1.0 GHz | | 35.16 mW (25.97 mW SRAMs) | 178.72 mW (lane run G's 4 x 35.16 mW included) | sign-off power |
+| Static IR drop | 2% lane, 1% top (locked limits) | 0.43% (3.04 mV) | 0.515% VDD (3.61 mV) | sign-off ir |
+| Plain channels between lanes | at most 12 um | | within 12 um (passes; 10.8 um read on run H, whose lane places runs I and L keep) | `make check-floorplan` on the placement of runs I and L |
+| Flat timing across the hierarchy, worst of the four sessions | at least 0 | | setup +5.5 ps (SS func), hold +2.3 ps (FF func); top-to-lane hold +29.6 ps, lane-to-top hold +8.9 ps at FF | `make flat-timing` on top run L and lane run G |
 | Scan flush, four-state reset check | pass | lane run G: 4 chains, 0 errors; pass (1,530 port checks) | top run I: 21 chains, 0 errors; pass (4,679 checks) | `make scan-flush x-check` |
 
 Flat timing's worst hold (+2.3 ps at FF) and setup (+5.5 ps at SS) lie
@@ -130,26 +127,20 @@ skid and the event queue (about 4,200). Nothing was cut to meet an estimate.
 
 ## Open items
 
-Closed in this session (issue 9): the top's static IR drop (0.491%, its
-M7 straps at a 5.4 um pitch); LVT cells on every clock net at the top
-(each electrical repair is followed by a swap of SLVT clock buffers to
-their LVT twins, and the A0 ECO gives a slow clock net a repeater instead
-of an SLVT driver); the clock report fails on a clock-net driver that is
-not LVT. The ECO stage runs a round again when its router stops on a pin
-without an access point (DRT-1231), routes the nets that an incremental
-global route left without wires, and fails when a signal net stays
-unrouted. Each finding is recorded with its run in `runs/top_final.rst`,
-section 12, and `runs/lane_final.rst`, section 10.
+Closed (issue 9): the top's port skew, its last A0 miss (top run L,
+45.7 ps at SS against 50 ps; run I 64.2 ps). The tree stage now feeds
+the branches that the clock-net repair left late again from their tree's
+root, keeps the gates' late branch 30 ps late for the enable paths that
+cross the die into it, holds each group of port registers (scan outputs
+included) within 20 ps of their mean and 35 ps of the latest group, and
+lifts a late port register up its gate's own tree. The trials that led
+there, with their setup cost, are in `runs/top_final.rst`, section 14.
+Earlier: the top's static IR drop (M7 straps at a 5.4 um pitch), LVT
+cells on every clock net, and the ECO's retry on DRT-1231 and its check
+for unrouted nets (section 12).
 
 Open (`signoff/pending`), with the cause of each:
 
-- Top port skew (`dle_top:clocks`): 64.2 ps at SS and 53.1 ps at TT
-  against 50 ps (top run I). 157 of 1,373 port registers, all behind
-  clock gates of the input distributor (`u_dist` stage and beat registers,
-  `lane_data`), arrive more than 50 ps after the registers' mean. The tree
-  stage balances the gate tree against the register tree by their means
-  only; top run H passed on another placement. Balancing each gate's
-  branch of port registers is the next fix; not run.
 - Lane clock nets `_30053_` (65.0 ps) and `_30055_` (60.9 ps) over the
   tree's 60 ps in lane run G (`lane_clock_slew`): ICGx1 gates drive long
   nets to their ECO repeaters; the gates are not upsized, which needs the
@@ -161,15 +152,17 @@ Open (`signoff/pending`), with the cause of each:
   puts a repeater only where its rows have room and closes setup, and the
   drivers left alone stay over. The fix lies in A0 (data nets repaired to
   B0's limit before the lane is frozen, DR-9); not run.
-- B0, top (`dle_top-b0:electrical`, `dle_top-b0:levels`): 15 pins over
-  70 ps at SS, the outputs of hold delay cells (HB1xp67), B0's and A0's,
-  which its second round's slew step left; levels fails with lane B0.
-  Port skew stays A0's (frozen tree).
+- B0, top (`dle_top-b0:electrical`, `dle_top-b0:levels`): the top's B0
+  was signed off only as a trial on top run I: 15 pins over 70 ps at SS,
+  the outputs of hold delay cells in front of SRAM and lane input pins,
+  which carry no limit, so the timer names only the driver pin. B0's ECO
+  now lets such a driver pin stand for its net's loads (commit d8ef63f);
+  `make top-b0` on top run L has run (its record below) and its whole run
+  has not. levels fails with lane B0.
 - `make handoff` has run on lane run G and top run I (A0) and on lane B0
-  attempt 4 and the top B0 run (B0): 34 files for each lane and 33 for
-  each top under `build/handoff/REV/LEVEL`, each listed in its MANIFEST.
-  Release 1.0 has not been made: no level and revision but `dle_lane-a0`
-  passes.
+  attempt 4 and the top B0 trial (B0); it has not been rerun on top run L
+  or lane B0 attempt 5. Release 1.0 has not been made: `dle_lane-b0` and
+  `dle_top-b0` do not pass.
 - Flat timing counts port budgets from the mean arrival of all core_clk
   registers, the lanes' included; the top's sign-off counts only its own.
 - `mix64` is written once in each level's package; a shared package would
@@ -204,7 +197,7 @@ Tools the project needs: `signoff` (the project's sign-off command).
 | `make` | Builds both levels to GDS and runs both whole sign-off runs |
 | `make lane-final`, `make top-final` | One level to its final database and GDS |
 | `make lane-eco`, `make lane-eco2`, `make top-eco`, `make top-eco2` | The timing ECO rounds on a routed database (three a level, the third by its file name) |
-| `make lane-b0`, `make top-b0`, `make signoff-lane-b0`, `make signoff-top-b0` | Revision B0 by ECO on A0's final databases, and its sign-off (lane B0 routes, with one retry on DRT-1231, and fails sign-off on slew and one setup path; its second round, `LANE_B0_FINAL_SOURCE=8_b0r2`, stops in legalisation) |
+| `make lane-b0`, `make top-b0`, `make signoff-lane-b0`, `make signoff-top-b0` | Revision B0 by ECO on A0's final databases, and its sign-off (lane B0 routes, with one retry on DRT-1231, and its sign-off stays open on slew; its second round, `LANE_B0_FINAL_SOURCE=8_b0r2`, was last tried on attempt 4 and stopped in legalisation) |
 | `make handoff` | The hand-off views of each revision and level, under `build/handoff` |
 | `make clock-report` | Every clock net's slew, insertion and skew, SRAM and lane clock pins against their targets |
 | `make scan-flush x-check scan-break` | Gate-level scan flush test, four-state reset check, and the flush test on a cut chain |
