@@ -763,6 +763,8 @@ Own scripts on run L's final layout:
 - ``make flat-timing`` on run L and lane run G: met in all four sessions;
   worst setup +5.5 ps (SS func, inside the lane), worst hold +2.3 ps (FF
   func); at FF, top-to-lane hold +29.6 ps and lane-to-top hold +8.9 ps.
+- ``make scan-flush-top`` on run L's final netlist: SCAN FLUSH PASS, 21
+  chains (7,415 scan flops), 0 errors.
 
 15. B0 on top run L, on lane B0 attempt 5's views
 =================================================
