@@ -765,6 +765,8 @@ Own scripts on run L's final layout:
   func); at FF, top-to-lane hold +29.6 ps and lane-to-top hold +8.9 ps.
 - ``make scan-flush-top`` on run L's final netlist: SCAN FLUSH PASS, 21
   chains (7,415 scan flops), 0 errors.
+- ``make x-check-top``: X CHECK PASS, 4,679 checks, no X or Z.
+  ``make check-floorplan``: passes on run L's placement (that of run I).
 
 15. B0 on top run L, on lane B0 attempt 5's views
 =================================================

@@ -49,10 +49,9 @@ top run I (files of commit 8ba2e86), tree stage to final on the files of
 commit 93803a3 (`runs/top_final.rst`, section 14); "top sign-off" is the
 whole run `signoff run signoff/dle_top.toml -j 8 --record` on it, with the
 pending file of commit bb09b46. Own scripts (`make clock-report-top`,
-`make measure`, `make flat-timing`, `make scan-flush-top`) ran on top
-run L; the top's four-state figure is top run I's, whose netlist run L
-changes only in clock, hold and repair cells. The lane's own figures are
-lane run G's. `runs/signoff.csv` holds the figures of the
+`make measure`, `make flat-timing`, `make scan-flush-top x-check-top`,
+`make check-floorplan`) ran on top run L. The lane's own figures are lane
+run G's. `runs/signoff.csv` holds the figures of the
 last whole run of each configuration. Timing rests on the SRAMs'
 typical-only views, with 10% derate each way. A dash means not measured.
 
@@ -86,9 +85,9 @@ typical-only views, with 10% derate each way. A dash means not measured.
 | DRC (kit deck, judged rules) / LVS (metal trace) | clean | 0 / pass | 0 / pass | sign-off drc, lvs |
 | Power, workload at 1.0 GHz | | 35.16 mW (25.97 mW SRAMs) | 178.72 mW (lane run G's 4 x 35.16 mW included) | sign-off power |
 | Static IR drop | 2% lane, 1% top (locked limits) | 0.43% (3.04 mV) | 0.515% VDD (3.61 mV) | sign-off ir |
-| Plain channels between lanes | at most 12 um | | within 12 um (passes; 10.8 um read on run H, whose lane places runs I and L keep) | `make check-floorplan` on the placement of runs I and L |
+| Plain channels between lanes | at most 12 um | | within 12 um (passes; 10.8 um read on run H, whose lane places runs I and L keep) | `make check-floorplan` on top run L (placement of run I) |
 | Flat timing across the hierarchy, worst of the four sessions | at least 0 | | setup +5.5 ps (SS func), hold +2.3 ps (FF func); top-to-lane hold +29.6 ps, lane-to-top hold +8.9 ps at FF | `make flat-timing` on top run L and lane run G |
-| Scan flush, four-state reset check | pass | lane run G: 4 chains, 0 errors; pass (1,530 port checks) | top run L: 21 chains, 0 errors; top run I: pass (4,679 checks) | `make scan-flush x-check` |
+| Scan flush, four-state reset check | pass | lane run G: 4 chains, 0 errors; pass (1,530 port checks) | top run L: 21 chains, 0 errors; pass (4,679 checks) | `make scan-flush x-check` |
 
 Flat timing's worst hold (+2.3 ps at FF) and setup (+5.5 ps at SS) lie
 inside the lane.
