@@ -43,19 +43,19 @@ dle_top-a0,setup_slack_ns,0.020913
 dle_top-a0,synth_cells,24726
 dle_top-a0,timed_endpoints,36113
 dle_top-a0,wire_length_um,500987
-dle_top-b0,b0_cells_changed,626
+dle_top-b0,b0_cells_changed,658
 dle_top-b0,bench_cycles,19615
 dle_top-b0,bench_msgs_per_cycle,0.4393
-dle_top-b0,cell_area_um2,6333.23
+dle_top-b0,cell_area_um2,6361.49
 dle_top-b0,core_area_um2,153666
 dle_top-b0,die_area_um2,155364
 dle_top-b0,excepted_endpoints,394
 dle_top-b0,exceptions,16
-dle_top-b0,hold_slack_ns,0.003518
+dle_top-b0,hold_slack_ns,0.005043
 dle_top-b0,max_delays_ns,1
 dle_top-b0,period_ns,1
-dle_top-b0,power_mw,178.571
-dle_top-b0,setup_slack_ns,0.0387
+dle_top-b0,power_mw,178.808
+dle_top-b0,setup_slack_ns,0.019679
 dle_top-b0,synth_cells,24726
 dle_top-b0,timed_endpoints,36113
-dle_top-b0,wire_length_um,500648
+dle_top-b0,wire_length_um,501011

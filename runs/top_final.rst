@@ -791,3 +791,18 @@ Round      Edits                                       Setup SS    Hold SS/FF   
 
 Hold is read with B0's 10 ps of uncertainty. Cells: 42,369 against run
 L's 42,282.
+
+Whole run (``signoff run signoff/dle_top.toml -D rev=b0 -D
+build_dir=build/dle_top_b0 -D sdc_dir=build/dle_top_b0/constraints -D
+lane_dir=build/dle_lane_b0 -j 6 --record``, pending file of commit
+bb09b46): SIGNOFF OPEN dle_top-b0, 28 passed; open: electrical, levels.
+goals pass: ``b0_cells_changed`` 658 against run L (1.56% of 42,282,
+limit 1,268); frozen passes (0 changes). Setup +19.7 ps and hold +5.0 ps,
+the worst of the corners and modes, with B0's 10 ps of hold uncertainty;
+port skew 45.9 ps (the frozen tree's); ir 0.515%; power 178.81 mW.
+electrical: 7 pins over 70 ps at SS in each mode, worst ``b0_hold_50/Y``
+at 85.5 ps and ``b0_hold_49/Y`` at 85.0 ps, HB1xp67 delay cells that the
+first round put in front of bank 2's address pins after its slew step.
+A probe session of the first round's database and parasitics reads them
+at 99.4 and 98.8 ps, yet the second round's slew report did not list
+them; why was not found. levels is open because lane B0's own run is.

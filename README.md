@@ -19,8 +19,8 @@ holds the groups of port registers to their mean: port skew 45.7 ps at SS
 against 50 ps (run I: 64.2 ps). The own scripts pass on both levels but
 for two lane clock nets over 60 ps (`lane_clock_slew`). Revision B0 is
 not signed off: lane B0 reads SIGNOFF OPEN, 28 passed, open: electrical
-(134 pins over 70 ps); the top's B0 was last signed off as a trial on top
-run I (FAIL, electrical and levels). Release 1.0 has not been made. Every
+(134 pins over 70 ps); the top's B0 on top run L reads SIGNOFF OPEN, 28
+passed, open: electrical (7 pins over 70 ps) and levels (the lane's). Release 1.0 has not been made. Every
 open item is in `signoff/pending` and in the last section below.
 
 RTL freeze is declared at commit 94c026d, the last RTL change (assertions
@@ -97,11 +97,11 @@ data nets):
 
 | Target | Limit | dle_lane (B0) | dle_top (B0) | Run |
 |---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | OPEN, 28 passed; open: electrical | FAIL, 27 passed; failed: electrical, levels; open: clocks (trial on top run I) | lane B0 sign-off (attempt 5, pending file of dda04ed); top B0 sign-off (pending file of ff09ebe) |
-| Cells added / resized / moved against A0 | at most 3% (1,328 lane, 1,260 top on run I) | 67 / 625 / 0, 692 (1.56%) | 95 / 531 / 0, 626 (1.49%) | sign-off goals (b0_cells_changed) |
+| Whole sign-off run | SIGNOFF PASS | OPEN, 28 passed; open: electrical | OPEN, 28 passed; open: electrical, levels | lane B0 sign-off (attempt 5, pending file of dda04ed); top B0 sign-off (on top run L, pending file of bb09b46) |
+| Cells added / resized / moved against A0 | at most 3% (1,328 lane, 1,268 top) | 67 / 625 / 0, 692 (1.56%) | 658 (1.56%) | sign-off goals (b0_cells_changed) |
 | Frozen items (tree, logic, pins, pin order, outline, placement) | unchanged | pass | pass | sign-off frozen |
-| Setup / hold slack | at least 0 | +15.6 ps / +4.7 ps, worst corner | +38.7 ps / +3.5 ps, worst corner | sign-off slack |
-| Data-pin transition | 70 ps | 134 pins over at SS, worst 119.8 ps (open; attempt 4: 70 pins, worst 137.7 ps, with setup -37.3 ps) | 15 pins over at SS, worst 90.7 ps, hold delay cells' outputs (open) | sign-off electrical |
+| Setup / hold slack | at least 0 | +15.6 ps / +4.7 ps, worst corner | +19.7 ps / +5.0 ps, worst corner | sign-off slack |
+| Data-pin transition | 70 ps | 134 pins over at SS, worst 119.8 ps (open; attempt 4: 70 pins, worst 137.7 ps, with setup -37.3 ps) | 7 pins over at SS, worst 85.5 ps, hold delay cells' outputs (open; 15 on run I) | sign-off electrical |
 
 The lane's B0 attempts and their causes are in `runs/lane_final.rst`,
 sections 10 and 11; the top's in `runs/top_final.rst`, section 13. The
@@ -151,13 +151,12 @@ Open (`signoff/pending`), with the cause of each:
   puts a repeater only where its rows have room and closes setup, and the
   drivers left alone stay over. The fix lies in A0 (data nets repaired to
   B0's limit before the lane is frozen, DR-9); not run.
-- B0, top (`dle_top-b0:electrical`, `dle_top-b0:levels`): the top's B0
-  was signed off only as a trial on top run I: 15 pins over 70 ps at SS,
-  the outputs of hold delay cells in front of SRAM and lane input pins,
-  which carry no limit, so the timer names only the driver pin. B0's ECO
-  now lets such a driver pin stand for its net's loads (commit d8ef63f);
-  `make top-b0` on top run L has run (its record below) and its whole run
-  has not. levels fails with lane B0.
+- B0, top (`dle_top-b0:electrical`, `dle_top-b0:levels`): on top run L,
+  7 pins over 70 ps at SS, worst 85.5 ps (15 pins, worst 90.7 ps, on run
+  I): hold delay cells that the first round put in front of bank 2's
+  address pins after its slew step, which the second round's slew report
+  did not list (a probe reads them at 99.4 ps on the first round's
+  database); the cause was not found. levels is open with lane B0.
 - `make handoff` has run on lane run G and top run I (A0) and on lane B0
   attempt 4 and the top B0 trial (B0); it has not been rerun on top run L
   or lane B0 attempt 5. Release 1.0 has not been made: `dle_lane-b0` and
