@@ -395,6 +395,47 @@ signoff-lane: $(LANE)/final.gds $(LANE)/final.odb
 signoff-top: $(TOP)/final.gds $(TOP)/final.odb $(LANE_VIEWS)
 	signoff run signoff/dle_top.toml -j $(THREADS)
 
+# ============================================================================
+# Sign-off of both revisions
+# ============================================================================
+
+# The own checks of A0, each run even when another fails
+OWN_CHECKS_A0 := clock-report measure check-floorplan flat-timing scan-flush x-check
+
+.PHONY: signoff own-checks-a0
+own-checks-a0:
+	@failed=""; \
+	for check in $(OWN_CHECKS_A0); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks of A0 failed:$$failed"; exit 1; fi; \
+	echo "own checks of A0 passed: $(OWN_CHECKS_A0)"
+
+# Builds and signs off dle_lane-a0, dle_top-a0, dle_lane-b0 and dle_top-b0
+# in that order, with the own checks of each revision. A step runs even
+# when one before it failed, and each step's output goes to its own log.
+# A whole run that reads SIGNOFF OPEN exits 0, so each verdict is read from
+# its log: the target passes only when all four read SIGNOFF PASS and every
+# step passed.
+SIGNOFF_LOGS  := $(BUILD)/signoff-logs
+SIGNOFF_STEPS := signoff-lane signoff-top own-checks-a0 signoff-lane-b0 signoff-top-b0 own-checks-b0
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); \
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  log=$(SIGNOFF_LOGS)/$$step.log; \
+	  echo "=== $$step (log $$log)"; \
+	  $(MAKE) --no-print-directory $$step > $$log 2>&1 || failed="$$failed $$step"; \
+	  case $$step in \
+	    signoff-*) grep '^SIGNOFF ' $$log || echo "no verdict in $$log"; \
+	               grep -q '^SIGNOFF PASS ' $$log || failed="$$failed $$step:verdict" ;; \
+	    *)         tail -n 1 $$log ;; \
+	  esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff: four whole runs SIGNOFF PASS, own checks of A0 and B0 passed"
+
 # The project's own figures of each final layout: hold-buffer share
 # against its limit, and the B0 counts of DR-9
 .PHONY: measure

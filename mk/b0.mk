@@ -250,3 +250,47 @@ signoff-lane-b0: $(LANE_B0)/final.gds $(LANE_B0)/final.odb $(LANE_B0)/a0.odb $(L
 signoff-top-b0: $(TOP_B0)/final.gds $(TOP_B0)/final.odb $(TOP_B0)/a0.odb $(TOP_B0_SDC) \
                 $(LANE_B0_VIEWS) $(LANE_B0)/final.gds
 	signoff run signoff/dle_top.toml $(TOP_B0_SIGNOFF) -j $(THREADS)
+
+# ============================================================================
+# Own checks of B0
+# ============================================================================
+
+# The clock report of each B0 level on its final parasitics (the tree is
+# frozen, and B0's clock nets keep the 60 ps limit); flat timing on the B0
+# netlists against B0's patched constraints, 10 ps of hold uncertainty; the
+# scan flush test and four-state check on the B0 netlists. Each writes
+# under a folder of its own, beside A0's.
+.PHONY: own-checks-b0 clock-report-b0 flat-timing-b0 scan-flush-b0 x-check-b0
+
+OWN_CHECKS_B0 := clock-report-b0 flat-timing-b0 scan-flush-b0 x-check-b0
+SCAN_B0 := SCAN_DIR=$(BUILD)/scan-b0 SCAN_LANE_DB=$(LANE_B0)/final.odb \
+           SCAN_TOP_DB=$(TOP_B0)/final.odb
+
+clock-report-b0: $(LANE_B0)/final.odb $(LANE_B0)/final.spef $(LANE_B0)/final.clock \
+                 $(TOP_B0)/final.odb $(TOP_B0)/final.spef $(LANE_B0_VIEWS) $(CLOCK_REPORT_SCRIPT)
+	@failed=""; \
+	level=dle_lane; dir=$(LANE_B0); lane=$(LANE_B0); \
+	$(clock_report_session) || failed="$$failed dle_lane"; \
+	level=dle_top; dir=$(TOP_B0); lane=$(LANE_B0); \
+	$(clock_report_session) || failed="$$failed dle_top"; \
+	if [ -n "$$failed" ]; then echo "clock report B0 failed:$$failed"; exit 1; fi
+
+flat-timing-b0: $(LANE_B0)/final.v $(TOP_B0)/final.v $(LANE_B0_SDC) $(TOP_B0_SDC)
+	$(MAKE) --no-print-directory flat-timing FLAT=$(BUILD)/flat-b0 \
+	  FLAT_TOP_DIR=$(TOP_B0) FLAT_LANE_DIR=$(LANE_B0) \
+	  FLAT_TOP_SDC_DIR=$(TOP_B0_SDC_DIR) FLAT_LANE_SDC_DIR=$(LANE_B0_SDC_DIR)
+
+scan-flush-b0: $(LANE_B0)/final.odb $(TOP_B0)/final.odb
+	$(MAKE) --no-print-directory scan-flush $(SCAN_B0)
+
+x-check-b0: $(LANE_B0)/final.odb $(TOP_B0)/final.odb
+	$(MAKE) --no-print-directory x-check $(SCAN_B0)
+
+# Every own check of B0, each run even when another fails
+own-checks-b0:
+	@failed=""; \
+	for check in $(OWN_CHECKS_B0); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks of B0 failed:$$failed"; exit 1; fi; \
+	echo "own checks of B0 passed: $(OWN_CHECKS_B0)"

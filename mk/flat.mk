@@ -8,16 +8,24 @@
 # One sta session for each corner and mode times the top's and the lane's
 # final netlists flat, with the parasitics of both levels. The kit has one
 # extraction rule set, so one SPEF a level serves both corners.
-# $(BUILD)/flat/CORNER_MODE/ holds flat_timing.log, figures.txt,
+# $(FLAT)/CORNER_MODE/ holds flat_timing.log, figures.txt,
 # worst_paths.rpt, parasitic_annotation.rpt and check_setup.rpt.
+#
+# A0's final databases and constraints by default; revision B0 names its
+# own folders and patched constraints (flat-timing-b0 in mk/b0.mk).
 
-FLAT          := $(BUILD)/flat
+FLAT              ?= $(BUILD)/flat
+FLAT_TOP_DIR      ?= $(TOP)
+FLAT_LANE_DIR     ?= $(LANE)
+FLAT_TOP_SDC_DIR  ?= constraints
+FLAT_LANE_SDC_DIR ?= constraints
 FLAT_CORNERS  := SS FF
 FLAT_MODES    := func shift
 FLAT_SESSIONS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(corner)_$(mode)))
 FLAT_TARGETS  := $(addprefix flat-timing-,$(FLAT_SESSIONS))
 FLAT_SCRIPT   := scripts/flat_timing.tcl
-FLAT_INPUTS   := $(TOP)/final.v $(LANE)/final.v $(TOP)/final.spef $(LANE)/final.spef
+FLAT_INPUTS   := $(FLAT_TOP_DIR)/final.v $(FLAT_LANE_DIR)/final.v \
+                 $(FLAT_TOP_DIR)/final.spef $(FLAT_LANE_DIR)/final.spef
 
 STA := sta -no_init -no_splash -exit
 
@@ -27,8 +35,9 @@ STA := sta -no_init -no_splash -exit
 define flat_session
 ( out=$(FLAT)/$${corner}_$${mode}; mkdir -p $$out; \
   FLAT_CORNER=$$corner FLAT_MODE=$$mode \
-  FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_LANE_NETLIST=$(LANE)/final.v \
-  FLAT_TOP_SPEF=$(TOP)/final.spef FLAT_LANE_SPEF=$(LANE)/final.spef \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_DIR)/final.v FLAT_LANE_NETLIST=$(FLAT_LANE_DIR)/final.v \
+  FLAT_TOP_SPEF=$(FLAT_TOP_DIR)/final.spef FLAT_LANE_SPEF=$(FLAT_LANE_DIR)/final.spef \
+  FLAT_TOP_SDC_DIR=$(FLAT_TOP_SDC_DIR) FLAT_LANE_SDC_DIR=$(FLAT_LANE_SDC_DIR) \
   FLAT_OUT_DIR=$$out $(STA) $(FLAT_SCRIPT) > $$out/flat_timing.log 2>&1; \
   status=$$?; \
   echo "flat timing $$corner $$mode: exit $$status, log $$out/flat_timing.log"; \

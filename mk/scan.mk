@@ -4,10 +4,11 @@
 
 # Included by the top-level Makefile, which defines BUILD, LANE, TOP and
 # THREADS. The databases are $(LANE)/$(SCAN_STAGE).odb and
-# $(TOP)/$(SCAN_STAGE).odb; the top's lanes are simulated as the netlist of
-# the lane's database of the same stage. Everything is written under
-# $(BUILD)/scan/. A chain that fails, an X or Z at an output port, or a check
-# that cannot run fails the target.
+# $(TOP)/$(SCAN_STAGE).odb, or SCAN_LANE_DB and SCAN_TOP_DB where they are
+# set (revision B0's); the top's lanes are simulated as the netlist of the
+# lane's database. Everything is written under SCAN_DIR, $(BUILD)/scan/ by
+# default. A chain that fails, an X or Z at an output port, or a check that
+# cannot run fails the target.
 #
 #   scan-flush   flush test of dle_lane and dle_top
 #   x-check      four-state reset check of dle_lane and dle_top
@@ -16,7 +17,9 @@
 
 SCAN_STAGE ?= final
 
-SCAN_DIR   := $(BUILD)/scan
+SCAN_DIR     ?= $(BUILD)/scan
+SCAN_LANE_DB ?= $(LANE)/$(SCAN_STAGE).odb
+SCAN_TOP_DB  ?= $(TOP)/$(SCAN_STAGE).odb
 SCAN_CELLS := $(SCAN_DIR)/cells
 SCAN_LANE  := $(SCAN_DIR)/$(SCAN_STAGE)/dle_lane
 SCAN_TOP   := $(SCAN_DIR)/$(SCAN_STAGE)/dle_top
@@ -82,14 +85,14 @@ define scan_write_netlist
 endef
 
 # The chain file is written last, once every chain is traced
-$(SCAN_LANE)/dle_lane.chains: $(LANE)/$(SCAN_STAGE).odb $(SCAN_WRITER)
+$(SCAN_LANE)/dle_lane.chains: $(SCAN_LANE_DB) $(SCAN_WRITER)
 	$(call scan_write_netlist,dle_lane,$(SCAN_LANE),$(LANE_SCAN_CHAINS))
 
 $(SCAN_LANE)/dle_lane.v $(SCAN_LANE)/dle_lane.order $(SCAN_LANE)/dle_lane.drivers: \
   $(SCAN_LANE)/dle_lane.chains ;
 
 # The top's lane chains take their length and parity from the lane's file
-$(SCAN_TOP)/dle_top.chains: $(TOP)/$(SCAN_STAGE).odb $(SCAN_WRITER) $(SCAN_LANE)/dle_lane.chains
+$(SCAN_TOP)/dle_top.chains: $(SCAN_TOP_DB) $(SCAN_WRITER) $(SCAN_LANE)/dle_lane.chains
 	$(call scan_write_netlist,dle_top,$(SCAN_TOP),$(TOP_SCAN_CHAINS),LANE_CHAINS=$(SCAN_LANE)/dle_lane.chains)
 
 $(SCAN_TOP)/dle_top.v $(SCAN_TOP)/dle_top.drivers: $(SCAN_TOP)/dle_top.chains ;

@@ -18,6 +18,9 @@
 #   FLAT_LANE_NETLIST   final netlist of dle_lane
 #   FLAT_TOP_SPEF       parasitics of dle_top
 #   FLAT_LANE_SPEF      parasitics of dle_lane
+#   FLAT_TOP_SDC_DIR    folder of the top's constraints of the revision
+#                       (constraints, or B0's patched copies)
+#   FLAT_LANE_SDC_DIR   folder of the lane's constraints of the revision
 #   FLAT_OUT_DIR        folder of the reports and the figures file
 #   THREADS             timer threads
 #   FLOW_HOME           root of the ASAP7 platform
@@ -107,6 +110,8 @@ proc read_settings {} {
     lane_netlist [required_file FLAT_LANE_NETLIST] \
     top_spef     [required_file FLAT_TOP_SPEF] \
     lane_spef    [required_file FLAT_LANE_SPEF] \
+    top_sdc_dir  [required_env FLAT_TOP_SDC_DIR] \
+    lane_sdc_dir [required_env FLAT_LANE_SDC_DIR] \
     sdc_helper   [required_file SIGNOFF_SDC_HELPER] \
     out_dir      [required_env FLAT_OUT_DIR] \
     threads      $threads]
@@ -328,9 +333,9 @@ proc annotation_by_level {names} {
 
 # The lane's SRAM derates, read from the lane's own constraints of the mode:
 # its set_timing_derate commands on lib cells, and nothing else from there.
-proc read_lane_sram_derates {mode} {
+proc read_lane_sram_derates {mode sdc_dir} {
   global lane_sram_masters
-  set sdc constraints/dle_lane_${mode}.sdc
+  set sdc $sdc_dir/dle_lane_${mode}.sdc
   set commands [sdc_commands $sdc]
   set derated {}
   foreach command $commands {
@@ -383,13 +388,17 @@ proc sdc_commands {path} {
 # budgets, as the flow reads them. The clock tree is built, so the helper
 # propagates the clocks and counts the budgets from the mean register
 # arrival ('signoff help timing').
-proc read_top_constraints {mode sdc_helper} {
+proc read_top_constraints {mode sdc_dir sdc_helper} {
   global top_design
   set ::clock_tree_built 1
   if {[info commands at_mean_arrival] eq ""} {
     source $sdc_helper
   }
-  read_sdc constraints/${top_design}_${mode}.sdc
+  set sdc $sdc_dir/${top_design}_${mode}.sdc
+  if {![file readable $sdc]} {
+    fail "no readable file $sdc"
+  }
+  read_sdc $sdc
   set_propagated_clock [all_clocks]
 }
 
@@ -512,8 +521,8 @@ proc time_flat {} {
     $out_dir/$annotation_name
   # The SRAM derates go first: the top's port budgets time the clock tree
   # as the constraints are read.
-  read_lane_sram_derates $mode
-  read_top_constraints $mode [dict get $settings sdc_helper]
+  read_lane_sram_derates $mode [dict get $settings lane_sdc_dir]
+  read_top_constraints $mode [dict get $settings top_sdc_dir] [dict get $settings sdc_helper]
   puts "flat_timing: constraints of $mode read, clocks propagated"
   report_budget_references
 
