@@ -51,3 +51,16 @@ set repeater_room_cells 2
 # 5 ps: sign-off's extraction reads hold a few ps apart from the flow's,
 # and each full reroute of an ECO round moves hold by a few ps.
 set hold_margin_ps 5
+
+# Drivers still over the limit after their threshold swap step up in drive
+# in place, where the free sites to their right take the wider cell. Lane
+# B0 attempt 5 left 134 pins over 70 ps at SS: 69 behind SDFHx1 flops (no
+# SLVT twin), 20 behind BUFx2 and 12 behind BUFx10 already SLVT, 24 behind
+# HB4xp67 hold cells, which have no larger size.
+set upsize_in_place 1
+
+# Hold delay cells for a macro's or partition's pin go in front of the
+# buffer or delay cell that drives it, which keeps driving the pin: in top
+# B0 on run L, two HB1xp67 cells put at bank 2's address pins drove them
+# at 85 ps, and the second round found no room for a repeater there.
+set hold_cells_behind_buffers 1

@@ -32,6 +32,29 @@ set clock_repeaters    1
 # A frozen tree (revision B0) also keeps its cells' masters: no clock-net
 # driver is swapped for slew
 set clock_tree_frozen  0
+# Hold delay cells for a macro's or partition's pin go in front of the
+# pin's buffer or delay cell, where it has one (hold_insertion_pin). A0
+# puts them at the pin (0).
+set hold_cells_behind_buffers 0
+set hold_driver_patterns      {HB*_ASAP7_* BUF*_ASAP7_*}
+# Drivers that stay over the data limit after their threshold swap step up
+# in drive where the sites to their right are free, so that they keep their
+# place (B0 freezes placement). Each ladder lists a family's sizes, weakest
+# first, without the threshold suffix, which the cell keeps. A0 does not
+# resize (0).
+set upsize_in_place 0
+set upsize_ladders {
+  {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
+  {SDFHx1 SDFHx2 SDFHx3 SDFHx4}
+  {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  {AND2x2 AND2x4 AND2x6}
+  {OR2x2 OR2x4 OR2x6}
+  {NAND2xp5 NAND2x1 NAND2x1p5 NAND2x2}
+  {NOR2xp33 NOR2x1 NOR2x1p5 NOR2x2}
+}
+# Clock gates, weakest first, that a slow clock net's gate may step up to
+set clock_gate_sizes   {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+                        ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 # Data-net repeaters: A0 used the tree's root buffer. B0's locked cells
 # leave too little room to legalise it (DPL-0036 in its first trial), so
 # its margins name a smaller one.
@@ -639,10 +662,46 @@ proc swap_hold_paths {mode margin_ps count} {
 
 # A delay cell between an endpoint and its net, beside the endpoint, made
 # in the database
+# The pin a hold delay cell goes in front of. With hold_cells_behind_buffers
+# set, an endpoint on a macro or partition whose net has no other load and
+# is driven by a buffer or delay cell takes its delay cell in front of that
+# driver instead: the driver keeps driving the macro's pin. In top B0 on run
+# L, HB1xp67 cells put right at bank 2's address pins drove them at 85 ps,
+# and the second round found no room for a repeater there.
+proc hold_insertion_pin {iterm} {
+  global hold_cells_behind_buffers hold_driver_patterns
+  if {!$hold_cells_behind_buffers || ![[[$iterm getInst] getMaster] isBlock]} {
+    return $iterm
+  }
+  set net [$iterm getNet]
+  set driver NULL
+  set loads 0
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    } elseif {[$other isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver eq "NULL" || $loads != 1 || [llength [$net getBTerms]]} {
+    return $iterm
+  }
+  set master [[$driver getMaster] getName]
+  foreach pattern $hold_driver_patterns {
+    if {[string match $pattern $master]} {
+      set input [$driver findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return $input
+      }
+    }
+  }
+  return $iterm
+}
+
 proc delay_endpoint {pin_name cell_name index} {
   global eco_tag
   set block [ord::get_db_block]
-  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  set iterm [hold_insertion_pin [sta::sta_to_db_pin [get_pins $pin_name]]]
   set net [$iterm getNet]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell_name] ${eco_tag}_hold_$index]
   set new_net [odb::dbNet_create $block ${eco_tag}_hold_net_$index]
@@ -681,6 +740,161 @@ puts "eco: $swapped cells swapped to SLVT"
 set slew_swaps [swap_slow_drivers [expr {$data_slew_limit_ps - $eco_slew_margin_ps}]]
 puts "eco: $slew_swaps drivers swapped to SLVT for slew"
 timed_mode func
+
+# The next size of a master in its ladder, or NULL
+proc next_size {master} {
+  global upsize_ladders
+  set name [$master getName]
+  if {![regexp {^(.+)_(ASAP7_75t_[A-Z]+)$} $name -> base suffix]} {
+    return NULL
+  }
+  foreach ladder $upsize_ladders {
+    set index [lsearch -exact $ladder $base]
+    if {$index < 0 || $index + 1 >= [llength $ladder]} continue
+    return [[ord::get_db] findMaster [lindex $ladder [expr {$index + 1}]]_$suffix]
+  }
+  return NULL
+}
+
+# Placed cells by row, each as {x_min x_max inst}, sorted by x_min
+proc cells_by_row {} {
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} continue
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  dict for {y cells} $rows {
+    dict set rows $y [lsort -integer -index 0 $cells]
+  }
+  return $rows
+}
+
+# Right edge of the free run of sites after a cell: its row's next cell, or
+# the row's end
+proc free_run_end {rows row_ends inst} {
+  set box [$inst getBBox]
+  set end [dict get $row_ends [$box yMin]]
+  foreach cell [dict get $rows [$box yMin]] {
+    lassign $cell x_min x_max other
+    if {$other ne $inst && $x_min >= [$box xMax] && $x_min < $end} {
+      set end $x_min
+      break
+    }
+  }
+  return $end
+}
+
+proc row_right_ends {} {
+  set ends {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    if {![dict exists $ends $y] || [$box xMax] > [dict get $ends $y]} {
+      dict set ends $y [$box xMax]
+    }
+  }
+  return $ends
+}
+
+# One step up for each driver of a pin over the limit, where the next size
+# fits in the free sites to its right; the cell keeps its origin. Clock-net
+# drivers of a frozen tree are left alone. Returns the resized cells.
+proc upsize_slow_drivers_in_place {limit_ps} {
+  global clock_tree_frozen
+  set rows [cells_by_row]
+  set row_ends [row_right_ends]
+  set drivers {}
+  foreach pin [slew_violator_pins $limit_ps] {
+    set inst [pin_net_driver $pin]
+    if {$inst eq "NULL"} continue
+    dict set drivers [$inst getName] $inst
+  }
+  set resized {}
+  dict for {name inst} $drivers {
+    if {$clock_tree_frozen && [drives_clock_net $inst]} continue
+    set bigger [next_size [$inst getMaster]]
+    if {$bigger eq "NULL"} continue
+    set box [$inst getBBox]
+    set room [expr {[free_run_end $rows $row_ends $inst] - [$box xMin]}]
+    if {[$bigger getWidth] > $room} {
+      puts "eco: no room to upsize $name to [$bigger getName]"
+      continue
+    }
+    $inst swapMaster $bigger
+    lappend resized $inst
+  }
+  return $resized
+}
+
+# Up to three steps, each judged on the timer after the one before
+set upsized_cells {}
+if {$upsize_in_place} {
+  for {set step 0} {$step < 3} {incr step} {
+    set stepped [upsize_slow_drivers_in_place $data_slew_limit_ps]
+    timed_mode func
+    puts "eco: upsize step $step: [llength $stepped] drivers one size up in place"
+    if {![llength $stepped]} break
+    set upsized_cells [lsort -unique [concat $upsized_cells $stepped]]
+  }
+}
+
+# Clock gates whose clock net stays over the clock limit step up in drive
+# before any repeater goes in. Lane run G left two ICGx1 outputs at 65.0
+# and 60.9 ps at SS, each a wire to a repeater of an earlier round that the
+# gate was too weak to drive (runs/lane_final.rst, section 8). The larger
+# gates are of the same LVT family and 0.05 to 0.22 um wider; their pins
+# stand elsewhere, so all their nets are routed again. A frozen tree keeps
+# its masters.
+proc clock_loads_over {loads limit_ps} {
+  set slow [slew_violator_pins $limit_ps]
+  foreach load $loads {
+    if {[lsearch -exact $slow $load] >= 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc upsize_clock_gates {limit_ps} {
+  global clock_gate_sizes
+  set resized {}
+  dict for {net_name loads} [slow_loads_by_net $limit_ps clock] {
+    set gate [pin_net_driver [lindex $loads 0]]
+    if {$gate eq "NULL"} continue
+    set start_master [[$gate getMaster] getName]
+    set index [lsearch -exact $clock_gate_sizes $start_master]
+    if {$index < 0} continue
+    foreach size [lrange $clock_gate_sizes [expr {$index + 1}] end] {
+      $gate swapMaster [[ord::get_db] findMaster $size]
+      if {![clock_loads_over $loads $limit_ps]} break
+    }
+    puts "eco: clock gate [$gate getName] on $net_name from $start_master to [[$gate getMaster] getName]"
+    lappend resized $gate
+  }
+  return $resized
+}
+
+# Signal nets of a list of cells
+proc cell_nets {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+set resized_gates {}
+if {$clock_repeaters && !$clock_tree_frozen} {
+  set resized_gates [upsize_clock_gates $clock_slew_ps]
+  puts "eco: [llength $resized_gates] clock gates upsized for slew"
+  timed_mode func
+}
 
 # Repeaters where a pin stays over its limit: clock nets against the clock
 # limit, data nets against the data limit
@@ -742,6 +956,8 @@ proc access_point_nets {path} {
 set access_file [expr {[info exists ::env(ECO_ACCESS_PINS)] ? $::env(ECO_ACCESS_PINS) : ""}]
 set access_nets [access_point_nets $access_file]
 puts "eco: [llength $access_nets] nets of pins without access point in an earlier attempt"
+# An upsized cell's pins stand elsewhere: its nets are routed again
+set access_nets [concat $access_nets [cell_nets $resized_gates] [cell_nets $upsized_cells]]
 
 # Signal nets of the cells that are new or moved since a snapshot, and the
 # marker nets: the nets whose pins changed or moved
@@ -793,7 +1009,8 @@ if {[llength $touched] || [llength $repeaters] || [llength $rerouted_nets] || [l
   }
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${eco_tag}_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${eco_tag}_* [$inst getName]]
+        && [lsearch -exact $resized_gates $inst] < 0} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
