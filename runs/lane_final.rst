@@ -435,3 +435,77 @@ there nor move the locked ones. A0's ECO
 mending data nets to B0's 70 ps less its margin before the lane is
 frozen (DR-9) would leave B0 little to do; it rebuilds the lane from its
 route stage and the top on its views, and was not run.
+
+12. Lane run H: clock gates upsized in the ECO rounds
+=====================================================
+
+Two lane clock nets stayed over the tree's 60 ps in lane run G
+(``_30053_`` 65.0 ps, ``_30055_`` 60.9 ps at SS): ICGx1 outputs, each a
+wire to a repeater that an earlier round had put behind the gate. The ECO
+stage (commit of this record) now steps a clock gate of a slow clock net
+up in drive (ICGx1 to ICGx2, and on to ICGx5 if needed) before any
+repeater goes in, frees it at legalisation, and routes its nets again. A
+frozen tree (B0) keeps its masters.
+
+Trial first: round 1 on a copy of lane run G's route stage (4 threads)
+upsized nine ICGx1 gates to ICGx2 (``_55004_`` to ``_55011_`` and
+``_55030_``) and put 4 clock repeaters where run G's round 1 put 13.
+
+Global route at 55 ps (trial, not kept). To leave B0 fewer data pins
+over 70 ps (DR-9), the lane's global-route repair was set to 45% under
+the 100 ps limit (55 ps) in place of 35% (65 ps). The stages up to the
+tree ran again and gave lane run G's tree database to the byte (MD5
+``a77e2e54...``). At global route, repair_design found 2,074 slew
+violations (run G: 438) and put 2,702 buffers in 1,456 nets (run G: 676
+in 388); repair_timing reached +15.3 ps, and after 2,297 hold buffers and
+legalisation the stage read setup -27.1 ps at SS (TNS -100.4 ps) and hold
+-6.2 ps at FF, with 46,311 cells (run G: -3.1 ps, -11.3 ps, +4.9 ps,
+44,246 cells). The worst path runs from ``u_result.head[2]`` through a
+45-load select's buffer tree, which the tighter repair split into more
+stages. The route stage refuses setup below -20 ps, so the lane was not
+routed; the change was taken back, and lane run H starts from lane run
+G's route stage.
+
+Lane run H (``make lane-final``, 8 threads, files of commit 3f92228):
+lane run G's stages up to ``7_route`` (unchanged: their stamps and
+databases are run G's), then three incremental ECO rounds and the final
+stage.
+
+=====================================  =========  =========  =========  =========
+Figure                                 7_route    7_eco      7_eco2     7_eco3
+=====================================  =========  =========  =========  =========
+Cells                                  44,246     44,255     44,256     44,256
+Worst setup, func, SS (ps)             -4.6       -8.3       +5.4       +5.4
+Worst hold, func, SS (ps)              +21.3      +10.1      +20.7      +20.7
+Worst hold, func, FF (ps)              +1.3       -2.8       +5.7       +5.7
+Cells added / resized / moved          --         9 / 42 / 8  1 / 32 / 0  0 / 0 / 0
+Clock gates upsized, clock repeaters   --         9, 4       0, 0       0, 0
+Router violations                      0          0          0          0
+Stage time (s)                         811.7      590.2      586.5      152.6
+=====================================  =========  =========  =========  =========
+
+The eight moved cells are upsized gates, which legalisation placed beside
+their old places. Round 1 of an earlier start of this run stopped with
+STA-0341 (incomplete command at end of file): the ECO script was edited
+while the round read it, and the round was run again from its start.
+
+``make clock-report-lane``: PASS, 0 of 1,522 clock nets over 60 ps at SS,
+worst ``core_clk_root`` at 57.5 ps (run G: 2 of 1,540, worst 65.0 ps);
+all 1,521 clock drivers LVT. Register insertion 251.7 / 310.1 / 349.2 ps
+(min / mean / max) at SS, skew 97.5 ps (run G: 270.8 / 310.7 / 349.1 ps,
+78.3 ps): the upsized gates' registers arrive up to 19 ps earlier. The
+lane's timing views change with it (arcs of the gated port registers by
+up to 17 ps), so the top is built again from its floorplan.
+
+``make measure`` (lane): hold cells 7.00% of cell area (tree 2,340, global
+route 2,278, ECO rounds 6); placeable utilisation 68.4%; 522 data pins
+over 70 ps and 3,737 over 62 ps at SS, worst 95.5 ps; B0 would touch 754
+cells, 1.70%. ``make scan-flush-lane x-check-lane``: SCAN FLUSH PASS, 4
+chains, 0 errors; X CHECK PASS, 1,530 port checks.
+
+Whole run ``signoff run signoff/dle_lane.toml -j 4 --record`` on run H:
+SIGNOFF PASS dle_lane-a0, 28 passed. Setup +5.4 / +113.1 / +155.2 ps (SS
+/ TT / FF), hold +20.7 / +11.3 / +5.7 ps, both modes; port skew 42.9 ps at
+SS (0 of 549 port registers over 50 ps); clock-pin slew 36.0 ps; data
+slew worst 95.5 ps against 100 ps; IR 0.434% (3.04 mV); 35.16 mW; drc,
+lvs, equiv, rtl and gatesim (20 of 20) pass.

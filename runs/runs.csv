@@ -49,3 +49,7 @@ dle_top,7_route run H,28.4,0.0,6.7,,0,6339.0,42044,0.135,7dc8d3b
 dle_top,7_eco run H incremental,26.2,0.0,-0.8,,0,6355.7,42260,0.135,7dc8d3b
 dle_top,7_eco2 run H incremental,29.8,0.0,3.8,,0,6357.2,42272,0.135,7dc8d3b
 dle_top,7_eco3 run H incremental,29.8,0.0,5.6,,0,6357.4,42275,0.135,7dc8d3b
+dle_lane,6_grt trial with repair to 55 ps (uncommitted patch),-27.1,-100.4,-6.2,0,,6923.8,46311,0.707,5c96ea0
+dle_lane,7_eco run H incremental,-8.3,-27.2,-2.8,,0,6723.3,44255,0.686,3f92228
+dle_lane,7_eco2 run H incremental,5.4,0.0,5.7,,0,6723.3,44256,0.686,3f92228
+dle_lane,7_eco3 run H incremental,5.4,0.0,5.7,,0,6723.3,44256,0.686,3f92228

@@ -1,18 +1,18 @@
 name,figure,value
 dle_lane-a0,bench_cycles,19615
 dle_lane-a0,bench_msgs_per_cycle,0.4393
-dle_lane-a0,cell_area_um2,6728.09
+dle_lane-a0,cell_area_um2,6723.32
 dle_lane-a0,core_area_um2,16827.9
 dle_lane-a0,die_area_um2,17400.8
 dle_lane-a0,excepted_endpoints,0
 dle_lane-a0,exceptions,4
-dle_lane-a0,hold_slack_ns,0.00231
+dle_lane-a0,hold_slack_ns,0.0057
 dle_lane-a0,period_ns,1
-dle_lane-a0,power_mw,35.1597
-dle_lane-a0,setup_slack_ns,0.005464
+dle_lane-a0,power_mw,35.1595
+dle_lane-a0,setup_slack_ns,0.005412
 dle_lane-a0,synth_cells,32348
 dle_lane-a0,timed_endpoints,32020
-dle_lane-a0,wire_length_um,307883
+dle_lane-a0,wire_length_um,307859
 dle_lane-b0,b0_cells_changed,692
 dle_lane-b0,bench_cycles,19615
 dle_lane-b0,bench_msgs_per_cycle,0.4393
