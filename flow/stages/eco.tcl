@@ -55,6 +55,15 @@ set upsize_ladders {
 # Clock gates, weakest first, that a slow clock net's gate may step up to
 set clock_gate_sizes   {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
                         ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+# Port registers later than their mean by more than this at SS step up
+# past a port delay buffer (trim_late_port_registers); 0 leaves them
+set port_skew_trim_ps  0
+# Sizes that an earlier round's clock repeater may step up to. A clock net
+# driven by such a repeater gets no second repeater: in top run M's first
+# build, rounds 2 and 3 put two more behind round 1's on one gate branch,
+# and bank 3's clock arrived about 40 ps later (145 hold misses at FF, down
+# to -20.5 ps, at banks 1 and 3).
+set clock_repeater_sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 # Data-net repeaters: A0 used the tree's root buffer. B0's locked cells
 # leave too little room to legalise it (DPL-0036 in its first trial), so
 # its margins name a smaller one.
@@ -840,8 +849,9 @@ if {$upsize_in_place} {
   }
 }
 
-# Clock gates whose clock net stays over the clock limit step up in drive
-# before any repeater goes in. Lane run G left two ICGx1 outputs at 65.0
+# Clock gates, and earlier rounds' clock repeaters, whose clock net stays
+# over the clock limit step up in drive before any repeater goes in (see
+# clock_repeater_sizes). Lane run G left two ICGx1 outputs at 65.0
 # and 60.9 ps at SS, each a wire to a repeater of an earlier round that the
 # gate was too weak to drive (runs/lane_final.rst, section 8). The larger
 # gates are of the same LVT family and 0.05 to 0.22 um wider; their pins
@@ -857,20 +867,35 @@ proc clock_loads_over {loads limit_ps} {
   return 0
 }
 
+# The sizes a clock net's driver may step through: a clock gate's, or an
+# earlier round's clock repeater's; none for a tree buffer
+proc clock_driver_sizes {inst} {
+  global clock_gate_sizes clock_repeater_sizes
+  set master [[$inst getMaster] getName]
+  if {[lsearch -exact $clock_gate_sizes $master] >= 0} {
+    return $clock_gate_sizes
+  }
+  if {[string match *_repeater_* [$inst getName]]
+      && [lsearch -exact $clock_repeater_sizes $master] >= 0} {
+    return $clock_repeater_sizes
+  }
+  return {}
+}
+
 proc upsize_clock_gates {limit_ps} {
-  global clock_gate_sizes
   set resized {}
   dict for {net_name loads} [slow_loads_by_net $limit_ps clock] {
     set gate [pin_net_driver [lindex $loads 0]]
     if {$gate eq "NULL"} continue
     set start_master [[$gate getMaster] getName]
-    set index [lsearch -exact $clock_gate_sizes $start_master]
+    set sizes [clock_driver_sizes $gate]
+    set index [lsearch -exact $sizes $start_master]
     if {$index < 0} continue
-    foreach size [lrange $clock_gate_sizes [expr {$index + 1}] end] {
+    foreach size [lrange $sizes [expr {$index + 1}] end] {
       $gate swapMaster [[ord::get_db] findMaster $size]
       if {![clock_loads_over $loads $limit_ps]} break
     }
-    puts "eco: clock gate [$gate getName] on $net_name from $start_master to [[$gate getMaster] getName]"
+    puts "eco: clock driver [$gate getName] on $net_name from $start_master to [[$gate getMaster] getName]"
     lappend resized $gate
   }
   return $resized
@@ -889,18 +914,80 @@ proc cell_nets {insts} {
   return [dict values $nets]
 }
 
+# Port registers later than the port registers' mean by more than
+# port_skew_trim_ps at SS, on the routed parasitics, step up past the
+# tree's port delay buffer that drives them: the clock pin goes to the net
+# in front of it. The tree stage sized those buffers to hold each group of
+# port registers to the mean on placement estimates; in top run M's
+# second build, sign-off read u_dist.main_valid 53.7 ps after the mean
+# (limit 50 ps), behind four of them. A level that sets no figure (0), and
+# a frozen tree, leave them.
+proc trim_late_port_registers {limit_ps} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach name [dict keys [port_registers]] {
+    lappend pins $name/CLK
+  }
+  if {![llength $pins]} {
+    return {}
+  }
+  set mean_ps [mean_arrival_ps $pins]
+  set nets {}
+  foreach pin $pins {
+    set late_ps [expr {[clock_arrival_ps $pin] - $mean_ps}]
+    if {$late_ps <= $limit_ps} continue
+    set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
+    set buffer [net_driver $iterm]
+    if {$buffer eq "NULL" || ![string match *_port_delay_* [$buffer getName]]} {
+      puts [format "eco: port register %s %.1f ps after the mean, not behind a port delay buffer" $pin $late_ps]
+      continue
+    }
+    set old_net [$iterm getNet]
+    set new_net [[$buffer findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $new_net
+    puts [format "eco: port register %s %.1f ps after the mean, moved in front of %s" $pin $late_ps [$buffer getName]]
+    dict set nets [$old_net getName] $old_net
+    dict set nets [$new_net getName] $new_net
+  }
+  puts [format "eco: port registers' mean %.1f ps at SS, %d clock nets changed" $mean_ps [dict size $nets]]
+  return [dict values $nets]
+}
+
+set trimmed_nets {}
+if {$port_skew_trim_ps > 0 && !$clock_tree_frozen} {
+  set trimmed_nets [trim_late_port_registers $port_skew_trim_ps]
+  timed_mode func
+}
+
 set resized_gates {}
 if {$clock_repeaters && !$clock_tree_frozen} {
   set resized_gates [upsize_clock_gates $clock_slew_ps]
-  puts "eco: [llength $resized_gates] clock gates upsized for slew"
+  puts "eco: [llength $resized_gates] clock drivers upsized for slew"
   timed_mode func
+}
+
+# Slow clock loads whose net an earlier round's repeater drives are left:
+# a repeater behind a repeater adds a stage to its branch
+proc without_repeater_chains {groups} {
+  set kept {}
+  dict for {net_name loads} $groups {
+    set driver [pin_net_driver [lindex $loads 0]]
+    if {$driver ne "NULL" && [string match *_repeater_* [$driver getName]]} {
+      puts "eco: no clock repeater behind [$driver getName] on $net_name"
+      continue
+    }
+    dict set kept $net_name $loads
+  }
+  return $kept
 }
 
 # Repeaters where a pin stays over its limit: clock nets against the clock
 # limit, data nets against the data limit
 set repeaters {}
 if {$clock_repeaters} {
-  set repeaters [insert_repeaters [slow_loads_by_net $clock_slew_ps clock] $clock_root_buffer 0]
+  set repeaters [insert_repeaters [without_repeater_chains [slow_loads_by_net $clock_slew_ps clock]] \
+    $clock_root_buffer 0]
   timed_mode func
 }
 set repeaters [concat $repeaters [insert_repeaters [slow_loads_by_net $data_slew_limit_ps data] \
@@ -956,8 +1043,10 @@ proc access_point_nets {path} {
 set access_file [expr {[info exists ::env(ECO_ACCESS_PINS)] ? $::env(ECO_ACCESS_PINS) : ""}]
 set access_nets [access_point_nets $access_file]
 puts "eco: [llength $access_nets] nets of pins without access point in an earlier attempt"
-# An upsized cell's pins stand elsewhere: its nets are routed again
-set access_nets [concat $access_nets [cell_nets $resized_gates] [cell_nets $upsized_cells]]
+# An upsized cell's pins stand elsewhere: its nets are routed again, as
+# are the clock nets that a port register left or joined
+set access_nets [concat $access_nets [cell_nets $resized_gates] [cell_nets $upsized_cells] \
+  $trimmed_nets]
 
 # Signal nets of the cells that are new or moved since a snapshot, and the
 # marker nets: the nets whose pins changed or moved
