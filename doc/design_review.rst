@@ -19,24 +19,27 @@ run yet.
 DR-6: the reset runs pass, and the lane's gate-level runs pass from three
 random starts and from all ones, on its synthesised and final netlists
 inside the top's bench (whole sign-off run of ``dle_lane-a0`` on lane run
-G, 20 of 20); the top's own pass in the whole runs of ``dle_top-a0`` on
-top runs I and L (gatesim 20 of 20, ``runs/top_final.rst``, sections 12
-and 14). DR-9: on lane run G's final layout 524 data pins exceed B0's 70
-ps and 1 endpoint has less than B0's extra 5 ps of hold; lane B0's ECO
-(attempt 5) edited 692 cells (67 added, 625 resized, 0 moved), 1.56% of
-the lane, inside the 3% (1,328), and closes setup, but leaves 134 pins
-over 70 ps at SS (open): the repeaters B0 needs do not fit in the die's
-full south-west corner. A0's repair targets of 65 ps and 10 ps were not
-applied. DR-10 and DR-15: lane run G's SRAM clock pins arrive 22.1 to
-34.7 ps before their driving registers' mean; top run L's histogram SRAMs
-35.1, 11.1 and 6.2 ps before and, bank 3, 6.7 ps after at SS (``make
-clock-report``; run I: 11.4 to 13.7 ps before), against the planned 30
-ps; both levels pass hold and setup in sign-off. DR-11: the top's final DEF carries the L
-as a six-point die, and ``make handoff`` writes its LEF with the L as an
-OVERLAP polygon (run on a copy of top run E). DR-13: the locked limits
-hold the split (2% lane, 1% top) and sign-off's ``ir`` judges it: lane run
-G 0.43%; top run L 0.515% on VDD (run I 0.491%), with its M7 straps at a
-5.4 um pitch (top run H, at 10.8 um: 1.012% and 1.034%).
+H, 20 of 20); the top's own pass in the whole runs of ``dle_top-a0`` on
+top runs L and M (gatesim 20 of 20, ``runs/top_final.rst``, sections 14
+and 16). DR-9: on lane run H's final layout 522 data pins exceed B0's 70
+ps and no endpoint has less than B0's extra 5 ps of hold; lane B0's ECO
+(attempt 6) edited 679 cells (47 added, 632 resized, 0 moved), 1.53% of
+the lane, inside the 3% (1,327), and closes setup, but leaves 114 pins
+over 70 ps at SS (open): neither repeaters nor wider drivers fit in the
+die's full south-west corner. A0's repair to 55 ps at global route cost
+27.1 ps of setup (trial, ``runs/lane_final.rst``, section 12), so the
+plan's A0 repair target of 65 ps stands and B0's slew stays open. DR-10
+and DR-15: lane run H's SRAM clock pins arrive 22.3 to 34.5 ps before
+their driving registers' mean; top run M's histogram SRAMs 27.4, 0.2 and
+5.1 ps before and, bank 3, 0.1 ps after at SS (``make clock-report``; run
+L: 35.1, 11.1, 6.2 ps before, 6.7 ps after), against the planned 30 ps;
+both levels pass hold and setup in sign-off. DR-11: the top's final DEF
+carries the L as a six-point die, and ``make handoff`` writes its LEF with
+the L as an OVERLAP polygon (run on a copy of top run E). DR-13: the
+locked limits hold the split (2% lane, 1% top) and sign-off's ``ir``
+judges it: lane run H 0.434%; top run M @TOP_IR_DR@ (run L 0.515%), with
+its M7 straps at a 5.4 um pitch (top run H, at 10.8 um: 1.012% and
+1.034%).
 
 1. First review
 ===============

@@ -509,3 +509,40 @@ SIGNOFF PASS dle_lane-a0, 28 passed. Setup +5.4 / +113.1 / +155.2 ps (SS
 SS (0 of 549 port registers over 50 ps); clock-pin slew 36.0 ps; data
 slew worst 95.5 ps against 100 ps; IR 0.434% (3.04 mV); 35.16 mW; drc,
 lvs, equiv, rtl and gatesim (20 of 20) pass.
+
+13. B0 attempt 6 on lane run H: drivers upsized in place
+========================================================
+
+``make lane-b0`` (4 threads, ECO scripts of commit 3f92228) on lane run
+H's final database. New in the round: a driver still over 70 ps after
+its SLVT swap steps up one size (up to three steps) where the free sites
+to its right take the wider cell, so that it keeps its place, and hold
+cells for an SRAM's pin go in front of the buffer that drives it.
+
+The round swapped 618 drivers to SLVT for slew, upsized 19 drivers in
+place (15, then 4), and found no room to upsize 96 others; 23 repeaters
+went in and 33 nets had no room for one; 5 cells went to LVT and 24 HB1
+cells went in for hold. It routed after one retry on DRT-1231
+(``g_context[1].u_hash.end_mixed[50]$_DFF_P_/SE``, as in attempt 2); 0
+markers; 988.1 s. 47 cells added, 632 resized, 0 moved: 679, 1.53% of
+lane run H's 44,256 (limit 1,328). The abstract equals A0's. Flow figures
+at SS: setup +15.0 ps, hold +17.1 / +5.1 ps (SS / FF), with B0's 10 ps of
+uncertainty.
+
+Whole run (``make signoff-lane-b0 THREADS=4``: ``signoff run
+signoff/dle_lane.toml -D rev=b0 -D build_dir=build/dle_lane_b0 -D
+sdc_dir=build/dle_lane_b0/constraints -j 4``, pending file of commit
+a471eaf): SIGNOFF OPEN dle_lane-b0, 29 passed; open: electrical. frozen
+passes, 7 of 7 items, 0 changes; goals pass (``b0_cells_changed`` 679).
+Setup +15.0 / +119.4 / +156.4 ps (SS / TT / FF), hold +17.1 / +8.5 / +5.1
+ps, both modes. electrical: 114 pins over 70 ps at SS (attempt 5: 134),
+5 at TT (10), none at FF; worst ``b0_repeater_13/A`` at 110.7 ps and
+``hold17391/Y`` at 110.4 ps (attempt 5: 119.8 ps).
+
+Attempt 6 is the third kind of B0 fix that leaves pins over 70 ps in the
+lane's full south-west corner: repeaters legalised where they fell
+(attempt 4, 70 pins, setup -37.3 ps), repeaters only where there is room
+(attempt 5, 134 pins), and drivers upsized in place (attempt 6, 114
+pins). Each is held back by the same cause: A0 leaves 522 data pins over
+70 ps (lane run H, ``make measure``), and the rows round them are full.
+A0 repair to 55 ps at global route cost 27.1 ps of setup (section 12).

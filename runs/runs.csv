@@ -53,3 +53,12 @@ dle_lane,6_grt trial with repair to 55 ps (uncommitted patch),-27.1,-100.4,-6.2,
 dle_lane,7_eco run H incremental,-8.3,-27.2,-2.8,,0,6723.3,44255,0.686,3f92228
 dle_lane,7_eco2 run H incremental,5.4,0.0,5.7,,0,6723.3,44256,0.686,3f92228
 dle_lane,7_eco3 run H incremental,5.4,0.0,5.7,,0,6723.3,44256,0.686,3f92228
+dle_top,5_cts run M on lane run H's views,-58.1,-691.0,-26.8,,,5953.3,38192,0.127,3f92228
+dle_top,6_grt run M,-16.6,-42.3,-14.3,0,,6376.7,42388,0.136,3f92228
+dle_top,7_route run M,24.9,0.0,-10.7,,0,6376.7,42388,0.136,3f92228
+dle_top,7_eco run M first build,25.0,0.0,3.7,,0,6388.0,42548,0.136,3f92228
+dle_top,7_eco3 run M first build,25.0,0.0,-20.5,,0,,42556,0.136,3f92228
+dle_top,7_eco3 run M second build,25.0,0.0,5.3,,0,6388.9,42557,0.136,a471eaf+chain rule
+dle_top,7_eco run M third build,25.0,0.0,3.7,,0,,42545,0.136,079f0d7
+dle_top,7_eco2 run M third build,26.3,0.0,5.3,,0,,42555,0.136,079f0d7
+dle_top,7_eco3 run M third build,26.3,0.0,5.3,,0,6389.0,42555,0.136,079f0d7

@@ -35,9 +35,9 @@ start = "$build_dir/a0.odb"
 keep  = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
 # At most 3% of the lane's standard cells added, resized or moved. The 3%
-# is of 44,277 placed standard cells, counted by the final stage of lane
-# run G (reports/final.figures), A0's signed-off database: 1,328.
+# is of 44,256 placed standard cells, counted by the final stage of lane
+# run H (reports/final.figures), A0's signed-off database: 1,327.
 [[goal]]
 figure = "b0_cells_changed"
 value  = "cells_added + cells_resized + cells_moved"
-max    = 1328
+max    = 1327

@@ -40,9 +40,9 @@ start = "$build_dir/a0.odb"
 keep  = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
 # At most 3% of the top's standard cells added, resized or moved. The 3% is
-# of 42,282 placed standard cells, counted by the final stage of top run L
-# (reports/final.figures), the A0 database that B0 starts from: 1,268.
+# of 42,555 placed standard cells, counted by the final stage of top run M
+# (reports/final.figures), the A0 database that B0 starts from: 1,276.
 [[goal]]
 figure = "b0_cells_changed"
 value  = "cells_added + cells_resized + cells_moved"
-max    = 1268
+max    = 1276
