@@ -58,7 +58,7 @@ dle_top,6_grt run M,-16.6,-42.3,-14.3,0,,6376.7,42388,0.136,3f92228
 dle_top,7_route run M,24.9,0.0,-10.7,,0,6376.7,42388,0.136,3f92228
 dle_top,7_eco run M first build,25.0,0.0,3.7,,0,6388.0,42548,0.136,3f92228
 dle_top,7_eco3 run M first build,25.0,0.0,-20.5,,0,,42556,0.136,3f92228
-dle_top,7_eco3 run M second build,25.0,0.0,5.3,,0,6388.9,42557,0.136,a471eaf+chain rule
+dle_top,7_eco3 run M second build,25.0,0.0,5.3,,0,6388.9,42557,0.136,079f0d7 without the port trim (not committed alone)
 dle_top,7_eco run M third build,25.0,0.0,3.7,,0,,42545,0.136,079f0d7
 dle_top,7_eco2 run M third build,26.3,0.0,5.3,,0,,42555,0.136,079f0d7
 dle_top,7_eco3 run M third build,26.3,0.0,5.3,,0,6389.0,42555,0.136,079f0d7
