@@ -37,7 +37,7 @@ both levels pass hold and setup in sign-off. DR-11: the top's final DEF
 carries the L as a six-point die, and ``make handoff`` writes its LEF with
 the L as an OVERLAP polygon (run on a copy of top run E). DR-13: the
 locked limits hold the split (2% lane, 1% top) and sign-off's ``ir``
-judges it: lane run H 0.434%; top run M @TOP_IR_DR@ (run L 0.515%), with
+judges it: lane run H 0.434%; top run M 0.494% on VDD (run L 0.515%), with
 its M7 straps at a 5.4 um pitch (top run H, at 10.8 um: 1.012% and
 1.034%).
 

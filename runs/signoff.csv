@@ -30,7 +30,7 @@ dle_lane-b0,timed_endpoints,32020
 dle_lane-b0,wire_length_um,308328
 dle_top-a0,bench_cycles,19615
 dle_top-a0,bench_msgs_per_cycle,0.4393
-dle_top-a0,cell_area_um2,6388.91
+dle_top-a0,cell_area_um2,6389
 dle_top-a0,core_area_um2,153666
 dle_top-a0,die_area_um2,155364
 dle_top-a0,excepted_endpoints,394
@@ -38,11 +38,11 @@ dle_top-a0,exceptions,16
 dle_top-a0,hold_slack_ns,0.0053
 dle_top-a0,max_delays_ns,1
 dle_top-a0,period_ns,1
-dle_top-a0,power_mw,178.669
-dle_top-a0,setup_slack_ns,0.025002
+dle_top-a0,power_mw,178.667
+dle_top-a0,setup_slack_ns,0.026324
 dle_top-a0,synth_cells,24726
 dle_top-a0,timed_endpoints,36113
-dle_top-a0,wire_length_um,501153
+dle_top-a0,wire_length_um,501148
 dle_top-b0,b0_cells_changed,658
 dle_top-b0,bench_cycles,19615
 dle_top-b0,bench_msgs_per_cycle,0.4393

@@ -9,19 +9,24 @@ and folds latency and response-code class into histograms for 1,024 domain
 buckets. It emits one 128-bit event per transaction and is programmed over
 APB3. The top level `dle_top` has an L outline and holds 28 SRAMs in all.
 
-Revision A0 is signed off at both levels. The lane `dle_lane` passes its
-whole run (lane run G, `dle_lane-a0` SIGNOFF PASS, 28 checks,
-`runs/lane_final.rst`, section 8); the top `dle_top` passes its own on
-the lane's views (top run L, `dle_top-a0` SIGNOFF PASS, 29 checks,
-`runs/top_final.rst`, section 14). Top run L's tree feeds the branches
-that the clock-net repair left late again from their tree's root and
-holds the groups of port registers to their mean: port skew 45.7 ps at SS
-against 50 ps (run I: 64.2 ps). The own scripts pass on both levels but
-for two lane clock nets over 60 ps (`lane_clock_slew`). Revision B0 is
-not signed off: lane B0 reads SIGNOFF OPEN, 28 passed, open: electrical
-(134 pins over 70 ps); the top's B0 on top run L reads SIGNOFF OPEN, 28
-passed, open: electrical (7 pins over 70 ps) and levels (the lane's). Release 1.0 has not been made. Every
-open item is in `signoff/pending` and in the last section below.
+Revision A0: the lane `dle_lane` passes its whole run (lane run H,
+`dle_lane-a0` SIGNOFF PASS, 28 checks, `runs/lane_final.rst`, section 12)
+and the top `dle_top`, built again on lane run H's views, reads
+`dle_top-a0` SIGNOFF PASS, 29 checks (top run M, `runs/top_final.rst`, section 16). Lane run H's
+ECO steps slow clock gates up in drive, which closes the lane's clock-net
+slew (0 of 1,522 nets over 60 ps, worst 57.5 ps; lane run G: 65.0 ps).
+Top run M's ECO moves its five latest port registers in front of a port
+delay buffer (port skew 47.7 ps at SS against 50 ps) and puts no clock
+repeater behind another. Open in A0: two top clock nets at 63.1 and 62.7
+ps against 60 ps (`top_clock_slew`). The pair signed off before this,
+lane run G with top run L (files of commit 4fb5bd1), is what the head no
+longer rebuilds. Revision B0 is not signed off: lane B0 attempt 6 on lane
+run H reads SIGNOFF OPEN, 29 passed, open: electrical (114 pins over 70
+ps at SS); the top's B0 on top run M keeps the frozen items within 682
+cells and meets timing, but a partial sign-off finds 10 pins over 70 ps
+at SS; its whole run was not made. No clean-checkout `make
+signoff` has run, and release 1.0 has not been made. Every open item is
+in `signoff/pending` and in the last section below.
 
 RTL freeze is declared at commit 94c026d, the last RTL change (assertions
 wait for the first reset; reason: the lane's gate-level runs failed). No
@@ -34,26 +39,26 @@ failing test, named in the commit.
 
 ## Targets and results
 
-CI dry run of commit 5694df5 from a fresh clone with an empty HOME
-(`bash .ci/run`): 7 passed, 0 failed, in about 19 minutes. The commits
-after it change records, documents, `signoff/pending` and the B0 goal.
+CI dry run of commit c51312b from a fresh clone with an empty HOME
+(`bash .ci/run`): 7 passed, 0 failed, in about 15 minutes. The commits
+after it change records, documents and `signoff/pending`.
 
-Each figure names its run. "Lane run G" is the lane's run of commit
-3573fbd: lane run F's routed database (flow of 01e2cd3) and three
-incremental ECO rounds (`make lane-final`, `runs/lane_final.rst`,
-sections 6 and 8; its rounds rerun on the ECO scripts of 8ba2e86 and
-17fa269 gave the same databases to the byte, section 10); "lane sign-off" is the whole run
-`signoff run signoff/dle_lane.toml --record` on it. "Top run L" is `make
-top-final` on lane run G's views, 8 threads: floorplan and placement of
-top run I (files of commit 8ba2e86), tree stage to final on the files of
-commit 93803a3 (`runs/top_final.rst`, section 14); "top sign-off" is the
-whole run `signoff run signoff/dle_top.toml -j 8 --record` on it, with the
-pending file of commit bb09b46. Own scripts (`make clock-report-top`,
-`make measure`, `make flat-timing`, `make scan-flush-top x-check-top`,
-`make check-floorplan`) ran on top run L. The lane's own figures are lane
-run G's. `runs/signoff.csv` holds the figures of the
-last whole run of each configuration. Timing rests on the SRAMs'
-typical-only views, with 10% derate each way. A dash means not measured.
+Each figure names its run. "Lane run H" is `make lane-final` at commit
+3f92228 (8 threads): lane run G's stages up to the route (flow of
+01e2cd3, its databases unchanged) and three incremental ECO rounds whose
+first upsizes nine clock gates (`runs/lane_final.rst`, section 12); the
+rounds rerun on the ECO script of commit 079f0d7 gave the same databases
+to the byte. "Lane sign-off" is `signoff run signoff/dle_lane.toml -j 4
+--record` on it. "Top run M" is `make top-final` on lane run H's views
+(8 threads): floorplan to route on the files of commit 3f92228, ECO rounds
+on the script of commit 079f0d7 (third build, `runs/top_final.rst`,
+section 16); "top sign-off" is `signoff run signoff/dle_top.toml -j 8
+--record` on it, with the pending file of commit 079f0d7. Own scripts
+(`make clock-report`, `make measure`, `make flat-timing`, `make
+scan-flush x-check`, `make check-floorplan`) ran on lane run H and top
+run M. `runs/signoff.csv` holds the figures of the last whole run of each
+configuration. Timing rests on the SRAMs' typical-only views, with 10%
+derate each way. A dash means not measured.
 
 | Target | Limit | dle_lane (A0) | dle_top (A0) | Run |
 |---|---|---|---|---|
@@ -64,48 +69,53 @@ typical-only views, with 10% derate each way. A dash means not measured.
 | Mutants caught | sign-off's draw | pass | pass; one control survivor (bit 20 of `u_stats.counter`'s adder stuck at 0) | sign-off mutants |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | 99.4% / 99.3% | sign-off coverage |
 | Cells at synthesis | ceiling 50,000 lane, 32,000 top | 32,348 | 24,726 | sign-off size |
-| Placed cells, final | | 44,277 | 42,282 | lane run G; top run L |
-| Cell area, final | | 6,728.1 um2 | 6,355.0 um2 | lane run G; top run L |
-| Standard-cell utilisation of the placeable area, final | 53% at start | 68.5% (9,823.4 um2) | 13.5% (46,950.3 um2) | `make measure` |
-| Setup slack, func, SS / TT / FF | at least 0 | +5.5 / +112.6 / +154.5 ps | +20.9 / +146.8 / +206.3 ps | sign-off slack |
-| Hold slack, func, SS / TT / FF | at least 0 | +19.4 / +8.7 / +2.3 ps | +15.8 / +8.7 / +5.1 ps | sign-off slack |
-| Setup / hold slack, shift, worst corner | at least 0 | +5,669.1 ps / +2.3 ps | +486.0 ps / +5.1 ps | sign-off slack |
-| Port skew at SS | 50 ps | 37.4 ps | 45.7 ps (37.7 at TT, 32.4 at FF; run I 64.2 ps) | sign-off clocks |
-| Register clock latency / skew, core_clk at SS | | 287.8 ps / 75.0 ps | 493.1 ps / 141.6 ps | lane sign-off clocks; top `make clock-report` |
-| Clock-net slew inside the tree at SS | 60 ps on every clock net | 2 of 1,540 nets over, up to 65.0 ps (open) | 0 of 1,684 nets over, worst 57.4 ps | `make clock-report` |
-| Cells driving clock nets | LVT (plan) | 1,539, all LVT | 1,682, all LVT | `make clock-report` |
-| SRAM clock arrival before the driving registers' mean | 30 ps planned | 22.1 to 34.7 ps | 35.1, 11.1, 6.2 ps; bank 3 6.7 ps after, at SS | `make clock-report` |
-| Lane clock pins against their targets at SS | 0 | | 6.7 to 13.2 ps late | `make clock-report` |
-| Data-pin transition | 100 ps (A0) | all within | all within | sign-off electrical |
-| Data pins over 70 ps (B0, DR-9) | none in B0 | 524 | 181 | `make measure` |
-| Hold-buffer share of cell area | 8% lane, 10% top | 7.00% (tree 2,340, global route 2,278, ECO 9 cells) | 8.36% (tree 2,418, global route 2,742, ECO 169 cells) | `make measure` |
-| Cells B0's ECO would touch (estimate at the ECO's 62 ps) | at most 3% | 762, 1.72% | 568, 1.34% | `make measure` |
-| SLVT share of cells | at most 32% | 6.4% | 8.5% | lane run G; top run L |
-| Routing overflow / router markers | none | 0 / 0 | 0 / 0 | lane run G; top run L |
+| Placed cells, final | | 44,256 | 42,555 | lane run H; top run M |
+| Cell area, final | | 6,723.3 um2 | 6,389.0 um2 | lane run H; top run M |
+| Standard-cell utilisation of the placeable area, final | 53% at start | 68.4% (9,823.4 um2) | 13.6% (46,950.3 um2) | `make measure` |
+| Setup slack, func, SS / TT / FF | at least 0 | +5.4 / +113.1 / +155.2 ps | +26.3 / +148.0 / +205.5 ps | sign-off slack |
+| Hold slack, func, SS / TT / FF | at least 0 | +20.7 / +11.3 / +5.7 ps | +17.7 / +12.2 / +5.3 ps | sign-off slack |
+| Setup / hold slack, shift, worst corner | at least 0 | +5,669.6 ps / +5.7 ps | +388.0 ps / +5.3 ps | sign-off slack |
+| Port skew at SS | 50 ps | 42.9 ps | 47.7 ps (37.0 at TT, 31.1 at FF; second build of run M 53.7 ps, run L 45.7 ps) | sign-off clocks |
+| Register clock latency / skew, core_clk at SS | | 287.2 ps / 92.1 ps | 497.2 ps / 143.1 ps | lane sign-off clocks; top `make clock-report` |
+| Clock-net slew inside the tree at SS | 60 ps on every clock net | 0 of 1,522 nets over, worst 57.5 ps | 2 of 1,706 nets over, 63.1 and 62.7 ps (open) | `make clock-report` |
+| Cells driving clock nets | LVT (plan) | 1,521, all LVT | 1,704, all LVT | `make clock-report` |
+| SRAM clock arrival before the driving registers' mean | 30 ps planned | 22.3 to 34.5 ps | 27.4, 0.2, 5.1 ps; bank 3 0.1 ps after, at SS | `make clock-report` |
+| Lane clock pins against their targets at SS | 0 | | 7.8 to 14.9 ps late | `make clock-report` |
+| Data-pin transition | 100 ps (A0) | all within, worst 95.5 ps | all within, worst 97.5 ps (`scan_out[13]`) | sign-off electrical |
+| Data pins over 70 ps (B0, DR-9) | none in B0 | 522 | 193 | `make measure` |
+| Hold-buffer share of cell area | 8% lane, 10% top | 7.00% (tree 2,340, global route 2,278, ECO 6 cells) | 8.66% (tree 2,048, global route 3,332, ECO 156 cells) | `make measure` |
+| Cells B0's ECO would touch (estimate at the ECO's 62 ps) | at most 3% | 754, 1.70% | 581, 1.37% | `make measure` |
+| SLVT share of cells | at most 32% | 6.4% | 8.4% | lane run H; top run M |
+| Routing overflow / router markers | none | 0 / 0 | 0 / 0 | lane run H; top run M |
 | DRC (kit deck, judged rules) / LVS (metal trace) | clean | 0 / pass | 0 / pass | sign-off drc, lvs |
-| Power, workload at 1.0 GHz | | 35.16 mW (25.97 mW SRAMs) | 178.72 mW (lane run G's 4 x 35.16 mW included) | sign-off power |
-| Static IR drop | 2% lane, 1% top (locked limits) | 0.43% (3.04 mV) | 0.515% VDD (3.61 mV) | sign-off ir |
-| Plain channels between lanes | at most 12 um | | within 12 um (passes; 10.8 um read on run H, whose lane places runs I and L keep) | `make check-floorplan` on top run L (placement of run I) |
-| Flat timing across the hierarchy, worst of the four sessions | at least 0 | | setup +5.5 ps (SS func), hold +2.3 ps (FF func); top-to-lane hold +29.6 ps, lane-to-top hold +8.9 ps at FF | `make flat-timing` on top run L and lane run G |
-| Scan flush, four-state reset check | pass | lane run G: 4 chains, 0 errors; pass (1,530 port checks) | top run L: 21 chains, 0 errors; pass (4,679 checks) | `make scan-flush x-check` |
+| Power, workload at 1.0 GHz | | 35.16 mW (25.97 mW SRAMs) | 178.67 mW (lane run H's 4 x 35.16 mW included) | sign-off power |
+| Static IR drop | 2% lane, 1% top (locked limits) | 0.434% (3.04 mV) | 0.494% VDD (3.46 mV) | sign-off ir |
+| Plain channels between lanes | at most 12 um | | within 12 um (passes; the lanes stand where runs H to L put them) | `make check-floorplan` on top run M |
+| Flat timing across the hierarchy, worst of the four sessions | at least 0 | | met in all four sessions: setup +5.4 ps (SS func), hold +5.3 ps (FF func); top-to-lane hold +13.6 ps, lane-to-top hold +12.8 ps at FF | `make flat-timing` on top run M and lane run H |
+| Scan flush, four-state reset check | pass | lane run H: 4 chains, 0 errors; pass (1,530 port checks) | top run M: 21 chains, 0 errors; pass (4,679 checks) | `make scan-flush x-check` |
 
-Flat timing's worst hold (+2.3 ps at FF) and setup (+5.5 ps at SS) lie
-inside the lane.
+Lane run G with top run L, the pair signed off before (files of commit
+4fb5bd1; README of commit 427318f): SIGNOFF PASS at both levels, port
+skew 45.7 ps at the top, lane clock nets up to 65.0 ps.
 
 Revision B0 (ECO on the A0 databases; 10 ps of hold uncertainty, 70 ps on
 data nets):
 
 | Target | Limit | dle_lane (B0) | dle_top (B0) | Run |
 |---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | OPEN, 28 passed; open: electrical | OPEN, 28 passed; open: electrical, levels | lane B0 sign-off (attempt 5, pending file of dda04ed); top B0 sign-off (on top run L, pending file of bb09b46) |
-| Cells added / resized / moved against A0 | at most 3% (1,328 lane, 1,268 top) | 67 / 625 / 0, 692 (1.56%) | 658 (1.56%) | sign-off goals (b0_cells_changed) |
-| Frozen items (tree, logic, pins, pin order, outline, placement) | unchanged | pass | pass | sign-off frozen |
-| Setup / hold slack | at least 0 | +15.6 ps / +4.7 ps, worst corner | +19.7 ps / +5.0 ps, worst corner | sign-off slack |
-| Data-pin transition | 70 ps | 134 pins over at SS, worst 119.8 ps (open; attempt 4: 70 pins, worst 137.7 ps, with setup -37.3 ps) | 7 pins over at SS, worst 85.5 ps, hold delay cells' outputs (open; 15 on run I) | sign-off electrical |
+| Whole sign-off run | SIGNOFF PASS | OPEN, 29 passed; open: electrical | not run on top run M (partial run below); on top run L: OPEN, 28 passed; open: electrical, levels | lane B0 sign-off (attempt 6 on lane run H, pending file of a471eaf); top B0 partial sign-off `--only electrical,slack,frozen,goals` on top run M |
+| Cells added / resized / moved against A0 | at most 3% (1,327 lane, 1,276 top) | 47 / 632 / 0, 679 (1.53%) | 99 / 583 / 0, 682 (1.60%) | sign-off goals (b0_cells_changed) |
+| Frozen items (tree, logic, pins, pin order, outline, placement) | unchanged | pass, 0 changes | pass | sign-off frozen |
+| Setup / hold slack | at least 0 | +15.0 ps / +5.1 ps, worst corner | +26.2 ps / +5.2 ps, worst corner | sign-off slack |
+| Data-pin transition | 70 ps | 114 pins over at SS, 5 at TT, worst 110.7 ps (open; attempt 5: 134 pins; attempt 4: 70 pins with setup -37.3 ps) | 10 pins over at SS, 1 at TT and FF, worst `scan_out[13]` 96.9 ps; seven are hold cells at SRAM pins, six of them A0's (open) | sign-off electrical |
+| Flat timing with 10 ps of hold uncertainty | at least 0 | | met at SS func (setup +15.6 ps) and FF func (hold +4.7 ps) on lane B0 attempt 5 and top B0 on run L | `make flat-timing-b0` (its variables on the command line) |
 
 The lane's B0 attempts and their causes are in `runs/lane_final.rst`,
-sections 10 and 11; the top's in `runs/top_final.rst`, section 13. The
-top's B0 has not been run on the A0 top of this session's runs.
+sections 10, 11 and 13; the top's in `runs/top_final.rst`, sections 13 and
+15. Lane B0 attempt 6 upsizes drivers in place (19 of 115 had room) and
+puts hold cells for an SRAM's pin in front of its buffer; a trial of the
+same round on top run L's B0 start left no hold cell at a macro pin over
+70 ps.
 
 The lane's die is 111.888 x 155.52 um. The top's L is a six-point die of
 388.8 x 399.6 um with a notch of 129.6 x 159.84 um at the north-east
@@ -126,41 +136,57 @@ skid and the event queue (about 4,200). Nothing was cut to meet an estimate.
 
 ## Open items
 
-Closed (issue 9): the top's port skew, its last A0 miss (top run L,
-45.7 ps at SS against 50 ps; run I 64.2 ps). The tree stage now feeds
-the branches that the clock-net repair left late again from their tree's
-root, keeps the gates' late branch 30 ps late for the enable paths that
-cross the die into it, holds each group of port registers (scan outputs
-included) within 20 ps of their mean and 35 ps of the latest group, and
-lifts a late port register up its gate's own tree. The trials that led
-there, with their setup cost, are in `runs/top_final.rst`, section 14.
-Earlier: the top's static IR drop (M7 straps at a 5.4 um pitch), LVT
-cells on every clock net, and the ECO's retry on DRT-1231 and its check
-for unrouted nets (section 12).
+Closed in this pass (issue 9):
+
+- The lane's clock-net slew: lane run H's ECO steps a clock gate up in
+  drive before it adds a repeater (nine ICGx1 to ICGx2): 0 of 1,522 clock
+  nets over 60 ps, worst 57.5 ps (lane run G: 65.0 ps).
+- Top run M's port skew: built again on lane run H's views, the top read
+  53.7 ps at SS (second build, 5 of 1,373 port registers over). The ECO
+  now moves a port register more than 40 ps after the mean, in the flow's
+  view, in front of the port delay buffer that drives it: 47.7 ps
+  (`signoff run --only clocks` and the whole run, third build).
+- A clock repeater behind another: in the first build of top run M, three
+  rounds put three in a row in front of bank 3's clock leaf, and 145
+  endpoints failed hold at FF (worst -20.5 ps). A repeater of an earlier
+  round now steps up to BUFx16f or BUFx24 instead.
 
 Open (`signoff/pending`), with the cause of each:
 
-- Lane clock nets `_30053_` (65.0 ps) and `_30055_` (60.9 ps) over the
-  tree's 60 ps in lane run G (`lane_clock_slew`): ICGx1 gates drive long
-  nets to their ECO repeaters; the gates are not upsized, which needs the
-  lane rebuilt from its tree and the top on its new views.
-- B0, lane (`dle_lane-b0:electrical`, `b0_trial`): 134 pins over 70 ps
-  at SS, worst 119.8 ps (attempt 5). A0 leaves 524 data pins over 70 ps,
-  many in the die's full south-west corner, where legalisation among the
-  locked cells put repeaters 30 to 36 um from their drivers; attempt 5
-  puts a repeater only where its rows have room and closes setup, and the
-  drivers left alone stay over. The fix lies in A0 (data nets repaired to
-  B0's limit before the lane is frozen, DR-9); not run.
-- B0, top (`dle_top-b0:electrical`, `dle_top-b0:levels`): on top run L,
-  7 pins over 70 ps at SS, worst 85.5 ps (15 pins, worst 90.7 ps, on run
-  I): hold delay cells that the first round put in front of bank 2's
-  address pins after its slew step, which the second round's slew report
-  did not list (a probe reads them at 99.4 ps on the first round's
-  database); the cause was not found. levels is open with lane B0.
-- `make handoff` has run on lane run G and top run I (A0) and on lane B0
-  attempt 4 and the top B0 trial (B0); it has not been rerun on top run L
-  or lane B0 attempt 5. Release 1.0 has not been made: `dle_lane-b0` and
-  `dle_top-b0` do not pass.
+- Top clock nets `eco_repeater_net_3` (63.1 ps) and `eco_repeater_net_0`
+  (62.7 ps) over 60 ps in top run M (`top_clock_slew`): round 1's clock
+  repeaters go two thirds of the way to their loads' centre, and a BUFx24
+  in their place does not bring the far loads (a register leaf and bank
+  3's clock leaf) under 60 ps. Splitting such a net's loads by place is
+  the next fix; not written.
+- B0, lane (`dle_lane-b0:electrical`, `b0_trial`): 114 pins over 70 ps at
+  SS, worst 110.7 ps (attempt 6). A0 leaves 522 data pins over 70 ps, many
+  in the die's full south-west corner; repeaters legalised where they fall
+  (attempt 4), repeaters only where there is room (attempt 5) and drivers
+  upsized in place (attempt 6) each leave pins there. A0 repair to 55 ps at
+  global route cost 27.1 ps of setup (trial). Three kinds of fix have
+  missed; the item stays open with its best figure.
+- B0, top (`dle_top-b0:electrical`, `dle_top-b0:levels`): on top run M
+  (partial sign-off) 10 pins over 70 ps at SS, worst `scan_out[13]` at
+  96.9 ps, which got no repeater for want of room; seven are HB1 hold
+  cells at SRAM pins, six placed there by A0's own second ECO round. On
+  top run L the second round's room check refused such cells' repeaters
+  (an earlier record said the round had missed them; its log shows it did
+  not). B0 now puts its hold cells for an SRAM pin in front of the pin's
+  buffer; A0's rounds do not yet, which is the next fix. levels is open
+  with lane B0.
+- No `make signoff` from a clean checkout has run; the runs above were
+  made stage by stage. `make signoff` (all four configurations and the own
+  checks) was written in this pass and has not run whole. `make handoff`
+  has not been rerun on lane run H or top run M. Release 1.0 has not been
+  made.
+- Weaknesses found while writing this pass: an ECO round that finds an
+  earlier repeater already at BUFx24 "upsizes" it to itself and routes its
+  nets again (seen in top run M's third round); editing a Tcl script while
+  a stage reads it breaks the stage (OpenSTA's `source` reads line by
+  line; lane run H's first round stopped with STA-0341); a sub-make does
+  not take make's `-o` options, so `make own-checks-b0` rebuilds any stale
+  stage it depends on.
 - Flat timing counts port budgets from the mean arrival of all core_clk
   registers, the lanes' included; the top's sign-off counts only its own.
 - `mix64` is written once in each level's package; a shared package would
@@ -192,10 +218,11 @@ Tools the project needs: `signoff` (the project's sign-off command).
 | `bash .ci/run` | The CI checks: model tests, case files, function sign-off of both levels, flow through placement, early sign-off |
 | `python3 -m pytest model` | The model's unit tests |
 | `python3 model/gen_cases.py` | Regenerates the case files |
-| `make` | Builds both levels to GDS and runs both whole sign-off runs |
+| `make` | Builds both levels to GDS and runs both A0 whole sign-off runs |
+| `make signoff` | Builds and signs off `dle_lane-a0`, `dle_top-a0`, `dle_lane-b0` and `dle_top-b0` in turn, with the own checks of each revision (`own-checks-a0`, `own-checks-b0`); passes only when all four read SIGNOFF PASS |
 | `make lane-final`, `make top-final` | One level to its final database and GDS |
 | `make lane-eco`, `make lane-eco2`, `make top-eco`, `make top-eco2` | The timing ECO rounds on a routed database (three a level, the third by its file name) |
-| `make lane-b0`, `make top-b0`, `make signoff-lane-b0`, `make signoff-top-b0` | Revision B0 by ECO on A0's final databases, and its sign-off (lane B0 routes, with one retry on DRT-1231, and its sign-off stays open on slew; its second round, `LANE_B0_FINAL_SOURCE=8_b0r2`, was last tried on attempt 4 and stopped in legalisation) |
+| `make lane-b0`, `make top-b0`, `make signoff-lane-b0`, `make signoff-top-b0` | Revision B0 by ECO on A0's final databases, and its sign-off (lane B0 routes, with one retry on DRT-1231, and its sign-off stays open on slew; its second round, `LANE_B0_FINAL_SOURCE=8_b0r2`, was last tried on attempt 4 and stopped in legalisation); `make own-checks-b0` runs the clock report, flat timing, scan flush and four-state check on the B0 databases |
 | `make handoff` | The hand-off views of each revision and level, under `build/handoff` |
 | `make clock-report` | Every clock net's slew, insertion and skew, SRAM and lane clock pins against their targets |
 | `make scan-flush x-check scan-break` | Gate-level scan flush test, four-state reset check, and the flush test on a cut chain |
