@@ -11,15 +11,16 @@ APB3. The top level `dle_top` has an L outline and holds 28 SRAMs in all.
 
 Revision A0: the lane `dle_lane` passes its whole run (lane run H,
 `dle_lane-a0` SIGNOFF PASS, 28 checks, `runs/lane_final.rst`, section 12)
-and the top `dle_top`, built again on lane run H's views, reads
-`dle_top-a0` SIGNOFF PASS, 29 checks (top run M, `runs/top_final.rst`, section 16). Lane run H's
+and the top `dle_top`, built again on lane run H's views, passes its own
+(top run M, `dle_top-a0` SIGNOFF PASS, 29 checks, `runs/top_final.rst`,
+section 16). Lane run H's
 ECO steps slow clock gates up in drive, which closes the lane's clock-net
 slew (0 of 1,522 nets over 60 ps, worst 57.5 ps; lane run G: 65.0 ps).
 Top run M's ECO moves its five latest port registers in front of a port
 delay buffer (port skew 47.7 ps at SS against 50 ps) and puts no clock
 repeater behind another. Open in A0: two top clock nets at 63.1 and 62.7
 ps against 60 ps (`top_clock_slew`). The pair signed off before this,
-lane run G with top run L (files of commit 4fb5bd1), is what the head no
+lane run G with top run L (files of commit 4fb5bd1), is one the head no
 longer rebuilds. Revision B0 is not signed off: lane B0 attempt 6 on lane
 run H reads SIGNOFF OPEN, 29 passed, open: electrical (114 pins over 70
 ps at SS); the top's B0 on top run M keeps the frozen items within 682
