@@ -411,27 +411,76 @@ own-checks-a0:
 	if [ -n "$$failed" ]; then echo "own checks of A0 failed:$$failed"; exit 1; fi; \
 	echo "own checks of A0 passed: $(OWN_CHECKS_A0)"
 
-# Builds and signs off dle_lane-a0, dle_top-a0, dle_lane-b0 and dle_top-b0
-# in that order, with the own checks of each revision. A step runs even
-# when one before it failed, and each step's output goes to its own log.
-# A whole run that reads SIGNOFF OPEN exits 0, so each verdict is read from
-# its log: the target passes only when all four read SIGNOFF PASS and every
-# step passed.
+# Builds and signs off dle_lane-a0, dle_top-a0, dle_lane-b0 and dle_top-b0,
+# with the own checks of each revision, as steps that make runs side by side
+# where they do not wait on each other (make -j 2 signoff: two 8-thread
+# jobs on the machine's 15 cores). Each step's output goes to its own log
+# in $(SIGNOFF_LOGS), and its result to STEP.result. A step runs after the
+# steps that it waits for; it is not run, and fails, where a step that it
+# needs did not pass (scripts/signoff_step.sh). A whole run that reads
+# SIGNOFF OPEN exits 0, so each verdict is read from its log: the target
+# passes only when all four read SIGNOFF PASS and every step passed.
+#
+# step              make goals                         needs           waits for
+# build-lane        the lane's GDS, database, views    -               -
+# build-top         the top's GDS and database         build-lane      -
+# signoff-lane      signoff-lane                       build-lane      -
+# signoff-top       signoff-top                        build-top       signoff-lane
+# own-checks-a0     own-checks-a0                      build-top       -
+# build-lane-b0     lane-b0                            build-lane      -
+# build-top-b0      top-b0                             build-top,      -
+#                                                      build-lane-b0
+# signoff-lane-b0   signoff-lane-b0                    build-lane-b0   -
+# signoff-top-b0    signoff-top-b0                     build-top-b0    signoff-lane-b0
+# own-checks-b0     own-checks-b0                      build-top-b0    own-checks-a0
+#
+# The top's levels check reads the lane's sign-off run of its revision, so
+# the top's run waits for it. The own checks of B0 wait for A0's, since the
+# scan checks of both build their simulation models from one source.
 SIGNOFF_LOGS  := $(BUILD)/signoff-logs
-SIGNOFF_STEPS := signoff-lane signoff-top own-checks-a0 signoff-lane-b0 signoff-top-b0 own-checks-b0
+SIGNOFF_STEPS := build-lane build-top signoff-lane signoff-top own-checks-a0 \
+                 build-lane-b0 build-top-b0 signoff-lane-b0 signoff-top-b0 own-checks-b0
+# The line starts with + so that the step's make shares make's job slots
+SIGNOFF_STEP  := scripts/signoff_step.sh '$(MAKE)' $(SIGNOFF_LOGS)
+step_result    = $(SIGNOFF_LOGS)/$(1).result
 
-signoff:
-	@mkdir -p $(SIGNOFF_LOGS); \
-	failed=""; \
+$(call step_result,build-lane): FORCE
+	+@$(SIGNOFF_STEP) build-lane "$(LANE)/final.gds $(LANE)/final.odb $(LANE_VIEWS)"
+
+$(call step_result,build-top): $(call step_result,build-lane) FORCE
+	+@$(SIGNOFF_STEP) build-top "$(TOP)/final.gds $(TOP)/final.odb" build-lane
+
+$(call step_result,signoff-lane): $(call step_result,build-lane) FORCE
+	+@$(SIGNOFF_STEP) signoff-lane signoff-lane build-lane
+
+$(call step_result,signoff-top): $(call step_result,build-top) $(call step_result,signoff-lane) FORCE
+	+@$(SIGNOFF_STEP) signoff-top signoff-top build-top
+
+$(call step_result,own-checks-a0): $(call step_result,build-top) FORCE
+	+@$(SIGNOFF_STEP) own-checks-a0 own-checks-a0 build-top
+
+$(call step_result,build-lane-b0): $(call step_result,build-lane) FORCE
+	+@$(SIGNOFF_STEP) build-lane-b0 lane-b0 build-lane
+
+$(call step_result,build-top-b0): $(call step_result,build-top) $(call step_result,build-lane-b0) FORCE
+	+@$(SIGNOFF_STEP) build-top-b0 top-b0 build-top build-lane-b0
+
+$(call step_result,signoff-lane-b0): $(call step_result,build-lane-b0) FORCE
+	+@$(SIGNOFF_STEP) signoff-lane-b0 signoff-lane-b0 build-lane-b0
+
+$(call step_result,signoff-top-b0): $(call step_result,build-top-b0) $(call step_result,signoff-lane-b0) FORCE
+	+@$(SIGNOFF_STEP) signoff-top-b0 signoff-top-b0 build-top-b0
+
+$(call step_result,own-checks-b0): $(call step_result,build-top-b0) $(call step_result,own-checks-a0) FORCE
+	+@$(SIGNOFF_STEP) own-checks-b0 own-checks-b0 build-top-b0
+
+# The top's build is listed first: it is the longest chain
+signoff: $(call step_result,build-top) $(foreach step,$(SIGNOFF_STEPS),$(call step_result,$(step)))
+	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  log=$(SIGNOFF_LOGS)/$$step.log; \
-	  echo "=== $$step (log $$log)"; \
-	  $(MAKE) --no-print-directory $$step > $$log 2>&1 || failed="$$failed $$step"; \
-	  case $$step in \
-	    signoff-*) grep '^SIGNOFF ' $$log || echo "no verdict in $$log"; \
-	               grep -q '^SIGNOFF PASS ' $$log || failed="$$failed $$step:verdict" ;; \
-	    *)         tail -n 1 $$log ;; \
-	  esac; \
+	  result=$$(head -n 1 $(SIGNOFF_LOGS)/$$step.result 2>/dev/null || echo "fail: no result"); \
+	  printf '%-16s %s\n' $$step "$$result"; \
+	  [ "$$result" = pass ] || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff: four whole runs SIGNOFF PASS, own checks of A0 and B0 passed"
