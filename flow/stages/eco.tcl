@@ -64,6 +64,13 @@ set port_skew_trim_ps  0
 # and bank 3's clock arrived about 40 ps later (145 hold misses at FF, down
 # to -20.5 ps, at banks 1 and 3).
 set clock_repeater_sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# A clock net's slow loads are split into groups no wider or taller than
+# this many um, each with a repeater of its own on the net, side by side.
+# In top run M, round 1 put one repeater in front of 12 loads spread over
+# 78 by 99 um (three SRAM clock leaves among them) and one in front of 20
+# leaves; stepped up to BUFx24, the two still drove their far loads at
+# 62.7 and 61.6 ps (limit 60). 0 keeps a net's slow loads in one group.
+set clock_repeater_span_um 0
 # Data-net repeaters: A0 used the tree's root buffer. B0's locked cells
 # leave too little room to legalise it (DPL-0036 in its first trial), so
 # its margins name a smaller one.
@@ -492,6 +499,53 @@ proc free_area_near {bins x y reach_dbu} {
   return [expr {max(0, $free)}]
 }
 
+# A list of loads split in halves along the wider side of their bounding
+# box until no part is wider or taller than span_dbu, as a list of load
+# lists. The split is by position only, so it repeats exactly.
+proc split_loads_by_span {loads span_dbu} {
+  set points {}
+  foreach load $loads {
+    lassign [load_location $load] x y
+    lappend points [list $load $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] < 2 || ($width <= $span_dbu && $height <= $span_dbu)} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads_by_span [lrange $sorted 0 [expr {$half - 1}]] $span_dbu] \
+                 [split_loads_by_span [lrange $sorted $half end] $span_dbu]]
+}
+
+# Groups of slow loads, as net name and loads in turn, with each net's
+# loads split by clock_repeater_span_um; a net may then appear more than
+# once
+proc groups_by_span {groups} {
+  global clock_repeater_span_um
+  if {$clock_repeater_span_um <= 0} {
+    return $groups
+  }
+  set span_dbu [ord::microns_to_dbu $clock_repeater_span_um]
+  set split {}
+  dict for {net_name loads} $groups {
+    set parts [split_loads_by_span $loads $span_dbu]
+    if {[llength $parts] > 1} {
+      puts "eco: [llength $loads] slow loads of $net_name in [llength $parts] groups"
+    }
+    foreach part $parts {
+      lappend split $net_name $part
+    }
+  }
+  return $split
+}
+
+# Repeaters for groups of slow loads, given as net name and loads in turn
+# (a dictionary, or the list that groups_by_span makes)
 proc insert_repeaters {groups cell_name first_index} {
   global eco_tag repeater_room_um repeater_room_cells
   set block [ord::get_db_block]
@@ -503,7 +557,7 @@ proc insert_repeaters {groups cell_name first_index} {
     set reach [ord::microns_to_dbu $repeater_room_um]
     set needed [expr {$repeater_room_cells * [$master getWidth] * [$master getHeight]}]
   }
-  dict for {net_name loads} $groups {
+  foreach {net_name loads} $groups {
     set net [$block findNet $net_name]
     set driver [pin_net_driver [lindex $loads 0]]
     lassign [driver_location $driver $net] driver_x driver_y
@@ -890,7 +944,10 @@ proc upsize_clock_gates {limit_ps} {
     set start_master [[$gate getMaster] getName]
     set sizes [clock_driver_sizes $gate]
     set index [lsearch -exact $sizes $start_master]
-    if {$index < 0} continue
+    # A driver at its largest size is left as it is: top run M's rounds 2
+    # and 3 "stepped" two BUFx24 repeaters up to BUFx24 and routed their
+    # nets again for nothing
+    if {$index < 0 || $index == [llength $sizes] - 1} continue
     foreach size [lrange $sizes [expr {$index + 1}] end] {
       $gate swapMaster [[ord::get_db] findMaster $size]
       if {![clock_loads_over $loads $limit_ps]} break
@@ -986,8 +1043,8 @@ proc without_repeater_chains {groups} {
 # limit, data nets against the data limit
 set repeaters {}
 if {$clock_repeaters} {
-  set repeaters [insert_repeaters [without_repeater_chains [slow_loads_by_net $clock_slew_ps clock]] \
-    $clock_root_buffer 0]
+  set clock_groups [groups_by_span [without_repeater_chains [slow_loads_by_net $clock_slew_ps clock]]]
+  set repeaters [insert_repeaters $clock_groups $clock_root_buffer 0]
   timed_mode func
 }
 set repeaters [concat $repeaters [insert_repeaters [slow_loads_by_net $data_slew_limit_ps data] \
