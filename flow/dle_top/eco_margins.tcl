@@ -16,11 +16,13 @@ set block_output_hold_margin_ps  16
 # over 50 ps).
 set port_skew_trim_ps 40
 
-# Slow clock loads get a repeater for each group no wider or taller than
-# 20 um. Top run M's two clock nets over 60 ps were 20 leaves over 16 by
-# 24 um and 12 loads over 78 by 99 um, each behind one BUFx24 repeater;
-# the tree's own leaf buffers drive their registers over about 20 um.
-set clock_repeater_span_um 20
+# Slow clock loads stay in one group a net (clock_repeater_span_um 0). A
+# trial on top run M's route stage split them into groups of at most 20
+# um: round 1 put seven repeaters on clknet_4_10_0_core_clk_gate_root_net,
+# whose driver then drove them too slowly; round 2 put a repeater in front
+# of one of them and read -2.1 ps of hold at FF, and round 3 four more
+# (runs/top_final.rst, section 17).
+set clock_repeater_span_um 0
 
 # Hold delay cells for an SRAM's pin go in front of the pin's buffer, so
 # that the buffer keeps driving the pin. Top run M's second round put six

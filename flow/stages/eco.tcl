@@ -100,6 +100,13 @@ set loads_at_their_pins         0
 # repeaters; elsewhere the net keeps its driver alone. A0 does not look (0).
 set repeater_room_um    0
 set repeater_room_cells 2
+# Data cells within this many um of a new or upsized cell may be displaced
+# by legalisation, so that the new cell takes its place beside its driver
+# or grows where it stands. The room checks then look as far. Clock-net
+# cells, registers, macros and taps stay locked. A displaced cell counts
+# as moved. 0 locks every cell of the start database but the upsized
+# clock drivers.
+set shift_neighbours_um 0
 
 # A level's own ECO margins, where it has any, then a revision's (ECO_MARGINS)
 if {[file exists flow/$level/eco_margins.tcl]} {
@@ -262,6 +269,11 @@ proc pin_net_driver {pin_name} {
 
 # Drivers of the pins near the slew limit swap to their SLVT twins, clock
 # buffers left out. A driver met twice, or already SLVT, is counted once.
+# Centre of a box, in database units
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc drives_clock_net {inst} {
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -546,6 +558,13 @@ proc groups_by_span {groups} {
 
 # Repeaters for groups of slow loads, given as net name and loads in turn
 # (a dictionary, or the list that groups_by_span makes)
+# How far a room check looks: its own reach, or as far as neighbours may
+# be displaced
+proc room_reach_um {reach_um} {
+  global shift_neighbours_um
+  return [expr {max($reach_um, $shift_neighbours_um)}]
+}
+
 proc insert_repeaters {groups cell_name first_index} {
   global eco_tag repeater_room_um repeater_room_cells
   set block [ord::get_db_block]
@@ -554,7 +573,7 @@ proc insert_repeaters {groups cell_name first_index} {
   set made {}
   if {$repeater_room_um > 0} {
     set bins [free_area_bins]
-    set reach [ord::microns_to_dbu $repeater_room_um]
+    set reach [ord::microns_to_dbu [room_reach_um $repeater_room_um]]
     set needed [expr {$repeater_room_cells * [$master getWidth] * [$master getHeight]}]
   }
   foreach {net_name loads} $groups {
@@ -865,9 +884,13 @@ proc row_right_ends {} {
 # fits in the free sites to its right; the cell keeps its origin. Clock-net
 # drivers of a frozen tree are left alone. Returns the resized cells.
 proc upsize_slow_drivers_in_place {limit_ps} {
-  global clock_tree_frozen
+  global clock_tree_frozen shift_neighbours_um
   set rows [cells_by_row]
   set row_ends [row_right_ends]
+  if {$shift_neighbours_um > 0} {
+    set bins [free_area_bins]
+    set reach [ord::microns_to_dbu $shift_neighbours_um]
+  }
   set drivers {}
   foreach pin [slew_violator_pins $limit_ps] {
     set inst [pin_net_driver $pin]
@@ -882,8 +905,18 @@ proc upsize_slow_drivers_in_place {limit_ps} {
     set box [$inst getBBox]
     set room [expr {[free_run_end $rows $row_ends $inst] - [$box xMin]}]
     if {[$bigger getWidth] > $room} {
-      puts "eco: no room to upsize $name to [$bigger getName]"
-      continue
+      # Where neighbours may be displaced, the growth needs free area
+      # near the cell, not free sites right beside it
+      # near the cell, not free sites right beside it. A register keeps
+      # its place: it is a sink of the frozen tree.
+      lassign [box_centre $box] x y
+      set growth [expr {([$bigger getWidth] - [[$inst getMaster] getWidth]) * [$box getDY]}]
+      if {$shift_neighbours_um <= 0 || [[$inst getMaster] isSequential]
+          || [free_area_near $bins $x $y $reach] < $growth} {
+        puts "eco: no room to upsize $name to [$bigger getName]"
+        continue
+      }
+      dict incr bins "[expr {$x / $::room_bin_dbu}] [expr {$y / $::room_bin_dbu}]" [expr {-$growth}]
     }
     $inst swapMaster $bigger
     lappend resized $inst
@@ -1148,15 +1181,73 @@ proc destroy_net_wires {nets} {
   return $count
 }
 
+# Cells that legalisation may displace: data cells whose centre lies within
+# shift_neighbours_um of a new or upsized cell's, and the upsized cells
+# themselves. Registers (the tree's sinks), cells on clock nets, macros and
+# taps stay. Centres are found by 10 um buckets. A dictionary by name.
+proc shiftable_neighbours {centres_of} {
+  global shift_neighbours_um
+  set movable {}
+  if {$shift_neighbours_um <= 0} {
+    return $movable
+  }
+  set reach [ord::microns_to_dbu $shift_neighbours_um]
+  set bucket [ord::microns_to_dbu 10]
+  set centres {}
+  foreach inst $centres_of {
+    lassign [box_centre [$inst getBBox]] x y
+    dict lappend centres "[expr {$x / $bucket}] [expr {$y / $bucket}]" [list $x $y]
+    if {![string match *_ASAP7_* [[$inst getMaster] getName]] || [[$inst getMaster] isSequential]} continue
+    dict set movable [$inst getName] 1
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [on_clock_net $inst]} continue
+    lassign [box_centre [$inst getBBox]] x y
+    set near 0
+    for {set i [expr {($x - $reach) / $bucket}]} {$i <= ($x + $reach) / $bucket && !$near} {incr i} {
+      for {set j [expr {($y - $reach) / $bucket}]} {$j <= ($y + $reach) / $bucket && !$near} {incr j} {
+        if {![dict exists $centres "$i $j"]} continue
+        foreach centre [dict get $centres "$i $j"] {
+          lassign $centre cx cy
+          if {abs($cx - $x) <= $reach && abs($cy - $y) <= $reach} {
+            set near 1
+            break
+          }
+        }
+      }
+    }
+    if {$near} {
+      dict set movable [$inst getName] 1
+    }
+  }
+  return $movable
+}
+
+# A cell with a pin on a clock net: a tree buffer, a clock gate, a sink
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Legal places for the delay cells only, and new routes for their nets
 if {[llength $touched] || [llength $repeaters] || [llength $rerouted_nets] || [llength $access_nets]} {
   if {$eco_reroute eq "full"} {
     remove_fillers
   }
+  set movable [shiftable_neighbours [concat [lmap item $touched {lindex $item 0}] \
+    [lmap item $repeaters {lindex $item 0}] $upsized_cells]]
+  puts "eco: [dict size $movable] cells near new or upsized cells may be displaced"
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${eco_tag}_* [$inst getName]]
-        && [lsearch -exact $resized_gates $inst] < 0} {
+        && [lsearch -exact $resized_gates $inst] < 0 && ![dict exists $movable [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
