@@ -546,3 +546,37 @@ lane's full south-west corner: repeaters legalised where they fell
 pins). Each is held back by the same cause: A0 leaves 522 data pins over
 70 ps (lane run H, ``make measure``), and the rows round them are full.
 A0 repair to 55 ps at global route cost 27.1 ps of setup (section 12).
+
+14. B0 attempt 7 on lane run H: neighbours displaced (trial)
+============================================================
+
+Trial of the ECO script of commit 4aebf06 with ``shift_neighbours_um
+5`` set for the lane in B0's margins (the committed margins leave it at
+0), 4 threads, on lane run H's final database, in a folder of its own.
+Data cells within 5 um of a new or upsized cell were left unlocked
+around legalisation, so that a repeater could take a place beside its
+driver and a driver could grow where it stood; registers, clock-net
+cells, SRAMs and taps stayed locked. The room checks looked 5 um round
+instead of 3 um.
+
+The round swapped the same 618 drivers to SLVT; 7,891 cells were
+unlocked; legalisation moved 442 of them (total displacement 1,992.7
+um, largest 30.6 um; attempt 6: 320.2 um). 885 of 927 touched nets were
+rerouted, after one retry on the same DRT-1231 pin as attempt 6. 42
+cells added, 631 resized, 442 moved: 1,115 (2.52%, limit 1,327). Flow
+figures at SS: setup -3.9 ps (TNS -25.9 ps), hold +17.0 / +2.0 ps (SS /
+FF). On its final database, ``report_check_types -max_slew`` with 70 ps
+gave 326 pins over at SS (attempt 6: 114), worst ``wire15147/A`` at
+135.7 ps; most are hold cells' outputs and the inputs of the lane's
+port registers, whose wires the displaced cells lengthened. No sign-off
+run was made.
+
+Why the places had no room: the slow nets run to the SRAM pins of
+``u_buf.g_buffer[1].u_buffer.u_macro`` (x 77.5 to 110.8 um, y 13.0 to
+59.8 um), whose placement blockage reaches to x 75.5 um. A repeater two
+thirds of the way to such a pin falls beside the blockage, where the
+logic column between the two buffer SRAMs (x 36.3 to 75.5 um) is full.
+That is the south-west corner named in sections 11 and 13.
+
+Attempt 7 is the fourth kind of B0 fix that misses; the item stays open
+with attempt 6's figure (114 pins, 110.7 ps). The setting stays at 0.
