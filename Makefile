@@ -485,6 +485,25 @@ signoff: $(call step_result,build-top) $(foreach step,$(SIGNOFF_STEPS),$(call st
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff: four whole runs SIGNOFF PASS, own checks of A0 and B0 passed"
 
+# Layout pictures of each revision and level's final database, and the
+# README's small one. The final stage saves doc/images/LEVEL_routed.png,
+# and B0's final stage saves over A0's, so the committed pictures are made
+# here from the databases (scripts/layout_image.tcl; the small one with
+# ImageMagick's convert).
+README_PICTURE_WIDTH := 360
+
+define layout_picture
+QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(1) IMAGE_PNG=$(2) $(OPENROAD) scripts/layout_image.tcl > /dev/null
+endef
+
+.PHONY: pictures
+pictures: $(LANE)/final.odb $(TOP)/final.odb $(BUILD)/dle_lane_b0/final.odb $(BUILD)/dle_top_b0/final.odb
+	$(call layout_picture,$(LANE)/final.odb,doc/images/dle_lane_routed.png)
+	$(call layout_picture,$(TOP)/final.odb,doc/images/dle_top_routed.png)
+	$(call layout_picture,$(BUILD)/dle_lane_b0/final.odb,doc/images/dle_lane_b0_routed.png)
+	$(call layout_picture,$(BUILD)/dle_top_b0/final.odb,doc/images/dle_top_b0_routed.png)
+	convert doc/images/dle_top_routed.png -resize $(README_PICTURE_WIDTH)x doc/images/dle_top_small.png
+
 # The project's own figures of each final layout: hold-buffer share
 # against its limit, and the B0 counts of DR-9
 .PHONY: measure
