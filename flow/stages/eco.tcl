@@ -71,6 +71,12 @@ set clock_repeater_sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_7
 # leaves; stepped up to BUFx24, the two still drove their far loads at
 # 62.7 and 61.6 ps (limit 60). 0 keeps a net's slow loads in one group.
 set clock_repeater_span_um 0
+# A slow clock load on a net that an earlier round's repeater drives goes
+# to a new repeater beside that one, on the net in front of it, so that
+# the branch keeps its depth (1); 0 leaves such loads. A trial on top run
+# M's first round (runs/top_final.rst, section 19) left one clock net at
+# 60.8 ps, where run M left two at 62.7 and 61.6 ps; no level sets it yet.
+set clock_repeater_beside 0
 # Data-net repeaters: A0 used the tree's root buffer. B0's locked cells
 # leave too little room to legalise it (DPL-0036 in its first trial), so
 # its margins name a smaller one.
@@ -245,6 +251,16 @@ proc slew_violator_pins {limit_ps} {
     lappend pins $pin
   }
   return [lsort -unique $pins]
+}
+
+# Driver instance of a net; NULL for an input port
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
 }
 
 # Driver instance of the net on a pin or a port; NULL for an input port
@@ -579,6 +595,10 @@ proc insert_repeaters {groups cell_name first_index} {
   foreach {net_name loads} $groups {
     set net [$block findNet $net_name]
     set driver [pin_net_driver [lindex $loads 0]]
+    # Loads that go beside an earlier repeater are not on the named net yet
+    if {[load_net [lindex $loads 0]] ne $net} {
+      set driver [net_driver_inst $net]
+    }
     lassign [driver_location $driver $net] driver_x driver_y
     set sum_x 0.0
     set sum_y 0.0
@@ -1061,9 +1081,16 @@ if {$clock_repeaters && !$clock_tree_frozen} {
 # a repeater behind a repeater adds a stage to its branch
 proc without_repeater_chains {groups} {
   set kept {}
+  global clock_repeater_beside
   dict for {net_name loads} $groups {
     set driver [pin_net_driver [lindex $loads 0]]
     if {$driver ne "NULL" && [string match *_repeater_* [$driver getName]]} {
+      if {$clock_repeater_beside} {
+        set input_net [[$driver findITerm A] getNet]
+        puts "eco: slow loads of [$driver getName] go to a repeater beside it on [$input_net getName]"
+        dict set kept [$input_net getName] $loads
+        continue
+      }
       puts "eco: no clock repeater behind [$driver getName] on $net_name"
       continue
     }
