@@ -11,12 +11,15 @@ Sitarel-DLE is delivered as the hardened top ``dle_top`` with its four lane
 partitions inside. The probe chip places two copies, one per 200G port. This
 note gives what the chip needs beyond the interface specification.
 
-Figures name their run. "Lane run E" is the lane's run of commit 7928942
-(Run record: dle_lane to GDS); "top run E" is the top's final layout on
-the lane's run E views, with two ECO rounds, of commit a38af1c (Run
-record: dle_top to GDS). "The hand-off session" is a session of
-``flow/stages/handoff_views.tcl`` on that run's final database and SPEF,
-one mode and corner a session as in sign-off. Both are A0.
+Figures name their run. "The clean run" is ``make -j 2 signoff`` in a
+fresh clone of commit 4aebf06 (Run record: make signoff from a clean
+checkout). Its lane A0 build equals lane run H to the byte; its top A0
+build is "top run N". "The hand-off session" is a session of
+``flow/stages/handoff_views.tcl`` on the clean run's final database and
+SPEF (``make handoff-a0`` in the same clone), one mode and corner a
+session as in sign-off. The floorplan, the lane placements and the pins
+have not changed since top run E; top run N's DEF gives the figures
+below.
 
 1. Placement in the chip
 ========================
@@ -34,7 +37,7 @@ M7; supply straps above M7 belong to the chip.
 arm holds two lanes side by side and sets 40% of the height; the width is
 the west column, two lanes and their channel, over two thirds. The table
 below gives the die's corners, counter-clockwise from the origin, in um
-(top run E's DEF).
+(top run N's DEF).
 
 ======  ========  ========  =========================================
 Corner  x (um)    y (um)    Edge that starts here
@@ -53,7 +56,7 @@ corner; the L covers 134,649.2 um2. The core lies 1.080 um inside every
 edge. No pin of the top and no obstruction of its abstract lies in the
 notch (``scripts/pin_order.py`` and ``scripts/lef_outline.py`` check both).
 
-The table below gives where the lanes stand in the top (top run E's DEF).
+The table below gives where the lanes stand in the top (top run N's DEF).
 Each lane is 111.888 x 155.520 um with its pins on its own south edge.
 
 =========  ==========  ==========  ===========  ==================================
@@ -97,12 +100,12 @@ own tree against the mean.
 Level       Pin                            Registers   Insertion least / mean /     Run
                                                        most (ps)
 ==========  =============================  ==========  ===========================  ==================
-dle_top     ``core_clk``, west edge, M4,   7,276       378.5 / 500.9 / 568.8        top run E,
+dle_top     ``core_clk``, west edge, M4,   7,276       423.3 / 497.2 / 566.4        top run N,
             y = 173.340 um                                                          hand-off session
-dle_top     ``apb_clk``, south edge, M5,   154         148.0 / 155.6 / 171.6        top run E,
+dle_top     ``apb_clk``, south edge, M5,   154         148.9 / 164.8 / 200.3        top run N,
             x = 259.500 um                                                          hand-off session
-dle_lane    ``core_clk``, south edge, M5,  7,389       237.1 / 294.1 / 322.0        lane run E, final
-            x = 67.068 um                                                           stage
+dle_lane    ``core_clk``, south edge, M5,  7,389       251.7 / 310.1 / 349.2        lane run H,
+            x = 67.068 um                                                           hand-off session
 ==========  =============================  ==========  ===========================  ==================
 
 The top's registers leave out the lanes' registers, which its tree reaches
@@ -112,20 +115,20 @@ through each lane's clock pin.
 ------------------------------------------
 
 Each lane's ``core_clk`` pin gets its own leaf of the top's tree. It must
-arrive the lane's own insertion (294.1 ps, the lane's ``final.clock``)
+arrive the lane's own insertion (310.1 ps, the lane's ``final.clock``)
 before the mean arrival at the top registers that drive the lane, so that
 both ends of every lane port see one edge (``flow/dle_top/clock.tcl``).
-The table below gives the target and the arrival at SS (top run E,
+The table below gives the target and the arrival at SS (top run N,
 hand-off session, ``clock.rpt``).
 
 =========  ==========  ======================  ===========  ============  ===========  =========
 Instance   Driving     Their mean arrival      Target (ps)  Arrival (ps)  Offset (ps)  Slew (ps)
            registers   (ps)
 =========  ==========  ======================  ===========  ============  ===========  =========
-u_lane0    418         477.4                   183.3        210.1         +26.8        37.0
-u_lane1    418         474.0                   179.9        191.3         +11.4        35.9
-u_lane2    418         479.5                   185.4        181.7         -3.7         35.8
-u_lane3    418         475.8                   181.7        201.9         +20.3        36.9
+u_lane0    418         508.2                   198.1        196.8         -1.4         14.0
+u_lane1    418         507.9                   197.8        202.1         +4.3         13.9
+u_lane2    418         510.0                   199.9        196.7         -3.1         13.9
+u_lane3    418         508.0                   197.9        203.1         +5.2         14.1
 =========  ==========  ======================  ===========  ============  ===========  =========
 
 A late lane clock (positive offset) takes time from paths into the lane
@@ -262,7 +265,7 @@ SRAMs' M4 supply pins are joined by the M5 straps that cross them.
 4.3 Where the top joins the lanes
 ---------------------------------
 
-Over each lane the top has only its M7 straps: in top run E's DEF no M5
+Over each lane the top has only its M7 straps: in top run N's DEF no M5
 or M6 strap of the top crosses a lane. The top's grid for hardened blocks
 (``define_block_grid``) puts V6 vias wherever a top M7 strap crosses a
 lane M6 strap of the same net. At the 5.4 um pitch, 20 or 21 M7 straps
@@ -275,7 +278,8 @@ The table below is generated by ``scripts/pin_order.py`` from the lane's
 final DEF and its LEF abstract (``make lane-pins``; ``make
 lane-pins-check`` fails when it no longer matches). The script fails when
 the two disagree, when a pin lies on no edge or on two, or when two pins
-stand at one place. It was generated from lane run E. The pins follow the
+stand at one place. ``make lane-pins-check`` agrees with lane run H's
+views. The pins follow the
 groups of ``flow/dle_lane/setup.tcl``, west to east: scan, configuration,
 time, beat, clock and reset, credits, results. The top's floorplan follows
 the same order.
@@ -338,9 +342,11 @@ sign-off. A port load set after the SPEF is timed wrongly until the SPEF
 is read again: without the second read, the lane's clock-to-output arcs
 came 18.9 ps slow at SS.
 
-The A0 hand-off of lane run E and top run E gives, in the functional mode,
-the figures of the sign-off runs to 0.1 ps (setup and hold worst slack at
-SS, TT and FF of both levels).
+The A0 hand-off of the clean run gives, in the functional mode, the
+figures of its sign-off runs to 0.1 ps: setup and hold worst slack at SS,
+TT and FF of both levels (lane +5.4 / +113.1 / +155.2 ps setup, +20.7 /
++11.3 / +5.7 ps hold; top +26.3 / +148.0 / +205.5 ps setup, +17.7 / +12.2
+/ +5.3 ps hold).
 
 7. Differences between A0 and B0
 ================================

@@ -220,11 +220,12 @@ Tools the project needs: `signoff` (the project's sign-off command).
 | `python3 -m pytest model` | The model's unit tests |
 | `python3 model/gen_cases.py` | Regenerates the case files |
 | `make` | Builds both levels to GDS and runs both A0 whole sign-off runs |
-| `make signoff` | Builds and signs off `dle_lane-a0`, `dle_top-a0`, `dle_lane-b0` and `dle_top-b0` in turn, with the own checks of each revision (`own-checks-a0`, `own-checks-b0`); passes only when all four read SIGNOFF PASS |
+| `make -j 2 signoff` | Builds and signs off `dle_lane-a0`, `dle_top-a0`, `dle_lane-b0` and `dle_top-b0`, with the own checks of each revision (`own-checks-a0`, `own-checks-b0`), as ten steps that run side by side where they do not wait on each other; each step's log and result are in `build/signoff-logs`; passes only when all four read SIGNOFF PASS and every step passed |
 | `make lane-final`, `make top-final` | One level to its final database and GDS |
 | `make lane-eco`, `make lane-eco2`, `make top-eco`, `make top-eco2` | The timing ECO rounds on a routed database (three a level, the third by its file name) |
 | `make lane-b0`, `make top-b0`, `make signoff-lane-b0`, `make signoff-top-b0` | Revision B0 by ECO on A0's final databases, and its sign-off (lane B0 routes, with one retry on DRT-1231, and its sign-off stays open on slew; its second round, `LANE_B0_FINAL_SOURCE=8_b0r2`, was last tried on attempt 4 and stopped in legalisation); `make own-checks-b0` runs the clock report, flat timing, scan flush and four-state check on the B0 databases |
 | `make handoff` | The hand-off views of each revision and level, under `build/handoff` |
+| `make pictures` | The layout picture of each revision and level from its final database, and the small picture at the head of this file |
 | `make clock-report` | Every clock net's slew, insertion and skew, SRAM and lane clock pins against their targets |
 | `make scan-flush x-check scan-break` | Gate-level scan flush test, four-state reset check, and the flush test on a cut chain |
 | `make flat-timing` | Flat timing of the top with its four lanes, SS and FF, both modes |
