@@ -30,6 +30,7 @@
 #   make handoff            both revisions
 #   make handoff-a0         A0 only; handoff-b0 likewise
 #   make lane-pins          doc/lane_pins.rst from the lane's final views
+#   make timing-excerpts    runs/timing_excerpts.rst from both revisions' reports
 #   make lane-pins-check    fails when doc/lane_pins.rst is not what the
 #                           lane's final views give
 
@@ -190,3 +191,16 @@ lane-pins-check: $(LANE_PINS_INPUTS) $(PIN_ORDER) $(DEF_OUTLINE)
 	@diff -u $(LANE_PINS_DOC) $(HANDOFF)/lane_pins.rst \
 	  || { echo "$(LANE_PINS_DOC) differs from the lane's final views: make lane-pins"; exit 1; }
 	@echo "$(LANE_PINS_DOC) agrees with the lane's final views"
+
+# ----------------------------------------------------------------------------
+# Short timing excerpts of both revisions at both levels, for runs/
+# ----------------------------------------------------------------------------
+
+TIMING_EXCERPTS   := runs/timing_excerpts.rst
+TIMING_EXCERPT    := scripts/timing_excerpt.py
+# The run that the hand-off views come from, named in the excerpt
+HANDOFF_RUN       ?= the hand-off of this build
+
+.PHONY: timing-excerpts
+timing-excerpts: $(foreach rev,$(HANDOFF_REVS),handoff-$(rev)) $(TIMING_EXCERPT)
+	$(HANDOFF_PYTHON) $(TIMING_EXCERPT) --handoff $(HANDOFF) --run "$(HANDOFF_RUN)" --output $(TIMING_EXCERPTS)
