@@ -16,30 +16,30 @@ passes on the RTL (all ten runs, Verilator, core period 1.0 ns); "partly"
 means that only part of the answer has run; "open" means that nothing has
 run yet.
 
-DR-6: the reset runs pass, and the lane's gate-level runs pass from three
-random starts and from all ones, on its synthesised and final netlists
-inside the top's bench (whole sign-off run of ``dle_lane-a0`` on lane run
-H, 20 of 20); the top's own pass in the whole runs of ``dle_top-a0`` on
-top runs L and M (gatesim 20 of 20, ``runs/top_final.rst``, sections 14
-and 16). DR-9: on lane run H's final layout 522 data pins exceed B0's 70
-ps and no endpoint has less than B0's extra 5 ps of hold; lane B0's ECO
-(attempt 6) edited 679 cells (47 added, 632 resized, 0 moved), 1.53% of
-the lane, inside the 3% (1,327), and closes setup, but leaves 114 pins
-over 70 ps at SS (open): neither repeaters nor wider drivers fit in the
-die's full south-west corner. A0's repair to 55 ps at global route cost
-27.1 ps of setup (trial, ``runs/lane_final.rst``, section 12), so the
-plan's A0 repair target of 65 ps stands and B0's slew stays open. DR-10
-and DR-15: lane run H's SRAM clock pins arrive 22.3 to 34.5 ps before
-their driving registers' mean; top run M's histogram SRAMs 27.4, 0.2 and
-5.1 ps before and, bank 3, 0.1 ps after at SS (``make clock-report``; run
-L: 35.1, 11.1, 6.2 ps before, 6.7 ps after), against the planned 30 ps;
-both levels pass hold and setup in sign-off. DR-11: the top's final DEF
-carries the L as a six-point die, and ``make handoff`` writes its LEF with
-the L as an OVERLAP polygon (run on a copy of top run E). DR-13: the
-locked limits hold the split (2% lane, 1% top) and sign-off's ``ir``
-judges it: lane run H 0.434%; top run M 0.494% on VDD (run L 0.515%), with
-its M7 straps at a 5.4 um pitch (top run H, at 10.8 um: 1.012% and
-1.034%).
+DR-6: the reset runs pass, and the gate-level runs of both levels pass
+from three random starts and from all ones, on the synthesised and final
+netlists inside the top's bench: 20 of 20 in each whole run of the clean
+run of commit 4aebf06 (``dle_lane-a0``, ``dle_top-a0``, and both B0
+configurations; ``runs/clean_run.rst``). DR-9: on lane run H's final
+layout 522 data pins exceed B0's 70 ps (top run N: 192) and no endpoint
+has less than B0's extra 5 ps of hold. Lane B0 edits 679 cells (47 added,
+632 resized, 0 moved), 1.53% of the lane, and the top's B0 682 (1.60%),
+inside the 3%; both meet timing with 10 ps of hold uncertainty, but 114
+lane pins and 9 top pins stay over 70 ps at SS (open). Four kinds of
+lane B0 fix missed (``runs/lane_final.rst``, sections 10 to 14), and A0's
+repair to 55 ps at global route cost 27.1 ps of setup (trial, section
+12): the slow nets run to one buffer SRAM's pins beside a full logic
+column, which A0's placement sets. DR-10 and DR-15: lane run H's SRAM
+clock pins arrive 22.3 to 34.5 ps before their driving registers' mean;
+top run N's histogram SRAMs 27.4, 0.2 and 5.1 ps before and, bank 3, 0.1
+ps after at SS (``make clock-report``), against the planned 30 ps; both
+levels pass hold and setup in sign-off. DR-11: the top's final DEF
+carries the L as a six-point die, and ``make handoff`` wrote its LEF with
+the L as an OVERLAP polygon of six corners for both revisions of the
+clean run (``scripts/lef_outline.py``). DR-13: the locked limits hold
+the split (2% lane, 1% top) and sign-off's ``ir`` judges it: 0.434% in
+the lane and 0.494% at the top in the clean run's A0 (B0: 0.433% and
+0.494%).
 
 1. First review
 ===============

@@ -1,0 +1,128 @@
+..
+   ============================================================================
+   clean_run.rst : make signoff from a clean checkout
+   ============================================================================
+
+##############################################
+Run record: make signoff from a clean checkout
+##############################################
+
+1. What ran
+===========
+
+``make -j 2 signoff THREADS=8`` in a fresh clone of commit 4aebf06, with
+an empty build folder, on the 15-core machine: ten steps
+(``scripts/signoff_step.sh``), each with its log and result in
+``build/signoff-logs``. B0's stages run on 4 threads, as ``mk/b0.mk``
+pins them. The run began at 18:32 UTC; its last sign-off step ended at 22:32.
+
+At 21:51, while the run went on, newer commits were pulled into the
+clone's working tree and ``make pictures`` was started there. Its
+sub-make and the running ``own-checks-b0`` step found the ECO script
+changed and began to rebuild: the lane's three A0 ECO rounds ran again
+on the ECO script of commit e74aeb7 and gave the same databases to the
+byte (``7_eco`` 967ef7ce, ``7_eco2`` fbc57443, ``7_eco3`` 77be9d95), and
+a rebuild of the lane's B0 round was stopped before it wrote anything.
+The working tree went back to commit 4aebf06, the stages' input stamps
+were computed again from its files (no stamp then changed), and the
+``own-checks-b0`` step, which had been stopped, was run again alone
+with ``scripts/signoff_step.sh`` at 22:27. The ``signoff-top-b0`` step
+had read its inputs before the pull and ran through.
+
+================  ===============  ===============  ========================================
+Step              Started (UTC)    Result           Figures
+================  ===============  ===============  ========================================
+build-lane        18:32            pass             lane to GDS and views, 45 min
+signoff-lane      19:17            pass             SIGNOFF PASS dle_lane-a0, 28 checks
+build-lane-b0     19:26            pass             B0 round and final, 34 min
+signoff-lane-b0   20:00            fail             SIGNOFF OPEN dle_lane-b0, 28 passed;
+                                                    open: electrical
+build-top         19:17            pass             top to GDS, 82 min
+signoff-top       20:39            pass             SIGNOFF PASS dle_top-a0, 29 checks
+own-checks-a0     20:39            fail           clock report of the top: 2 nets over 60 ps; the rest pass
+build-top-b0      21:12            pass           two B0 rounds, final, GDS, 38 min
+signoff-top-b0    21:50         fail           SIGNOFF FAIL dle_top-b0, 27 passed; failed: record; open: electrical, levels
+own-checks-b0     22:27 (again)         see below           clock report of the top fails; the rest below
+================  ===============  ===============  ========================================
+
+The lock check is not applicable in the clone, which has no
+specification lock beside it; every other check ran.
+
+2. Against earlier runs
+=======================
+
+Every database of the lane's A0 build, its Liberty of each corner and its
+abstract equal lane run H's to the byte (MD5 of ``final.odb``
+77be9d95, the ECO rounds 967ef7ce, fbc57443, 77be9d95); only the GDS
+differs, in its date. The top's databases from synthesis to placement
+equal top run M's; from the tree stage on, the databases differ in bytes
+but write the same DEF (``5_cts``), and every stage's figures equal run
+M's (``7_eco`` to ``7_eco3`` and ``final``). This build is "top run N".
+Its ECO script (commit 4aebf06) puts A0's hold cells for an SRAM pin in
+front of the pin's buffer where it has one (one of six, ``eco2_hold_8``;
+the other five pins have no lone buffer or delay cell in front of them) and does not step up a
+repeater already at BUFx24: rounds 2 and 3 gave run M's figures.
+
+The lane's B0 equals lane B0 attempt 6 in every figure (679 cells, 114
+pins over 70 ps at SS).
+
+Stage times, top run N (s): floorplan 8.8, global placement 364.1,
+placement 22.9, tree 492.5, global route 1,193.7, route 752.8, ECO rounds
+653.5, 600.3 and 568.9, final 81.4. Lane: 5.3, 97.3, 20.9, 156.7, 291.5,
+819.2, 479.8, 442.6, 111.6, 75.0; lane B0 round 932.8, final 83.1.
+
+3. A0
+=====
+
+Sign-off, both levels: setup +5.4 / +113.1 / +155.2 ps (lane, SS / TT /
+FF) and +26.3 / +148.0 / +205.5 ps (top); hold +20.7 / +11.3 / +5.7 and
++17.7 / +12.2 / +5.3 ps; port skew 42.9 and 47.7 ps at SS; ir 0.434% and
+0.494%; power 35.16 and 178.67 mW; drc 0 and lvs pass at both.
+
+Own checks of A0 (``make own-checks-a0``): the clock report fails on the
+top, 2 of 1,706 clock nets over 60 ps at SS (``eco_repeater_net_0`` 62.7
+ps at bank 3's clock leaf, ``eco_repeater_net_3`` 61.6 ps); the lane's
+passes (0 of 1,522). ``make measure``: hold cells 7.00% (lane) and 8.66%
+(top) of cell area; SLVT 6.4% and 8.4%; data pins over 70 ps 522 and
+192. Floorplan check passes at both levels. Flat timing met in all four
+sessions: setup +5.4 ps (SS func), hold +5.3 ps (FF func), top-to-lane
+hold +13.6 ps and lane-to-top hold +12.8 ps at FF. Scan flush: 4 lane
+chains, 0 errors; 21 top chains, 0 errors; four-state check passes (1,530 lane port checks, 4,679 top checks).
+
+4. B0
+=====
+
+Lane B0 (``make lane-b0``, one round, ECO script of commit 4aebf06 on
+the B0 path of lane B0 attempt 6): 618 drivers to SLVT, 19 upsized in
+place, 23 repeaters, 24 HB1 cells, 5 cells to LVT; 47 added, 632 resized,
+0 moved (679, 1.53%). Sign-off: SIGNOFF OPEN, 28 passed; frozen passes
+(7 items, 0 changes); setup +15.0 / +119.4 / +156.4 ps and hold +17.1 /
++8.5 / +5.1 ps with 10 ps of hold uncertainty; electrical open, 114 pins
+over 70 ps at SS (worst ``b0_repeater_13/A`` 110.7 ps), 5 at TT.
+
+Top B0 (``make top-b0``, two rounds on the lane's B0 views): round 1, 14
+repeaters, 81 HB1 cells, 14 cells to LVT, 95 added and 564 resized;
+round 2, 22 drivers to SLVT for slew, 1 repeater. Sign-off: SIGNOFF
+FAIL, 27 passed; frozen passes (7 items, 0 changes; 96 added, 586
+resized, 0 moved: 682, 1.60% of 42,555, limit 1,276); setup +25.4 /
++144.7 / +202.6 ps, hold +16.0 / +9.6 / +5.1 ps; port skew 47.5 ps;
+electrical open, 9 pins over 70 ps at SS (worst ``scan_out[13]`` 96.9
+ps), 1 at TT and FF; levels open with the lane's B0; record fails,
+``b0_cells_changed`` 682 against 658 in ``runs/signoff.csv`` (within
+13.2 allowed), a figure of an earlier whole B0 run of the top.
+
+Own checks of B0: the clock report passes in the lane (worst 57.4 ps)
+and fails at the top, 2 nets over 60 ps (62.4 and 62.2 ps: the frozen
+tree keeps A0's two). Flat timing with 10 ps of hold uncertainty met in
+all four sessions: setup +15.0 ps (SS func), hold +5.1 ps (FF func),
+top-to-lane hold +6.0 ps and lane-to-top hold +8.1 ps at FF. Scan flush on the B0 netlists: 4 lane chains, 0 errors; the top's scan flush and both four-state checks had not ended when this record was written (23:03 UTC); the step's result is its log's.
+
+5. Hand-off
+===========
+
+``make handoff`` in the same clone: ``make handoff-a0`` at 21:20 and the B0 halves at 21:36 and 21:51;
+33 or 34 files a level and revision, 134 in all, each folder with its
+MANIFEST. The hand-off sessions'
+setup and hold at SS, TT and FF equal the sign-off runs' to 0.1 ps at
+both A0 levels. ``runs/timing_excerpts.rst`` (``make timing-excerpts``)
+gives the three worst paths of each functional report.
