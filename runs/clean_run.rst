@@ -29,21 +29,20 @@ were computed again from its files (no stamp then changed), and the
 with ``scripts/signoff_step.sh`` at 22:27. The ``signoff-top-b0`` step
 had read its inputs before the pull and ran through.
 
-================  ===============  ===============  ========================================
-Step              Started (UTC)    Result           Figures
-================  ===============  ===============  ========================================
-build-lane        18:32            pass             lane to GDS and views, 45 min
-signoff-lane      19:17            pass             SIGNOFF PASS dle_lane-a0, 28 checks
-build-lane-b0     19:26            pass             B0 round and final, 34 min
-signoff-lane-b0   20:00            fail             SIGNOFF OPEN dle_lane-b0, 28 passed;
-                                                    open: electrical
-build-top         19:17            pass             top to GDS, 82 min
-signoff-top       20:39            pass             SIGNOFF PASS dle_top-a0, 29 checks
-own-checks-a0     20:39            fail           clock report of the top: 2 nets over 60 ps; the rest pass
-build-top-b0      21:12            pass           two B0 rounds, final, GDS, 38 min
-signoff-top-b0    21:50         fail           SIGNOFF FAIL dle_top-b0, 27 passed; failed: record; open: electrical, levels
-own-checks-b0     22:27 (again)         see below           clock report of the top fails; the rest below
-================  ===============  ===============  ========================================
+===============  =============  ======  ============================================================================
+Step             Started (UTC)  Result  Figures
+===============  =============  ======  ============================================================================
+build-lane       18:32          pass    lane to GDS and views, 45 min
+signoff-lane     19:17          pass    SIGNOFF PASS dle_lane-a0, 28 checks
+build-lane-b0    19:26          pass    B0 round and final, 34 min
+signoff-lane-b0  20:00          fail    SIGNOFF OPEN dle_lane-b0, 28 passed; open: electrical
+build-top        19:17          pass    top to GDS, 82 min
+signoff-top      20:39          pass    SIGNOFF PASS dle_top-a0, 29 checks
+own-checks-a0    20:39          fail    top clock report: 2 nets over 60 ps; the rest pass
+build-top-b0     21:12          pass    two B0 rounds, final, GDS, 38 min
+signoff-top-b0   21:50          fail    SIGNOFF FAIL dle_top-b0, 27 passed; failed: record; open: electrical, levels
+own-checks-b0    22:27 (again)  fail    top clock report: 2 nets over 60 ps; the rest pass
+===============  =============  ======  ============================================================================
 
 The lock check is not applicable in the clone, which has no
 specification lock beside it; every other check ran.
@@ -115,7 +114,7 @@ Own checks of B0: the clock report passes in the lane (worst 57.4 ps)
 and fails at the top, 2 nets over 60 ps (62.4 and 62.2 ps: the frozen
 tree keeps A0's two). Flat timing with 10 ps of hold uncertainty met in
 all four sessions: setup +15.0 ps (SS func), hold +5.1 ps (FF func),
-top-to-lane hold +6.0 ps and lane-to-top hold +8.1 ps at FF. Scan flush on the B0 netlists: 4 lane chains, 0 errors; the top's scan flush and both four-state checks had not ended when this record was written (23:03 UTC); the step's result is its log's.
+top-to-lane hold +6.0 ps and lane-to-top hold +8.1 ps at FF. Scan flush on the B0 netlists: 4 lane chains, 0 errors; 21 top chains, 0 errors; four-state check passes (1,530 lane port checks, 4,679 top checks). The step fails on the top's clock report alone; it ended at 23:25.
 
 5. Hand-off
 ===========

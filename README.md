@@ -94,7 +94,7 @@ other check ran.
 | Static IR drop | 2% lane, 1% top | 0.434% | 0.433% | 0.494% | 0.494% | sign-off ir |
 | Plain channels between lanes | at most 12 um | | | pass | | `make check-floorplan` |
 | Flat timing across the hierarchy, worst of four sessions | at least 0 | | | setup +5.4 ps (SS func), hold +5.3 ps (FF func); top-to-lane hold +13.6, lane-to-top hold +12.8 ps at FF | met in all four sessions with 10 ps of hold uncertainty: setup +15.0 ps (SS func), hold +5.1 ps (FF func); top-to-lane hold +6.0, lane-to-top hold +8.1 ps at FF | `make flat-timing`, `flat-timing-b0` |
-| Scan flush; four-state reset check | pass | 4 chains, 0 errors; pass | 4 chains, 0 errors; four-state check not finished at this commit | 21 chains, 0 errors; pass | not finished at this commit | `make scan-flush x-check`, B0 likewise |
+| Scan flush; four-state reset check | pass | 4 chains, 0 errors; pass | 4 chains, 0 errors; pass (1,530 port checks) | 21 chains, 0 errors; pass | 21 chains, 0 errors; pass (4,679 checks) | `make scan-flush x-check`, B0 likewise |
 
 The lane's die is 111.888 x 155.52 um. The top's L is a six-point die of
 388.8 x 399.6 um with a notch of 129.6 x 159.84 um at the north-east
