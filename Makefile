@@ -388,12 +388,17 @@ ci-flow: $(LANE)/3_global_place.odb $(TOP)/1_synth.v
 
 # Whole sign-off runs, the lane first: the top's levels check reads the
 # lane's run. OPEN (every failure on the pending list) exits 0.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, whose figures the record
+# check holds each run to, after a change that moves them; CI never sets
+# it.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff-lane signoff-top
 signoff-lane: $(LANE)/final.gds $(LANE)/final.odb
-	signoff run signoff/dle_lane.toml -j $(THREADS)
+	signoff run signoff/dle_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: $(TOP)/final.gds $(TOP)/final.odb $(LANE_VIEWS)
-	signoff run signoff/dle_top.toml -j $(THREADS)
+	signoff run signoff/dle_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # ============================================================================
 # Sign-off of both revisions

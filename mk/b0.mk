@@ -245,11 +245,11 @@ TOP_B0_SIGNOFF  := -D rev=b0 -D build_dir=$(TOP_B0) -D sdc_dir=$(TOP_B0_SDC_DIR)
                    -D lane_dir=$(LANE_B0)
 
 signoff-lane-b0: $(LANE_B0)/final.gds $(LANE_B0)/final.odb $(LANE_B0)/a0.odb $(LANE_B0_SDC)
-	signoff run signoff/dle_lane.toml $(LANE_B0_SIGNOFF) -j $(THREADS)
+	signoff run signoff/dle_lane.toml $(LANE_B0_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top-b0: $(TOP_B0)/final.gds $(TOP_B0)/final.odb $(TOP_B0)/a0.odb $(TOP_B0_SDC) \
                 $(LANE_B0_VIEWS) $(LANE_B0)/final.gds
-	signoff run signoff/dle_top.toml $(TOP_B0_SIGNOFF) -j $(THREADS)
+	signoff run signoff/dle_top.toml $(TOP_B0_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # ============================================================================
 # Own checks of B0

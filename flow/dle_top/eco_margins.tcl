@@ -30,3 +30,32 @@ set clock_repeater_span_um 0
 # them at up to 86.8 ps at SS: within A0's 100 ps, over B0's 70 ps, and
 # B0 found no room for repeaters beside them.
 set hold_cells_behind_buffers 1
+
+# Hold delay cells for an SRAM pin that has no buffer in front of it take
+# a buffer at the pin first, and go in front of that buffer. In top run N
+# (clean run of commit 4aebf06), hold_cells_behind_buffers moved one of six
+# such cells; the five others, HB1xp67 at bank 2's and 3's wd_in pins,
+# read 84.8 to 86.2 ps at SS in B0 (limit 70 ps), with no room for a
+# repeater beside them.
+set pin_buffer_cell    BUFx2_ASAP7_75t_L
+set pin_buffer_masters {fakeram7_*}
+
+# Clock nets are judged 5 ps under the 60 ps limit: a stepped-up repeater
+# is judged on the parasitics of its old wires, and the routed net read
+# 0.8 ps over 60 ps in the trial of runs/top_final.rst, section 19. In top
+# run N the next clock nets after the two over 60 ps read 53.6 and 53.2
+# ps, so no other net is touched.
+set clock_slew_ps 55
+
+# Slow clock loads of a net that an earlier round's repeater drives go to
+# a repeater beside it (section 19 of runs/top_final.rst: one net at 60.8
+# ps, where top run M left two at 62.7 and 61.6 ps).
+set clock_repeater_beside 1
+
+# Data nets get repeaters over 90 ps, not A0's 100 ps limit, so that B0
+# finds the slowest ones mended: top run N left scan_out[13] at 97.5 ps at
+# sign-off, 129 um of wire from its buffer down the channel between
+# u_lane2 and u_lane3, where B0's room check found no place for a repeater
+# (96.9 ps against 70 ps in dle_top-b0). The own measure read the top's
+# worst data pin at 95.7 ps.
+set data_slew_limit_ps 90

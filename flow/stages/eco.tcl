@@ -37,6 +37,16 @@ set clock_tree_frozen  0
 # puts them at the pin (0).
 set hold_cells_behind_buffers 0
 set hold_driver_patterns      {HB*_ASAP7_* BUF*_ASAP7_*}
+# A macro pin that takes a hold delay cell and has no buffer or delay cell
+# in front of it (hold_insertion_pin leaves it at the pin) first gets a
+# buffer of this cell at the pin, and the delay cell goes in front of the
+# buffer, on macros whose master matches pin_buffer_masters. An HB1xp67
+# cell cannot drive an SRAM's data pin under B0's 70 ps at SS: top run N's
+# second round left five at bank 2's and 3's wd_in pins at 84.8 to 86.2 ps
+# (clean run of commit 4aebf06, dle_top-b0). "" puts the delay cell at the
+# pin.
+set pin_buffer_cell    ""
+set pin_buffer_masters {}
 # Drivers that stay over the data limit after their threshold swap step up
 # in drive where the sites to their right are free, so that they keep their
 # place (B0 freezes placement). Each ladder lists a family's sizes, weakest
@@ -800,10 +810,52 @@ proc hold_insertion_pin {iterm} {
   return $iterm
 }
 
+# A buffer of pin_buffer_cell at a macro pin, on the pin's net; returns
+# the buffer's input, in front of which the delay cell goes
+proc buffer_macro_pin {iterm index} {
+  global eco_tag pin_buffer_cell
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $pin_buffer_cell] \
+    ${eco_tag}_pin_buffer_$index]
+  set new_net [odb::dbNet_create $block ${eco_tag}_pin_buffer_net_$index]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $new_net
+  $iterm disconnect
+  $iterm connect $new_net
+  set box [$iterm getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  puts "eco: buffer ${eco_tag}_pin_buffer_$index at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [$inst findITerm A]
+}
+
+# Whether a pin left at its macro takes a buffer first (pin_buffer_cell)
+proc needs_pin_buffer {iterm endpoint} {
+  global pin_buffer_cell pin_buffer_masters
+  if {$pin_buffer_cell eq "" || $iterm ne $endpoint} {
+    return 0
+  }
+  set master [[$iterm getInst] getMaster]
+  if {![$master isBlock]} {
+    return 0
+  }
+  foreach pattern $pin_buffer_masters {
+    if {[string match $pattern [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc delay_endpoint {pin_name cell_name index} {
   global eco_tag
   set block [ord::get_db_block]
-  set iterm [hold_insertion_pin [sta::sta_to_db_pin [get_pins $pin_name]]]
+  set endpoint [sta::sta_to_db_pin [get_pins $pin_name]]
+  set iterm [hold_insertion_pin $endpoint]
+  if {[needs_pin_buffer $iterm $endpoint]} {
+    set iterm [buffer_macro_pin $iterm $index]
+  }
   set net [$iterm getNet]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell_name] ${eco_tag}_hold_$index]
   set new_net [odb::dbNet_create $block ${eco_tag}_hold_net_$index]
