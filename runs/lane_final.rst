@@ -580,3 +580,72 @@ That is the south-west corner named in sections 11 and 13.
 
 Attempt 7 is the fourth kind of B0 fix that misses; the item stays open
 with attempt 6's figure (114 pins, 110.7 ps). The setting stays at 0.
+
+15. The 114 pins that B0 leaves, by place and driver (analysis)
+===============================================================
+
+Read from the clean run's sign-off of ``dle_lane-b0`` (commit 4aebf06,
+``timing/func/SS/max_slew.rpt``: 114 pins over 70 ps at SS) and its
+final database, by an OpenROAD session that looked up each pin's cell,
+the net's driver and its place. None of the 114 nets reaches an SRAM
+pin. The lane's outline is 111.9 by 155.5 um; the buffer SRAMs stand at
+y 13.0 to 59.8 um, and below them runs the band of pin registers.
+
+==============================  =====  ===========================================
+Place of the pin                Pins   Drivers
+==============================  =====  ===========================================
+Pin band (y under 13 um)        65     28 HB4xp67 hold cells, 21 SDFHx1, 8 BUFx3,
+                                       6 BUFx2, 1 BUFx4f, 1 NOR2x2
+Middle column (x 34 to 70 um)   20     16 SDFHx1, 3 BUFx12, 1 NOR2x2
+Beside ``u_buf.g_buffer[1]``    29     12 from one BUFx10 (``place12825``, 46
+(x from 70 um)                         pins), 10 BUFx2, 6 SDFHx1, 1 BUFx4
+==============================  =====  ===========================================
+
+By driver: 43 SDFHx1 scan flops (no SLVT twin; the upsize to SDFHx2
+found no free sites beside them), 28 HB4xp67 hold cells (no larger
+size), 16 BUFx2, 12 BUFx10, 8 BUFx3, 3 BUFx12, 2 NOR2x2, 1 BUFx4f, 1
+BUFx4. By distance from driver to pin: 45 under 5 um, 16 from 5 to 10
+um, 31 from 10 to 20 um, 22 over 20 um. The 45 near pins are slow for
+their driver's weakness and their fan-out, not for wire.
+
+This corrects the cause given before (sections 13 and 14): the slow nets
+do not run to the buffer SRAM's pins; 65 of the 114 pins lie in the pin
+band, where the hold cells that A0's route stage put in front of the
+port registers and the port registers' own SDFHx1 outputs drive them.
+The fix lies in A0: room in the pin band for B0's repeaters and larger
+flops, or port registers of a larger size there, or A0 hold cells that
+drive their loads under 70 ps. No run was made on it.
+
+16. B0 attempt 8: repeaters that look for room along their line (trial)
+=======================================================================
+
+Trial of the ECO script with two options that commit 7f14b6a does not
+have (``repeater_search_um`` and ``weak_driver_reach_um``, both 6 um,
+set in a copy of B0's margins), 4 threads, on the clean run's lane A0
+final database (commit 4aebf06, equal to lane run H), in a folder of its
+own. A repeater whose place has no room goes to the nearest point with
+room on the line from its driver to its loads, within 6 um; a weak
+driver's repeater (HB, SDFHx1, BUFx2, BUFx3) goes no further than 6 um
+from it, where attempt 6 put such repeaters 18.7 to 24.3 um away
+(section 15).
+
+The round swapped the same 618 drivers to SLVT, put 36 repeaters
+(attempt 6: 23) and 24 HB1 cells; 116 repeaters found no room (attempt
+6: 129); 60 added, 632 resized, 0 moved. A partial sign-off (``signoff
+run signoff/dle_lane.toml -D rev=b0 ... --only electrical,slack``): 95
+pins over 70 ps at SS (attempt 6: 114), 9 at TT, worst
+``b0_repeater_18/A`` at 117.0 ps; setup -27.5 ps at SS, from
+``in_bytes[1]`` to ``u_ingress.pin_beat[91]``, whose two HB4xp67 hold
+cells each got a repeater (+5.4 ps in A0). Hold +4.9 ps.
+
+A second trial added a third option, ``repeater_min_slack_ps`` 50: no
+repeater on a net whose worst setup slack is under 50 ps. It did not act
+on that path: an OpenSTA session on the A0 database read the path's
+slack through those nets at 43.0 ps after the first reading of the
+constraints and 49.5 ps after the modes were read again, as the round
+does, so the round saw it at or near 50 ps. The trial was stopped at its
+detailed route; its repeaters were those of the first trial.
+
+The three options are committed off. Attempt 8 is the fifth kind of B0
+fix; it moves 19 pins and breaks setup, so the item stays open with
+attempt 6's figure. Section 15 gives the cause, which lies in A0.

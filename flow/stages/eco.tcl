@@ -116,6 +116,22 @@ set loads_at_their_pins         0
 # repeaters; elsewhere the net keeps its driver alone. A0 does not look (0).
 set repeater_room_um    0
 set repeater_room_cells 2
+# With repeater_search_um above 0, a repeater whose place has no room goes
+# to the nearest point with room on the line from its driver to its loads,
+# within that many um. A weak driver's repeater goes no further than
+# weak_driver_reach_um from it (0: its share of the way, however long).
+# In lane B0 of the clean run (commit 4aebf06), 10 of the 114 pins over
+# 70 ps were inputs of B0's own repeaters, 18.7 to 24.3 um from their
+# SDFHx1 and HB4xp67 drivers (a quarter of the way), and 129 repeaters
+# found no room at their one place (runs/lane_final.rst, section 15).
+set repeater_search_um   0
+set weak_driver_reach_um 0
+# A data net whose worst setup slack is under this many ps gets no
+# repeater: a repeater behind a weak driver costs up to about 50 ps. In
+# lane B0 attempt 8, two repeaters behind the HB4xp67 hold cells of the
+# path from in_bytes[1] broke setup by 27.6 ps (A0: +5.4 ps). 0 looks at
+# no slack.
+set repeater_min_slack_ps 0
 # Data cells within this many um of a new or upsized cell may be displaced
 # by legalisation, so that the new cell takes its place beside its driver
 # or grows where it stands. The room checks then look as far. Clock-net
@@ -358,15 +374,74 @@ proc swap_slow_drivers {limit_ps} {
 # takes those loads over (eco_repeater_share, or weak_driver_share for a
 # weak driver). On a clock net the repeater is a clock buffer and its net
 # stays a clock net.
-proc repeater_share {driver} {
-  global eco_repeater_share weak_driver_share weak_driver_patterns
+proc is_weak_driver {driver} {
+  global weak_driver_patterns
   set master [[$driver getMaster] getName]
   foreach pattern $weak_driver_patterns {
     if {[string match $pattern $master]} {
-      return $weak_driver_share
+      return 1
     }
   }
+  return 0
+}
+
+proc repeater_share {driver} {
+  global eco_repeater_share weak_driver_share
+  if {[is_weak_driver $driver]} {
+    return $weak_driver_share
+  }
   return $eco_repeater_share
+}
+
+# Share of the way from a driver to its loads' centre at which a repeater
+# goes: repeater_share, and for a weak driver no further than
+# weak_driver_reach_um from it
+proc repeater_point_share {driver length_dbu} {
+  global weak_driver_reach_um
+  set share [repeater_share $driver]
+  if {$weak_driver_reach_um > 0 && $length_dbu > 0 && [is_weak_driver $driver]} {
+    set share [expr {min($share, [ord::microns_to_dbu $weak_driver_reach_um] / double($length_dbu))}]
+  }
+  return $share
+}
+
+# The place for a repeater at a share of the way, or, with
+# repeater_search_um set and no room there, the nearest point with room
+# on the line from the driver to the loads, tried every um within that
+# distance; an empty list where none has room. The area taken is booked
+# in the bins, so that two repeaters do not count the same free sites.
+proc repeater_place {bins_name reach needed driver_x driver_y centre_x centre_y share} {
+  global repeater_search_um repeater_room_um
+  upvar $bins_name bins
+  set dx [expr {$centre_x - $driver_x}]
+  set dy [expr {$centre_y - $driver_y}]
+  set x [expr {round($driver_x + $share * $dx)}]
+  set y [expr {round($driver_y + $share * $dy)}]
+  if {$repeater_room_um <= 0} {
+    return [list $x $y]
+  }
+  if {[free_area_near $bins $x $y $reach] >= $needed} {
+    return [list $x $y]
+  }
+  set length [expr {hypot($dx, $dy)}]
+  if {$repeater_search_um <= 0 || $length <= 0} {
+    return {}
+  }
+  set step [expr {[ord::microns_to_dbu 1.0] / $length}]
+  for {set k 1} {$k <= $repeater_search_um} {incr k} {
+    foreach sign {-1 1} {
+      set try [expr {$share + $sign * $k * $step}]
+      if {$try < 0.0 || $try > 1.0} continue
+      set x [expr {round($driver_x + $try * $dx)}]
+      set y [expr {round($driver_y + $try * $dy)}]
+      if {[free_area_near $bins $x $y $reach] >= $needed} {
+        set bin "[expr {$x / $::room_bin_dbu}] [expr {$y / $::room_bin_dbu}]"
+        dict incr bins $bin [expr {-$needed / 2}]
+        return [list $x $y]
+      }
+    }
+  }
+  return {}
 }
 
 # Location of a load: its instance's, or a port's pin. With
@@ -591,12 +666,32 @@ proc room_reach_um {reach_um} {
   return [expr {max($reach_um, $shift_neighbours_um)}]
 }
 
+# Worst setup slack of the paths through a net over the loaded corners (SS
+# gives it), in ps; a net that the timer does not know, or with no path,
+# reads as unlimited
+proc net_setup_slack_ps {net} {
+  set sta_nets [get_nets -quiet [$net getName]]
+  if {![llength $sta_nets]} {
+    puts "eco: net [$net getName] not found by the timer; its slack is not looked at"
+    return 1e9
+  }
+  set paths [find_timing_paths -through $sta_nets -path_delay max -group_path_count 1]
+  set worst 1e9
+  foreach path $paths {
+    set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+  }
+  return $worst
+}
+
 proc insert_repeaters {groups cell_name first_index} {
-  global eco_tag repeater_room_um repeater_room_cells
+  global eco_tag repeater_room_um repeater_room_cells repeater_min_slack_ps
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell_name]
   set index $first_index
   set made {}
+  set bins {}
+  set reach 0
+  set needed 0
   if {$repeater_room_um > 0} {
     set bins [free_area_bins]
     set reach [ord::microns_to_dbu [room_reach_um $repeater_room_um]]
@@ -609,6 +704,13 @@ proc insert_repeaters {groups cell_name first_index} {
     if {[load_net [lindex $loads 0]] ne $net} {
       set driver [net_driver_inst $net]
     }
+    if {$repeater_min_slack_ps > 0 && [$net getSigType] ne "CLOCK"} {
+      set slack [net_setup_slack_ps $net]
+      if {$slack < $repeater_min_slack_ps} {
+        puts [format "eco: no repeater on %s: setup slack %.1f ps" $net_name $slack]
+        continue
+      }
+    }
     lassign [driver_location $driver $net] driver_x driver_y
     set sum_x 0.0
     set sum_y 0.0
@@ -619,14 +721,17 @@ proc insert_repeaters {groups cell_name first_index} {
     }
     set centre_x [expr {$sum_x / [llength $loads]}]
     set centre_y [expr {$sum_y / [llength $loads]}]
-    set share [repeater_share $driver]
-    set x [expr {round($driver_x + $share * ($centre_x - $driver_x))}]
-    set y [expr {round($driver_y + $share * ($centre_y - $driver_y))}]
-    if {$repeater_room_um > 0 && [free_area_near $bins $x $y $reach] < $needed} {
+    set length [expr {hypot($centre_x - $driver_x, $centre_y - $driver_y)}]
+    set share [repeater_point_share $driver $length]
+    set place [repeater_place bins $reach $needed $driver_x $driver_y $centre_x $centre_y $share]
+    if {![llength $place]} {
+      set x [expr {round($driver_x + $share * ($centre_x - $driver_x))}]
+      set y [expr {round($driver_y + $share * ($centre_y - $driver_y))}]
       puts [format "eco: no room for a repeater on %s near (%.1f, %.1f) um" $net_name \
         [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       continue
     }
+    lassign $place x y
     set inst [odb::dbInst_create $block $master ${eco_tag}_repeater_$index]
     set new_net [odb::dbNet_create $block ${eco_tag}_repeater_net_$index]
     $new_net setSigType [$net getSigType]
