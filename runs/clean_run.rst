@@ -125,3 +125,71 @@ MANIFEST. The hand-off sessions'
 setup and hold at SS, TT and FF equal the sign-off runs' to 0.1 ps at
 both A0 levels. ``runs/timing_excerpts.rst`` (``make timing-excerpts``)
 gives the three worst paths of each functional report.
+
+6. The second run: commit 7f14b6a in the same clone
+===================================================
+
+``make -j 2 signoff THREADS=8 SIGNOFF_FLAGS=--record`` in the clean run's
+clone, its working tree checked out at commit 7f14b6a, with the clean
+run's build folder. Make rebuilt each stage whose input stamps changed:
+the lane's three A0 ECO rounds (the ECO script changed), with every
+later lane stage, view and sign-off run; the lane's B0; the top's three
+A0 ECO rounds (its ECO margins changed), final stage and GDS; the top's
+B0; and every own check. Stages up to each level's route stage were not
+run again. No fresh clone of commit 7f14b6a was built. The run began at
+00:21 UTC and its last sign-off step ended at 03:15.
+
+===============  =============  ======  ============================================================================
+Step             Started (UTC)  Result  Figures
+===============  =============  ======  ============================================================================
+build-lane       00:21          pass    three ECO rounds again (488.9, 510.7, 149.1 s), final, views
+signoff-lane     00:42          pass    SIGNOFF PASS dle_lane-a0, 27 passed
+build-lane-b0    00:54          pass    B0 round (1,060.8 s) and final
+signoff-lane-b0  02:28          fail    SIGNOFF OPEN dle_lane-b0, 27 passed; open: electrical
+build-top        00:42          pass    three ECO rounds (862.8, 733.4, 666.0 s), final, GDS
+signoff-top      01:23          pass    SIGNOFF PASS dle_top-a0, 28 passed
+own-checks-a0    01:32          pass    every own check of A0
+build-top-b0     01:56          pass    two B0 rounds (1,081.7, 1,027.5 s), final, GDS
+signoff-top-b0   02:37          fail    SIGNOFF OPEN dle_top-b0, 27 passed; open: electrical, levels
+own-checks-b0    02:34          OWNB0   OWNB0FIG
+===============  =============  ======  ============================================================================
+
+With ``--record`` each whole run wrote its figures to the clone's
+``runs/signoff.csv``, which is committed; its record check is then not
+applicable. The lock check is not applicable in the clone.
+
+Against earlier runs: every lane ECO round's database and the lane's
+final database equal the clean run's to the byte (``final.odb``
+77be9d95). The lane's B0 has the clean run's figures (47 added, 632
+resized, 0 moved; setup +15.0 ps; 114 pins over 70 ps at SS). The top's
+ECO rounds and final database equal top run O's to the byte (the trial
+of ``runs/top_final.rst``, section 20): this build is "top run P". The
+top's B0 has the figures of the B0 trial on top run O.
+
+A0. Sign-off of the top: setup +26.3 / +150.0 / +206.0 ps (SS / TT /
+FF), hold +16.8 / +12.2 / +6.2 ps, shift setup +388.0 ps at SS; port
+skew 48.4 ps at SS (limit 50); worst data pin ``scan_out[12]`` 86.3 ps
+(limit 100); ir 0.492%; power 178.69 mW; drc 0 and lvs pass; 42,614
+placed cells. The lane's sign-off has the clean run's figures. Own
+checks of A0 all pass: the top's clock report reads 0 of 1,709 clock
+nets over 60 ps at SS, worst ``clknet_4_7__leaf_core_clk_root_regs`` at
+53.6 ps (bank 3's clock leaf net 51.8 ps); the lane's 0 of 1,522, worst
+57.5 ps. ``make measure`` on the top: hold cells 8.70% of cell area,
+SLVT 8.4%, 179 data pins over 70 ps, worst 81.7 ps on the flow's
+parasitics, and 568 cells (1.33%) that B0 would touch. Flat timing met in
+all four sessions: setup +5.4 ps (SS func), hold +5.7 ps (FF func),
+top-to-lane hold +13.6 ps and lane-to-top hold +12.8 ps at FF. Floorplan
+check, scan flush (4 lane and 21 top chains, 0 errors) and four-state
+check pass.
+
+B0. Lane: SIGNOFF OPEN, 27 passed; frozen passes (7 items, 0 changes);
+679 cells changed (1.53%, limit 1,327); setup +15.0 ps and hold +5.1 ps
+at the worst corners; electrical open, 114 pins over 70 ps at SS (worst
+``b0_repeater_13/A`` 110.7 ps), 5 at TT. Top: SIGNOFF OPEN, 27 passed;
+frozen passes (7 items, 0 changes); ``b0_cells_changed`` 655 (1.54% of
+42,614; limit 1,276); setup +25.4 / +146.1 / +203.6 ps, hold +16.0 /
++9.6 / +4.9 ps with 10 ps of hold uncertainty; port skew 48.3 ps;
+electrical open, 2 pins over 70 ps at SS (``place20934/A`` 77.3 ps and
+``u_lane2/res_data[28]`` 77.0 ps), none at TT and FF; levels open with
+the lane's B0; ir 0.492%; power 178.78 mW. Four of B0's hold cells went
+behind a BUFx2 at an SRAM ``wd_in`` pin (``pin_buffer_cell``).

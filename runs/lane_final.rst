@@ -649,3 +649,22 @@ detailed route; its repeaters were those of the first trial.
 The three options are committed off. Attempt 8 is the fifth kind of B0
 fix; it moves 19 pins and breaks setup, so the item stays open with
 attempt 6's figure. Section 15 gives the cause, which lies in A0.
+
+17. B0 attempt 9: the room search alone (trial)
+===============================================
+
+The same trial as attempt 8 with only ``repeater_search_um 6`` set (no
+reach limit for weak drivers, no slack guard), commit 30c6b7e's ECO
+script, 4 threads, on the clean run's lane A0 final database. The round
+swapped 618 drivers to SLVT and put 35 repeaters (21 found no room) and
+24 HB1 cells; 59 added, 632 resized, 0 moved. A partial sign-off
+(``--only electrical,slack``): 105 pins over 70 ps at SS, 10 at TT,
+worst ``b0_repeater_18/A`` at 125.1 ps; setup -28.9 ps at SS on the path
+from ``in_bytes[1]`` to ``u_ingress.pin_beat[91]``, whose hold chain got
+two repeaters again. Hold +5.1 ps.
+
+The search finds places for repeaters that attempt 6 left out, but the
+ones on the input paths' hold chains cost that path its 5.4 ps of setup,
+and the chains' HB4xp67 cells still drive their repeaters at 117 to 125
+ps. The setting stays off for the lane; B0's margins set it for the top
+alone (``runs/top_final.rst``, section 21).

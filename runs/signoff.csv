@@ -13,49 +13,49 @@ dle_lane-a0,setup_slack_ns,0.005412
 dle_lane-a0,synth_cells,32348
 dle_lane-a0,timed_endpoints,32020
 dle_lane-a0,wire_length_um,307859
-dle_lane-b0,b0_cells_changed,692
+dle_lane-b0,b0_cells_changed,679
 dle_lane-b0,bench_cycles,19615
 dle_lane-b0,bench_msgs_per_cycle,0.4393
-dle_lane-b0,cell_area_um2,6733.39
+dle_lane-b0,cell_area_um2,6727.45
 dle_lane-b0,core_area_um2,16827.9
 dle_lane-b0,die_area_um2,17400.8
 dle_lane-b0,excepted_endpoints,0
 dle_lane-b0,exceptions,4
-dle_lane-b0,hold_slack_ns,0.004702
+dle_lane-b0,hold_slack_ns,0.00506
 dle_lane-b0,period_ns,1
-dle_lane-b0,power_mw,35.178
-dle_lane-b0,setup_slack_ns,0.015635
+dle_lane-b0,power_mw,35.177
+dle_lane-b0,setup_slack_ns,0.015029
 dle_lane-b0,synth_cells,32348
 dle_lane-b0,timed_endpoints,32020
-dle_lane-b0,wire_length_um,308328
+dle_lane-b0,wire_length_um,308136
 dle_top-a0,bench_cycles,19615
 dle_top-a0,bench_msgs_per_cycle,0.4393
-dle_top-a0,cell_area_um2,6389
+dle_top-a0,cell_area_um2,6394.25
 dle_top-a0,core_area_um2,153666
 dle_top-a0,die_area_um2,155364
 dle_top-a0,excepted_endpoints,394
 dle_top-a0,exceptions,16
-dle_top-a0,hold_slack_ns,0.0053
+dle_top-a0,hold_slack_ns,0.006208
 dle_top-a0,max_delays_ns,1
 dle_top-a0,period_ns,1
-dle_top-a0,power_mw,178.667
-dle_top-a0,setup_slack_ns,0.026324
+dle_top-a0,power_mw,178.692
+dle_top-a0,setup_slack_ns,0.026329
 dle_top-a0,synth_cells,24726
 dle_top-a0,timed_endpoints,36113
-dle_top-a0,wire_length_um,501148
-dle_top-b0,b0_cells_changed,658
+dle_top-a0,wire_length_um,501230
+dle_top-b0,b0_cells_changed,655
 dle_top-b0,bench_cycles,19615
 dle_top-b0,bench_msgs_per_cycle,0.4393
-dle_top-b0,cell_area_um2,6361.49
+dle_top-b0,cell_area_um2,6400.53
 dle_top-b0,core_area_um2,153666
 dle_top-b0,die_area_um2,155364
 dle_top-b0,excepted_endpoints,394
 dle_top-b0,exceptions,16
-dle_top-b0,hold_slack_ns,0.005043
+dle_top-b0,hold_slack_ns,0.004903
 dle_top-b0,max_delays_ns,1
 dle_top-b0,period_ns,1
-dle_top-b0,power_mw,178.808
-dle_top-b0,setup_slack_ns,0.019679
+dle_top-b0,power_mw,178.778
+dle_top-b0,setup_slack_ns,0.025382
 dle_top-b0,synth_cells,24726
 dle_top-b0,timed_endpoints,36113
-dle_top-b0,wire_length_um,501011
+dle_top-b0,wire_length_um,501311

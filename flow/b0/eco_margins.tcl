@@ -64,3 +64,15 @@ set upsize_in_place 1
 # B0 on run L, two HB1xp67 cells put at bank 2's address pins drove them
 # at 85 ps, and the second round found no room for a repeater there.
 set hold_cells_behind_buffers 1
+
+# At the top, a repeater whose place has no room goes to the nearest point
+# with room on the line from its driver to its loads, within 6 um. On top
+# run P's B0 the net from u_lane2's res_data[28] pin found no room in
+# either round and left 2 pins at 77.3 and 77.0 ps; a trial with the
+# search left 0 pins over 70 ps, setup +26.2 ps, hold +5.0 ps
+# (runs/top_final.rst, section 21). The lane keeps it off: there it put
+# repeaters on the input paths' hold chains and broke setup (lane B0
+# attempts 8 and 9, runs/lane_final.rst, sections 16 and 17).
+if {$level eq "dle_top"} {
+  set repeater_search_um 6
+}

@@ -41,7 +41,8 @@ keep  = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outl
 
 # At most 3% of the top's standard cells added, resized or moved. The 3% is
 # of 42,555 placed standard cells, counted by the final stage of top run M
-# (reports/final.figures), the A0 database that B0 starts from: 1,276.
+# (reports/final.figures): 1,276. Top run P, the A0 database that B0 now
+# starts from, has 42,614 (3%: 1,278); the goal keeps the lower bar.
 [[goal]]
 figure = "b0_cells_changed"
 value  = "cells_added + cells_resized + cells_moved"

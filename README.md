@@ -11,33 +11,33 @@ APB3. The top level `dle_top` has an L outline and holds 28 SRAMs in all.
 
 ![dle_top, revision A0, routed](doc/images/dle_top_small.png)
 
-Release 1.0 is not made, and the design is not signed off in both
-revisions. One `make -j 2 signoff` from a clean checkout of commit
-4aebf06 ("the clean run", 8 threads, 18:32 to 22:32 UTC for its nine
-sign-off and build steps) built every level and revision to GDS and gave
-the results below. Its tenth step, the own checks of B0, was stopped by a
-change to the clone's files during the run and was run again alone on
-commit 4aebf06's files (`runs/clean_run.rst`, section 1).
+Release 1.0 is not made: revision A0 is signed off at both levels,
+revision B0 is not. The figures below come from "the second run": `make
+-j 2 signoff THREADS=8 SIGNOFF_FLAGS=--record` on commit 7f14b6a, in the
+clone of the clean run (a fresh clone of commit 4aebf06 that built every
+level and revision from an empty build folder; `runs/clean_run.rst`).
+Make rebuilt the stages whose inputs had changed since commit 4aebf06:
+the lane's and the top's ECO rounds, which read the changed ECO script,
+and every later stage, sign-off run and own check. Its lane is lane run H
+to the byte; its top is "top run P" (`runs/top_final.rst`, sections 20
+and 21). No fresh clone of commit 7f14b6a was built.
 
-- `dle_lane-a0` SIGNOFF PASS (28 checks) and `dle_top-a0` SIGNOFF PASS
-  (29 checks). The own checks of A0 fail on one item: 2 of the top's
-  1,706 clock nets are over 60 ps at SS (62.7 and 61.6 ps,
-  `top_clock_slew`). Every other own check passes.
+- `dle_lane-a0` SIGNOFF PASS (27 passed) and `dle_top-a0` SIGNOFF PASS
+  (28 passed); the record check, which `--record` renews, and the lock
+  check, which needs the specification's lock beside the clone, are not
+  applicable in these runs. Every own check of A0 passes: the top's 1,709
+  clock nets are all within 60 ps at SS (worst 53.6 ps).
 - `dle_lane-b0` SIGNOFF OPEN: 114 data pins over B0's 70 ps at SS
   (`dle_lane-b0:electrical`).
-- `dle_top-b0` SIGNOFF FAIL, 27 passed. Open: electrical (9 data pins
-  over 70 ps at SS, `dle_top-b0:electrical`) and levels (the lane's B0 is
-  open). Failed: record (`b0_cells_changed` 682 against 658 in
-  `runs/signoff.csv`, the figure of an earlier whole B0 run of the top; this run did not
-  write the file again).
+- `dle_top-b0` SIGNOFF OPEN: 2 data pins over 70 ps at SS
+  (`dle_top-b0:electrical`), and its levels check follows the lane's B0.
 
-Revision A0 closes issue 9's targets but the top's clock-net slew.
-Revision B0 keeps every frozen item and its 3% cell budget at both levels
-and meets timing, but not B0's 70 ps data-slew limit. The top's clock
-slew and the lane's B0 slew have had four different attempts each, every
-one recorded in `runs/` with its figures; they stand as listed misses in
-`signoff/pending` with their best figures and causes, as does the top's
-B0 slew (last section below).
+Revision A0 meets every target of issue 9. Revision B0 keeps every frozen
+item and its 3% cell budget at both levels and meets timing, but not B0's
+70 ps data-slew limit. The lane's B0 slew has had five different
+attempts, each recorded in `runs/` with its figures; it stands as a
+listed miss in `signoff/pending` with its best figure and cause (last
+section below).
 
 RTL freeze is declared at commit 94c026d, the last RTL change (assertions
 wait for the first reset; reason: the lane's gate-level runs failed). No
@@ -47,53 +47,52 @@ failing test, named in the commit.
 
 ## Targets and results
 
-Each figure names its run. "The clean run" is `make -j 2 signoff
-THREADS=8` in a fresh clone of commit 4aebf06 with an empty build
-folder (`runs/clean_run.rst`): its lane A0 build is lane run H to the
-byte (every stage database, views and abstract; only the GDS's date
-differs), and its top A0 build, "top run N", has top run M's figures at
-every stage (`runs/top_final.rst`, section 16). "Sign-off" is the
-clean run's whole sign-off run of each configuration (`signoff run
-signoff/LEVEL.toml`, B0 with `-D rev=b0` and its folders). Own figures
-come from the clean run's own-check steps (`make own-checks-a0`, `make
+Each figure names its run. "The second run" is `make -j 2 signoff
+THREADS=8 SIGNOFF_FLAGS=--record` on commit 7f14b6a in the clean run's
+clone (`runs/clean_run.rst`, section 6). Its lane A0 build is lane run H
+to the byte (every ECO round's database and the final database), as the
+clean run's was; its top A0 build is "top run P", whose databases equal
+the trial of `runs/top_final.rst`, section 20, to the byte. "Sign-off"
+is the second run's whole sign-off run of each configuration (`signoff
+run signoff/LEVEL.toml`, B0 with `-D rev=b0` and its folders). Own
+figures come from its own-check steps (`make own-checks-a0`, `make
 own-checks-b0`). Timing rests on the SRAMs' typical-only views, with 10%
-derate each way. A dash means not measured. CI dry run of commit e74aeb7 from a fresh
-clone with an empty HOME (`bash .ci/run`): 7 passed, 0 failed, in about
-17 minutes. The lock check is not
-applicable in a clone without the specification's lock beside it; every
-other check ran.
+derate each way. A dash means not measured. CI dry run of commit e74aeb7
+from a fresh clone with an empty HOME (`bash .ci/run`): 7 passed, 0
+failed, in about 17 minutes. The lock check is not applicable in a clone
+without the specification's lock beside it; every other check ran.
 
 | Target | Limit | dle_lane A0 | dle_lane B0 | dle_top A0 | dle_top B0 | Source |
 |---|---|---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | PASS, 28 checks | OPEN, 28 passed; open: electrical | PASS, 29 checks | FAIL, 27 passed; open: electrical, levels; failed: record | sign-off |
+| Whole sign-off run | SIGNOFF PASS | PASS, 27 passed | OPEN, 27 passed; open: electrical | PASS, 28 passed | OPEN, 27 passed; open: electrical, levels | sign-off |
 | Throughput, workload run | at least 0.4 messages/cycle | 0.4393 (in the top's bench) | 0.4393 | 0.4393 | 0.4393 | sign-off bench |
 | Bench runs, gate-level runs | all pass | 10 of 10; 20 of 20 | pass; pass | 10 of 10; 20 of 20 | pass; pass | sign-off bench, gatesim |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 100% | 99.4% / 99.3% | 99.4% / 99.3% | sign-off coverage |
 | Mutants caught | sign-off's draw | pass | pass | pass (30 of 30; control 19 of 20) | pass (30 of 30; control 19 of 20) | sign-off mutants |
 | Cells at synthesis | ceiling 50,000 lane, 32,000 top | 32,348 | 32,348 | 24,726 | 24,726 | sign-off size |
-| Placed standard cells, final | | 44,256 | 44,303 | 42,555 | 42,651 | sign-off placement |
-| Cell area, final | | 6,723.3 um2 | 6,727.4 um2 | 6,389.0 um2 | 6,396.3 um2 | sign-off placement |
+| Placed standard cells, final | | 44,256 | 44,303 | 42,614 | 42,700 | sign-off placement |
+| Cell area, final | | 6,723.3 um2 | 6,727.4 um2 | 6,394.2 um2 | 6,400.5 um2 | sign-off placement |
 | Standard-cell utilisation of the placeable area | 53% at start | 68.4% | - | 13.6% | - | `make measure` |
-| Setup slack, func, SS / TT / FF | at least 0 | +5.4 / +113.1 / +155.2 ps | +15.0 / +119.4 / +156.4 ps | +26.3 / +148.0 / +205.5 ps | +25.4 / +144.7 / +202.6 ps | sign-off slack |
-| Hold slack, func, SS / TT / FF (uncertainty 5 ps A0, 10 ps B0) | at least 0 | +20.7 / +11.3 / +5.7 ps | +17.1 / +8.5 / +5.1 ps | +17.7 / +12.2 / +5.3 ps | +16.0 / +9.6 / +5.1 ps | sign-off slack |
-| Setup / hold slack, shift, worst corner | at least 0 | +5,669.6 / +5.7 ps | +5,678.9 / +5.1 ps | +388.0 / +5.3 ps | +387.7 / +5.1 ps | sign-off slack |
-| Port skew at SS | 50 ps | 42.9 ps | 42.9 ps | 47.7 ps | 47.5 ps | sign-off clocks |
-| Register clock latency / skew, core_clk at SS | | 287.2 / 92.1 ps | 287.2 / 93.0 ps | 497.2 / 143.1 ps | tree frozen | sign-off clocks; top: `make clock-report` |
-| Clock-net slew inside the tree at SS | 60 ps on every net | 0 of 1,522 over, worst 57.5 ps | 0 of 1,522 over, worst 57.4 ps | 2 of 1,706 over: 62.7 and 61.6 ps (open) | 2 over: 62.4 and 62.2 ps (open) | `make clock-report`, `clock-report-b0` |
-| SRAM clock arrival before the driving registers' mean, SS | 30 ps planned | 22.3 to 34.5 ps | tree frozen | 27.4, 0.2 and 5.1 ps before (banks 0 to 2); bank 3 0.1 ps after | tree frozen | `make clock-report` |
+| Setup slack, func, SS / TT / FF | at least 0 | +5.4 / +113.1 / +155.2 ps | +15.0 / +119.4 / +156.4 ps | +26.3 / +150.0 / +206.0 ps | +25.4 / +146.1 / +203.6 ps | sign-off slack |
+| Hold slack, func, SS / TT / FF (uncertainty 5 ps A0, 10 ps B0) | at least 0 | +20.7 / +11.3 / +5.7 ps | +17.1 / +8.5 / +5.1 ps | +16.8 / +12.2 / +6.2 ps | +16.0 / +9.6 / +4.9 ps | sign-off slack |
+| Setup / hold slack, shift, worst corner | at least 0 | +5,669.6 / +5.7 ps | +5,678.9 / +5.1 ps | +388.0 / +6.2 ps | +387.8 / +4.9 ps | sign-off slack |
+| Port skew at SS | 50 ps | 42.9 ps | 42.9 ps | 48.4 ps | 48.3 ps | sign-off clocks |
+| Register clock latency / skew, core_clk at SS | | 287.2 / 92.1 ps | 287.2 / 93.0 ps | 496.5 / 143.1 ps | tree frozen | sign-off clocks; top: `make clock-report` |
+| Clock-net slew inside the tree at SS | 60 ps on every net | 0 of 1,522 over, worst 57.5 ps | 0 of 1,522 over, worst 57.4 ps | 0 of 1,709 over, worst 53.6 ps | 0 of 1,709 over, worst 53.2 ps | `make clock-report`, `clock-report-b0` |
+| SRAM clock arrival before the driving registers' mean, SS | 30 ps planned | 22.3 to 34.5 ps | tree frozen | 21.6 and 14.3 ps before (banks 0 and 2); banks 1 and 3 2.8 and 1.4 ps after | tree frozen | `make clock-report` |
 | Lane clock pins against their targets at SS | 0 | | | 7.8 to 14.9 ps late | tree frozen | `make clock-report` |
-| Data-pin transition | 100 ps A0, 70 ps B0 | all within, worst 95.5 ps | 114 pins over at SS, 5 at TT, worst 110.7 ps (open) | all within, worst 97.5 ps (`scan_out[13]`) | 9 pins over at SS, 1 at TT and FF, worst `scan_out[13]` 96.9 ps (open) | sign-off electrical |
-| Data pins over 70 ps in A0 (DR-9) | | 522 | | 192 | | `make measure` |
-| Hold-buffer share of cell area | 8% lane, 10% top | 7.00% | - | 8.66% | - | `make measure` |
-| Cells added / resized / moved against A0 | at most 3% (1,327 lane, 1,276 top) | | 47 / 632 / 0: 679 (1.53%) | | 96 / 586 / 0: 682 (1.60%) | sign-off frozen, goals |
+| Data-pin transition | 100 ps A0, 70 ps B0 | all within, worst 95.5 ps | 114 pins over at SS, 5 at TT, worst 110.7 ps (open) | all within, worst 86.3 ps (`scan_out[12]`) | 2 pins over at SS, none at TT and FF, worst `place20934/A` 77.3 ps (open) | sign-off electrical |
+| Data pins over 70 ps in A0 (DR-9) | | 522 | | 179 | | `make measure` |
+| Hold-buffer share of cell area | 8% lane, 10% top | 7.00% | - | 8.70% | - | `make measure` |
+| Cells added / resized / moved against A0 | at most 3% (1,327 lane, 1,276 top) | | 47 / 632 / 0: 679 (1.53%) | | 86 / 569 / 0: 655 (1.54%) | sign-off frozen, goals |
 | Frozen: ports, logic, clock tree, placement, pins, pin order, outline | unchanged | | pass, 0 changes | | pass, 0 changes | sign-off frozen |
 | SLVT share of cells | at most 32% | 6.4% | 7.8% | 8.4% | 9.6% | final stage figures |
 | Routing overflow / router markers | none | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 | sign-off routing |
 | DRC (kit deck) / LVS (metal trace) | clean | 0 / pass | 0 / pass | 0 / pass | 0 / pass | sign-off drc, lvs |
-| Power, workload at 1.0 GHz | | 35.16 mW | 35.18 mW | 178.67 mW (four lanes included) | 178.75 mW | sign-off power |
-| Static IR drop | 2% lane, 1% top | 0.434% | 0.433% | 0.494% | 0.494% | sign-off ir |
+| Power, workload at 1.0 GHz | | 35.16 mW | 35.18 mW | 178.69 mW (four lanes included) | 178.78 mW | sign-off power |
+| Static IR drop | 2% lane, 1% top | 0.434% | 0.433% | 0.492% | 0.492% | sign-off ir |
 | Plain channels between lanes | at most 12 um | | | pass | | `make check-floorplan` |
-| Flat timing across the hierarchy, worst of four sessions | at least 0 | | | setup +5.4 ps (SS func), hold +5.3 ps (FF func); top-to-lane hold +13.6, lane-to-top hold +12.8 ps at FF | met in all four sessions with 10 ps of hold uncertainty: setup +15.0 ps (SS func), hold +5.1 ps (FF func); top-to-lane hold +6.0, lane-to-top hold +8.1 ps at FF | `make flat-timing`, `flat-timing-b0` |
+| Flat timing across the hierarchy, worst of four sessions | at least 0 | | | setup +5.4 ps (SS func), hold +5.7 ps (FF func); top-to-lane hold +13.6, lane-to-top hold +12.8 ps at FF | met in all four sessions with 10 ps of hold uncertainty: setup +15.0 ps (SS func), hold +5.0 ps (FF func); top-to-lane hold +6.0, lane-to-top hold +8.2 ps at FF | `make flat-timing`, `flat-timing-b0` |
 | Scan flush; four-state reset check | pass | 4 chains, 0 errors; pass | 4 chains, 0 errors; pass (1,530 port checks) | 21 chains, 0 errors; pass | 21 chains, 0 errors; pass (4,679 checks) | `make scan-flush x-check`, B0 likewise |
 
 The lane's die is 111.888 x 155.52 um. The top's L is a six-point die of
@@ -126,57 +125,56 @@ skid and the event queue (about 4,200). Nothing was cut to meet an estimate.
 
 Closed in this pass (issues 9 and 10):
 
-- `make signoff` runs whole from a clean checkout: the clean run of
-  commit 4aebf06 built both levels and both revisions to GDS, with every
-  sign-off run and own check (`runs/clean_run.rst`). Its lane equals lane
-  run H to the byte; its top (top run N) has top run M's figures.
-- `dle_lane-a0` and `dle_top-a0` SIGNOFF PASS from that run. Flat timing,
-  scan flush, four-state check, floorplan check and the hold-cell shares
-  pass at both levels.
+- The top's clock-net slew (`top_clock_slew`): the top's ECO now judges
+  clock nets at 55 ps and sends a slow load of an earlier repeater to a
+  new repeater beside it. Top run P reads 0 of 1,709 clock nets over
+  60 ps at SS (worst 53.6 ps; bank 3's clock leaf net 51.8 ps, where run
+  N read 62.7 ps), and every own check of A0 passes.
+- `dle_lane-a0` and `dle_top-a0` SIGNOFF PASS from the second run. Flat
+  timing, scan flush, four-state check, floorplan check and the
+  hold-cell shares pass at both levels.
+- The top's B0 slew fell from 9 pins over 70 ps to 2: A0 now gives data
+  nets repeaters from 90 ps (`scan_out[13]`, 97.5 ps in run N, got one)
+  and puts a BUFx2 in front of an SRAM pin before its hold cell.
+- `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; the
+  second run wrote it, so the top's B0 figures there are its own.
 - `make handoff` built every view of both revisions at both levels in the
-  same clone (134 files under four MANIFESTs); its setup and hold equal the
-  sign-off runs' to 0.1 ps. The integration notes give the clean run's
-  clock figures; `runs/timing_excerpts.rst` gives the worst paths of each
-  level and revision.
+  clean run's clone (clean run, commit 4aebf06); its setup and hold equal
+  the sign-off runs' to 0.1 ps. HANDOFF2
 
-Open (`signoff/pending`), each a listed miss after four attempts:
+Open (`signoff/pending`):
 
-- The top's clock-net slew (`top_clock_slew`): 2 of 1,706 clock nets over
-  60 ps at SS, 62.7 and 61.6 ps, in A0 and, with the tree frozen, in B0
-  (62.4 and 62.2 ps). Both nets are driven by round 1 ECO repeaters whose
-  loads lie up to about 55 um (a register leaf cluster) and 120 um (bank
-  3's clock leaf) from the tree buffer in front of them.
-  Attempts: BUFx24 repeaters (run M), a repeater behind a repeater (hold
-  -20.5 ps at FF), loads split by place (hold -8.9 ps at FF), loads moved
-  beside the first repeater (one net at 60.8 ps; `runs/top_final.rst`,
-  sections 16, 17 and 19). The cause is in the tree stage; the last
-  attempt's option (`clock_repeater_beside`) is the next step.
-- The lane's B0 data slew (`dle_lane-b0:electrical`): 114 pins over 70 ps
-  at SS. The nets run to the pins of the buffer SRAM `u_buf.g_buffer[1]`,
-  beside a full logic column. Attempts 4 to 7 (`runs/lane_final.rst`,
-  sections 10, 11, 13 and 14) left 70 to 326 pins; the cause is A0's
-  placement.
-- The top's B0 data slew (`dle_top-b0:electrical`): 9 pins over 70 ps at
-  SS, worst `scan_out[13]` at 96.9 ps (no room for its repeater) and five
-  HB1 hold cells of A0's second round at SRAM pins with no lone buffer
-  in front of them; `dle_top-b0:levels` follows the lane's B0.
-- `dle_top-b0` fails its record check: `runs/signoff.csv` holds
-  `b0_cells_changed` 658 from an earlier whole B0 run of the top, and this run counted
-  682. A whole run with `--record` writes the new figures; it was not run
-  in this pass.
+- The lane's B0 data slew (`dle_lane-b0:electrical`): 114 pins over 70
+  ps at SS, a listed miss after five kinds of attempt. None of the nets
+  reaches an SRAM pin: 65 of the pins lie in the pin band below the
+  buffer SRAMs, behind HB4xp67 hold cells of the input paths and SDFHx1
+  port registers (`runs/lane_final.rst`, section 15). Attempts 4 to 9
+  left 70 to 326 pins, or broke setup on the input path from
+  `in_bytes[1]` (sections 10, 11, 13, 14, 16, 17). The cause is in A0:
+  the pin band has no room for B0's repeaters and larger flops.
+- The top's B0 data slew (`dle_top-b0:electrical`): 2 pins over 70 ps at
+  SS (77.3 and 77.0 ps) on the net from `u_lane2`'s `res_data[28]` pin,
+  whose repeater found no room. A trial with the room search
+  (`repeater_search_um 6`) left 0 pins and met timing
+  (`runs/top_final.rst`, section 21); B0's margins now set it for the
+  top (commit after 7f14b6a), which no whole run has built yet.
+  `dle_top-b0:levels` follows the lane's B0.
 - Release 1.0 is not made: not all four configurations pass.
 
 Weaknesses found in this pass:
 
-- Moving a clone's working tree while its `make signoff` runs makes the
-  running sub-makes rebuild stages whose inputs changed: in the clean run
-  a pull at 21:51 reran the lane's three ECO rounds (same databases to the
-  byte on the ECO script of commit e74aeb7) and stopped the B0 own checks,
-  which were run again alone on commit 4aebf06's files.
+- The second run is not a fresh clone: make rebuilt only the stages
+  whose input stamps changed in the clean run's clone. The stages up to
+  each level's route stage are the clean run's.
+- An ECO round reads a net's setup slack a few ps apart from one reading
+  of the constraints to the next (the path from `in_bytes[1]` read 43.0
+  and 49.5 ps on the same database), so a slack guard near a path's
+  slack does not hold (`runs/lane_final.rst`, section 16).
 - An ECO round judges a new clock repeater's slew and hold on the flow's
-  own parasitics before its nets are routed: the split trial's round 3
-  added no hold cell while hold at FF went to -8.9 ps, and the beside
-  trial's round 3 left a net at 60.8 ps that it judged under 60.
+  own parasitics before its nets are routed; the top now judges clock
+  nets 5 ps under the limit for that reason.
+- The SRAM pin buffer (`pin_buffer_cell`) acted in B0 only (four pins);
+  A0's rounds put no hold cell at an SRAM pin in top run P.
 - The final stage saves its picture under `doc/images/LEVEL_routed.png`,
   and B0's final stage saves over A0's; `make pictures` makes the
   committed pictures from the databases.
@@ -212,7 +210,7 @@ Tools the project needs: `signoff` (the project's sign-off command).
 | `python3 -m pytest model` | The model's unit tests |
 | `python3 model/gen_cases.py` | Regenerates the case files |
 | `make` | Builds both levels to GDS and runs both A0 whole sign-off runs |
-| `make -j 2 signoff` | Builds and signs off `dle_lane-a0`, `dle_top-a0`, `dle_lane-b0` and `dle_top-b0`, with the own checks of each revision (`own-checks-a0`, `own-checks-b0`), as ten steps that run side by side where they do not wait on each other; each step's log and result are in `build/signoff-logs`; passes only when all four read SIGNOFF PASS and every step passed |
+| `make -j 2 signoff` | Builds and signs off `dle_lane-a0`, `dle_top-a0`, `dle_lane-b0` and `dle_top-b0`, with the own checks of each revision (`own-checks-a0`, `own-checks-b0`), as ten steps that run side by side where they do not wait on each other; each step's log and result are in `build/signoff-logs`; passes only when all four read SIGNOFF PASS and every step passed; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves its figures |
 | `make lane-final`, `make top-final` | One level to its final database and GDS |
 | `make lane-eco`, `make lane-eco2`, `make top-eco`, `make top-eco2` | The timing ECO rounds on a routed database (three a level, the third by its file name) |
 | `make lane-b0`, `make top-b0`, `make signoff-lane-b0`, `make signoff-top-b0` | Revision B0 by ECO on A0's final databases, and its sign-off (lane B0 routes, with one retry on DRT-1231, and its sign-off stays open on slew; its second round, `LANE_B0_FINAL_SOURCE=8_b0r2`, was last tried on attempt 4 and stopped in legalisation); `make own-checks-b0` runs the clock report, flat timing, scan flush and four-state check on the B0 databases |
