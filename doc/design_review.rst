@@ -18,28 +18,29 @@ run yet.
 
 DR-6: the reset runs pass, and the gate-level runs of both levels pass
 from three random starts and from all ones, on the synthesised and final
-netlists inside the top's bench: 20 of 20 in each whole run of the clean
-run of commit 4aebf06 (``dle_lane-a0``, ``dle_top-a0``, and both B0
-configurations; ``runs/clean_run.rst``). DR-9: on lane run H's final
-layout 522 data pins exceed B0's 70 ps (top run N: 192) and no endpoint
-has less than B0's extra 5 ps of hold. Lane B0 edits 679 cells (47 added,
-632 resized, 0 moved), 1.53% of the lane, and the top's B0 682 (1.60%),
-inside the 3%; both meet timing with 10 ps of hold uncertainty, but 114
-lane pins and 9 top pins stay over 70 ps at SS (open). Four kinds of
-lane B0 fix missed (``runs/lane_final.rst``, sections 10 to 14), and A0's
-repair to 55 ps at global route cost 27.1 ps of setup (trial, section
-12): the slow nets run to one buffer SRAM's pins beside a full logic
-column, which A0's placement sets. DR-10 and DR-15: lane run H's SRAM
-clock pins arrive 22.3 to 34.5 ps before their driving registers' mean;
-top run N's histogram SRAMs 27.4, 0.2 and 5.1 ps before and, bank 3, 0.1
-ps after at SS (``make clock-report``), against the planned 30 ps; both
-levels pass hold and setup in sign-off. DR-11: the top's final DEF
-carries the L as a six-point die, and ``make handoff`` wrote its LEF with
-the L as an OVERLAP polygon of six corners for both revisions of the
-clean run (``scripts/lef_outline.py``). DR-13: the locked limits hold
-the split (2% lane, 1% top) and sign-off's ``ir`` judges it: 0.434% in
-the lane and 0.494% at the top in the clean run's A0 (B0: 0.433% and
-0.494%).
+netlists inside the top's bench: 20 of 20 in each whole run of the second
+run, commit 7f14b6a (``dle_lane-a0``, ``dle_top-a0``, and both B0
+configurations; ``runs/clean_run.rst``, section 6). DR-9: on lane run
+H's final layout 522 data pins exceed B0's 70 ps (top run P: 179) and no
+endpoint has less than B0's extra 5 ps of hold. Lane B0 edits 679 cells
+(47 added, 632 resized, 0 moved), 1.53% of the lane, and the top's B0
+655 (1.54%), inside the 3%; both meet timing with 10 ps of hold
+uncertainty, but 114 lane pins and 2 top pins stay over 70 ps at SS
+(open). Six kinds of lane B0 fix missed (``runs/lane_final.rst``,
+sections 10 to 17), and A0's repair to 55 ps at global route cost 27.1
+ps of setup (trial, section 12): 65 of the 114 pins lie in the pin band
+below the buffer SRAMs, behind hold cells of the input paths and SDFHx1
+port registers, where A0's placement leaves no room (section 15). DR-10
+and DR-15: lane run H's SRAM clock pins arrive 22.3 to 34.5 ps before
+their driving registers' mean; top run P's histogram SRAMs 21.6 and 14.3
+ps before (banks 0 and 2) and 2.8 and 1.4 ps after (banks 1 and 3) at SS
+(``make clock-report``), against the planned 30 ps; both levels pass
+hold and setup in sign-off. DR-11: the top's final DEF carries the L as
+a six-point die, and ``make handoff`` wrote its LEF with the L as an
+OVERLAP polygon of six corners for both revisions of the second run
+(``scripts/lef_outline.py``). DR-13: the locked limits hold the split
+(2% lane, 1% top) and sign-off's ``ir`` judges it: 0.434% in the lane and
+0.492% at the top in the second run's A0 (B0: 0.433% and 0.492%).
 
 1. First review
 ===============

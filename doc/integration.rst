@@ -11,15 +11,15 @@ Sitarel-DLE is delivered as the hardened top ``dle_top`` with its four lane
 partitions inside. The probe chip places two copies, one per 200G port. This
 note gives what the chip needs beyond the interface specification.
 
-Figures name their run. "The clean run" is ``make -j 2 signoff`` in a
-fresh clone of commit 4aebf06 (Run record: make signoff from a clean
-checkout). Its lane A0 build equals lane run H to the byte; its top A0
-build is "top run N". "The hand-off session" is a session of
-``flow/stages/handoff_views.tcl`` on the clean run's final database and
-SPEF (``make handoff-a0`` in the same clone), one mode and corner a
-session as in sign-off. The floorplan, the lane placements and the pins
-have not changed since top run E; top run N's DEF gives the figures
-below.
+Figures name their run. "The second run" is ``make -j 2 signoff`` on
+commit 7f14b6a in the clone of the clean run, a fresh clone of commit
+4aebf06 (Run record: make signoff from a clean checkout, section 6). Its
+lane A0 build equals lane run H to the byte; its top A0 build is "top run
+P". "The hand-off session" is a session of
+``flow/stages/handoff_views.tcl`` on the second run's final database and
+SPEF (``make handoff`` in the same clone), one mode and corner a session
+as in sign-off. The floorplan, the lane placements and the pins have not
+changed since top run E; top run P's DEF gives the figures below.
 
 1. Placement in the chip
 ========================
@@ -37,7 +37,7 @@ M7; supply straps above M7 belong to the chip.
 arm holds two lanes side by side and sets 40% of the height; the width is
 the west column, two lanes and their channel, over two thirds. The table
 below gives the die's corners, counter-clockwise from the origin, in um
-(top run N's DEF).
+(top run P's DEF).
 
 ======  ========  ========  =========================================
 Corner  x (um)    y (um)    Edge that starts here
@@ -56,7 +56,7 @@ corner; the L covers 134,649.2 um2. The core lies 1.080 um inside every
 edge. No pin of the top and no obstruction of its abstract lies in the
 notch (``scripts/pin_order.py`` and ``scripts/lef_outline.py`` check both).
 
-The table below gives where the lanes stand in the top (top run N's DEF).
+The table below gives where the lanes stand in the top (top run P's DEF).
 Each lane is 111.888 x 155.520 um with its pins on its own south edge.
 
 =========  ==========  ==========  ===========  ==================================
@@ -100,9 +100,9 @@ own tree against the mean.
 Level       Pin                            Registers   Insertion least / mean /     Run
                                                        most (ps)
 ==========  =============================  ==========  ===========================  ==================
-dle_top     ``core_clk``, west edge, M4,   7,276       423.3 / 497.2 / 566.4        top run N,
+dle_top     ``core_clk``, west edge, M4,   7,276       423.3 / 496.5 / 566.4        top run P,
             y = 173.340 um                                                          hand-off session
-dle_top     ``apb_clk``, south edge, M5,   154         148.9 / 164.8 / 200.3        top run N,
+dle_top     ``apb_clk``, south edge, M5,   154         148.9 / 164.8 / 200.3        top run P,
             x = 259.500 um                                                          hand-off session
 dle_lane    ``core_clk``, south edge, M5,  7,389       251.7 / 310.1 / 349.2        lane run H,
             x = 67.068 um                                                           hand-off session
@@ -118,7 +118,7 @@ Each lane's ``core_clk`` pin gets its own leaf of the top's tree. It must
 arrive the lane's own insertion (310.1 ps, the lane's ``final.clock``)
 before the mean arrival at the top registers that drive the lane, so that
 both ends of every lane port see one edge (``flow/dle_top/clock.tcl``).
-The table below gives the target and the arrival at SS (top run N,
+The table below gives the target and the arrival at SS (top run P,
 hand-off session, ``clock.rpt``).
 
 =========  ==========  ======================  ===========  ============  ===========  =========
@@ -265,7 +265,7 @@ SRAMs' M4 supply pins are joined by the M5 straps that cross them.
 4.3 Where the top joins the lanes
 ---------------------------------
 
-Over each lane the top has only its M7 straps: in top run N's DEF no M5
+Over each lane the top has only its M7 straps: in top run P's DEF no M5
 or M6 strap of the top crosses a lane. The top's grid for hardened blocks
 (``define_block_grid``) puts V6 vias wherever a top M7 strap crosses a
 lane M6 strap of the same net. At the 5.4 um pitch, 20 or 21 M7 straps
@@ -342,11 +342,12 @@ sign-off. A port load set after the SPEF is timed wrongly until the SPEF
 is read again: without the second read, the lane's clock-to-output arcs
 came 18.9 ps slow at SS.
 
-The A0 hand-off of the clean run gives, in the functional mode, the
+The A0 hand-off of the second run gives, in the functional mode, the
 figures of its sign-off runs to 0.1 ps: setup and hold worst slack at SS,
 TT and FF of both levels (lane +5.4 / +113.1 / +155.2 ps setup, +20.7 /
-+11.3 / +5.7 ps hold; top +26.3 / +148.0 / +205.5 ps setup, +17.7 / +12.2
-/ +5.3 ps hold).
++11.3 / +5.7 ps hold; top +26.3 / +150.0 / +206.0 ps setup, +16.8 / +12.2
+/ +6.2 ps hold). Its B0 hand-off of the top gives +25.4 / +146.1 / +203.6
+ps setup and +16.0 / +9.6 / +4.9 ps hold, as its B0 sign-off run.
 
 7. Differences between A0 and B0
 ================================

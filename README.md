@@ -29,8 +29,10 @@ and 21). No fresh clone of commit 7f14b6a was built.
   clock nets are all within 60 ps at SS (worst 53.6 ps).
 - `dle_lane-b0` SIGNOFF OPEN: 114 data pins over B0's 70 ps at SS
   (`dle_lane-b0:electrical`).
-- `dle_top-b0` SIGNOFF OPEN: 2 data pins over 70 ps at SS
-  (`dle_top-b0:electrical`), and its levels check follows the lane's B0.
+- `dle_top-b0` SIGNOFF OPEN: 2 data pins over 70 ps at SS, and its
+  levels check follows the lane's B0. B0's margins now set a room search
+  for the top's repeaters; a whole sign-off run on a trial of it passed
+  electrical (open items, below).
 
 Revision A0 meets every target of issue 9. Revision B0 keeps every frozen
 item and its 3% cell budget at both levels and meets timing, but not B0's
@@ -105,7 +107,7 @@ the L is set by the lanes.
 
 The B0 pictures (`doc/images/dle_lane_b0_routed.png`,
 `doc/images/dle_top_b0_routed.png`) differ from A0's only in the cells
-that B0 changed. All five pictures are of the clean run's databases,
+that B0 changed. All five pictures are of the second run's databases,
 made by `scripts/layout_image.tcl` and `convert` as `make pictures` runs
 them (the small one at the head of this file is the top's).
 
@@ -139,8 +141,11 @@ Closed in this pass (issues 9 and 10):
 - `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; the
   second run wrote it, so the top's B0 figures there are its own.
 - `make handoff` built every view of both revisions at both levels in the
-  clean run's clone (clean run, commit 4aebf06); its setup and hold equal
-  the sign-off runs' to 0.1 ps. HANDOFF2
+  clean run's clone after the second run (134 files under four
+  MANIFESTs; the top's views rebuilt on top run P). Its setup and hold at
+  SS, TT and FF equal the second run's sign-off runs' to 0.1 ps at both
+  A0 levels and the top's B0. The integration notes and
+  `runs/timing_excerpts.rst` give its figures.
 
 Open (`signoff/pending`):
 
@@ -152,13 +157,15 @@ Open (`signoff/pending`):
   left 70 to 326 pins, or broke setup on the input path from
   `in_bytes[1]` (sections 10, 11, 13, 14, 16, 17). The cause is in A0:
   the pin band has no room for B0's repeaters and larger flops.
-- The top's B0 data slew (`dle_top-b0:electrical`): 2 pins over 70 ps at
-  SS (77.3 and 77.0 ps) on the net from `u_lane2`'s `res_data[28]` pin,
-  whose repeater found no room. A trial with the room search
-  (`repeater_search_um 6`) left 0 pins and met timing
-  (`runs/top_final.rst`, section 21); B0's margins now set it for the
-  top (commit after 7f14b6a), which no whole run has built yet.
-  `dle_top-b0:levels` follows the lane's B0.
+- The top's B0 data slew: the second run left 2 pins over 70 ps at SS
+  (77.3 and 77.0 ps) on the net from `u_lane2`'s `res_data[28]` pin,
+  whose repeater found no room. B0's margins now set the room search for
+  the top (`repeater_search_um 6`, commit 3e19759). A trial of it on top
+  run P, with a whole sign-off run, read 0 pins over 70 ps (worst 69.94
+  ps), setup +26.2 ps and hold +5.0 ps (`runs/top_final.rst`, section
+  21), so `signoff/pending` holds no electrical row for the top; no
+  `make signoff` has built it yet. `dle_top-b0:levels` follows the
+  lane's B0.
 - Release 1.0 is not made: not all four configurations pass.
 
 Weaknesses found in this pass:
