@@ -62,3 +62,9 @@ dle_top,7_eco3 run M second build,25.0,0.0,5.3,,0,6388.9,42557,0.136,079f0d7 wit
 dle_top,7_eco run M third build,25.0,0.0,3.7,,0,,42545,0.136,079f0d7
 dle_top,7_eco2 run M third build,26.3,0.0,5.3,,0,,42555,0.136,079f0d7
 dle_top,7_eco3 run M third build,26.3,0.0,5.3,,0,6389.0,42555,0.136,079f0d7
+dle_top,7_eco run P (second run),26.3,0.0,3.5,,0,6388.9,42549,0.136,7f14b6a
+dle_top,7_eco2 run P (second run),26.3,0.0,6.2,,0,6393.8,42613,0.136,7f14b6a
+dle_top,7_eco3 run P (second run),26.3,0.0,6.2,,0,6394.2,42614,0.136,7f14b6a
+dle_top,8_b0 on run P (second run),25.4,0.0,4.4,,0,6400.2,42696,0.136,7f14b6a
+dle_top,8_b0r2 on run P (second run),25.4,0.0,5.0,,0,6400.5,42700,0.136,7f14b6a
+dle_lane,8_b0 on lane run H (second run),15.0,0.0,5.1,,0,6727.4,44303,0.687,7f14b6a

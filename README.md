@@ -59,9 +59,9 @@ is the second run's whole sign-off run of each configuration (`signoff
 run signoff/LEVEL.toml`, B0 with `-D rev=b0` and its folders). Own
 figures come from its own-check steps (`make own-checks-a0`, `make
 own-checks-b0`). Timing rests on the SRAMs' typical-only views, with 10%
-derate each way. A dash means not measured. CI dry run of commit e74aeb7
+derate each way. A dash means not measured. CI dry run of commit 48a4036
 from a fresh clone with an empty HOME (`bash .ci/run`): 7 passed, 0
-failed, in about 17 minutes. The lock check is not applicable in a clone
+failed, in about 20 minutes. The lock check is not applicable in a clone
 without the specification's lock beside it; every other check ran.
 
 | Target | Limit | dle_lane A0 | dle_lane B0 | dle_top A0 | dle_top B0 | Source |
