@@ -11,15 +11,15 @@ Sitarel-DLE is delivered as the hardened top ``dle_top`` with its four lane
 partitions inside. The probe chip places two copies, one per 200G port. This
 note gives what the chip needs beyond the interface specification.
 
-Figures name their run. "The second run" is ``make -j 2 signoff`` on
-commit 7f14b6a in the clone of the clean run, a fresh clone of commit
-4aebf06 (Run record: make signoff from a clean checkout, section 6). Its
-lane A0 build equals lane run H to the byte; its top A0 build is "top run
-P". "The hand-off session" is a session of
-``flow/stages/handoff_views.tcl`` on the second run's final database and
-SPEF (``make handoff`` in the same clone), one mode and corner a session
-as in sign-off. The floorplan, the lane placements and the pins have not
-changed since top run E; top run P's DEF gives the figures below.
+Figures name their run. "The release run" is ``make -j 2 signoff`` in a
+fresh clone of commit 2fe6dd0 (Run record: make signoff from a clean
+checkout, section 7). Its lane A0 build equals lane run H to the byte;
+its top A0 build has the figures and final DEF of "top run P". "The
+hand-off session" is a session of ``flow/stages/handoff_views.tcl`` on
+the release run's final database and SPEF (``make handoff`` in the same
+clone), one mode and corner a session as in sign-off. The floorplan, the
+lane placements and the pins have not changed since top run E; top run
+P's DEF gives the figures below.
 
 1. Placement in the chip
 ========================
@@ -342,12 +342,12 @@ sign-off. A port load set after the SPEF is timed wrongly until the SPEF
 is read again: without the second read, the lane's clock-to-output arcs
 came 18.9 ps slow at SS.
 
-The A0 hand-off of the second run gives, in the functional mode, the
+The A0 hand-off of the release run gives, in the functional mode, the
 figures of its sign-off runs to 0.1 ps: setup and hold worst slack at SS,
 TT and FF of both levels (lane +5.4 / +113.1 / +155.2 ps setup, +20.7 /
 +11.3 / +5.7 ps hold; top +26.3 / +150.0 / +206.0 ps setup, +16.8 / +12.2
-/ +6.2 ps hold). Its B0 hand-off of the top gives +25.4 / +146.1 / +203.6
-ps setup and +16.0 / +9.6 / +4.9 ps hold, as its B0 sign-off run.
+/ +6.2 ps hold). Its B0 hand-off of the top gives +26.2 / +146.0 / +203.9
+ps setup and +15.9 / +9.6 / +5.0 ps hold, as its B0 sign-off run.
 
 7. Differences between A0 and B0
 ================================

@@ -151,7 +151,7 @@ signoff-top      01:23          pass    SIGNOFF PASS dle_top-a0, 28 passed
 own-checks-a0    01:32          pass    every own check of A0
 build-top-b0     01:56          pass    two B0 rounds (1,081.7, 1,027.5 s), final, GDS
 signoff-top-b0   02:37          fail    SIGNOFF OPEN dle_top-b0, 27 passed; open: electrical, levels
-own-checks-b0    02:34          OWNB0   OWNB0FIG
+own-checks-b0    02:34          pass    clock reports, flat timing, scan flush, four-state check of B0
 ===============  =============  ======  ============================================================================
 
 With ``--record`` each whole run wrote its figures to the clone's
@@ -193,3 +193,62 @@ electrical open, 2 pins over 70 ps at SS (``place20934/A`` 77.3 ps and
 ``u_lane2/res_data[28]`` 77.0 ps), none at TT and FF; levels open with
 the lane's B0; ir 0.492%; power 178.78 mW. Four of B0's hold cells went
 behind a BUFx2 at an SRAM ``wd_in`` pin (``pin_buffer_cell``).
+
+7. The release run: a fresh clone of commit 2fe6dd0
+===================================================
+
+``make -j 2 signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone
+of commit 2fe6dd0 with an empty build folder, from 04:48 to 09:20 UTC.
+Every stage of both levels and both revisions was built, and every
+sign-off run and own check ran. This is the release run of release 1.0.
+
+===============  =============  ======  ============================================================================
+Step             Started (UTC)  Result  Figures
+===============  =============  ======  ============================================================================
+build-lane       04:48          pass    synthesis to views; ECO rounds 513.6, 456.6 and 115.2 s
+signoff-lane     05:36          pass    SIGNOFF PASS dle_lane-a0, 27 passed
+build-lane-b0    05:44          pass    B0 round (982.9 s) and final
+signoff-lane-b0  06:18          fail    SIGNOFF OPEN dle_lane-b0, 27 passed; open: electrical
+build-top        05:36          pass    synthesis to GDS; ECO rounds 628.3, 606.9 and 633.2 s
+signoff-top      06:56          pass    SIGNOFF PASS dle_top-a0, 28 passed
+own-checks-a0    06:56          pass    clock reports, measure, floorplan check, flat timing, scan flush, four-state
+build-top-b0     07:29          pass    two B0 rounds (1,157.0 and 954.6 s), final, GDS
+signoff-top-b0   08:07          fail    SIGNOFF OPEN dle_top-b0, 28 passed; open: levels
+own-checks-b0    08:07          pass    clock reports, flat timing, scan flush, four-state check of B0
+===============  =============  ======  ============================================================================
+
+Against earlier runs: the lane's final database equals lane run H's to
+the byte (``final.odb`` 77be9d95), and so do its three Liberty views.
+The top's databases differ from top run P's from the tree stage on
+(``5_cts.odb``), with the same input stamps; every stage's figures and
+the final DEF are equal to top run P's, so the layout is the same. The
+top's B0 is the first built by make with B0's room search
+(``repeater_search_um`` 6, commit 3e19759).
+
+A0. Both levels have the second run's figures. Lane: setup +5.4 / +113.1
+/ +155.2 ps (SS / TT / FF), hold +20.7 / +11.3 / +5.7 ps, port skew 42.9
+ps, IR 0.434%, 35.16 mW, 44,256 cells. Top: setup +26.3 / +150.0 /
++206.0 ps, hold +16.8 / +12.2 / +6.2 ps, shift setup +388.0 ps, port
+skew 48.4 ps, IR 0.492%, 178.69 mW, 42,614 cells. Own checks: 0 of 1,522
+lane and 0 of 1,709 top clock nets over 60 ps at SS (worst 57.5 and 53.6
+ps); hold cells 7.00% of the lane's cell area and 8.70% of the top's;
+flat timing setup +5.4 ps (SS func) and hold +5.7 ps (FF func),
+top-to-lane hold +13.6 ps and lane-to-top hold +12.8 ps at FF; scan
+flush 4 and 21 chains with 0 errors; four-state check 1,530 and 4,679
+checks.
+
+B0. Lane: SIGNOFF OPEN, 27 passed, open: electrical, 114 pins over 70 ps
+at SS (worst ``b0_repeater_13/A`` 110.7 ps), the second run's figures;
+679 cells changed (47 added, 632 resized, 0 moved). Top: SIGNOFF OPEN,
+28 passed, open: levels only. electrical passes: 0 data pins over 70 ps
+at any corner, worst ``_38069_/A1`` 69.94 ps at SS. 658 cells changed
+(83 added, 575 resized, 0 moved; 1.54% of 42,614, limit 1,276); frozen
+passes; setup +26.2 / +146.0 / +203.9 ps, hold +15.9 / +9.6 / +5.0 ps
+with 10 ps of hold uncertainty; port skew 48.3 ps; IR 0.492%; 178.78 mW.
+The levels check reads the lane B0's own run, which is open. Own checks
+of B0 pass.
+
+``make signoff`` therefore ended with an error on the two B0 sign-off
+steps. Release 1.0 is not signed off: ``dle_lane-b0`` is open on
+electrical and ``dle_top-b0`` on levels, which follows it. No
+``--release`` run was made, since not every configuration passes.

@@ -68,3 +68,17 @@ dle_top,7_eco3 run P (second run),26.3,0.0,6.2,,0,6394.2,42614,0.136,7f14b6a
 dle_top,8_b0 on run P (second run),25.4,0.0,4.4,,0,6400.2,42696,0.136,7f14b6a
 dle_top,8_b0r2 on run P (second run),25.4,0.0,5.0,,0,6400.5,42700,0.136,7f14b6a
 dle_lane,8_b0 on lane run H (second run),15.0,0.0,5.1,,0,6727.4,44303,0.687,7f14b6a
+dle_lane,7_eco3 release run (fresh clone),5.4,0.0,5.7,,0,6723.3,44256,0.686,2fe6dd0
+dle_top,7_eco3 release run (fresh clone),26.3,0.0,6.2,,0,6394.2,42614,0.136,2fe6dd0
+dle_lane,8_b0 release run,15.0,0.0,5.1,,0,6727.4,44303,0.687,2fe6dd0
+dle_top,8_b0 release run,26.2,0.0,5.1,,0,6400.3,42697,0.136,2fe6dd0
+dle_top,8_b0r2 release run,26.2,0.0,5.0,,0,6400.3,42697,0.136,2fe6dd0
+dle_lane,6_grt trial slew passes after legalisation (hold cells resized to BUFx2),-3.1,-10.5,-20.9,0,,6732.9,44396,0.687,2fe6dd0 with an uncommitted patch
+dle_lane,8_b0 trial row push 3 um (attempt 11a),18.5,0.0,5.0,,0,6728.3,44309,0.687,2fe6dd0 with the row push patch
+dle_lane,8_b0 trial row push 3 um exact places (attempt 11b),16.3,0.0,5.1,,0,6727.1,44298,0.686,2fe6dd0 with the row push patch
+dle_lane,8_b0 trial row push 6 um (attempt 11c),19.9,0.0,5.1,,0,6728.8,44314,0.687,2fe6dd0 with the row push patch
+dle_lane,8_b0r2 trial row push 6 um (attempt 11c),19.9,0.0,5.1,,0,6729.6,44321,0.687,2fe6dd0 with the row push patch
+dle_lane,8_b0 trial row push 6 um both ways (attempt 11d),15.1,0.0,5.1,,0,6728.8,44314,0.687,2fe6dd0 with the row push patch
+dle_lane,8_b0r2 trial row push 6 um both ways (attempt 11d),17.6,0.0,5.1,,0,6729.5,44320,0.687,2fe6dd0 with the row push patch
+dle_lane,8_b0 trial row push 10 um both ways (attempt 11e),19.8,0.0,5.0,,0,6729.7,44323,0.687,2fe6dd0 with the row push patch
+dle_lane,8_b0r2 trial row push 10 um both ways (attempt 11e),4.6,0.0,5.1,,0,6731.0,44337,0.687,2fe6dd0 with the row push patch
