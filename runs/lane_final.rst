@@ -668,3 +668,129 @@ ones on the input paths' hold chains cost that path its 5.4 ps of setup,
 and the chains' HB4xp67 cells still drive their repeaters at 117 to 125
 ps. The setting stays off for the lane; B0's margins set it for the top
 alone (``runs/top_final.rst``, section 21).
+
+18. A0 trial: slew repaired again after legalisation at global route
+====================================================================
+
+Section 15 puts the cause of B0's 114 pins in A0. This trial asked
+whether A0's global route stage leaves them. An OpenROAD session read
+the data-pin slews at SS in mode ``func`` on lane run H's ``6_grt``
+database (global routes' parasitics) and on its final database (its
+SPEF). The final database has 390 data pins over 70 ps in that mode; 140
+of them were over 70 ps at global route already, 75 at 65 to 70 ps and
+148 at 60 to 65 ps. At global route, 165 pins read over 70 ps, 105 of
+them in the pin band, behind 51 HB4xp67 hold cells, 43 BUFx2, 29 SDFHx1
+and 23 BUFx10. The stage's second repair had found 26 pins over its 65
+ps; the legalisation that followed displaced cells by 9,537 um in all and
+25.8 um at most.
+
+The trial (4 threads, from lane run H's ``5_cts`` database, in a folder
+of its own; not committed) repeated the repair and the legalisation
+twice at the end of the stage. Its first steps gave run H's figures
+(438 slew violations, 676 buffers; 2,278 hold buffers; 26 violations;
+25.8 um).
+
+==========================================  ===============================================
+Variant                                     Result
+==========================================  ===============================================
+Two passes of ``repair_design`` and         Pass 1: 165 violations, 90 cells resized, 118
+legalisation                                buffers; pass 2: 41. Setup -3.1 ps (run H: -3.1),
+                                            hold -20.9 ps at FF (run H: +4.9): the repair
+                                            resized hold cells into BUFx2 (``hold17372``,
+                                            ``hold15421`` from ``in_data[3]``)
+Hold cells ``set_dont_touch`` in the        RSZ-3006, no buffer inserted on ``_05119_``;
+passes                                      stage stopped
+Hold cells' masters restored after the      80 hold cells restored; 82 hold cells still
+repair, then a BUFx4 a quarter of the way   drove a pin over 65 ps; DPL-0036 on 10 cells
+to the loads of each slow hold cell         (``u_ingress.queue[2][108]``,
+                                            ``u_ingress.pin_beat[132]``, ...); stage stopped
+The same with BUFx2                         DPL-0036 again; stage stopped
+==========================================  ===============================================
+
+Density of lane run H's final placement, standard cells without fillers
+and taps, in 10 um bins: the pin band (y under 10 um) is 80 to 91% full
+from x 0 to 60 um and 48 to 71% east of it; the middle column reaches
+86%. Under y 12 um lie 1,338 HB4xp67 cells and 1,145 SDFHx1 cells. A
+trace of the final netlist from the 425 input ports through buffers and
+delay cells finds 789 of the lane's 4,599 HB cells directly behind them:
+two behind each of 384 ports, one behind 21.
+
+The chains come from the input budget, not from the tree. The inputs have
+0 ps of minimum delay after the clock arrival nearest the mean of all
+registers, and the 351 ``u_ingress.pin_beat`` registers arrive at FF at
+195.8 ps on average (at most 219.3 ps) against a mean of 190.5 ps over
+all 7,389 registers. Hold uncertainty, the repair's margin and the
+flops' hold time then ask for two HB4xp67 cells on nearly every input.
+
+The band has no room for a repair after legalisation, in A0 as in B0.
+Moving one delay cell of each input chain to the top would add about 163
+um2 of hold cells there (four lanes, about 400 inputs each, HB4xp67 at
+0.102 um2) to the top's 6,394 um2, whose hold cells already take 8.70%
+against a 10% limit; the top-to-lane hold of flat timing (+13.6 ps at FF
+in A0) leaves no slack to take the chains away without that. What
+remains is a lane minimum input budget together with the top's lane
+clock pins scheduled earlier, or a taller pin band, which the lane's
+outline goal does not allow. Neither was run. Attempt 10 is the sixth
+kind of fix that misses; the item stays open with attempt 6's figure.
+
+19. B0 attempt 11: cells pushed along their rows (trials)
+=========================================================
+
+Trials of a new ECO option, ``row_push_um``, on the release run's lane
+A0 final database (equal to lane run H's), 4 threads, each in a folder
+of its own, with B0's margins and the option set for the lane. Where a
+driver's next size or a repeater finds no free sites, plain placed data
+cells of the row (no register, clock-net cell, tap or macro) are pushed
+along it, within the given distance, until the sites are free. The cell
+then takes those sites exactly, so legalisation leaves it in place.
+Pushed cells count as moved. Each trial was judged by a partial sign-off
+run (``--only electrical,slack``).
+
+==========================================  =======  ==========  ========  =======  ===================
+Trial                                       Pins SS  Worst (ps)  Setup     Hold FF  Added/resized/moved
+==========================================  =======  ==========  ========  =======  ===================
+Release run's B0 round (attempt 6 method)   114      110.7       +15.0     +5.1     47 / 632 / 0
+11a: 3 um, repeaters at area-judged places  89       111.0       +18.5     +5.0     53 / 639 / 57
+11b: 3 um, repeaters at pushed sites only   73       99.8        +16.3     +5.1     42 / 638 / 80
+11c: 6 um, one round                        51       98.4        +19.9     +5.1     58 / 638 / 175
+11c: 6 um, second round                     19       99.8        +19.9     +5.1     7 / 35 / 41 more
+11d: 6 um, pushed both ways, two rounds     24       98.7        +17.6     +5.1     --
+11e: 10 um, both ways, two rounds           3        79.3        +4.3      +5.1     --
+11e: third round                            6        79.3        +20.0     +5.1     1 / 5 / 18 more
+==========================================  =======  ==========  ========  =======  ===================
+
+Setup and hold are sign-off's at the worst corner, except the second
+and third rounds' counts of changed cells, which are the flow's against
+the round's start. In 11a, ``b0_repeater_17`` behind ``hold17391`` went
+to a place that the area bins judged free and was legalised 20 um away
+(to x 23.2, y 10.3 um), where its HB4xp67 driver read 111.0 ps; 11b and
+later place repeaters only at sites that they free themselves. Upsizing
+stayed at 32 drivers in every trial: the SDFHx1 port registers stand
+beside other registers, which never move.
+
+After 11e's two rounds, 3 pins remain over 70 ps at SS and 1 at TT:
+``wire17776/A`` at 79.3 ps, on a 51 um wire from ``wire17777`` (BUFx4f,
+x 95.7, y 61.8 um) down the east edge past ``u_buf.g_buffer[1]`` to
+``wire17776`` (x 110.3, y 9.5 um). The repeater's point lies over the
+SRAM, with no row within 10 um, and BUFx4f has no next size in the ECO's
+ladders. ``hold15395/A`` reads 70.25 ps. The third round moved 18 cells
+and left 6 pins, among them ``timeout[11]$_DFF_P_/D`` at 75.0 ps.
+
+The moved cells break B0's own configuration. A partial sign-off run
+(``--only frozen,goals``) on 11e's two rounds read frozen FAIL:
+``placement`` 294 changes (``_30094_`` was at x 2.97 um, is at 2.70 um,
+and 293 more), since ``signoff/rev/dle_lane-b0.toml`` keeps
+``placement``, which allows no start cell to move. B0's cell count read
+1,049 (81 added, 674 resized, 294 moved; 2.37%, limit 1,327). The
+requirements let B0 move standard cells within its 3%; the configuration
+is stricter than that. Using the push needs the ``placement`` item taken
+out of ``keep`` and the SRAMs' places shown unchanged by an own check
+instead, then a make run of both B0 levels; none of that was done.
+
+The option is not committed. Its code is kept as
+``runs/lane_b0_attempt11.patch``, a change of ``flow/stages/eco.tcl``
+against commit 2fe6dd0, used with B0's margins and ``set row_push_um
+10`` for the lane, and ``LANE_B0_FINAL_SOURCE=8_b0r2``. Attempt 11 is
+the seventh kind of fix; the item stays open with the release run's
+figure, and 3 pins is the best figure of a trial, which B0's frozen
+placement does not allow as configured.

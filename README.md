@@ -11,16 +11,13 @@ APB3. The top level `dle_top` has an L outline and holds 28 SRAMs in all.
 
 ![dle_top, revision A0, routed](doc/images/dle_top_small.png)
 
-Release 1.0 is not made: revision A0 is signed off at both levels,
-revision B0 is not. The figures below come from "the second run": `make
--j 2 signoff THREADS=8 SIGNOFF_FLAGS=--record` on commit 7f14b6a, in the
-clone of the clean run (a fresh clone of commit 4aebf06 that built every
-level and revision from an empty build folder; `runs/clean_run.rst`).
-Make rebuilt the stages whose inputs had changed since commit 4aebf06:
-the lane's and the top's ECO rounds, which read the changed ECO script,
-and every later stage, sign-off run and own check. Its lane is lane run H
-to the byte; its top is "top run P" (`runs/top_final.rst`, sections 20
-and 21). No fresh clone of commit 7f14b6a was built.
+Release 1.0 is not signed off: revision A0 is signed off at both levels,
+revision B0 is not. The figures below come from "the release run": `make
+-j 2 signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of commit
+2fe6dd0 with an empty build folder, which built every level and revision
+to GDS, ran the four sign-off configurations and every own check
+(`runs/clean_run.rst`, section 7). Its lane is lane run H to the byte; its
+top has top run P's figures and final DEF.
 
 - `dle_lane-a0` SIGNOFF PASS (27 passed) and `dle_top-a0` SIGNOFF PASS
   (28 passed); the record check, which `--record` renews, and the lock
@@ -29,17 +26,18 @@ and 21). No fresh clone of commit 7f14b6a was built.
   clock nets are all within 60 ps at SS (worst 53.6 ps).
 - `dle_lane-b0` SIGNOFF OPEN: 114 data pins over B0's 70 ps at SS
   (`dle_lane-b0:electrical`).
-- `dle_top-b0` SIGNOFF OPEN: 2 data pins over 70 ps at SS, and its
-  levels check follows the lane's B0. B0's margins now set a room search
-  for the top's repeaters; a whole sign-off run on a trial of it passed
-  electrical (open items, below).
+- `dle_top-b0` SIGNOFF OPEN on levels only, which reads the lane's B0
+  run; its electrical check passes (0 pins over 70 ps, worst 69.94 ps).
 
 Revision A0 meets every target of issue 9. Revision B0 keeps every frozen
-item and its 3% cell budget at both levels and meets timing, but not B0's
-70 ps data-slew limit. The lane's B0 slew has had five different
-attempts, each recorded in `runs/` with its figures; it stands as a
-listed miss in `signoff/pending` with its best figure and cause (last
-section below).
+item and its 3% cell budget at both levels and meets timing; the top
+meets B0's 70 ps data-slew limit, the lane does not. The lane's B0 slew
+has had seven kinds of fix, each recorded in `runs/` with its figures.
+The last, cells pushed along their rows (attempt 11, a trial on the
+release run's lane A0 database), left 3 pins over 70 ps (worst 79.3 ps)
+with setup +4.3 ps, but it moves 294 cells, which B0's configuration
+forbids (it keeps `placement` frozen). The item stands in
+`signoff/pending` with its figures and cause (last section below).
 
 RTL freeze is declared at commit 94c026d, the last RTL change (assertions
 wait for the first reset; reason: the lane's gate-level runs failed). No
@@ -49,15 +47,14 @@ failing test, named in the commit.
 
 ## Targets and results
 
-Each figure names its run. "The second run" is `make -j 2 signoff
-THREADS=8 SIGNOFF_FLAGS=--record` on commit 7f14b6a in the clean run's
-clone (`runs/clean_run.rst`, section 6). Its lane A0 build is lane run H
-to the byte (every ECO round's database and the final database), as the
-clean run's was; its top A0 build is "top run P", whose databases equal
-the trial of `runs/top_final.rst`, section 20, to the byte. "Sign-off"
-is the second run's whole sign-off run of each configuration (`signoff
-run signoff/LEVEL.toml`, B0 with `-D rev=b0` and its folders). Own
-figures come from its own-check steps (`make own-checks-a0`, `make
+Each figure names its run. "The release run" is `make -j 2 signoff
+THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of commit 2fe6dd0
+(`runs/clean_run.rst`, section 7). Its lane A0 build is lane run H to
+the byte; its top A0 build has the figures and final DEF of "top run P"
+(`runs/top_final.rst`, section 20). "Sign-off" is the release run's
+whole sign-off run of each configuration (`signoff run
+signoff/LEVEL.toml`, B0 with `-D rev=b0` and its folders). Own figures
+come from its own-check steps (`make own-checks-a0`, `make
 own-checks-b0`). Timing rests on the SRAMs' typical-only views, with 10%
 derate each way. A dash means not measured. CI dry run of commit 48a4036
 from a fresh clone with an empty HOME (`bash .ci/run`): 7 passed, 0
@@ -66,27 +63,27 @@ without the specification's lock beside it; every other check ran.
 
 | Target | Limit | dle_lane A0 | dle_lane B0 | dle_top A0 | dle_top B0 | Source |
 |---|---|---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | PASS, 27 passed | OPEN, 27 passed; open: electrical | PASS, 28 passed | OPEN, 27 passed; open: electrical, levels | sign-off |
+| Whole sign-off run | SIGNOFF PASS | PASS, 27 passed | OPEN, 27 passed; open: electrical | PASS, 28 passed | OPEN, 28 passed; open: levels | sign-off |
 | Throughput, workload run | at least 0.4 messages/cycle | 0.4393 (in the top's bench) | 0.4393 | 0.4393 | 0.4393 | sign-off bench |
 | Bench runs, gate-level runs | all pass | 10 of 10; 20 of 20 | pass; pass | 10 of 10; 20 of 20 | pass; pass | sign-off bench, gatesim |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 100% | 99.4% / 99.3% | 99.4% / 99.3% | sign-off coverage |
 | Mutants caught | sign-off's draw | pass | pass | pass (30 of 30; control 19 of 20) | pass (30 of 30; control 19 of 20) | sign-off mutants |
 | Cells at synthesis | ceiling 50,000 lane, 32,000 top | 32,348 | 32,348 | 24,726 | 24,726 | sign-off size |
-| Placed standard cells, final | | 44,256 | 44,303 | 42,614 | 42,700 | sign-off placement |
-| Cell area, final | | 6,723.3 um2 | 6,727.4 um2 | 6,394.2 um2 | 6,400.5 um2 | sign-off placement |
+| Placed standard cells, final | | 44,256 | 44,303 | 42,614 | 42,697 | sign-off placement |
+| Cell area, final | | 6,723.3 um2 | 6,727.4 um2 | 6,394.2 um2 | 6,400.3 um2 | sign-off placement |
 | Standard-cell utilisation of the placeable area | 53% at start | 68.4% | - | 13.6% | - | `make measure` |
-| Setup slack, func, SS / TT / FF | at least 0 | +5.4 / +113.1 / +155.2 ps | +15.0 / +119.4 / +156.4 ps | +26.3 / +150.0 / +206.0 ps | +25.4 / +146.1 / +203.6 ps | sign-off slack |
-| Hold slack, func, SS / TT / FF (uncertainty 5 ps A0, 10 ps B0) | at least 0 | +20.7 / +11.3 / +5.7 ps | +17.1 / +8.5 / +5.1 ps | +16.8 / +12.2 / +6.2 ps | +16.0 / +9.6 / +4.9 ps | sign-off slack |
-| Setup / hold slack, shift, worst corner | at least 0 | +5,669.6 / +5.7 ps | +5,678.9 / +5.1 ps | +388.0 / +6.2 ps | +387.8 / +4.9 ps | sign-off slack |
+| Setup slack, func, SS / TT / FF | at least 0 | +5.4 / +113.1 / +155.2 ps | +15.0 / +119.4 / +156.4 ps | +26.3 / +150.0 / +206.0 ps | +26.2 / +146.0 / +203.9 ps | sign-off slack |
+| Hold slack, func, SS / TT / FF (uncertainty 5 ps A0, 10 ps B0) | at least 0 | +20.7 / +11.3 / +5.7 ps | +17.1 / +8.5 / +5.1 ps | +16.8 / +12.2 / +6.2 ps | +15.9 / +9.6 / +5.0 ps | sign-off slack |
+| Setup / hold slack, shift, worst corner | at least 0 | +5,669.6 / +5.7 ps | +5,678.9 / +5.1 ps | +388.0 / +6.2 ps | +387.8 / +5.0 ps | sign-off slack |
 | Port skew at SS | 50 ps | 42.9 ps | 42.9 ps | 48.4 ps | 48.3 ps | sign-off clocks |
 | Register clock latency / skew, core_clk at SS | | 287.2 / 92.1 ps | 287.2 / 93.0 ps | 496.5 / 143.1 ps | tree frozen | sign-off clocks; top: `make clock-report` |
-| Clock-net slew inside the tree at SS | 60 ps on every net | 0 of 1,522 over, worst 57.5 ps | 0 of 1,522 over, worst 57.4 ps | 0 of 1,709 over, worst 53.6 ps | 0 of 1,709 over, worst 53.2 ps | `make clock-report`, `clock-report-b0` |
+| Clock-net slew inside the tree at SS | 60 ps on every net | 0 of 1,522 over, worst 57.5 ps | 0 of 1,522 over, worst 57.4 ps | 0 of 1,709 over, worst 53.6 ps | 0 of 1,709 over, worst 53.6 ps | `make clock-report`, `clock-report-b0` |
 | SRAM clock arrival before the driving registers' mean, SS | 30 ps planned | 22.3 to 34.5 ps | tree frozen | 21.6 and 14.3 ps before (banks 0 and 2); banks 1 and 3 2.8 and 1.4 ps after | tree frozen | `make clock-report` |
 | Lane clock pins against their targets at SS | 0 | | | 7.8 to 14.9 ps late | tree frozen | `make clock-report` |
-| Data-pin transition | 100 ps A0, 70 ps B0 | all within, worst 95.5 ps | 114 pins over at SS, 5 at TT, worst 110.7 ps (open) | all within, worst 86.3 ps (`scan_out[12]`) | 2 pins over at SS, none at TT and FF, worst `place20934/A` 77.3 ps (open) | sign-off electrical |
+| Data-pin transition | 100 ps A0, 70 ps B0 | all within, worst 95.5 ps | 114 pins over at SS, 5 at TT, worst 110.7 ps (open) | all within, worst 86.3 ps (`scan_out[12]`) | all within, worst `_38069_/A1` 69.94 ps | sign-off electrical |
 | Data pins over 70 ps in A0 (DR-9) | | 522 | | 179 | | `make measure` |
 | Hold-buffer share of cell area | 8% lane, 10% top | 7.00% | - | 8.70% | - | `make measure` |
-| Cells added / resized / moved against A0 | at most 3% (1,327 lane, 1,276 top) | | 47 / 632 / 0: 679 (1.53%) | | 86 / 569 / 0: 655 (1.54%) | sign-off frozen, goals |
+| Cells added / resized / moved against A0 | at most 3% (1,327 lane, 1,276 top) | | 47 / 632 / 0: 679 (1.53%) | | 83 / 575 / 0: 658 (1.54%) | sign-off frozen, goals |
 | Frozen: ports, logic, clock tree, placement, pins, pin order, outline | unchanged | | pass, 0 changes | | pass, 0 changes | sign-off frozen |
 | SLVT share of cells | at most 32% | 6.4% | 7.8% | 8.4% | 9.6% | final stage figures |
 | Routing overflow / router markers | none | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 | sign-off routing |
@@ -94,7 +91,7 @@ without the specification's lock beside it; every other check ran.
 | Power, workload at 1.0 GHz | | 35.16 mW | 35.18 mW | 178.69 mW (four lanes included) | 178.78 mW | sign-off power |
 | Static IR drop | 2% lane, 1% top | 0.434% | 0.433% | 0.492% | 0.492% | sign-off ir |
 | Plain channels between lanes | at most 12 um | | | pass | | `make check-floorplan` |
-| Flat timing across the hierarchy, worst of four sessions | at least 0 | | | setup +5.4 ps (SS func), hold +5.7 ps (FF func); top-to-lane hold +13.6, lane-to-top hold +12.8 ps at FF | met in all four sessions with 10 ps of hold uncertainty: setup +15.0 ps (SS func), hold +5.0 ps (FF func); top-to-lane hold +6.0, lane-to-top hold +8.2 ps at FF | `make flat-timing`, `flat-timing-b0` |
+| Flat timing across the hierarchy, worst of four sessions | at least 0 | | | setup +5.4 ps (SS func), hold +5.7 ps (FF func); top-to-lane hold +13.6, lane-to-top hold +12.8 ps at FF | met in all four sessions with 10 ps of hold uncertainty: setup +15.0 ps (SS func), hold +5.0 ps (FF func); top-to-lane hold +6.0, lane-to-top hold +8.1 ps at FF | `make flat-timing`, `flat-timing-b0` |
 | Scan flush; four-state reset check | pass | 4 chains, 0 errors; pass | 4 chains, 0 errors; pass (1,530 port checks) | 21 chains, 0 errors; pass | 21 chains, 0 errors; pass (4,679 checks) | `make scan-flush x-check`, B0 likewise |
 
 The lane's die is 111.888 x 155.52 um. The top's L is a six-point die of
@@ -107,7 +104,7 @@ the L is set by the lanes.
 
 The B0 pictures (`doc/images/dle_lane_b0_routed.png`,
 `doc/images/dle_top_b0_routed.png`) differ from A0's only in the cells
-that B0 changed. All five pictures are of the second run's databases,
+that B0 changed. All five pictures are of the release run's databases,
 made by `scripts/layout_image.tcl` and `convert` as `make pictures` runs
 them (the small one at the head of this file is the top's).
 
@@ -127,52 +124,44 @@ skid and the event queue (about 4,200). Nothing was cut to meet an estimate.
 
 Closed in this pass (issues 9 and 10):
 
-- The top's clock-net slew (`top_clock_slew`): the top's ECO now judges
-  clock nets at 55 ps and sends a slow load of an earlier repeater to a
-  new repeater beside it. Top run P reads 0 of 1,709 clock nets over
-  60 ps at SS (worst 53.6 ps; bank 3's clock leaf net 51.8 ps, where run
-  N read 62.7 ps), and every own check of A0 passes.
-- `dle_lane-a0` and `dle_top-a0` SIGNOFF PASS from the second run. Flat
-  timing, scan flush, four-state check, floorplan check and the
-  hold-cell shares pass at both levels.
-- The top's B0 slew fell from 9 pins over 70 ps to 2: A0 now gives data
-  nets repeaters from 90 ps (`scan_out[13]`, 97.5 ps in run N, got one)
-  and puts a BUFx2 in front of an SRAM pin before its hold cell.
-- `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; the
-  second run wrote it, so the top's B0 figures there are its own.
-- `make handoff` built every view of both revisions at both levels in the
-  clean run's clone after the second run (134 files under four
-  MANIFESTs; the top's views rebuilt on top run P). Its setup and hold at
-  SS, TT and FF equal the second run's sign-off runs' to 0.1 ps at both
-  A0 levels and the top's B0. The integration notes and
-  `runs/timing_excerpts.rst` give its figures.
+- One `make signoff` from a clean checkout (the release run) builds the
+  lane, signs it off, builds the top on its views to GDS, and reads
+  SIGNOFF PASS for `dle_lane-a0` and `dle_top-a0`; every own check of
+  both revisions passes.
+- The top's B0 slew: the room search that B0's margins set for the top
+  (`repeater_search_um 6`) leaves 0 data pins over 70 ps at any corner
+  in the release run (worst 69.94 ps); the second run had left 2.
+- `make handoff` built every view of both revisions at both levels from
+  the release run (four MANIFESTs under `build/handoff`); the
+  integration notes and `runs/timing_excerpts.rst` give its figures.
 
 Open (`signoff/pending`):
 
 - The lane's B0 data slew (`dle_lane-b0:electrical`): 114 pins over 70
-  ps at SS, a listed miss after five kinds of attempt. None of the nets
-  reaches an SRAM pin: 65 of the pins lie in the pin band below the
-  buffer SRAMs, behind HB4xp67 hold cells of the input paths and SDFHx1
-  port registers (`runs/lane_final.rst`, section 15). Attempts 4 to 9
-  left 70 to 326 pins, or broke setup on the input path from
-  `in_bytes[1]` (sections 10, 11, 13, 14, 16, 17). The cause is in A0:
-  the pin band has no room for B0's repeaters and larger flops.
-- The top's B0 data slew: the second run left 2 pins over 70 ps at SS
-  (77.3 and 77.0 ps) on the net from `u_lane2`'s `res_data[28]` pin,
-  whose repeater found no room. B0's margins now set the room search for
-  the top (`repeater_search_um 6`, commit 3e19759). A trial of it on top
-  run P, with a whole sign-off run, read 0 pins over 70 ps (worst 69.94
-  ps), setup +26.2 ps and hold +5.0 ps (`runs/top_final.rst`, section
-  21), so `signoff/pending` holds no electrical row for the top; no
-  `make signoff` has built it yet. `dle_top-b0:levels` follows the
-  lane's B0.
-- Release 1.0 is not made: not all four configurations pass.
+  ps at SS in the release run. The pin band below the buffer SRAMs is
+  full of port registers and the input paths' hold chains (789 HB cells
+  behind the 425 inputs; `runs/lane_final.rst`, sections 15 and 18), so
+  a repeater or a larger flop finds no free sites. Attempts 4 to 9 left
+  70 to 326 pins or broke setup; attempt 10 (A0 slew repair after
+  legalisation) stopped in legalisation (DPL-0036). Attempt 11 pushes
+  plain data cells along their rows to free sites; its trial with 10 um
+  of reach and two rounds left 3 pins at SS (worst `wire17776/A` 79.3
+  ps, on a 51 um wire past `u_buf.g_buffer[1]` with no row within reach
+  of its repeater point), setup +4.3 ps, hold +5.1 ps (section 19). Its
+  294 moved cells fail the frozen check, since `dle_lane-b0` keeps
+  `placement`; the requirements allow moved cells within B0's 3%. The
+  code is kept as `runs/lane_b0_attempt11.patch` and is not in the flow.
+- `dle_top-b0:levels` follows the lane's B0.
+- Release 1.0 is not signed off: not all four configurations pass.
 
 Weaknesses found in this pass:
 
-- The second run is not a fresh clone: make rebuilt only the stages
-  whose input stamps changed in the clean run's clone. The stages up to
-  each level's route stage are the clean run's.
+- B0's frozen `placement` item is stricter than the requirements,
+  which let B0 move standard cells within its 3%. Attempt 11 failed it
+  (294 moved cells); attempt 7 had moved 442.
+- The top's databases from the tree stage on differ from top run P's in
+  bytes though their inputs are the same; their figures and final DEF
+  are equal.
 - An ECO round reads a net's setup slack a few ps apart from one reading
   of the constraints to the next (the path from `in_bytes[1]` read 43.0
   and 49.5 ps on the same database), so a slack guard near a path's
@@ -180,8 +169,8 @@ Weaknesses found in this pass:
 - An ECO round judges a new clock repeater's slew and hold on the flow's
   own parasitics before its nets are routed; the top now judges clock
   nets 5 ps under the limit for that reason.
-- The SRAM pin buffer (`pin_buffer_cell`) acted in B0 only (four pins);
-  A0's rounds put no hold cell at an SRAM pin in top run P.
+- In the row push trial a third lane B0 round made the count worse (6
+  pins after 3): pushed cells lengthen other nets.
 - The final stage saves its picture under `doc/images/LEVEL_routed.png`,
   and B0's final stage saves over A0's; `make pictures` makes the
   committed pictures from the databases.
@@ -220,7 +209,7 @@ Tools the project needs: `signoff` (the project's sign-off command).
 | `make -j 2 signoff` | Builds and signs off `dle_lane-a0`, `dle_top-a0`, `dle_lane-b0` and `dle_top-b0`, with the own checks of each revision (`own-checks-a0`, `own-checks-b0`), as ten steps that run side by side where they do not wait on each other; each step's log and result are in `build/signoff-logs`; passes only when all four read SIGNOFF PASS and every step passed; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves its figures |
 | `make lane-final`, `make top-final` | One level to its final database and GDS |
 | `make lane-eco`, `make lane-eco2`, `make top-eco`, `make top-eco2` | The timing ECO rounds on a routed database (three a level, the third by its file name) |
-| `make lane-b0`, `make top-b0`, `make signoff-lane-b0`, `make signoff-top-b0` | Revision B0 by ECO on A0's final databases, and its sign-off (lane B0 routes, with one retry on DRT-1231, and its sign-off stays open on slew; its second round, `LANE_B0_FINAL_SOURCE=8_b0r2`, was last tried on attempt 4 and stopped in legalisation); `make own-checks-b0` runs the clock report, flat timing, scan flush and four-state check on the B0 databases |
+| `make lane-b0`, `make top-b0`, `make signoff-lane-b0`, `make signoff-top-b0` | Revision B0 by ECO on A0's final databases, and its sign-off (lane B0 routes, with one retry on DRT-1231, and its sign-off stays open on slew; `LANE_B0_FINAL_SOURCE=8_b0r2` runs a second round); `make own-checks-b0` runs the clock report, flat timing, scan flush and four-state check on the B0 databases |
 | `make handoff` | The hand-off views of each revision and level, under `build/handoff` |
 | `make timing-excerpts` | `runs/timing_excerpts.rst`: the three worst paths of each hand-off timing report, both revisions and levels |
 | `make pictures` | The layout picture of each revision and level from its final database, and the small picture at the head of this file |
