@@ -209,7 +209,7 @@ ECO rounds 131); placeable utilisation 68.6%; B0 would touch about 207
 cells, 0.47%.
 
 Each round's full reroute moves hold and slew by several ps; the fix is
-the incremental ECO of issue 9, item 3 (``signoff/pending``).
+an incremental ECO (``signoff/pending``).
 
 7. Trials after run F
 ====================

@@ -3,6 +3,6 @@
 # ============================================================================
 
 # The lane's ECO judges clock nets against the tree's 60 ps, as the flow
-# library sets it (issue 9, item 1). Run E held them to 100 ps so as not to
+# library sets it. Run E held them to 100 ps so as not to
 # reroute the lane; its clock nets reached 75.3 ps.
 set clock_slew_ps 60

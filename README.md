@@ -29,7 +29,7 @@ top has top run P's figures and final DEF.
 - `dle_top-b0` SIGNOFF OPEN on levels only, which reads the lane's B0
   run; its electrical check passes (0 pins over 70 ps, worst 69.94 ps).
 
-Revision A0 meets every target of issue 9. Revision B0 keeps every frozen
+Revision A0 meets every target. Revision B0 keeps every frozen
 item and its 3% cell budget at both levels and meets timing; the top
 meets B0's 70 ps data-slew limit, the lane does not. The lane's B0 slew
 has had seven kinds of fix, each recorded in `runs/` with its figures.
@@ -122,7 +122,7 @@ skid and the event queue (about 4,200). Nothing was cut to meet an estimate.
 
 ## Open items
 
-Closed in this pass (issues 9 and 10):
+Closed in this pass:
 
 - One `make signoff` from a clean checkout (the release run) builds the
   lane, signs it off, builds the top on its views to GDS, and reads
@@ -156,6 +156,10 @@ Open (`signoff/pending`):
 
 Weaknesses found in this pass:
 
+- After the release run a comment in `flow/dle_lane/eco_margins.tcl`
+  was reworded. It is an input of the lane's ECO rounds, so make will run
+  them again on this commit; no run has yet shown their databases
+  unchanged.
 - B0's frozen `placement` item is stricter than the requirements,
   which let B0 move standard cells within its 3%. Attempt 11 failed it
   (294 moved cells); attempt 7 had moved 442.
