@@ -56,9 +56,9 @@ whole sign-off run of each configuration (`signoff run
 signoff/LEVEL.toml`, B0 with `-D rev=b0` and its folders). Own figures
 come from its own-check steps (`make own-checks-a0`, `make
 own-checks-b0`). Timing rests on the SRAMs' typical-only views, with 10%
-derate each way. A dash means not measured. CI dry run of commit 48a4036
+derate each way. A dash means not measured. CI dry run of commit 7bd77ad
 from a fresh clone with an empty HOME (`bash .ci/run`): 7 passed, 0
-failed, in about 20 minutes. The lock check is not applicable in a clone
+failed, in about 21 minutes. The lock check is not applicable in a clone
 without the specification's lock beside it; every other check ran.
 
 | Target | Limit | dle_lane A0 | dle_lane B0 | dle_top A0 | dle_top B0 | Source |
@@ -157,9 +157,10 @@ Open (`signoff/pending`):
 Weaknesses found in this pass:
 
 - After the release run a comment in `flow/dle_lane/eco_margins.tcl`
-  was reworded. It is an input of the lane's ECO rounds, so make will run
-  them again on this commit; no run has yet shown their databases
-  unchanged.
+  was reworded. It is an input of the lane's ECO rounds, so make runs
+  them again on commit 54f67ce: in the release run's clone they gave the
+  same three databases to the byte, and the final stage was not run
+  again. The top was not run on that commit.
 - B0's frozen `placement` item is stricter than the requirements,
   which let B0 move standard cells within its 3%. Attempt 11 failed it
   (294 moved cells); attempt 7 had moved 442.
