@@ -47,11 +47,12 @@ B0_PATCH := patch --quiet --fuzz=0 --no-backup-if-mismatch --reject-file=-
 B0_ECO_STAGE  := 8_b0
 B0_ECO2_STAGE := 8_b0r2
 
-# The lane's second round stops in legalisation (DPL-0036: five repeaters
-# near the pin band among the locked cells, B0 settings of commit 4e7f05e),
-# so the lane's final stage reads the first round; make
-# LANE_B0_FINAL_SOURCE=8_b0r2 lane-b0 runs the second.
-LANE_B0_FINAL_SOURCE ?= $(B0_ECO_STAGE)
+# Both levels' final stages read the second round. The lane's second round
+# once stopped in legalisation (DPL-0036: five repeaters near the pin band
+# among the locked cells, B0 settings of commit 4e7f05e); with cells pushed
+# along their rows it finds sites: with both rounds a trial left 3 pins
+# over 70 ps at SS (lane B0 attempt 11e). A third round made it worse.
+LANE_B0_FINAL_SOURCE ?= $(B0_ECO2_STAGE)
 TOP_B0_FINAL_SOURCE  ?= $(B0_ECO2_STAGE)
 
 .PHONY: lane-b0 top-b0 signoff-lane-b0 signoff-top-b0
@@ -258,11 +259,14 @@ signoff-top-b0: $(TOP_B0)/final.gds $(TOP_B0)/final.odb $(TOP_B0)/a0.odb $(TOP_B
 # The clock report of each B0 level on its final parasitics (the tree is
 # frozen, and B0's clock nets keep the 60 ps limit); flat timing on the B0
 # netlists against B0's patched constraints, 10 ps of hold uncertainty; the
-# scan flush test and four-state check on the B0 netlists. Each writes
-# under a folder of its own, beside A0's.
-.PHONY: own-checks-b0 clock-report-b0 flat-timing-b0 scan-flush-b0 x-check-b0
+# scan flush test and four-state check on the B0 netlists; the places of
+# the SRAMs and lanes against A0's. Each writes under a folder of its own,
+# beside A0's.
+.PHONY: own-checks-b0 clock-report-b0 flat-timing-b0 scan-flush-b0 x-check-b0 \
+        macros-frozen-b0
 
-OWN_CHECKS_B0 := clock-report-b0 flat-timing-b0 scan-flush-b0 x-check-b0
+OWN_CHECKS_B0 := clock-report-b0 flat-timing-b0 scan-flush-b0 x-check-b0 \
+                 macros-frozen-b0
 SCAN_B0 := SCAN_DIR=$(BUILD)/scan-b0 SCAN_LANE_DB=$(LANE_B0)/final.odb \
            SCAN_TOP_DB=$(TOP_B0)/final.odb
 
@@ -285,6 +289,21 @@ scan-flush-b0: $(LANE_B0)/final.odb $(TOP_B0)/final.odb
 
 x-check-b0: $(LANE_B0)/final.odb $(TOP_B0)/final.odb
 	$(MAKE) --no-print-directory x-check $(SCAN_B0)
+
+# B0 keeps the macros and the lane placements (requirements, revision B0).
+# dle_lane-b0 does not keep sign-off's 'placement' item, since its ECO
+# pushes data cells along their rows, so the SRAMs' places are compared
+# here; the top's are compared too, with the lanes'.
+MACROS_FROZEN := scripts/check_macros_frozen.py
+
+macros-frozen-b0: $(LANE)/final.odb $(LANE_B0)/final.odb $(TOP)/final.odb $(TOP_B0)/final.odb \
+                  $(MACROS_FROZEN)
+	@failed=""; \
+	python3 $(MACROS_FROZEN) --start $(LANE)/final.def --final $(LANE_B0)/final.def \
+	  $(foreach macro,$(LANE_MACROS),--master $(macro)) || failed="$$failed dle_lane"; \
+	python3 $(MACROS_FROZEN) --start $(TOP)/final.def --final $(TOP_B0)/final.def \
+	  $(foreach macro,$(TOP_MACROS) dle_lane,--master $(macro)) || failed="$$failed dle_top"; \
+	if [ -n "$$failed" ]; then echo "macros frozen B0 failed:$$failed"; exit 1; fi
 
 # Every own check of B0, each run even when another fails
 own-checks-b0:

@@ -76,3 +76,15 @@ set hold_cells_behind_buffers 1
 if {$level eq "dle_top"} {
   set repeater_search_um 6
 }
+
+# In the lane, plain data cells are pushed along their rows, within 10 um,
+# to free sites for an upsized driver or a repeater. The pin band below the
+# buffer SRAMs holds no free sites: 789 hold delay cells stand behind the
+# lane's 425 inputs (runs/lane_final.rst, section 18). With 10 um and two
+# rounds, a trial left 3 pins over 70 ps at SS, from 114; with 3 um, 89;
+# with 6 um, 19 (lane B0 attempt 11, section 19). A pushed cell counts as
+# moved within B0's 3%, which the requirements allow; the clock tree, the
+# SRAMs and the registers stay.
+if {$level eq "dle_lane"} {
+  set row_push_um 10
+}

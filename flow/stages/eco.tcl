@@ -49,12 +49,14 @@ set pin_buffer_cell    ""
 set pin_buffer_masters {}
 # Drivers that stay over the data limit after their threshold swap step up
 # in drive where the sites to their right are free, so that they keep their
-# place (B0 freezes placement). Each ladder lists a family's sizes, weakest
-# first, without the threshold suffix, which the cell keeps. A0 does not
-# resize (0).
+# place. Each ladder lists a family's sizes, weakest first, without the
+# threshold suffix, which the cell keeps. A BUFx4f steps to BUFx6f and then
+# up the BUFx ladder: in lane B0 attempt 11e, wire17777 (BUFx4f) drove a
+# 51 um wire at 79.3 ps at SS and had no next size. A0 does not resize (0).
 set upsize_in_place 0
 set upsize_ladders {
   {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
+  {BUFx4f BUFx6f}
   {SDFHx1 SDFHx2 SDFHx3 SDFHx4}
   {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
   {AND2x2 AND2x4 AND2x6}
@@ -139,6 +141,11 @@ set repeater_min_slack_ps 0
 # as moved. 0 locks every cell of the start database but the upsized
 # clock drivers.
 set shift_neighbours_um 0
+
+# Cells pushed along their row, within this distance, to free sites for
+# an upsized driver or a repeater where the row has none (0: off). Only
+# plain placed data cells move: no register, clock-net cell, tap or macro.
+set row_push_um 0
 
 # A level's own ECO margins, where it has any, then a revision's (ECO_MARGINS)
 if {[file exists flow/$level/eco_margins.tcl]} {
@@ -684,7 +691,7 @@ proc net_setup_slack_ps {net} {
 }
 
 proc insert_repeaters {groups cell_name first_index} {
-  global eco_tag repeater_room_um repeater_room_cells repeater_min_slack_ps
+  global eco_tag repeater_room_um repeater_room_cells repeater_min_slack_ps row_push_um pushed_cells
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell_name]
   set index $first_index
@@ -723,7 +730,29 @@ proc insert_repeaters {groups cell_name first_index} {
     set centre_y [expr {$sum_y / [llength $loads]}]
     set length [expr {hypot($centre_x - $driver_x, $centre_y - $driver_y)}]
     set share [repeater_point_share $driver $length]
-    set place [repeater_place bins $reach $needed $driver_x $driver_y $centre_x $centre_y $share]
+    # With row_push_um set, a repeater goes only to free sites found in
+    # its rows: a place that the area bins judged free was legalised 20 um
+    # away in lane B0 attempt 11 (b0_repeater_17 behind hold17391).
+    set orient ""
+    if {$row_push_um > 0} {
+      set place {}
+    } else {
+      set place [repeater_place bins $reach $needed $driver_x $driver_y $centre_x $centre_y $share]
+    }
+    if {![llength $place] && $row_push_um > 0} {
+      if {![info exists push_rows]} {
+        set push_rows [cells_by_row]
+        set segments [row_segments]
+      }
+      set x [expr {round($driver_x + $share * ($centre_x - $driver_x))}]
+      set y [expr {round($driver_y + $share * ($centre_y - $driver_y))}]
+      set room [push_room_near push_rows $segments $x $y [$master getWidth] [ord::microns_to_dbu $row_push_um]]
+      if {[llength $room]} {
+        lassign $room x y orient moved
+        set pushed_cells [concat $pushed_cells $moved]
+        set place [list $x $y]
+      }
+    }
     if {![llength $place]} {
       set x [expr {round($driver_x + $share * ($centre_x - $driver_x))}]
       set y [expr {round($driver_y + $share * ($centre_y - $driver_y))}]
@@ -741,6 +770,12 @@ proc insert_repeaters {groups cell_name first_index} {
       move_load $load $new_net
     }
     $inst setLocation $x $y
+    if {$orient ne ""} {
+      $inst setOrient $orient
+      set box [$inst getBBox]
+      dict set push_rows $y [lsort -integer -index 0 [concat [dict get $push_rows $y] \
+        [list [list [$box xMin] [$box xMax] $inst]]]]
+    }
     $inst setPlacementStatus PLACED
     puts "eco: repeater ${eco_tag}_repeater_$index on $net_name for [llength $loads] loads"
     lappend made [list $inst $net $new_net]
@@ -1000,6 +1035,159 @@ set slew_swaps [swap_slow_drivers [expr {$data_slew_limit_ps - $eco_slew_margin_
 puts "eco: $slew_swaps drivers swapped to SLVT for slew"
 timed_mode func
 
+# Row segments by row origin y, as {x_min x_max} pairs
+proc row_segments {} {
+  set segments {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  return $segments
+}
+
+# The row segment that holds x at y, or an empty list
+proc segment_at {segments y x} {
+  if {![dict exists $segments $y]} {
+    return {}
+  }
+  foreach segment [dict get $segments $y] {
+    lassign $segment x0 x1
+    if {$x >= $x0 && $x < $x1} {
+      return $segment
+    }
+  }
+  return {}
+}
+
+proc is_pushable {inst} {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    return 0
+  }
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Cells to push right so that the sites from x_start for width are free
+# in the row at y, as {inst new_x} pairs; NULL where a cell in the way
+# cannot move, lies beyond reach, or the segment ends
+proc row_push_plan {rows segments y x_start width reach} {
+  set segment [segment_at $segments $y $x_start]
+  if {![llength $segment]} {
+    return NULL
+  }
+  set end [lindex $segment 1]
+  set frontier [expr {$x_start + $width}]
+  if {$frontier > $end} {
+    return NULL
+  }
+  set plan {}
+  foreach cell [dict get $rows $y] {
+    lassign $cell x0 x1 inst
+    if {$x1 <= $x_start} continue
+    if {$x0 >= $frontier} break
+    if {$x0 < $x_start || $x0 - $x_start > $reach || ![is_pushable $inst]} {
+      return NULL
+    }
+    lappend plan [list $inst $frontier]
+    set frontier [expr {$frontier + $x1 - $x0}]
+    if {$frontier > $end} {
+      return NULL
+    }
+  }
+  return $plan
+}
+
+# The same to the left: the sites up to x_end for width, with the cells
+# before x_end pushed left
+proc row_push_plan_left {rows segments y x_end width reach} {
+  set segment [segment_at $segments $y [expr {$x_end - 1}]]
+  if {![llength $segment]} {
+    return NULL
+  }
+  set start [lindex $segment 0]
+  set frontier [expr {$x_end - $width}]
+  if {$frontier < $start} {
+    return NULL
+  }
+  set plan {}
+  foreach cell [lreverse [dict get $rows $y]] {
+    lassign $cell x0 x1 inst
+    if {$x0 >= $x_end} continue
+    if {$x1 <= $frontier} break
+    if {$x1 > $x_end || $x_end - $x1 > $reach || ![is_pushable $inst]} {
+      return NULL
+    }
+    set frontier [expr {$frontier - ($x1 - $x0)}]
+    lappend plan [list $inst $frontier]
+    if {$frontier < $start} {
+      return NULL
+    }
+  }
+  return $plan
+}
+
+# Moves the cells of a plan and books them, and any new cell, in the rows
+proc apply_push_plan {rows_name y plan} {
+  upvar $rows_name rows
+  set moved {}
+  foreach step $plan {
+    lassign $step inst x
+    $inst setLocation $x $y
+    lappend moved $inst
+  }
+  set cells {}
+  foreach cell [dict get $rows $y] {
+    set inst [lindex $cell 2]
+    set box [$inst getBBox]
+    lappend cells [list [$box xMin] [$box xMax] $inst]
+  }
+  dict set rows $y [lsort -integer -index 0 $cells]
+  return $moved
+}
+
+# Free sites for a new cell of the given width near a point: the nearest
+# cell edge in the rows within reach, with the cells after it pushed
+# right. Returns {x y orient moved} or an empty list.
+proc push_room_near {rows_name segments x y width reach} {
+  upvar $rows_name rows
+  set candidates {}
+  dict for {row_y cells} $rows {
+    if {abs($row_y - $y) > $reach} continue
+    foreach cell $cells {
+      lassign $cell x0 x1
+      foreach edge [list $x0 $x1] {
+        set distance [expr {abs($edge - $x) + abs($row_y - $y)}]
+        if {$distance <= $reach} {
+          lappend candidates [list $distance $row_y $edge]
+        }
+      }
+    }
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance row_y edge
+    set x $edge
+    set plan [row_push_plan $rows $segments $row_y $edge $width $reach]
+    if {$plan eq "NULL"} {
+      set x [expr {$edge - $width}]
+      set plan [row_push_plan_left $rows $segments $row_y $edge $width $reach]
+    }
+    if {$plan eq "NULL"} continue
+    set moved [apply_push_plan rows $row_y $plan]
+    set orient [lindex [segment_at $segments $row_y $x] 2]
+    return [list $x $row_y $orient $moved]
+  }
+  return {}
+}
+
 # The next size of a master in its ladder, or NULL
 proc next_size {master} {
   global upsize_ladders
@@ -1061,9 +1249,11 @@ proc row_right_ends {} {
 # fits in the free sites to its right; the cell keeps its origin. Clock-net
 # drivers of a frozen tree are left alone. Returns the resized cells.
 proc upsize_slow_drivers_in_place {limit_ps} {
-  global clock_tree_frozen shift_neighbours_um
+  global clock_tree_frozen shift_neighbours_um row_push_um pushed_cells
   set rows [cells_by_row]
   set row_ends [row_right_ends]
+  set segments [row_segments]
+  set push_reach [ord::microns_to_dbu $row_push_um]
   if {$shift_neighbours_um > 0} {
     set bins [free_area_bins]
     set reach [ord::microns_to_dbu $shift_neighbours_um]
@@ -1081,9 +1271,16 @@ proc upsize_slow_drivers_in_place {limit_ps} {
     if {$bigger eq "NULL"} continue
     set box [$inst getBBox]
     set room [expr {[free_run_end $rows $row_ends $inst] - [$box xMin]}]
+    if {[$bigger getWidth] > $room && $row_push_um > 0} {
+      set plan [row_push_plan $rows $segments [$box yMin] [expr {[$box xMin] + $room}] \
+        [expr {[$bigger getWidth] - $room}] $push_reach]
+      if {$plan ne "NULL"} {
+        set pushed_cells [concat $pushed_cells [apply_push_plan rows [$box yMin] $plan]]
+        set room [expr {[free_run_end $rows $row_ends $inst] - [$box xMin]}]
+      }
+    }
     if {[$bigger getWidth] > $room} {
       # Where neighbours may be displaced, the growth needs free area
-      # near the cell, not free sites right beside it
       # near the cell, not free sites right beside it. A register keeps
       # its place: it is a sink of the frozen tree.
       lassign [box_centre $box] x y
@@ -1103,6 +1300,7 @@ proc upsize_slow_drivers_in_place {limit_ps} {
 
 # Up to three steps, each judged on the timer after the one before
 set upsized_cells {}
+set pushed_cells {}
 if {$upsize_in_place} {
   for {set step 0} {$step < 3} {incr step} {
     set stepped [upsize_slow_drivers_in_place $data_slew_limit_ps]

@@ -26,13 +26,17 @@ uncertainty_ns = [0.010, 0.030]    # [hold, setup]
 # The start is A0's final database, which make lane-b0 copies into the B0
 # folder as a0.odb; without it (a run on A0's folder) the check cannot run
 # and fails. The requirements freeze the clock tree, the macros, the outline
-# and the pins. The ECO resizes cells in place and locks every A0 cell
-# around legalisation, so 'placement' holds too: no A0 cell moves, and the
-# SRAMs keep their places. New hold cells and repeaters are buffers, which
-# 'logic' allows; registers keep their names.
+# and the pins, and let B0 add, resize or move at most 3% of the standard
+# cells. New hold cells and repeaters are buffers, which 'logic' allows;
+# registers keep their names. 'placement' is not kept: the ECO pushes plain
+# data cells along their rows to free sites for repeaters and larger
+# drivers, and each pushed cell counts as moved in the goal below. The
+# SRAMs' places are compared with A0's by make macros-frozen-b0, an own
+# check (scripts/check_macros_frozen.py), since 'clock_tree' keeps only the
+# tree's cells.
 [frozen]
 start = "$build_dir/a0.odb"
-keep  = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+keep  = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 
 # At most 3% of the lane's standard cells added, resized or moved. The 3%
 # is of 44,256 placed standard cells, counted by the final stage of lane
