@@ -369,8 +369,9 @@ Outline and pins                   Set by the floorplan            Frozen: A0's;
 Standard cells                     Placed and repaired freely      At most 3% of the A0 level's
                                                                    standard cells added, resized
                                                                    or moved; a cell that
-                                                                   legalisation displaced counts
-                                                                   as moved
+                                                                   legalisation displaced or the
+                                                                   lane's ECO pushed along its
+                                                                   row counts as moved
 Constraints                        ``constraints/*.sdc``           A0's, patched from ``eco/``
 Build folders                      ``build/dle_lane``,             ``build/dle_lane_b0``,
                                    ``build/dle_top``               ``build/dle_top_b0``

@@ -153,14 +153,24 @@ $(LANE_B0)/dle_lane.lef: $(LANE_B0)/abstract.inputs
 
 $(LANE_B0)/dle_lane_SS.lib $(LANE_B0)/dle_lane_TT.lib $(LANE_B0)/dle_lane_FF.lib: $(LANE_B0)/dle_lane.lef ;
 
-# The top's B0 keeps its lane placements and routes, so the lane's abstract
-# must be A0's to the byte. A differing abstract is set aside and stops the
+# The top's B0 keeps its lane placements and routes, so it keeps the lane's
+# A0 abstract. The abstract written from B0's layout must have A0's pins
+# to the byte, and obstructions within A0's (scripts/check_abstract_within.py);
+# A0's abstract then stays the lane's abstract in B0, and the written one
+# is kept beside it as dle_lane.written.lef. In the lane's B0 on commit
+# 9273a2e the written obstructions ended at x 111.731 um, A0's at 111.779
+# um. Any other difference sets the written abstract aside and stops the
 # build.
-$(LANE_B0)/abstract.same: $(LANE_B0)/dle_lane.lef $(LANE)/dle_lane.lef
+ABSTRACT_WITHIN := scripts/check_abstract_within.py
+
+$(LANE_B0)/abstract.same: $(LANE_B0)/dle_lane.lef $(LANE)/dle_lane.lef $(ABSTRACT_WITHIN)
 	if cmp -s $(LANE)/dle_lane.lef $(LANE_B0)/dle_lane.lef; then \
 	  touch $@; \
+	elif python3 $(ABSTRACT_WITHIN) --a0 $(LANE)/dle_lane.lef --b0 $(LANE_B0)/dle_lane.lef; then \
+	  mv $(LANE_B0)/dle_lane.lef $(LANE_B0)/dle_lane.written.lef; \
+	  cp $(LANE)/dle_lane.lef $(LANE_B0)/dle_lane.lef; \
+	  touch $@; \
 	else \
-	  diff $(LANE)/dle_lane.lef $(LANE_B0)/dle_lane.lef | head -20; \
 	  mv $(LANE_B0)/dle_lane.lef $(LANE_B0)/dle_lane.lef.differs; \
 	  echo "b0: the lane's B0 abstract differs from A0's"; exit 1; \
 	fi
