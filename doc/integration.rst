@@ -372,6 +372,9 @@ Standard cells                     Placed and repaired freely      At most 3% of
                                                                    legalisation displaced or the
                                                                    lane's ECO pushed along its
                                                                    row counts as moved
+Lane abstract (LEF)                Written from the layout         A0's; the abstract written
+                                                                   from B0 has the same pins and
+                                                                   obstructions within A0's
 Constraints                        ``constraints/*.sdc``           A0's, patched from ``eco/``
 Build folders                      ``build/dle_lane``,             ``build/dle_lane_b0``,
                                    ``build/dle_top``               ``build/dle_top_b0``

@@ -82,3 +82,8 @@ dle_lane,8_b0 trial row push 6 um both ways (attempt 11d),15.1,0.0,5.1,,0,6728.8
 dle_lane,8_b0r2 trial row push 6 um both ways (attempt 11d),17.6,0.0,5.1,,0,6729.5,44320,0.687,2fe6dd0 with the row push patch
 dle_lane,8_b0 trial row push 10 um both ways (attempt 11e),19.8,0.0,5.0,,0,6729.7,44323,0.687,2fe6dd0 with the row push patch
 dle_lane,8_b0r2 trial row push 10 um both ways (attempt 11e),4.6,0.0,5.1,,0,6731.0,44337,0.687,2fe6dd0 with the row push patch
+dle_lane,8_b0 trial row push in the flow (trial P),19.8,0.0,5.0,,0,6729.8,44323,0.687,9273a2e
+dle_lane,8_b0r2 trial row push in the flow (trial P),4.6,0.0,5.1,,0,6731.1,44337,0.687,9273a2e
+dle_lane,8_b0r2 trial second round mends over 68 ps (trial Pm),7.1,0.0,5.1,,0,6732.7,44350,0.687,9273a2e with a second-round margins file
+dle_lane,8_b0r2 trial second round mends over 69 ps (trial Pn),3.8,0.0,5.1,,0,6732.0,44344,0.687,9273a2e with a second-round margins file
+dle_lane,8_b0r2 trial second round over 69 ps and no push on nets over 62 ps (trial Pg),9.4,0.0,5.1,,0,6732.0,44344,0.687,9273a2e with a push guard in the ECO stage
