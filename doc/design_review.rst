@@ -18,22 +18,22 @@ run yet.
 
 DR-6: the reset runs pass, and the gate-level runs of both levels pass
 from three random starts and from all ones, on the synthesised and final
-netlists inside the top's bench, in each whole run of the release run,
-commit 2fe6dd0 (``dle_lane-a0``, ``dle_top-a0``, and both B0
-configurations; ``runs/clean_run.rst``, section 7). DR-9: on lane run
+netlists inside the top's bench, in each whole run of the release run
+of commit 50ce1f5 (``dle_lane-a0``, ``dle_top-a0``, and both B0
+configurations; ``runs/clean_run.rst``, section 8). DR-9: on lane run
 H's final layout 522 data pins exceed B0's 70 ps (top run P: 179) and no
 endpoint has less than B0's extra 5 ps of hold. In the release run, lane
-B0 edits 679 cells (47 added, 632 resized, 0 moved), 1.53% of the lane,
-and the top's B0 658 (1.54%), inside the 3%; both meet timing with 10 ps
-of hold uncertainty. The top's B0 meets 70 ps; 114 lane pins stay over
-70 ps at SS (open). Seven kinds of lane B0 fix missed
-(``runs/lane_final.rst``, sections 10 to 19), and A0's repair to 55 ps
-at global route cost 27.1 ps of setup (trial, section 12): the pin band
-below the buffer SRAMs is full of port registers and the input paths'
-hold chains, so a repeater or a larger flop finds no room (sections 15
-and 18). Pushing cells along their rows left 3 pins but moves 294 cells,
-which B0's frozen placement does not allow (section 19). DR-10 and
-DR-15: lane run H's SRAM clock pins arrive 22.3 to 34.5 ps before their
+B0 edits 1,049 cells (81 added, 674 resized, 294 moved), 2.37% of the
+lane, and the top's B0 660 (1.55%), inside the 3%; both meet timing with
+10 ps of hold uncertainty. The top's B0 meets 70 ps; 2 lane pins on one
+net stay over 70 ps at SS, at 70.25 ps (open). The pin band below the
+buffer SRAMs is full of port registers and the input paths' hold chains,
+so a repeater or a larger flop finds no free sites (``runs/lane_final.rst``,
+sections 15 and 18); the lane's B0 now pushes plain data cells along
+their rows to make them, which took 114 pins to 2 (sections 19 and 20).
+Seven kinds of fix before it missed (sections 10 to 18), and A0's repair
+to 55 ps at global route cost 27.1 ps of setup (trial, section 12).
+DR-10 and DR-15: lane run H's SRAM clock pins arrive 22.3 to 34.5 ps before their
 driving registers' mean; top run P's histogram SRAMs 21.6 and 14.3 ps
 before (banks 0 and 2) and 2.8 and 1.4 ps after (banks 1 and 3) at SS
 (``make clock-report``), against the planned 30 ps; both levels pass

@@ -12,9 +12,10 @@ partitions inside. The probe chip places two copies, one per 200G port. This
 note gives what the chip needs beyond the interface specification.
 
 Figures name their run. "The release run" is ``make -j 2 signoff`` in a
-fresh clone of commit 2fe6dd0 (Run record: make signoff from a clean
-checkout, section 7). Its lane A0 build equals lane run H to the byte;
-its top A0 build has the figures and final DEF of "top run P". "The
+fresh clone of commit 9273a2e, continued at commit 50ce1f5 (Run record:
+make signoff from a clean checkout, section 8). Its lane A0 build equals
+lane run H to the byte; its top A0 build has the figures and final DEF
+of "top run P". "The
 hand-off session" is a session of ``flow/stages/handoff_views.tcl`` on
 the release run's final database and SPEF (``make handoff`` in the same
 clone), one mode and corner a session as in sign-off. The floorplan, the
@@ -346,8 +347,10 @@ The A0 hand-off of the release run gives, in the functional mode, the
 figures of its sign-off runs to 0.1 ps: setup and hold worst slack at SS,
 TT and FF of both levels (lane +5.4 / +113.1 / +155.2 ps setup, +20.7 /
 +11.3 / +5.7 ps hold; top +26.3 / +150.0 / +206.0 ps setup, +16.8 / +12.2
-/ +6.2 ps hold). Its B0 hand-off of the top gives +26.2 / +146.0 / +203.9
-ps setup and +15.9 / +9.6 / +5.0 ps hold, as its B0 sign-off run.
+/ +6.2 ps hold). Its B0 hand-off gives, as its B0 sign-off runs, +4.3 /
++100.4 / +150.6 ps setup and +17.1 / +8.5 / +5.1 ps hold in the lane, and
++26.2 / +146.0 / +203.9 ps setup and +15.9 / +9.6 / +5.0 ps hold at the
+top.
 
 7. Differences between A0 and B0
 ================================

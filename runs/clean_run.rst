@@ -252,3 +252,71 @@ of B0 pass.
 steps. Release 1.0 is not signed off: ``dle_lane-b0`` is open on
 electrical and ``dle_top-b0`` on levels, which follows it. No
 ``--release`` run was made, since not every configuration passes.
+
+8. The release run: a fresh clone of commit 9273a2e, continued at 50ce1f5
+=========================================================================
+
+``make -j 2 signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone
+of commit 9273a2e with an empty build folder, from 10:42 UTC. Lane A0
+was built and signed off, and the lane's B0 rounds ran, but ``make
+lane-b0`` stopped at 12:37 on the byte comparison of the lane's B0
+abstract with A0's (``runs/lane_final.rst``, section 20). The make
+command was stopped while the top's second A0 ECO round ran, the clone
+was moved to commit 50ce1f5 (the abstract check, the pending rows; no
+stage input of A0 or of the B0 rounds differs), and the same command
+ran again from 12:38. It built again the top's second A0 ECO round and
+the lane's B0 abstract views, reused every other stage, and ran every
+step. The table gives the second call's steps; build-lane's stages ran
+in the first.
+
+===============  =============  ======  ============================================================================
+Step             Started (UTC)  Result  Figures
+===============  =============  ======  ============================================================================
+build-lane       10:42          pass    synthesis to views; ECO rounds 522.9, 486.9 and 135.7 s
+signoff-lane     12:38          pass    SIGNOFF PASS dle_lane-a0, 27 passed
+build-lane-b0    11:41, 12:48   pass    two B0 rounds (1,020.7 and 931.4 s; the first with one retry on DRT-1231), final, views
+signoff-lane-b0  12:50          fail    SIGNOFF OPEN dle_lane-b0, 27 passed; open: electrical
+build-top        11:31, 12:38   pass    synthesis to GDS; ECO rounds 662.3, 709.0 and 662.0 s
+signoff-top      13:04          pass    SIGNOFF PASS dle_top-a0, 28 passed
+own-checks-a0    13:04          pass    clock reports, measure, floorplan check, flat timing, scan flush, four-state
+build-top-b0     13:38          pass    two B0 rounds (1,234.1 and 1,021.3 s), final, GDS
+signoff-top-b0   14:18          fail    SIGNOFF OPEN dle_top-b0, 28 passed; open: levels
+own-checks-b0    14:18          pass    clock reports, flat timing, scan flush, four-state check, macro places of B0
+===============  =============  ======  ============================================================================
+
+Against earlier runs: the lane's A0 final database equals lane run H's
+to the byte (``final.odb`` 77be9d95). The top's A0 final DEF and stage
+figures equal those of the release run of commit 2fe6dd0. The lane's B0
+rounds gave the same ECO log lines, figures and final DEF as trial P.
+
+A0. Both levels have the figures of section 7. Lane: setup +5.4 / +113.1
+/ +155.2 ps (SS / TT / FF), hold +20.7 / +11.3 / +5.7 ps, 35.16 mW, IR
+0.434%. Top: setup +26.3 / +150.0 / +206.0 ps, hold +16.8 / +12.2 / +6.2
+ps, 178.69 mW, IR 0.492%.
+
+B0. Lane: SIGNOFF OPEN, 27 passed, open: electrical, 2 pins over 70 ps
+at SS on one net (``hold15395/A`` 70.25 ps, ``hold17354/Y`` 70.21 ps),
+none at TT or FF; 1,049 cells changed (81 added, 674 resized, 294
+moved; 2.37% of 44,256, limit 1,327); frozen passes; setup +4.3 /
++100.4 / +150.6 ps, hold +17.1 / +8.5 / +5.1 ps with 10 ps of hold
+uncertainty; port skew 42.9 ps; IR 0.433%; 35.18 mW. Top: SIGNOFF OPEN,
+28 passed, open: levels only, on the lane's new B0 views. electrical
+passes: 0 data pins over 70 ps at any corner, worst ``_38069_/A1`` 69.94
+ps at SS. 660 cells changed (83 added, 577 resized, 0 moved; 1.55% of
+42,614, limit 1,276); frozen passes; setup +26.2 / +146.0 / +203.9 ps,
+hold +15.9 / +9.6 / +5.0 ps; port skew 48.3 ps; IR 0.492%; 178.79 mW.
+The levels check reads the lane B0's own run, which is open.
+
+Own checks of B0: 0 of 1,522 lane and 0 of 1,709 top clock nets over 60
+ps at SS (worst 57.3 and 53.6 ps); flat timing met in all four sessions,
+setup +20.1 ps (SS func), hold +5.0 ps (FF func), top-to-lane hold +8.5
+ps and lane-to-top hold +8.3 ps at FF; scan flush 4 and 21 chains; the
+four-state check 1,530 and 4,679 checks; 6 lane and 8 top macros in A0's
+places (``make macros-frozen-b0``).
+
+``make signoff`` ended at 15:20 with an error on the two B0 sign-off
+steps. ``make handoff`` (134 files under four MANIFESTs), ``make
+timing-excerpts`` and ``make pictures`` then ran in the same clone, from
+15:00 to 15:22. Release 1.0 is not signed off: ``dle_lane-b0`` is open on
+electrical and ``dle_top-b0`` on levels, which follows it. No
+``--release`` run was made, since not every configuration passes.

@@ -87,3 +87,7 @@ dle_lane,8_b0r2 trial row push in the flow (trial P),4.6,0.0,5.1,,0,6731.1,44337
 dle_lane,8_b0r2 trial second round mends over 68 ps (trial Pm),7.1,0.0,5.1,,0,6732.7,44350,0.687,9273a2e with a second-round margins file
 dle_lane,8_b0r2 trial second round mends over 69 ps (trial Pn),3.8,0.0,5.1,,0,6732.0,44344,0.687,9273a2e with a second-round margins file
 dle_lane,8_b0r2 trial second round over 69 ps and no push on nets over 62 ps (trial Pg),9.4,0.0,5.1,,0,6732.0,44344,0.687,9273a2e with a push guard in the ECO stage
+dle_lane,8_b0 release run,19.8,0.0,5.0,,0,6729.8,44323,0.687,9273a2e
+dle_lane,8_b0r2 release run,4.6,0.0,5.1,,0,6731.1,44337,0.687,9273a2e
+dle_top,8_b0 release run,26.2,0.0,5.1,,0,6400.3,42697,0.136,50ce1f5
+dle_top,8_b0r2 release run,26.2,0.0,5.0,,0,6400.3,42697,0.136,50ce1f5

@@ -13,21 +13,21 @@ dle_lane-a0,setup_slack_ns,0.005412
 dle_lane-a0,synth_cells,32348
 dle_lane-a0,timed_endpoints,32020
 dle_lane-a0,wire_length_um,307859
-dle_lane-b0,b0_cells_changed,679
+dle_lane-b0,b0_cells_changed,1049
 dle_lane-b0,bench_cycles,19615
 dle_lane-b0,bench_msgs_per_cycle,0.4393
-dle_lane-b0,cell_area_um2,6727.45
+dle_lane-b0,cell_area_um2,6731.13
 dle_lane-b0,core_area_um2,16827.9
 dle_lane-b0,die_area_um2,17400.8
 dle_lane-b0,excepted_endpoints,0
 dle_lane-b0,exceptions,4
-dle_lane-b0,hold_slack_ns,0.00506
+dle_lane-b0,hold_slack_ns,0.005086
 dle_lane-b0,period_ns,1
-dle_lane-b0,power_mw,35.177
-dle_lane-b0,setup_slack_ns,0.015029
+dle_lane-b0,power_mw,35.1804
+dle_lane-b0,setup_slack_ns,0.004285
 dle_lane-b0,synth_cells,32348
 dle_lane-b0,timed_endpoints,32020
-dle_lane-b0,wire_length_um,308136
+dle_lane-b0,wire_length_um,307832
 dle_top-a0,bench_cycles,19615
 dle_top-a0,bench_msgs_per_cycle,0.4393
 dle_top-a0,cell_area_um2,6394.25
@@ -43,7 +43,7 @@ dle_top-a0,setup_slack_ns,0.026329
 dle_top-a0,synth_cells,24726
 dle_top-a0,timed_endpoints,36113
 dle_top-a0,wire_length_um,501230
-dle_top-b0,b0_cells_changed,658
+dle_top-b0,b0_cells_changed,660
 dle_top-b0,bench_cycles,19615
 dle_top-b0,bench_msgs_per_cycle,0.4393
 dle_top-b0,cell_area_um2,6400.34
@@ -54,7 +54,7 @@ dle_top-b0,exceptions,16
 dle_top-b0,hold_slack_ns,0.005012
 dle_top-b0,max_delays_ns,1
 dle_top-b0,period_ns,1
-dle_top-b0,power_mw,178.777
+dle_top-b0,power_mw,178.79
 dle_top-b0,setup_slack_ns,0.026198
 dle_top-b0,synth_cells,24726
 dle_top-b0,timed_endpoints,36113

@@ -12,31 +12,32 @@ APB3. The top level `dle_top` has an L outline and holds 28 SRAMs in all.
 ![dle_top, revision A0, routed](doc/images/dle_top_small.png)
 
 Release 1.0 is not signed off: revision A0 is signed off at both levels,
-revision B0 is not. The figures below come from "the release run": `make
--j 2 signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of commit
-2fe6dd0 with an empty build folder, which built every level and revision
-to GDS, ran the four sign-off configurations and every own check
-(`runs/clean_run.rst`, section 7). Its lane is lane run H to the byte; its
-top has top run P's figures and final DEF.
+revision B0 is not. The lane's B0 misses B0's 70 ps data-slew limit on
+one net, by 0.25 ps. The figures below come from "the release run": a
+fresh clone of commit 9273a2e with an empty build folder, `make -j 2
+signoff THREADS=8 SIGNOFF_FLAGS=--record`, continued at commit 50ce1f5
+after it stopped in `make lane-b0` (`runs/clean_run.rst`, section 8).
+No stage input of A0 differs between the two commits. The second make
+call built again only the top's second A0 ECO round, which the stop had
+cut short. Its lane A0 is lane run H to the byte; its top A0 has top run
+P's figures and the same final DEF as the release run of commit 2fe6dd0.
 
 - `dle_lane-a0` SIGNOFF PASS (27 passed) and `dle_top-a0` SIGNOFF PASS
   (28 passed); the record check, which `--record` renews, and the lock
   check, which needs the specification's lock beside the clone, are not
-  applicable in these runs. Every own check of A0 passes: the top's 1,709
-  clock nets are all within 60 ps at SS (worst 53.6 ps).
-- `dle_lane-b0` SIGNOFF OPEN: 114 data pins over B0's 70 ps at SS
-  (`dle_lane-b0:electrical`).
-- `dle_top-b0` SIGNOFF OPEN on levels only, which reads the lane's B0
-  run; its electrical check passes (0 pins over 70 ps, worst 69.94 ps).
+  applicable in these runs. Every own check of A0 passes.
+- `dle_lane-b0` SIGNOFF OPEN, 27 passed, open: electrical. 2 data pins
+  read over 70 ps at SS, both on the net from `hold17354` to
+  `hold15395` (70.21 and 70.25 ps); none at TT or FF.
+- `dle_top-b0` SIGNOFF OPEN, 28 passed, open: levels only, which reads
+  the lane's B0 run.
 
-Revision A0 meets every target. Revision B0 keeps every frozen
-item and its 3% cell budget at both levels and meets timing; the top
-meets B0's 70 ps data-slew limit, the lane does not. The lane's B0 slew
-has had seven kinds of fix, each recorded in `runs/` with its figures.
-The last, cells pushed along their rows (attempt 11, a trial on the
-release run's lane A0 database), left 3 pins over 70 ps (worst 79.3 ps)
-with setup +4.3 ps, but it moves 294 cells, which B0's configuration
-forbids (it keeps `placement` frozen). The item stands in
+Revision A0 meets every target. Revision B0 keeps every frozen item and
+its 3% cell budget at both levels and meets timing with 10 ps of hold
+uncertainty; the top meets B0's 70 ps data-slew limit. The lane's B0 now
+pushes plain data cells along their rows to free sites for repeaters and
+larger drivers, which took it from 114 pins over 70 ps to 2
+(`runs/lane_final.rst`, sections 19 and 20). The item stands in
 `signoff/pending` with its figures and cause (last section below).
 
 RTL freeze is declared at commit 94c026d, the last RTL change (assertions
@@ -48,10 +49,10 @@ failing test, named in the commit.
 ## Targets and results
 
 Each figure names its run. "The release run" is `make -j 2 signoff
-THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of commit 2fe6dd0
-(`runs/clean_run.rst`, section 7). Its lane A0 build is lane run H to
-the byte; its top A0 build has the figures and final DEF of "top run P"
-(`runs/top_final.rst`, section 20). "Sign-off" is the release run's
+THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of commit 9273a2e,
+continued at commit 50ce1f5 (`runs/clean_run.rst`, section 8). Its lane
+A0 build is lane run H to the byte; its top A0 build has the figures and
+final DEF of "top run P" (`runs/top_final.rst`, section 20). "Sign-off" is the release run's
 whole sign-off run of each configuration (`signoff run
 signoff/LEVEL.toml`, B0 with `-D rev=b0` and its folders). Own figures
 come from its own-check steps (`make own-checks-a0`, `make
@@ -69,29 +70,29 @@ without the specification's lock beside it; every other check ran.
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 100% | 99.4% / 99.3% | 99.4% / 99.3% | sign-off coverage |
 | Mutants caught | sign-off's draw | pass | pass | pass (30 of 30; control 19 of 20) | pass (30 of 30; control 19 of 20) | sign-off mutants |
 | Cells at synthesis | ceiling 50,000 lane, 32,000 top | 32,348 | 32,348 | 24,726 | 24,726 | sign-off size |
-| Placed standard cells, final | | 44,256 | 44,303 | 42,614 | 42,697 | sign-off placement |
-| Cell area, final | | 6,723.3 um2 | 6,727.4 um2 | 6,394.2 um2 | 6,400.3 um2 | sign-off placement |
+| Placed standard cells, final | | 44,256 | 44,337 | 42,614 | 42,697 | sign-off placement |
+| Cell area, final | | 6,723.3 um2 | 6,731.1 um2 | 6,394.2 um2 | 6,400.3 um2 | sign-off placement |
 | Standard-cell utilisation of the placeable area | 53% at start | 68.4% | - | 13.6% | - | `make measure` |
-| Setup slack, func, SS / TT / FF | at least 0 | +5.4 / +113.1 / +155.2 ps | +15.0 / +119.4 / +156.4 ps | +26.3 / +150.0 / +206.0 ps | +26.2 / +146.0 / +203.9 ps | sign-off slack |
+| Setup slack, func, SS / TT / FF | at least 0 | +5.4 / +113.1 / +155.2 ps | +4.3 / +100.4 / +150.6 ps | +26.3 / +150.0 / +206.0 ps | +26.2 / +146.0 / +203.9 ps | sign-off slack |
 | Hold slack, func, SS / TT / FF (uncertainty 5 ps A0, 10 ps B0) | at least 0 | +20.7 / +11.3 / +5.7 ps | +17.1 / +8.5 / +5.1 ps | +16.8 / +12.2 / +6.2 ps | +15.9 / +9.6 / +5.0 ps | sign-off slack |
-| Setup / hold slack, shift, worst corner | at least 0 | +5,669.6 / +5.7 ps | +5,678.9 / +5.1 ps | +388.0 / +6.2 ps | +387.8 / +5.0 ps | sign-off slack |
+| Setup / hold slack, shift, worst corner | at least 0 | +5,669.6 / +5.7 ps | +5,654.3 / +5.1 ps | +388.0 / +6.2 ps | +387.8 / +5.0 ps | sign-off slack |
 | Port skew at SS | 50 ps | 42.9 ps | 42.9 ps | 48.4 ps | 48.3 ps | sign-off clocks |
-| Register clock latency / skew, core_clk at SS | | 287.2 / 92.1 ps | 287.2 / 93.0 ps | 496.5 / 143.1 ps | tree frozen | sign-off clocks; top: `make clock-report` |
-| Clock-net slew inside the tree at SS | 60 ps on every net | 0 of 1,522 over, worst 57.5 ps | 0 of 1,522 over, worst 57.4 ps | 0 of 1,709 over, worst 53.6 ps | 0 of 1,709 over, worst 53.6 ps | `make clock-report`, `clock-report-b0` |
+| Register clock latency / skew, core_clk at SS | | 287.2 / 92.1 ps | 287.1 / 92.8 ps | 496.5 / 143.1 ps | tree frozen | sign-off clocks; top: `make clock-report` |
+| Clock-net slew inside the tree at SS | 60 ps on every net | 0 of 1,522 over, worst 57.5 ps | 0 of 1,522 over, worst 57.3 ps | 0 of 1,709 over, worst 53.6 ps | 0 of 1,709 over, worst 53.6 ps | `make clock-report`, `clock-report-b0` |
 | SRAM clock arrival before the driving registers' mean, SS | 30 ps planned | 22.3 to 34.5 ps | tree frozen | 21.6 and 14.3 ps before (banks 0 and 2); banks 1 and 3 2.8 and 1.4 ps after | tree frozen | `make clock-report` |
 | Lane clock pins against their targets at SS | 0 | | | 7.8 to 14.9 ps late | tree frozen | `make clock-report` |
-| Data-pin transition | 100 ps A0, 70 ps B0 | all within, worst 95.5 ps | 114 pins over at SS, 5 at TT, worst 110.7 ps (open) | all within, worst 86.3 ps (`scan_out[12]`) | all within, worst `_38069_/A1` 69.94 ps | sign-off electrical |
+| Data-pin transition | 100 ps A0, 70 ps B0 | all within, worst 95.5 ps | 2 pins over at SS on one net, worst `hold15395/A` 70.25 ps; none at TT or FF (open) | all within, worst 86.3 ps (`scan_out[12]`) | all within, worst `_38069_/A1` 69.94 ps | sign-off electrical |
 | Data pins over 70 ps in A0 (DR-9) | | 522 | | 179 | | `make measure` |
 | Hold-buffer share of cell area | 8% lane, 10% top | 7.00% | - | 8.70% | - | `make measure` |
-| Cells added / resized / moved against A0 | at most 3% (1,327 lane, 1,276 top) | | 47 / 632 / 0: 679 (1.53%) | | 83 / 575 / 0: 658 (1.54%) | sign-off frozen, goals |
-| Frozen: ports, logic, clock tree, placement, pins, pin order, outline | unchanged | | pass, 0 changes | | pass, 0 changes | sign-off frozen |
-| SLVT share of cells | at most 32% | 6.4% | 7.8% | 8.4% | 9.6% | final stage figures |
+| Cells added / resized / moved against A0 | at most 3% (1,327 lane, 1,276 top) | | 81 / 674 / 294: 1,049 (2.37%) | | 83 / 577 / 0: 660 (1.55%) | sign-off frozen, goals |
+| Frozen: ports, logic, clock tree, pins, pin order, outline; placement at the top; macro and lane places | unchanged | | pass, 0 changes; SRAM places unchanged | | pass, 0 changes; SRAM and lane places unchanged | sign-off frozen; `make macros-frozen-b0` |
+| SLVT share of cells | at most 32% | 6.4% | 7.9% | 8.4% | 9.6% | final stage figures |
 | Routing overflow / router markers | none | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 | sign-off routing |
 | DRC (kit deck) / LVS (metal trace) | clean | 0 / pass | 0 / pass | 0 / pass | 0 / pass | sign-off drc, lvs |
-| Power, workload at 1.0 GHz | | 35.16 mW | 35.18 mW | 178.69 mW (four lanes included) | 178.78 mW | sign-off power |
+| Power, workload at 1.0 GHz | | 35.16 mW | 35.18 mW | 178.69 mW (four lanes included) | 178.79 mW | sign-off power |
 | Static IR drop | 2% lane, 1% top | 0.434% | 0.433% | 0.492% | 0.492% | sign-off ir |
 | Plain channels between lanes | at most 12 um | | | pass | | `make check-floorplan` |
-| Flat timing across the hierarchy, worst of four sessions | at least 0 | | | setup +5.4 ps (SS func), hold +5.7 ps (FF func); top-to-lane hold +13.6, lane-to-top hold +12.8 ps at FF | met in all four sessions with 10 ps of hold uncertainty: setup +15.0 ps (SS func), hold +5.0 ps (FF func); top-to-lane hold +6.0, lane-to-top hold +8.1 ps at FF | `make flat-timing`, `flat-timing-b0` |
+| Flat timing across the hierarchy, worst of four sessions | at least 0 | | | setup +5.4 ps (SS func), hold +5.7 ps (FF func); top-to-lane hold +13.6, lane-to-top hold +12.8 ps at FF | met in all four sessions with 10 ps of hold uncertainty: setup +20.1 ps (SS func), hold +5.0 ps (FF func); top-to-lane hold +8.5, lane-to-top hold +8.3 ps at FF | `make flat-timing`, `flat-timing-b0` |
 | Scan flush; four-state reset check | pass | 4 chains, 0 errors; pass | 4 chains, 0 errors; pass (1,530 port checks) | 21 chains, 0 errors; pass | 21 chains, 0 errors; pass (4,679 checks) | `make scan-flush x-check`, B0 likewise |
 
 The lane's die is 111.888 x 155.52 um. The top's L is a six-point die of
@@ -124,49 +125,52 @@ skid and the event queue (about 4,200). Nothing was cut to meet an estimate.
 
 Closed in this pass:
 
-- One `make signoff` from a clean checkout (the release run) builds the
-  lane, signs it off, builds the top on its views to GDS, and reads
-  SIGNOFF PASS for `dle_lane-a0` and `dle_top-a0`; every own check of
-  both revisions passes.
-- The top's B0 slew: the room search that B0's margins set for the top
-  (`repeater_search_um 6`) leaves 0 data pins over 70 ps at any corner
-  in the release run (worst 69.94 ps); the second run had left 2.
-- `make handoff` built every view of both revisions at both levels from
-  the release run (four MANIFESTs under `build/handoff`); the
-  integration notes and `runs/timing_excerpts.rst` give its figures.
+- The lane's B0 pushes plain data cells along their rows, within 10 um,
+  to free sites for repeaters and larger drivers (`row_push_um` in
+  `flow/stages/eco.tcl`, set in B0's margins), and runs two rounds. Its
+  data pins over 70 ps at SS fell from 114 to 2, setup +4.3 ps, hold +5.1
+  ps, 1,049 cells changed (2.37%, limit 1,327).
+- `dle_lane-b0` keeps the frozen items that the requirements list and no
+  longer `placement`; an own check (`make macros-frozen-b0`) shows the
+  SRAMs and lanes of both levels in A0's places, and fails on a moved
+  SRAM or a flipped lane.
+- The lane's B0 abstract: the abstract written from B0 must have A0's
+  pins to the byte and obstructions within A0's
+  (`scripts/check_abstract_within.py`); A0's abstract then stays the
+  lane's abstract in B0, which the top's B0 keeps.
+- `make handoff` built 134 files under four MANIFESTs from the release
+  run; the hand-off timing of both revisions and levels equals sign-off's
+  to 0.1 ps (`runs/timing_excerpts.rst`).
 
 Open (`signoff/pending`):
 
-- The lane's B0 data slew (`dle_lane-b0:electrical`): 114 pins over 70
-  ps at SS in the release run. The pin band below the buffer SRAMs is
-  full of port registers and the input paths' hold chains (789 HB cells
-  behind the 425 inputs; `runs/lane_final.rst`, sections 15 and 18), so
-  a repeater or a larger flop finds no free sites. Attempts 4 to 9 left
-  70 to 326 pins or broke setup; attempt 10 (A0 slew repair after
-  legalisation) stopped in legalisation (DPL-0036). Attempt 11 pushes
-  plain data cells along their rows to free sites; its trial with 10 um
-  of reach and two rounds left 3 pins at SS (worst `wire17776/A` 79.3
-  ps, on a 51 um wire past `u_buf.g_buffer[1]` with no row within reach
-  of its repeater point), setup +4.3 ps, hold +5.1 ps (section 19). Its
-  294 moved cells fail the frozen check, since `dle_lane-b0` keeps
-  `placement`; the requirements allow moved cells within B0's 3%. The
-  code is kept as `runs/lane_b0_attempt11.patch` and is not in the flow.
+- The lane's B0 data slew (`dle_lane-b0:electrical`): 2 pins over 70 ps
+  at SS, one net from the delay cell `hold17354` (HB4xp67) back west to
+  `hold15395` on the input path from `time_us[10]` (70.21 and 70.25 ps).
+  The second round read 69.3 ps there on the first round's parasitics and
+  mends only pins over 70 ps; its own reroutes moved the pin past the
+  limit. Second rounds that mend pins over 68 or 69 ps, and one that also
+  leaves cells on tight nets unpushed, left 6 to 7 pins (worst 74.3 to
+  79.2 ps): their extra repeaters and pushed cells slow other nets
+  (`runs/lane_final.rst`, section 20). HB4xp67 has no larger size.
 - `dle_top-b0:levels` follows the lane's B0.
 - Release 1.0 is not signed off: not all four configurations pass.
 
 Weaknesses found in this pass:
 
-- After the release run a comment in `flow/dle_lane/eco_margins.tcl`
-  was reworded. It is an input of the lane's ECO rounds, so make runs
-  them again on commit 54f67ce: in the release run's clone they gave the
-  same three databases to the byte, and the final stage was not run
-  again. The top was not run on that commit.
-- B0's frozen `placement` item is stricter than the requirements,
-  which let B0 move standard cells within its 3%. Attempt 11 failed it
-  (294 moved cells); attempt 7 had moved 442.
+- The release run was not one make call: it stopped in `make lane-b0`
+  on the abstract comparison, the top's second A0 ECO round was stopped
+  with it, and make ran again at commit 50ce1f5. Every other stage was
+  built once, from an empty folder.
+- An ECO round judges slew on the parasitics of the round before, and
+  its own reroutes move its neighbours' slews by about 1 ps: the lane's
+  last pin over 70 ps read 69.3 ps to the round that could have mended
+  it. A pushed cell's nets are routed again, so each extra change in
+  the pin band risks a new miss.
 - The top's databases from the tree stage on differ from top run P's in
   bytes though their inputs are the same; their figures and final DEF
-  are equal.
+  are equal. The lane's B0 rounds likewise differ in bytes from the same
+  rounds run by hand (trial P), with the same ECO log lines and final DEF.
 - An ECO round reads a net's setup slack a few ps apart from one reading
   of the constraints to the next (the path from `in_bytes[1]` read 43.0
   and 49.5 ps on the same database), so a slack guard near a path's
@@ -174,8 +178,6 @@ Weaknesses found in this pass:
 - An ECO round judges a new clock repeater's slew and hold on the flow's
   own parasitics before its nets are routed; the top now judges clock
   nets 5 ps under the limit for that reason.
-- In the row push trial a third lane B0 round made the count worse (6
-  pins after 3): pushed cells lengthen other nets.
 - The final stage saves its picture under `doc/images/LEVEL_routed.png`,
   and B0's final stage saves over A0's; `make pictures` makes the
   committed pictures from the databases.
@@ -214,7 +216,7 @@ Tools the project needs: `signoff` (the project's sign-off command).
 | `make -j 2 signoff` | Builds and signs off `dle_lane-a0`, `dle_top-a0`, `dle_lane-b0` and `dle_top-b0`, with the own checks of each revision (`own-checks-a0`, `own-checks-b0`), as ten steps that run side by side where they do not wait on each other; each step's log and result are in `build/signoff-logs`; passes only when all four read SIGNOFF PASS and every step passed; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves its figures |
 | `make lane-final`, `make top-final` | One level to its final database and GDS |
 | `make lane-eco`, `make lane-eco2`, `make top-eco`, `make top-eco2` | The timing ECO rounds on a routed database (three a level, the third by its file name) |
-| `make lane-b0`, `make top-b0`, `make signoff-lane-b0`, `make signoff-top-b0` | Revision B0 by ECO on A0's final databases, and its sign-off (lane B0 routes, with one retry on DRT-1231, and its sign-off stays open on slew; `LANE_B0_FINAL_SOURCE=8_b0r2` runs a second round); `make own-checks-b0` runs the clock report, flat timing, scan flush and four-state check on the B0 databases |
+| `make lane-b0`, `make top-b0`, `make signoff-lane-b0`, `make signoff-top-b0` | Revision B0 by ECO on A0's final databases, two rounds a level, and its sign-off (the lane's stays open on slew); `make own-checks-b0` runs the clock report, flat timing, scan flush, four-state check and macro places check on the B0 databases |
 | `make handoff` | The hand-off views of each revision and level, under `build/handoff` |
 | `make timing-excerpts` | `runs/timing_excerpts.rst`: the three worst paths of each hand-off timing report, both revisions and levels |
 | `make pictures` | The layout picture of each revision and level from its final database, and the small picture at the head of this file |
