@@ -57,9 +57,9 @@ whole sign-off run of each configuration (`signoff run
 signoff/LEVEL.toml`, B0 with `-D rev=b0` and its folders). Own figures
 come from its own-check steps (`make own-checks-a0`, `make
 own-checks-b0`). Timing rests on the SRAMs' typical-only views, with 10%
-derate each way. A dash means not measured. CI dry run of commit 7bd77ad
+derate each way. A dash means not measured. CI dry run of commit a8f2993
 from a fresh clone with an empty HOME (`bash .ci/run`): 7 passed, 0
-failed, in about 21 minutes. The lock check is not applicable in a clone
+failed, in about 16 minutes. The lock check is not applicable in a clone
 without the specification's lock beside it; every other check ran.
 
 | Target | Limit | dle_lane A0 | dle_lane B0 | dle_top A0 | dle_top B0 | Source |
