@@ -47,12 +47,21 @@ B0_PATCH := patch --quiet --fuzz=0 --no-backup-if-mismatch --reject-file=-
 B0_ECO_STAGE  := 8_b0
 B0_ECO2_STAGE := 8_b0r2
 
-# Both levels' final stages read the second round. The lane's second round
-# once stopped in legalisation (DPL-0036: five repeaters near the pin band
-# among the locked cells, B0 settings of commit 4e7f05e); with cells pushed
-# along their rows it finds sites: with both rounds a trial left 3 pins
-# over 70 ps at SS (lane B0 attempt 11e). A third round made it worse.
-LANE_B0_FINAL_SOURCE ?= $(B0_ECO2_STAGE)
+# The lane's second round once stopped in legalisation (DPL-0036: five
+# repeaters near the pin band among the locked cells, B0 settings of commit
+# 4e7f05e); with cells pushed along their rows it finds sites: with both
+# rounds a trial left 3 pins over 70 ps at SS (lane B0 attempt 11e). A
+# third round made it worse.
+#
+# The lane then takes a swap stage (flow/stages/eco_swap.tcl): a delay cell
+# on a net still over the limit trades places with a like cell near its
+# driver and load, and only the two cells' nets are routed again. In the
+# release run of commit 50ce1f5 one net stayed at 70.25 ps after the second
+# round, and its cells stood in full rows; on that run's second round the
+# stage moved 2 cells and left no pin over 70 ps (runs/lane_final.rst,
+# section 21). The top's final stage reads its second round.
+B0_SWAP_STAGE := 8_b0s
+LANE_B0_FINAL_SOURCE ?= $(B0_SWAP_STAGE)
 TOP_B0_FINAL_SOURCE  ?= $(B0_ECO2_STAGE)
 
 .PHONY: lane-b0 top-b0 signoff-lane-b0 signoff-top-b0
@@ -121,6 +130,16 @@ $(LANE_B0)/$(B0_ECO2_STAGE).odb: $(LANE_B0)/$(B0_ECO2_STAGE).inputs
 	  ECO_SOURCE=$(B0_ECO_STAGE) ECO_STAGE=$(B0_ECO2_STAGE) \
 	  SDC_DIR=$(LANE_B0_SDC_DIR) ECO_MARGINS=$(B0_ECO_MARGINS) ECO_REROUTE=$(B0_ECO_REROUTE) \
 	  $(ECO_RUN) $(LANE_B0)/$(B0_ECO2_STAGE).log $(OPENROAD)
+
+# Swap stage, on the second round's database and extracted parasitics
+$(LANE_B0)/$(B0_SWAP_STAGE).inputs: $(LANE_B0)/$(B0_ECO2_STAGE).odb FORCE
+	@$(INPUTS) $@ $(LANE_B0)/$(B0_ECO2_STAGE).odb $(LANE_B0)/$(B0_ECO2_STAGE).spef \
+	  $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) flow/stages/eco_swap.tcl $(LANE_B0_SDC)
+
+$(LANE_B0)/$(B0_SWAP_STAGE).odb: $(LANE_B0)/$(B0_SWAP_STAGE).inputs
+	THREADS=$(B0_THREADS) LEVEL=dle_lane BUILD_DIR=$(LANE_B0) \
+	  ECO_SOURCE=$(B0_ECO2_STAGE) ECO_STAGE=$(B0_SWAP_STAGE) SDC_DIR=$(LANE_B0_SDC_DIR) \
+	  $(OPENROAD) -log $(LANE_B0)/$(B0_SWAP_STAGE).log flow/stages/eco_swap.tcl
 
 # Final database, netlist, parasitics and figures
 $(LANE_B0)/final.inputs: $(LANE_B0)/$(LANE_B0_FINAL_SOURCE).odb $(LANE_B0_SDC) FORCE
