@@ -176,21 +176,30 @@ $(LANE_B0)/dle_lane_SS.lib $(LANE_B0)/dle_lane_TT.lib $(LANE_B0)/dle_lane_FF.lib
 # A0 abstract. The abstract written from B0's layout must have A0's pins
 # to the byte, and obstructions within A0's (scripts/check_abstract_within.py);
 # A0's abstract then stays the lane's abstract in B0, and the written one
-# is kept beside it as dle_lane.written.lef. In the lane's B0 on commit
-# 9273a2e the written obstructions ended at x 111.731 um, A0's at 111.779
-# um. Any other difference sets the written abstract aside and stops the
-# build.
+# is kept as written/dle_lane.lef. In the lane's B0 on commit 9273a2e the
+# written obstructions ended at x 111.731 um, A0's at 111.779 um. Any other
+# difference sets the written abstract aside as written/dle_lane.lef.differs
+# and stops the build.
+#
+# The written abstract stays out of the folder of the final DEF: KLayout's
+# DEF reader reads every LEF beside the DEF, and two abstracts of dle_lane
+# there stopped the GDS step ("Duplicate MACRO name: dle_lane") when the
+# release run of commit 4934b12 streamed the lane's B0 GDS again. One
+# abstract there changes nothing: the lane's B0 GDS streamed with and
+# without A0's abstract beside the DEF was the same to the byte.
 ABSTRACT_WITHIN := scripts/check_abstract_within.py
+ABSTRACT_WRITTEN := $(LANE_B0)/written
 
 $(LANE_B0)/abstract.same: $(LANE_B0)/dle_lane.lef $(LANE)/dle_lane.lef $(ABSTRACT_WITHIN)
+	mkdir -p $(ABSTRACT_WRITTEN)
 	if cmp -s $(LANE)/dle_lane.lef $(LANE_B0)/dle_lane.lef; then \
 	  touch $@; \
 	elif python3 $(ABSTRACT_WITHIN) --a0 $(LANE)/dle_lane.lef --b0 $(LANE_B0)/dle_lane.lef; then \
-	  mv $(LANE_B0)/dle_lane.lef $(LANE_B0)/dle_lane.written.lef; \
+	  mv $(LANE_B0)/dle_lane.lef $(ABSTRACT_WRITTEN)/dle_lane.lef; \
 	  cp $(LANE)/dle_lane.lef $(LANE_B0)/dle_lane.lef; \
 	  touch $@; \
 	else \
-	  mv $(LANE_B0)/dle_lane.lef $(LANE_B0)/dle_lane.lef.differs; \
+	  mv $(LANE_B0)/dle_lane.lef $(ABSTRACT_WRITTEN)/dle_lane.lef.differs; \
 	  echo "b0: the lane's B0 abstract differs from A0's"; exit 1; \
 	fi
 

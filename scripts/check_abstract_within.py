@@ -15,7 +15,7 @@ Exit 1 on any other difference, on a LEF without one OBS section, and on
 an obstruction statement that this script cannot parse.
 
     check_abstract_within.py --a0 build/dle_lane/dle_lane.lef \\
-        --b0 build/dle_lane_b0/dle_lane.written.lef
+        --b0 build/dle_lane_b0/written/dle_lane.lef
 """
 
 import argparse
