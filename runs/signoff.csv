@@ -13,7 +13,7 @@ dle_lane-a0,setup_slack_ns,0.005412
 dle_lane-a0,synth_cells,32348
 dle_lane-a0,timed_endpoints,32020
 dle_lane-a0,wire_length_um,307859
-dle_lane-b0,b0_cells_changed,1049
+dle_lane-b0,b0_cells_changed,1050
 dle_lane-b0,bench_cycles,19615
 dle_lane-b0,bench_msgs_per_cycle,0.4393
 dle_lane-b0,cell_area_um2,6731.13
@@ -23,11 +23,11 @@ dle_lane-b0,excepted_endpoints,0
 dle_lane-b0,exceptions,4
 dle_lane-b0,hold_slack_ns,0.005086
 dle_lane-b0,period_ns,1
-dle_lane-b0,power_mw,35.1804
-dle_lane-b0,setup_slack_ns,0.004285
+dle_lane-b0,power_mw,35.1803
+dle_lane-b0,setup_slack_ns,0.004292
 dle_lane-b0,synth_cells,32348
 dle_lane-b0,timed_endpoints,32020
-dle_lane-b0,wire_length_um,307832
+dle_lane-b0,wire_length_um,307830
 dle_top-a0,bench_cycles,19615
 dle_top-a0,bench_msgs_per_cycle,0.4393
 dle_top-a0,cell_area_um2,6394.25
@@ -43,7 +43,7 @@ dle_top-a0,setup_slack_ns,0.026329
 dle_top-a0,synth_cells,24726
 dle_top-a0,timed_endpoints,36113
 dle_top-a0,wire_length_um,501230
-dle_top-b0,b0_cells_changed,660
+dle_top-b0,b0_cells_changed,662
 dle_top-b0,bench_cycles,19615
 dle_top-b0,bench_msgs_per_cycle,0.4393
 dle_top-b0,cell_area_um2,6400.34
@@ -58,4 +58,4 @@ dle_top-b0,power_mw,178.79
 dle_top-b0,setup_slack_ns,0.026198
 dle_top-b0,synth_cells,24726
 dle_top-b0,timed_endpoints,36113
-dle_top-b0,wire_length_um,501302
+dle_top-b0,wire_length_um,501303
