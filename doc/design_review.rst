@@ -22,15 +22,17 @@ netlists inside the top's bench, in each whole run of the release run
 of commit 50ce1f5 (``dle_lane-a0``, ``dle_top-a0``, and both B0
 configurations; ``runs/clean_run.rst``, section 8). DR-9: on lane run
 H's final layout 522 data pins exceed B0's 70 ps (top run P: 179) and no
-endpoint has less than B0's extra 5 ps of hold. In the release run, lane
-B0 edits 1,049 cells (81 added, 674 resized, 294 moved), 2.37% of the
-lane, and the top's B0 660 (1.55%), inside the 3%; both meet timing with
-10 ps of hold uncertainty. The top's B0 meets 70 ps; 2 lane pins on one
-net stay over 70 ps at SS, at 70.25 ps (open). The pin band below the
-buffer SRAMs is full of port registers and the input paths' hold chains,
-so a repeater or a larger flop finds no free sites (``runs/lane_final.rst``,
-sections 15 and 18); the lane's B0 now pushes plain data cells along
-their rows to make them, which took 114 pins to 2 (sections 19 and 20).
+endpoint has less than B0's extra 5 ps of hold. In the release run (continued at commit e2c99be),
+lane B0 edits 1,050 cells (81 added, 674 resized, 295 moved), 2.37% of
+the lane, and the top's B0 662 (1.55%), inside the 3%; both meet timing
+with 10 ps of hold uncertainty and B0's 70 ps in their sign-off runs,
+which pass. The pin band below the buffer SRAMs is full of port
+registers and the input paths' hold chains, so a repeater or a larger
+flop finds no free sites (``runs/lane_final.rst``, sections 15 and 18);
+the lane's B0 pushes plain data cells along their rows to make them,
+which took 114 pins to 2 (sections 19 and 20), and a swap of two delay
+cells took the last net under 70 ps (section 21). Flat timing of B0
+misses hold by 1.3 ps at FF on that net's path in lane 3 (open).
 Seven kinds of fix before it missed (sections 10 to 18), and A0's repair
 to 55 ps at global route cost 27.1 ps of setup (trial, section 12).
 DR-10 and DR-15: lane run H's SRAM clock pins arrive 22.3 to 34.5 ps before their

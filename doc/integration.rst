@@ -352,6 +352,14 @@ TT and FF of both levels (lane +5.4 / +113.1 / +155.2 ps setup, +20.7 /
 +26.2 / +146.0 / +203.9 ps setup and +15.9 / +9.6 / +5.0 ps hold at the
 top.
 
+The lane's timing views carry its port budgets. Flat timing of B0 reads
+one top-to-lane hold path 11.9 ps worse than the lane alone: from
+``lane_time[82]`` at the top to ``u_lane3/now[10]``, -1.3 ps at FF in the
+release run (the lane alone: +10.6 ps), where the top's sign-off on the
+views reads no hold slack under +5.0 ps. A0's flat timing reads
+top-to-lane hold at +13.6 ps. An integrator of B0 who times the top on
+the views alone does not see this path.
+
 7. Differences between A0 and B0
 ================================
 
@@ -372,9 +380,10 @@ Outline and pins                   Set by the floorplan            Frozen: A0's;
 Standard cells                     Placed and repaired freely      At most 3% of the A0 level's
                                                                    standard cells added, resized
                                                                    or moved; a cell that
-                                                                   legalisation displaced or the
+                                                                   legalisation displaced, the
                                                                    lane's ECO pushed along its
-                                                                   row counts as moved
+                                                                   row or its swap stage moved
+                                                                   counts as moved
 Lane abstract (LEF)                Written from the layout         A0's; the abstract written
                                                                    from B0 has the same pins and
                                                                    obstructions within A0's

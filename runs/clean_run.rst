@@ -320,3 +320,108 @@ timing-excerpts`` and ``make pictures`` then ran in the same clone, from
 15:00 to 15:22. Release 1.0 is not signed off: ``dle_lane-b0`` is open on
 electrical and ``dle_top-b0`` on levels, which follows it. No
 ``--release`` run was made, since not every configuration passes.
+
+9. The release run, continued at commits 4934b12 and e2c99be
+============================================================
+
+The clone of section 8 was moved to commit 4934b12 (the lane's B0 swap
+stage, the pending list emptied), its step logs were set aside, and
+``make -j 2 signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran again from
+16:52 UTC. It built the swap stage ``8_b0s`` (747.2 s) and the lane's B0
+final stage, then stopped in the lane's B0 GDS step: KLayout read the
+written abstract of section 8's call, ``dle_lane.written.lef``, beside
+A0's copy in the DEF's folder (``Duplicate MACRO name: dle_lane``).
+Commit 5ee6062 keeps the written abstract under ``written/``. The make
+command was stopped; the two files of section 8's call were moved to
+``written/`` by hand, as the new rule places them; the clone was moved to
+commit e2c99be, and ``make -j 3 signoff THREADS=8
+SIGNOFF_FLAGS=--record`` ran from 17:15 (three jobs, so that the top's
+B0 did not wait for A0's sign-off runs). It built the lane's B0 GDS and
+views, the top's B0 rounds, final stage and GDS, and ran every step.
+
+===============  =============  ======  ============================================================================
+Step             Started (UTC)  Result  Figures
+===============  =============  ======  ============================================================================
+build-lane       17:15          pass    nothing to build
+signoff-lane     17:15          pass    SIGNOFF PASS dle_lane-a0, 27 passed
+build-lane-b0    16:52, 17:15   pass    swap stage 747.2 s (first call), final, GDS, views; abstract within A0's
+signoff-lane-b0  17:15          pass    SIGNOFF PASS dle_lane-b0, 28 passed
+build-top        17:15          pass    nothing to build
+signoff-top      17:26          pass    SIGNOFF PASS dle_top-a0, 28 passed
+own-checks-a0    17:15          pass    clock reports, measure, floorplan check, flat timing, scan flush, four-state
+build-top-b0     17:26          pass    two B0 rounds (1,120.1 and 956.0 s), final, GDS
+signoff-top-b0   18:04          pass    SIGNOFF PASS dle_top-b0, 29 passed
+own-checks-b0    18:04          fail    flat timing fails at FF (func and shift); the other checks pass
+===============  =============  ======  ============================================================================
+
+The lane's B0 final DEF equals trial SB's (``runs/lane_final.rst``,
+section 21). A0's sign-off figures equal those of section 8.
+
+B0. Lane: SIGNOFF PASS, 28 passed. 0 data pins over 70 ps at any corner,
+worst ``place11660/A`` 69.68 ps at SS; 1,050 cells changed (81 added,
+674 resized, 295 moved; 2.37% of 44,256, limit 1,327); frozen passes;
+setup +4.3 / +100.4 / +150.6 ps, hold +17.1 / +8.5 / +5.1 ps; port skew
+42.9 ps; IR 0.433%; 35.18 mW. Top: SIGNOFF PASS, 29 passed, on the
+lane's B0 views; worst data pin ``_38069_/A1`` 69.94 ps at SS; 662 cells
+changed (83 added, 579 resized, 0 moved; 1.55% of 42,614, limit 1,276);
+frozen passes; setup +26.2 / +146.0 / +203.9 ps, hold +15.9 / +9.6 /
++5.0 ps; port skew 48.3 ps; IR 0.492%; 178.79 mW; its levels check reads
+the lane's B0 run, which passes.
+
+Own checks of B0: 0 of 1,522 lane and 0 of 1,709 top clock nets over 60
+ps at SS (lane worst 57.3 ps); scan flush 4 and 21 chains, 0 errors; the
+four-state check 1,530 and 4,679 checks; 6 lane and 8 top macros in A0's
+places. Flat timing: met at SS (setup +20.1 ps func, hold +14.1 ps func),
+and at FF setup +195.4 ps, lane-to-top hold +8.3 ps, but top-to-lane hold
+-1.3 ps on one endpoint in both modes::
+
+    Startpoint: lane_time[82]$_DFF_P_
+    Endpoint: u_lane3/now[10]$_DFF_P_
+                      239.4  239.4   clock network delay (propagated)
+     2    1.7   17.0   31.8  271.3 ^ lane_time[82]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     1    2.8   16.8   10.2  281.5 v _25750_/Y (INVx1_ASAP7_75t_L)
+     1    1.7   19.3   36.2  317.7 v u_lane3/hold17354/Y (HB4xp67_ASAP7_75t_SL)
+     1    3.2   28.5   41.0  358.7 v u_lane3/hold15395/Y (HB4xp67_ASAP7_75t_SL)
+                28.6    0.7  359.4 v u_lane3/now[10]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                      349.5  349.5   clock network delay (propagated)
+                       10.0  359.5   clock uncertainty
+                        3.1  360.7   library hold time
+                             -1.3   slack (VIOLATED)
+
+Once the four sign-off runs had passed (18:34), the new
+``runs/signoff.csv`` was committed as cdfdd22 and the clone moved to it,
+while ``own-checks-b0`` ran; that commit changes no file that a build or
+an own check reads. ``make signoff`` ended at 18:53 with ``make signoff
+failed: own-checks-b0``.
+
+Release runs. In the same clone at commit cdfdd22, ``make signoff-lane``
+and ``make signoff-lane-b0`` with ``SIGNOFF_FLAGS=--release THREADS=6``
+ran side by side from 18:41, then ``signoff-top`` and ``signoff-top-b0``
+likewise from 18:52:
+
+===============  =============  ==============================================================
+Run              Started (UTC)  Verdict
+===============  =============  ==============================================================
+dle_lane-a0      18:41          SIGNOFF PASS, 28 passed; not applicable: lock, frozen, antenna,
+                                rebuilt, levels, faults
+dle_lane-b0      18:41          SIGNOFF PASS, 29 passed; not applicable: lock, antenna,
+                                rebuilt, levels, faults
+dle_top-a0       18:52          SIGNOFF PASS, 29 passed; not applicable: lock, frozen, antenna,
+                                rebuilt, faults
+dle_top-b0       18:52          SIGNOFF PASS, 30 passed; not applicable: lock, antenna,
+                                rebuilt, faults
+===============  =============  ==============================================================
+
+Each release run passes the record check against the committed
+``runs/signoff.csv``; the figures equal those of the make call. The lock
+check is not applicable in a clone without the specification's lock
+beside it; ``signoff lock`` in a checkout beside it read LOCK PASS (2
+locked files, none missing or changed). The top runs ended at 19:37.
+
+``make handoff`` (134 files under four MANIFESTs), ``make
+timing-excerpts`` (with ``HANDOFF_RUN`` naming this run) and ``make
+pictures`` then ran in the same clone, from 19:41 to 19:51. The timing
+excerpts are those of section 8 line for line; the B0 pictures are
+made again.
+
+Release 1.0 is not declared: the own flat timing check of B0 fails.

@@ -91,5 +91,9 @@ dle_lane,8_b0 release run,19.8,0.0,5.0,,0,6729.8,44323,0.687,9273a2e
 dle_lane,8_b0r2 release run,4.6,0.0,5.1,,0,6731.1,44337,0.687,9273a2e
 dle_top,8_b0 release run,26.2,0.0,5.1,,0,6400.3,42697,0.136,50ce1f5
 dle_top,8_b0r2 release run,26.2,0.0,5.0,,0,6400.3,42697,0.136,50ce1f5
-dle_lane,8_b0s trial swap by shortest nets (trial SA),4.5,0.0,4.7,,0,6731.1,44337,0.687,16d3308 without the slack prediction
-dle_lane,8_b0s trial swap with slack prediction (trial SB),4.5,0.0,5.1,,0,6731.1,44337,0.687,16d3308
+dle_lane,final after 8_b0s trial swap by shortest nets (trial SA),4.5,0.0,4.7,,0,6731.1,44337,0.687,16d3308 without the slack prediction
+dle_lane,final after 8_b0s trial swap with slack prediction (trial SB),4.5,0.0,5.1,,0,6731.1,44337,0.687,16d3308
+dle_lane,final after 8_b0s release run,4.5,0.0,5.1,,0,6731.1,44337,0.687,e2c99be
+dle_top,8_b0 release run,26.2,0.0,5.1,,0,6400.3,42697,0.136,e2c99be
+dle_top,8_b0r2 release run,26.2,0.0,5.0,,0,6400.3,42697,0.136,e2c99be
+dle_lane,final after 8_b0s trial swap over 15 ps of predicted hold (trial SC),4.5,0.0,5.1,,0,6731.1,44337,0.687,e2c99be with the stage's hold bound at 15 ps

@@ -11,34 +11,50 @@ APB3. The top level `dle_top` has an L outline and holds 28 SRAMs in all.
 
 ![dle_top, revision A0, routed](doc/images/dle_top_small.png)
 
-Release 1.0 is not signed off: revision A0 is signed off at both levels,
-revision B0 is not. The lane's B0 misses B0's 70 ps data-slew limit on
-one net, by 0.25 ps. The figures below come from "the release run": a
+Release 1.0 is not declared. All four configurations read SIGNOFF PASS,
+in the release run's sign-off steps and in `signoff run ... --release`,
+but one own check of revision B0 fails: flat timing across the hierarchy
+misses hold by 1.3 ps at FF on one path from the top into lane 3
+(`lane_time[82]` to `u_lane3/now[10]`). The figures below come from "the release run": a
 fresh clone of commit 9273a2e with an empty build folder, `make -j 2
 signoff THREADS=8 SIGNOFF_FLAGS=--record`, continued at commit 50ce1f5
-after it stopped in `make lane-b0` (`runs/clean_run.rst`, section 8).
-No stage input of A0 differs between the two commits. The second make
-call built again only the top's second A0 ECO round, which the stop had
-cut short. Its lane A0 is lane run H to the byte; its top A0 has top run
+after it stopped in `make lane-b0` (`runs/clean_run.rst`, section 8),
+and again at commit e2c99be with `make -j 3` (section 9), which built
+the lane's new B0 swap stage, the lane's B0 views and the top's B0 again
+and ran every step. No stage input of A0 differs between the three
+commits. Its lane A0 is lane run H to the byte; its top A0 has top run
 P's figures and the same final DEF as the release run of commit 2fe6dd0.
 
 - `dle_lane-a0` SIGNOFF PASS (27 passed) and `dle_top-a0` SIGNOFF PASS
   (28 passed); the record check, which `--record` renews, and the lock
-  check, which needs the specification's lock beside the clone, are not
-  applicable in these runs. Every own check of A0 passes.
-- `dle_lane-b0` SIGNOFF OPEN, 27 passed, open: electrical. 2 data pins
-  read over 70 ps at SS, both on the net from `hold17354` to
-  `hold15395` (70.21 and 70.25 ps); none at TT or FF.
-- `dle_top-b0` SIGNOFF OPEN, 28 passed, open: levels only, which reads
-  the lane's B0 run.
+  check are not applicable in these runs. Every own check of A0 passes.
+- `dle_lane-b0` SIGNOFF PASS (28 passed): 0 data pins over 70 ps at any
+  corner, worst `place11660/A` 69.68 ps at SS; 1,050 cells changed
+  (2.37%, limit 1,327).
+- `dle_top-b0` SIGNOFF PASS (29 passed), its levels check reading the
+  lane's B0 run.
+- `signoff run ... --release` at commit cdfdd22 in the same clone (the
+  commit that renewed `runs/signoff.csv`): `dle_lane-a0` SIGNOFF PASS
+  (28 passed), `dle_lane-b0` SIGNOFF PASS (29 passed), `dle_top-a0`
+  SIGNOFF PASS (29 passed), `dle_top-b0` SIGNOFF PASS (30 passed); the
+  record check passes in each. The lock check is not applicable in a
+  clone without the specification's lock beside it; `signoff lock` in a
+  checkout beside it reads LOCK PASS.
+- Own checks of B0: clock reports, scan flush, four-state check and
+  macro places pass; flat timing fails at FF in both modes (one endpoint,
+  -1.3 ps), and passes at SS.
 
 Revision A0 meets every target. Revision B0 keeps every frozen item and
-its 3% cell budget at both levels and meets timing with 10 ps of hold
-uncertainty; the top meets B0's 70 ps data-slew limit. The lane's B0 now
-pushes plain data cells along their rows to free sites for repeaters and
-larger drivers, which took it from 114 pins over 70 ps to 2
-(`runs/lane_final.rst`, sections 19 and 20). The item stands in
-`signoff/pending` with its figures and cause (last section below).
+its 3% cell budget at both levels, meets timing with 10 ps of hold
+uncertainty in each level's sign-off, and meets B0's 70 ps data-slew
+limit at both levels. The lane's B0 pushes plain data cells along their
+rows to free sites for repeaters and larger drivers, and a last stage
+trades the places of two delay cells on the one net still over 70 ps
+(`runs/lane_final.rst`, sections 19 to 21). That swap shortened the
+input path from `time_us[10]`; the lane alone reads its hold at +10.6 ps
+at FF, flat timing of the whole top reads -1.3 ps in lane 3, and the
+lane's timing view does not show the difference to the top's ECO
+(open items below).
 
 RTL freeze is declared at commit 94c026d, the last RTL change (assertions
 wait for the first reset; reason: the lane's gate-level runs failed). No
@@ -50,21 +66,22 @@ failing test, named in the commit.
 
 Each figure names its run. "The release run" is `make -j 2 signoff
 THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of commit 9273a2e,
-continued at commit 50ce1f5 (`runs/clean_run.rst`, section 8). Its lane
+continued at commit 50ce1f5 and at commit e2c99be (`runs/clean_run.rst`,
+sections 8 and 9); B0 figures come from its last call. Its lane
 A0 build is lane run H to the byte; its top A0 build has the figures and
 final DEF of "top run P" (`runs/top_final.rst`, section 20). "Sign-off" is the release run's
 whole sign-off run of each configuration (`signoff run
 signoff/LEVEL.toml`, B0 with `-D rev=b0` and its folders). Own figures
 come from its own-check steps (`make own-checks-a0`, `make
 own-checks-b0`). Timing rests on the SRAMs' typical-only views, with 10%
-derate each way. A dash means not measured. CI dry run of commit a8f2993
+derate each way. A dash means not measured. CI dry run of commit cdfdd22
 from a fresh clone with an empty HOME (`bash .ci/run`): 7 passed, 0
-failed, in about 16 minutes. The lock check is not applicable in a clone
+failed, in 18 minutes. The lock check is not applicable in a clone
 without the specification's lock beside it; every other check ran.
 
 | Target | Limit | dle_lane A0 | dle_lane B0 | dle_top A0 | dle_top B0 | Source |
 |---|---|---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | PASS, 27 passed | OPEN, 27 passed; open: electrical | PASS, 28 passed | OPEN, 28 passed; open: levels | sign-off |
+| Whole sign-off run | SIGNOFF PASS | PASS, 27 passed | PASS, 28 passed | PASS, 28 passed | PASS, 29 passed | sign-off |
 | Throughput, workload run | at least 0.4 messages/cycle | 0.4393 (in the top's bench) | 0.4393 | 0.4393 | 0.4393 | sign-off bench |
 | Bench runs, gate-level runs | all pass | 10 of 10; 20 of 20 | pass; pass | 10 of 10; 20 of 20 | pass; pass | sign-off bench, gatesim |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 100% | 99.4% / 99.3% | 99.4% / 99.3% | sign-off coverage |
@@ -81,10 +98,10 @@ without the specification's lock beside it; every other check ran.
 | Clock-net slew inside the tree at SS | 60 ps on every net | 0 of 1,522 over, worst 57.5 ps | 0 of 1,522 over, worst 57.3 ps | 0 of 1,709 over, worst 53.6 ps | 0 of 1,709 over, worst 53.6 ps | `make clock-report`, `clock-report-b0` |
 | SRAM clock arrival before the driving registers' mean, SS | 30 ps planned | 22.3 to 34.5 ps | tree frozen | 21.6 and 14.3 ps before (banks 0 and 2); banks 1 and 3 2.8 and 1.4 ps after | tree frozen | `make clock-report` |
 | Lane clock pins against their targets at SS | 0 | | | 7.8 to 14.9 ps late | tree frozen | `make clock-report` |
-| Data-pin transition | 100 ps A0, 70 ps B0 | all within, worst 95.5 ps | 2 pins over at SS on one net, worst `hold15395/A` 70.25 ps; none at TT or FF (open) | all within, worst 86.3 ps (`scan_out[12]`) | all within, worst `_38069_/A1` 69.94 ps | sign-off electrical |
+| Data-pin transition | 100 ps A0, 70 ps B0 | all within, worst 95.5 ps | all within, worst `place11660/A` 69.68 ps at SS | all within, worst 86.3 ps (`scan_out[12]`) | all within, worst `_38069_/A1` 69.94 ps | sign-off electrical |
 | Data pins over 70 ps in A0 (DR-9) | | 522 | | 179 | | `make measure` |
 | Hold-buffer share of cell area | 8% lane, 10% top | 7.00% | - | 8.70% | - | `make measure` |
-| Cells added / resized / moved against A0 | at most 3% (1,327 lane, 1,276 top) | | 81 / 674 / 294: 1,049 (2.37%) | | 83 / 577 / 0: 660 (1.55%) | sign-off frozen, goals |
+| Cells added / resized / moved against A0 | at most 3% (1,327 lane, 1,276 top) | | 81 / 674 / 295: 1,050 (2.37%) | | 83 / 579 / 0: 662 (1.55%) | sign-off frozen, goals |
 | Frozen: ports, logic, clock tree, pins, pin order, outline; placement at the top; macro and lane places | unchanged | | pass, 0 changes; SRAM places unchanged | | pass, 0 changes; SRAM and lane places unchanged | sign-off frozen; `make macros-frozen-b0` |
 | SLVT share of cells | at most 32% | 6.4% | 7.9% | 8.4% | 9.6% | final stage figures |
 | Routing overflow / router markers | none | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 | sign-off routing |
@@ -92,7 +109,7 @@ without the specification's lock beside it; every other check ran.
 | Power, workload at 1.0 GHz | | 35.16 mW | 35.18 mW | 178.69 mW (four lanes included) | 178.79 mW | sign-off power |
 | Static IR drop | 2% lane, 1% top | 0.434% | 0.433% | 0.492% | 0.492% | sign-off ir |
 | Plain channels between lanes | at most 12 um | | | pass | | `make check-floorplan` |
-| Flat timing across the hierarchy, worst of four sessions | at least 0 | | | setup +5.4 ps (SS func), hold +5.7 ps (FF func); top-to-lane hold +13.6, lane-to-top hold +12.8 ps at FF | met in all four sessions with 10 ps of hold uncertainty: setup +20.1 ps (SS func), hold +5.0 ps (FF func); top-to-lane hold +8.5, lane-to-top hold +8.3 ps at FF | `make flat-timing`, `flat-timing-b0` |
+| Flat timing across the hierarchy, worst of four sessions | at least 0 | | | setup +5.4 ps (SS func), hold +5.7 ps (FF func); top-to-lane hold +13.6, lane-to-top hold +12.8 ps at FF | fails at FF: top-to-lane hold -1.3 ps, one endpoint (`u_lane3/now[10]`, func and shift); setup +20.1 ps (SS func); lane-to-top hold +8.3 ps at FF; met at SS (open) | `make flat-timing`, `flat-timing-b0` |
 | Scan flush; four-state reset check | pass | 4 chains, 0 errors; pass | 4 chains, 0 errors; pass (1,530 port checks) | 21 chains, 0 errors; pass | 21 chains, 0 errors; pass (4,679 checks) | `make scan-flush x-check`, B0 likewise |
 
 The lane's die is 111.888 x 155.52 um. The top's L is a six-point die of
@@ -125,43 +142,58 @@ skid and the event queue (about 4,200). Nothing was cut to meet an estimate.
 
 Closed in this pass:
 
-- The lane's B0 pushes plain data cells along their rows, within 10 um,
-  to free sites for repeaters and larger drivers (`row_push_um` in
-  `flow/stages/eco.tcl`, set in B0's margins), and runs two rounds. Its
-  data pins over 70 ps at SS fell from 114 to 2, setup +4.3 ps, hold +5.1
-  ps, 1,049 cells changed (2.37%, limit 1,327).
-- `dle_lane-b0` keeps the frozen items that the requirements list and no
-  longer `placement`; an own check (`make macros-frozen-b0`) shows the
-  SRAMs and lanes of both levels in A0's places, and fails on a moved
-  SRAM or a flipped lane.
-- The lane's B0 abstract: the abstract written from B0 must have A0's
-  pins to the byte and obstructions within A0's
-  (`scripts/check_abstract_within.py`); A0's abstract then stays the
-  lane's abstract in B0, which the top's B0 keeps.
-- `make handoff` built 134 files under four MANIFESTs from the release
-  run; the hand-off timing of both revisions and levels equals sign-off's
-  to 0.1 ps (`runs/timing_excerpts.rst`).
+- The lane's B0 data slew. A swap stage after the two ECO rounds
+  (`flow/stages/eco_swap.tcl`, make stage `8_b0s`) lets a delay cell on a
+  net still over 70 ps trade places with a delay cell of its size near
+  its driver and load, chosen by the shortest longest net among swaps
+  whose predicted setup and hold stay over 20 and 10 ps. In the release
+  run it swapped `hold17354` with `hold15425`: 0 pins over 70 ps at any
+  corner (before: 2, at 70.25 ps), 2 cells moved, the level's setup and
+  hold unchanged (`runs/lane_final.rst`, section 21). `dle_lane-b0` and
+  `dle_top-b0` read SIGNOFF PASS, and `signoff/pending` is empty.
+- The lane's B0 abstract written from the layout is kept under
+  `build/dle_lane_b0/written/`, out of the final DEF's folder: KLayout
+  read it beside A0's copy and stopped the GDS step of the continued run
+  on a duplicate macro.
 
-Open (`signoff/pending`):
+Open:
 
-- The lane's B0 data slew (`dle_lane-b0:electrical`): 2 pins over 70 ps
-  at SS, one net from the delay cell `hold17354` (HB4xp67) back west to
-  `hold15395` on the input path from `time_us[10]` (70.21 and 70.25 ps).
-  The second round read 69.3 ps there on the first round's parasitics and
-  mends only pins over 70 ps; its own reroutes moved the pin past the
-  limit. Second rounds that mend pins over 68 or 69 ps, and one that also
-  leaves cells on tight nets unpushed, left 6 to 7 pins (worst 74.3 to
-  79.2 ps): their extra repeaters and pushed cells slow other nets
-  (`runs/lane_final.rst`, section 20). HB4xp67 has no larger size.
-- `dle_top-b0:levels` follows the lane's B0.
-- Release 1.0 is not signed off: not all four configurations pass.
+- Flat timing of B0 (`make flat-timing-b0`) misses hold at FF by 1.3 ps
+  in both modes, on one endpoint: `lane_time[82]` at the top through
+  `u_lane3/hold17354` and `hold15395` to `u_lane3/now[10]`. The swap put
+  the two delay cells side by side and cut their loads; the lane alone
+  then reads that path's hold at +10.6 ps at FF (before the swap +21.5
+  ps), and flat timing reads the top's launch 11.9 ps earlier than the
+  lane's port budget. The top's B0 reads the lane through its timing
+  view, which carries the budget, so its ECO saw no miss there. Among the
+  first 29 swaps listed on the release run's second round (longest net up
+  to 10.7 um), none was predicted to keep more than 18.4 ps of hold; trial SC, which takes the first over 15
+  ps, read that flat path at +1.1 ps with the release run's top B0
+  (`runs/lane_final.rst`, section 21). It is not in the flow: the margin
+  is thin and the stage's prediction reads 4.3 ps high there. The fix
+  needs a stage that times on loaded budgets and bounds input paths by
+  the flat reading, then a new lane B0, top B0 and release run.
+- Release 1.0 is not declared while an own check of B0 fails.
 
 Weaknesses found in this pass:
 
 - The release run was not one make call: it stopped in `make lane-b0`
   on the abstract comparison, the top's second A0 ECO round was stopped
-  with it, and make ran again at commit 50ce1f5. Every other stage was
-  built once, from an empty folder.
+  with it, and make ran again at commit 50ce1f5; at commit 4934b12 it
+  stopped in the lane's B0 GDS step, and make ran again at commit e2c99be
+  with `-j 3`. A0's stages were built once, from an empty folder.
+- The swap stage predicts slack from the lane alone, against its port
+  budgets; a delay cell on an input path can then keep its hold inside
+  the lane and lose it in flat timing. It also times both corners in one
+  session, which read the swapped path's hold 2 ps above sign-off, and
+  it reads the constraints before the parasitics, so the port budgets
+  count from the mean arrival on unloaded wires: its own setup figure of
+  the lane reads -2.1 ps where the second ECO round reads +4.6 ps and
+  sign-off +4.3 ps.
+  The SPEF, the constraints and the SPEF again, as the hand-off session
+  reads them, would serve.
+- The swap stage repeats four small procedures of `flow/stages/eco.tcl`;
+  sharing them through `flow/lib` would change every stage's inputs.
 - An ECO round judges slew on the parasitics of the round before, and
   its own reroutes move its neighbours' slews by about 1 ps: the lane's
   last pin over 70 ps read 69.3 ps to the round that could have mended
@@ -216,7 +248,7 @@ Tools the project needs: `signoff` (the project's sign-off command).
 | `make -j 2 signoff` | Builds and signs off `dle_lane-a0`, `dle_top-a0`, `dle_lane-b0` and `dle_top-b0`, with the own checks of each revision (`own-checks-a0`, `own-checks-b0`), as ten steps that run side by side where they do not wait on each other; each step's log and result are in `build/signoff-logs`; passes only when all four read SIGNOFF PASS and every step passed; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves its figures |
 | `make lane-final`, `make top-final` | One level to its final database and GDS |
 | `make lane-eco`, `make lane-eco2`, `make top-eco`, `make top-eco2` | The timing ECO rounds on a routed database (three a level, the third by its file name) |
-| `make lane-b0`, `make top-b0`, `make signoff-lane-b0`, `make signoff-top-b0` | Revision B0 by ECO on A0's final databases, two rounds a level, and its sign-off (the lane's stays open on slew); `make own-checks-b0` runs the clock report, flat timing, scan flush, four-state check and macro places check on the B0 databases |
+| `make lane-b0`, `make top-b0`, `make signoff-lane-b0`, `make signoff-top-b0` | Revision B0 by ECO on A0's final databases, two rounds a level and the lane's swap stage, and its sign-off; `make own-checks-b0` runs the clock report, flat timing, scan flush, four-state check and macro places check on the B0 databases |
 | `make handoff` | The hand-off views of each revision and level, under `build/handoff` |
 | `make timing-excerpts` | `runs/timing_excerpts.rst`: the three worst paths of each hand-off timing report, both revisions and levels |
 | `make pictures` | The layout picture of each revision and level from its final database, and the small picture at the head of this file |
