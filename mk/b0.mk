@@ -59,10 +59,19 @@ B0_ECO2_STAGE := 8_b0r2
 # release run of commit 50ce1f5 one net stayed at 70.25 ps after the second
 # round, and its cells stood in full rows; on that run's second round the
 # stage moved 2 cells and left no pin over 70 ps (runs/lane_final.rst,
-# section 21). The top's final stage reads its second round.
-B0_SWAP_STAGE := 8_b0s
+# section 21).
+#
+# The top then takes a pin delay stage (flow/stages/eco_pin_delay.tcl): a
+# delay cell in front of each lane input pin that flat timing reads under
+# its hold margin, where the lane's timing view, which carries the port
+# budget, hides it. In the release run of commit e2c99be flat timing read
+# the path into u_lane3/time_us[10] at -1.3 ps of hold at FF; on that
+# run's second top round the stage left flat timing met, top-to-lane hold
+# +8.5 ps (runs/top_final.rst, section 22).
+B0_SWAP_STAGE      := 8_b0s
+B0_PIN_DELAY_STAGE := 8_b0p
 LANE_B0_FINAL_SOURCE ?= $(B0_SWAP_STAGE)
-TOP_B0_FINAL_SOURCE  ?= $(B0_ECO2_STAGE)
+TOP_B0_FINAL_SOURCE  ?= $(B0_PIN_DELAY_STAGE)
 
 .PHONY: lane-b0 top-b0 signoff-lane-b0 signoff-top-b0
 
@@ -255,7 +264,17 @@ $(TOP_B0)/$(B0_ECO2_STAGE).odb: $(TOP_B0)/$(B0_ECO2_STAGE).inputs
 	  SDC_DIR=$(TOP_B0_SDC_DIR) ECO_MARGINS=$(B0_ECO_MARGINS) ECO_REROUTE=$(B0_ECO_REROUTE) \
 	  $(ECO_RUN) $(TOP_B0)/$(B0_ECO2_STAGE).log $(OPENROAD)
 
-# Final database, netlist, parasitics and figures, from the last round
+# Pin delay stage, on the second round's database and extracted parasitics
+$(TOP_B0)/$(B0_PIN_DELAY_STAGE).inputs: $(TOP_B0)/$(B0_ECO2_STAGE).odb FORCE
+	@$(INPUTS) $@ $(TOP_B0)/$(B0_ECO2_STAGE).odb $(TOP_B0)/$(B0_ECO2_STAGE).spef $(TOP_B0_LANE) \
+	  $(FLOW_LIB) $(TOP_SETUP) $(TOP_CLOCK) flow/stages/eco_pin_delay.tcl $(TOP_B0_SDC)
+
+$(TOP_B0)/$(B0_PIN_DELAY_STAGE).odb: $(TOP_B0)/$(B0_PIN_DELAY_STAGE).inputs
+	THREADS=$(B0_THREADS) LEVEL=dle_top BUILD_DIR=$(TOP_B0) LANE_DIR=$(LANE_B0) \
+	  ECO_SOURCE=$(B0_ECO2_STAGE) ECO_STAGE=$(B0_PIN_DELAY_STAGE) SDC_DIR=$(TOP_B0_SDC_DIR) \
+	  $(OPENROAD) -log $(TOP_B0)/$(B0_PIN_DELAY_STAGE).log flow/stages/eco_pin_delay.tcl
+
+# Final database, netlist, parasitics and figures, from the last stage
 $(TOP_B0)/final.inputs: $(TOP_B0)/$(TOP_B0_FINAL_SOURCE).odb $(TOP_B0_SDC) FORCE
 	@$(INPUTS) $@ $(TOP_B0)/$(TOP_B0_FINAL_SOURCE).odb $(TOP_B0_LANE) $(FLOW_LIB) \
 	  $(TOP_SETUP) $(TOP_CLOCK) flow/stages/final.tcl $(TOP_B0_SDC)
