@@ -43,10 +43,10 @@ dle_top-a0,setup_slack_ns,0.026329
 dle_top-a0,synth_cells,24726
 dle_top-a0,timed_endpoints,36113
 dle_top-a0,wire_length_um,501230
-dle_top-b0,b0_cells_changed,662
+dle_top-b0,b0_cells_changed,663
 dle_top-b0,bench_cycles,19615
 dle_top-b0,bench_msgs_per_cycle,0.4393
-dle_top-b0,cell_area_um2,6400.34
+dle_top-b0,cell_area_um2,6400.4
 dle_top-b0,core_area_um2,153666
 dle_top-b0,die_area_um2,155364
 dle_top-b0,excepted_endpoints,394
@@ -58,4 +58,4 @@ dle_top-b0,power_mw,178.79
 dle_top-b0,setup_slack_ns,0.026198
 dle_top-b0,synth_cells,24726
 dle_top-b0,timed_endpoints,36113
-dle_top-b0,wire_length_um,501303
+dle_top-b0,wire_length_um,501305
