@@ -32,7 +32,10 @@ flop finds no free sites (``runs/lane_final.rst``, sections 15 and 18);
 the lane's B0 pushes plain data cells along their rows to make them,
 which took 114 pins to 2 (sections 19 and 20), and a swap of two delay
 cells took the last net under 70 ps (section 21). Flat timing of B0
-misses hold by 1.3 ps at FF on that net's path in lane 3 (open).
+then missed hold by 1.3 ps at FF on that net's path in lane 3; a delay
+cell at the top in front of that lane pin brings it to +8.5 ps
+(``runs/top_final.rst``, section 22). The top's B0 edits 663 cells
+(1.56%) with it.
 Seven kinds of fix before it missed (sections 10 to 18), and A0's repair
 to 55 ps at global route cost 27.1 ps of setup (trial, section 12).
 DR-10 and DR-15: lane run H's SRAM clock pins arrive 22.3 to 34.5 ps before their

@@ -358,7 +358,10 @@ one top-to-lane hold path 11.9 ps worse than the lane alone: from
 release run (the lane alone: +10.6 ps), where the top's sign-off on the
 views reads no hold slack under +5.0 ps. A0's flat timing reads
 top-to-lane hold at +13.6 ps. An integrator of B0 who times the top on
-the views alone does not see this path.
+the views alone does not see this path. The top's B0 puts a delay cell
+(``b0p_pin_delay_0``, HB1xp67) in front of ``u_lane3/time_us[10]``;
+with it, flat timing of B0 reads top-to-lane hold at +8.5 ps at FF
+(commit 051ba8f).
 
 7. Differences between A0 and B0
 ================================

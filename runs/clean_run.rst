@@ -425,3 +425,45 @@ excerpts are those of section 8 line for line; the B0 pictures are
 made again.
 
 Release 1.0 is not declared: the own flat timing check of B0 fails.
+
+10. The release run, continued at commit 051ba8f
+================================================
+
+Commit 051ba8f adds the top's B0 pin delay stage (``runs/top_final.rst``,
+section 22). In the same clone, ``make top-b0 THREADS=8`` ran from 20:21
+UTC: it built only the stage ``8_b0p`` (785.3 s), the top's B0 final
+stage and GDS, since no other stage's inputs changed. Then ``make
+signoff-top-b0 THREADS=8 SIGNOFF_FLAGS=--record`` and ``make
+own-checks-b0`` ran side by side from 20:36. The lane's B0, both A0
+levels and their sign-off runs of section 9 stand: their inputs are the
+same.
+
+===============  =============  ======  ============================================================================
+Step             Started (UTC)  Result  Figures
+===============  =============  ======  ============================================================================
+top-b0           20:19          pass    pin delay stage 785.3 s (1 cell, 0 router markers), final, GDS
+signoff-top-b0   20:36          pass    SIGNOFF PASS dle_top-b0, 29 passed (--record)
+own-checks-b0    20:36          pass    clock reports, flat timing, top scan flush (21 chains), top four-state, macros
+===============  =============  ======  ============================================================================
+
+Top B0: SIGNOFF PASS, 29 passed; 663 cells changed (1.56% of 42,614,
+limit 1,276); setup +26.2 ps and hold +5.0 ps, power 178.79 mW, as in
+section 9. Flat timing of B0 met in all four sessions: setup +20.1 ps
+(SS func), hold +5.0 ps (FF func), +5.2 ps (FF shift); top-to-lane hold
++8.5 ps and lane-to-top hold +8.3 ps at FF. The lane's scan flush and
+four-state results were up to date from section 9 and did not run again.
+
+The new ``runs/signoff.csv`` was committed as bb46b21 (``b0_cells_changed``
+663, cell area 6,400.4 um2, wire length 501,305 um), the clone moved to
+it, and ``make signoff-top-b0 SIGNOFF_FLAGS=--release THREADS=8`` ran
+from 21:09: SIGNOFF PASS, 30 passed, the record check passing against
+the committed figures; not applicable: lock, antenna, rebuilt, faults.
+It ended at 21:40. ``make handoff`` (134 files), ``make
+timing-excerpts`` and ``make pictures`` ran beside it; the timing
+excerpts are those of section 9 line for line.
+
+Release 1.0: ``dle_lane-a0``, ``dle_lane-b0`` and ``dle_top-a0`` read
+SIGNOFF PASS with ``--release`` at commit cdfdd22 (section 9), and
+``dle_top-b0`` at commit bb46b21; every own check of A0 (section 9) and
+of B0 (this section) passes. No stage input of the first three differs
+between the two commits.

@@ -11,19 +11,19 @@ APB3. The top level `dle_top` has an L outline and holds 28 SRAMs in all.
 
 ![dle_top, revision A0, routed](doc/images/dle_top_small.png)
 
-Release 1.0 is not declared. All four configurations read SIGNOFF PASS,
-in the release run's sign-off steps and in `signoff run ... --release`,
-but one own check of revision B0 fails: flat timing across the hierarchy
-misses hold by 1.3 ps at FF on one path from the top into lane 3
-(`lane_time[82]` to `u_lane3/now[10]`). The figures below come from "the release run": a
-fresh clone of commit 9273a2e with an empty build folder, `make -j 2
-signoff THREADS=8 SIGNOFF_FLAGS=--record`, continued at commit 50ce1f5
-after it stopped in `make lane-b0` (`runs/clean_run.rst`, section 8),
-and again at commit e2c99be with `make -j 3` (section 9), which built
-the lane's new B0 swap stage, the lane's B0 views and the top's B0 again
-and ran every step. No stage input of A0 differs between the three
-commits. Its lane A0 is lane run H to the byte; its top A0 has top run
-P's figures and the same final DEF as the release run of commit 2fe6dd0.
+Release 1.0 is signed off: the four configurations read SIGNOFF PASS in
+`signoff run ... --release`, and every own check of A0 and B0 passes.
+The figures below come from "the release run": a fresh clone of commit 9273a2e with an empty build folder, `make
+-j 2 signoff THREADS=8 SIGNOFF_FLAGS=--record`, continued at commit
+50ce1f5 after it stopped in `make lane-b0` (`runs/clean_run.rst`,
+section 8), at commit e2c99be with `make -j 3` (section 9), which built
+the lane's new B0 swap stage and the top's B0 again and ran every step,
+and at commit 051ba8f (section 10), which built the top's B0 pin delay
+stage and ran the top's B0 sign-off and the own checks of B0 again. No
+stage input of A0 differs between these commits, nor any of the lane's
+B0 between the last two. Its lane A0 is lane run H to the byte; its top
+A0 has top run P's figures and the same final DEF as the release run of
+commit 2fe6dd0.
 
 - `dle_lane-a0` SIGNOFF PASS (27 passed) and `dle_top-a0` SIGNOFF PASS
   (28 passed); the record check, which `--record` renews, and the lock
@@ -31,30 +31,29 @@ P's figures and the same final DEF as the release run of commit 2fe6dd0.
 - `dle_lane-b0` SIGNOFF PASS (28 passed): 0 data pins over 70 ps at any
   corner, worst `place11660/A` 69.68 ps at SS; 1,050 cells changed
   (2.37%, limit 1,327).
-- `dle_top-b0` SIGNOFF PASS (29 passed), its levels check reading the
-  lane's B0 run.
-- `signoff run ... --release` at commit cdfdd22 in the same clone (the
-  commit that renewed `runs/signoff.csv`): `dle_lane-a0` SIGNOFF PASS
-  (28 passed), `dle_lane-b0` SIGNOFF PASS (29 passed), `dle_top-a0`
-  SIGNOFF PASS (29 passed), `dle_top-b0` SIGNOFF PASS (30 passed); the
-  record check passes in each. The lock check is not applicable in a
-  clone without the specification's lock beside it; `signoff lock` in a
-  checkout beside it reads LOCK PASS.
-- Own checks of B0: clock reports, scan flush, four-state check and
-  macro places pass; flat timing fails at FF in both modes (one endpoint,
-  -1.3 ps), and passes at SS.
+- `dle_top-b0` SIGNOFF PASS (29 passed), its levels
+  check reading the lane's B0 run; 663 cells changed (1.56%, limit 1,276).
+- Own checks of B0 (commit 051ba8f): clock reports, flat timing (met in
+  all four sessions; hold +5.0 ps at FF, top-to-lane +8.5 ps), scan
+  flush, four-state check and macro places pass.
+- `signoff run ... --release`: `dle_lane-a0` SIGNOFF PASS (28 passed),
+  `dle_lane-b0` SIGNOFF PASS (29 passed) and `dle_top-a0` SIGNOFF PASS
+  (29 passed) at commit cdfdd22, and `dle_top-b0` SIGNOFF PASS (30 passed) at
+  commit bb46b21, each in the same clone (the commits that renewed
+  `runs/signoff.csv`); the record check passes in each. The lock check
+  is not applicable in a clone without the specification's lock beside
+  it; `signoff lock` in a checkout beside it reads LOCK PASS.
 
 Revision A0 meets every target. Revision B0 keeps every frozen item and
 its 3% cell budget at both levels, meets timing with 10 ps of hold
-uncertainty in each level's sign-off, and meets B0's 70 ps data-slew
-limit at both levels. The lane's B0 pushes plain data cells along their
-rows to free sites for repeaters and larger drivers, and a last stage
-trades the places of two delay cells on the one net still over 70 ps
-(`runs/lane_final.rst`, sections 19 to 21). That swap shortened the
-input path from `time_us[10]`; the lane alone reads its hold at +10.6 ps
-at FF, flat timing of the whole top reads -1.3 ps in lane 3, and the
-lane's timing view does not show the difference to the top's ECO
-(open items below).
+uncertainty in each level's sign-off and in flat timing, and meets B0's
+70 ps data-slew limit at both levels. The lane's B0 pushes plain data
+cells along their rows to free sites for repeaters and larger drivers,
+and a last stage trades the places of two delay cells on the one net
+still over 70 ps (`runs/lane_final.rst`, sections 19 to 21). That swap
+shortened an input path of the lane, which flat timing then read at
+-1.3 ps of hold in lane 3; the top's B0 now puts a delay cell in front of
+that lane pin (`runs/top_final.rst`, section 22).
 
 RTL freeze is declared at commit 94c026d, the last RTL change (assertions
 wait for the first reset; reason: the lane's gate-level runs failed). No
@@ -66,8 +65,8 @@ failing test, named in the commit.
 
 Each figure names its run. "The release run" is `make -j 2 signoff
 THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of commit 9273a2e,
-continued at commit 50ce1f5 and at commit e2c99be (`runs/clean_run.rst`,
-sections 8 and 9); B0 figures come from its last call. Its lane
+continued at commits 50ce1f5, e2c99be and 051ba8f (`runs/clean_run.rst`,
+sections 8 to 10); B0 figures come from its calls at e2c99be and 051ba8f. Its lane
 A0 build is lane run H to the byte; its top A0 build has the figures and
 final DEF of "top run P" (`runs/top_final.rst`, section 20). "Sign-off" is the release run's
 whole sign-off run of each configuration (`signoff run
@@ -87,8 +86,8 @@ without the specification's lock beside it; every other check ran.
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 100% | 99.4% / 99.3% | 99.4% / 99.3% | sign-off coverage |
 | Mutants caught | sign-off's draw | pass | pass | pass (30 of 30; control 19 of 20) | pass (30 of 30; control 19 of 20) | sign-off mutants |
 | Cells at synthesis | ceiling 50,000 lane, 32,000 top | 32,348 | 32,348 | 24,726 | 24,726 | sign-off size |
-| Placed standard cells, final | | 44,256 | 44,337 | 42,614 | 42,697 | sign-off placement |
-| Cell area, final | | 6,723.3 um2 | 6,731.1 um2 | 6,394.2 um2 | 6,400.3 um2 | sign-off placement |
+| Placed standard cells, final | | 44,256 | 44,337 | 42,614 | 42,698 | sign-off placement |
+| Cell area, final | | 6,723.3 um2 | 6,731.1 um2 | 6,394.2 um2 | 6,400.4 um2 | sign-off placement |
 | Standard-cell utilisation of the placeable area | 53% at start | 68.4% | - | 13.6% | - | `make measure` |
 | Setup slack, func, SS / TT / FF | at least 0 | +5.4 / +113.1 / +155.2 ps | +4.3 / +100.4 / +150.6 ps | +26.3 / +150.0 / +206.0 ps | +26.2 / +146.0 / +203.9 ps | sign-off slack |
 | Hold slack, func, SS / TT / FF (uncertainty 5 ps A0, 10 ps B0) | at least 0 | +20.7 / +11.3 / +5.7 ps | +17.1 / +8.5 / +5.1 ps | +16.8 / +12.2 / +6.2 ps | +15.9 / +9.6 / +5.0 ps | sign-off slack |
@@ -101,7 +100,7 @@ without the specification's lock beside it; every other check ran.
 | Data-pin transition | 100 ps A0, 70 ps B0 | all within, worst 95.5 ps | all within, worst `place11660/A` 69.68 ps at SS | all within, worst 86.3 ps (`scan_out[12]`) | all within, worst `_38069_/A1` 69.94 ps | sign-off electrical |
 | Data pins over 70 ps in A0 (DR-9) | | 522 | | 179 | | `make measure` |
 | Hold-buffer share of cell area | 8% lane, 10% top | 7.00% | - | 8.70% | - | `make measure` |
-| Cells added / resized / moved against A0 | at most 3% (1,327 lane, 1,276 top) | | 81 / 674 / 295: 1,050 (2.37%) | | 83 / 579 / 0: 662 (1.55%) | sign-off frozen, goals |
+| Cells added / resized / moved against A0 | at most 3% (1,327 lane, 1,276 top) | | 81 / 674 / 295: 1,050 (2.37%) | | 84 / 579 / 0: 663 (1.56%) | sign-off frozen, goals |
 | Frozen: ports, logic, clock tree, pins, pin order, outline; placement at the top; macro and lane places | unchanged | | pass, 0 changes; SRAM places unchanged | | pass, 0 changes; SRAM and lane places unchanged | sign-off frozen; `make macros-frozen-b0` |
 | SLVT share of cells | at most 32% | 6.4% | 7.9% | 8.4% | 9.6% | final stage figures |
 | Routing overflow / router markers | none | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 | sign-off routing |
@@ -109,7 +108,7 @@ without the specification's lock beside it; every other check ran.
 | Power, workload at 1.0 GHz | | 35.16 mW | 35.18 mW | 178.69 mW (four lanes included) | 178.79 mW | sign-off power |
 | Static IR drop | 2% lane, 1% top | 0.434% | 0.433% | 0.492% | 0.492% | sign-off ir |
 | Plain channels between lanes | at most 12 um | | | pass | | `make check-floorplan` |
-| Flat timing across the hierarchy, worst of four sessions | at least 0 | | | setup +5.4 ps (SS func), hold +5.7 ps (FF func); top-to-lane hold +13.6, lane-to-top hold +12.8 ps at FF | fails at FF: top-to-lane hold -1.3 ps, one endpoint (`u_lane3/now[10]`, func and shift); setup +20.1 ps (SS func); lane-to-top hold +8.3 ps at FF; met at SS (open) | `make flat-timing`, `flat-timing-b0` |
+| Flat timing across the hierarchy, worst of four sessions | at least 0 | | | setup +5.4 ps (SS func), hold +5.7 ps (FF func); top-to-lane hold +13.6, lane-to-top hold +12.8 ps at FF | met in all four sessions with 10 ps of hold uncertainty: setup +20.1 ps (SS func), hold +5.0 ps (FF func); top-to-lane hold +8.5, lane-to-top hold +8.3 ps at FF | `make flat-timing`, `flat-timing-b0` |
 | Scan flush; four-state reset check | pass | 4 chains, 0 errors; pass | 4 chains, 0 errors; pass (1,530 port checks) | 21 chains, 0 errors; pass | 21 chains, 0 errors; pass (4,679 checks) | `make scan-flush x-check`, B0 likewise |
 
 The lane's die is 111.888 x 155.52 um. The top's L is a six-point die of
@@ -156,24 +155,16 @@ Closed in this pass:
   read it beside A0's copy and stopped the GDS step of the continued run
   on a duplicate macro.
 
-Open:
+- Flat timing of B0. The lane's swap shortened the input path from
+  `time_us[10]` (the lane alone: +21.5 to +10.6 ps of hold at FF), and
+  flat timing read it in lane 3 at -1.3 ps, 11.9 ps under the lane alone,
+  while the top's sign-off on the lane's view read no hold under +5.0 ps.
+  A top stage (`flow/stages/eco_pin_delay.tcl`, make stage `8_b0p`)
+  puts an HB1xp67 in front of `u_lane3/time_us[10]`: flat timing met in
+  all four sessions, hold +5.0 ps at FF, top-to-lane +8.5 ps
+  (`runs/top_final.rst`, section 22).
 
-- Flat timing of B0 (`make flat-timing-b0`) misses hold at FF by 1.3 ps
-  in both modes, on one endpoint: `lane_time[82]` at the top through
-  `u_lane3/hold17354` and `hold15395` to `u_lane3/now[10]`. The swap put
-  the two delay cells side by side and cut their loads; the lane alone
-  then reads that path's hold at +10.6 ps at FF (before the swap +21.5
-  ps), and flat timing reads the top's launch 11.9 ps earlier than the
-  lane's port budget. The top's B0 reads the lane through its timing
-  view, which carries the budget, so its ECO saw no miss there. Among the
-  first 29 swaps listed on the release run's second round (longest net up
-  to 10.7 um), none was predicted to keep more than 18.4 ps of hold; trial SC, which takes the first over 15
-  ps, read that flat path at +1.1 ps with the release run's top B0
-  (`runs/lane_final.rst`, section 21). It is not in the flow: the margin
-  is thin and the stage's prediction reads 4.3 ps high there. The fix
-  needs a stage that times on loaded budgets and bounds input paths by
-  the flat reading, then a new lane B0, top B0 and release run.
-- Release 1.0 is not declared while an own check of B0 fails.
+Open: nothing in `signoff/pending`, nor any own check.
 
 Weaknesses found in this pass:
 
@@ -181,7 +172,9 @@ Weaknesses found in this pass:
   on the abstract comparison, the top's second A0 ECO round was stopped
   with it, and make ran again at commit 50ce1f5; at commit 4934b12 it
   stopped in the lane's B0 GDS step, and make ran again at commit e2c99be
-  with `-j 3`. A0's stages were built once, from an empty folder.
+  with `-j 3`; at commit 051ba8f only the top's B0, its sign-off and the
+  own checks of B0 ran again. A0's stages were built once, from an empty
+  folder. A release run from one clean make call is still to be made.
 - The swap stage predicts slack from the lane alone, against its port
   budgets; a delay cell on an input path can then keep its hold inside
   the lane and lose it in flat timing. It also times both corners in one
@@ -192,6 +185,9 @@ Weaknesses found in this pass:
   sign-off +4.3 ps.
   The SPEF, the constraints and the SPEF again, as the hand-off session
   reads them, would serve.
+- The top's pin delay stage names its pin from a flat timing report and
+  does not time flat itself: a change that moves another lane input path
+  needs its list renewed from `make flat-timing-b0`.
 - The swap stage repeats four small procedures of `flow/stages/eco.tcl`;
   sharing them through `flow/lib` would change every stage's inputs.
 - An ECO round judges slew on the parasitics of the round before, and
