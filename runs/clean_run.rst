@@ -467,3 +467,67 @@ SIGNOFF PASS with ``--release`` at commit cdfdd22 (section 9), and
 ``dle_top-b0`` at commit bb46b21; every own check of A0 (section 9) and
 of B0 (this section) passes. No stage input of the first three differs
 between the two commits.
+
+11. One make call from an empty folder, commit 14d4bb9, on a slower machine
+===========================================================================
+
+Sections 8 to 10 built the release in several make calls at several
+commits. This run tries one call: a fresh clone of commit 14d4bb9, an
+empty build folder, ``make -j 2 signoff THREADS=8 SIGNOFF_FLAGS=--record``
+from 00:57 UTC on 2026-12-27. The machine is new to the project: 15 cores
+of an Intel Xeon at 2.00 GHz and 48 GiB. Its stages take 2.0 to 3.0
+times as long as in section 2 (table below), so the whole call needs
+about ten hours, longer than one session.
+
+A CI dry run of commit 14d4bb9 ran from a fresh clone with an empty HOME
+beside the first hour of this run: 7 passed, 0 failed, 27 minutes
+(00:58 to 01:25 UTC).
+
+===============  =============  ======  ============================================================================
+Step             Started (UTC)  Result  Figures
+===============  =============  ======  ============================================================================
+build-lane       00:57          pass    lane to GDS and views, 105 min
+signoff-lane     02:42          pass    SIGNOFF PASS dle_lane-a0, 27 passed (--record; runs/signoff.csv unchanged)
+build-lane-b0    03:05          open    still running at 04:55: first B0 round 2,523.7 s, second round under way
+build-top        02:42          open    still running at 04:55: route 1,923.0 s, first ECO round under way
+===============  =============  ======  ============================================================================
+
+The lane's A0 databases equal those of sections 8 to 10 to the byte:
+``7_eco`` 967ef7ce, ``final.odb`` 77be9d95, ``final.def`` ad9fa3ad (MD5).
+The record check's figures of ``dle_lane-a0`` equal the committed ones:
+``runs/signoff.csv`` did not change. Only the final stage's picture
+differs in bytes.
+
+``signoff run signoff/dle_lane.toml -j 3 --release`` with its own output
+folder ran from 03:25 to 04:12 UTC beside the build: SIGNOFF PASS, 28
+passed, the record check passing (16 of 16 items); not applicable: lock,
+frozen, antenna, rebuilt, levels, faults.
+
+Stage times on this machine against section 2 (s):
+
+=================  ============  =========  =====
+Stage              This run      Section 2  Ratio
+=================  ============  =========  =====
+lane floorplan     8.8           5.3        1.7
+lane global place  227.1         97.3       2.3
+lane placement     54.4          20.9       2.6
+lane tree          310.5         156.7      2.0
+lane global route  824.1         291.5      2.8
+lane route         1,681.0       819.2      2.1
+lane ECO rounds    1,073.8       479.8      2.2
+                   1,230.7       442.6      2.8
+                   250.9         111.6      2.2
+lane final         171.7         75.0       2.3
+lane B0 round      2,523.7       932.8      2.7
+top floorplan      16.9          8.8        1.9
+top global place   1,078.6       364.1      3.0
+top placement      54.3          22.9       2.4
+top tree           1,418.3       492.5      2.9
+top global route   2,187.5       1,193.7    1.8
+top route          1,923.0       752.8      2.6
+=================  ============  =========  =====
+
+The lane's stages up to global route ran beside the CI dry run, and the
+top's beside the lane's sign-off or B0 build, as ``-j 2`` runs two steps
+at once; section 2's ran beside one other step as well. The machine's
+load average stayed at 7 to 8 of 15 cores while both builds ran.
