@@ -475,12 +475,16 @@ Sections 8 to 10 built the release in several make calls at several
 commits. This run tries one call: a fresh clone of commit 14d4bb9, an
 empty build folder, ``make -j 2 signoff THREADS=8 SIGNOFF_FLAGS=--record``
 from 00:57 UTC on 2026-12-27. The machine is new to the project: 15 cores
-of an Intel Xeon at 2.00 GHz and 48 GiB. Its stages take 2.0 to 3.0
-times as long as in section 2 (table below), so the whole call needs
-about ten hours, longer than one session.
+of an Intel Xeon at 2.00 GHz and 48 GiB. Its stages take 1.7 to 3.4
+times as long as in section 2, 2.5 times over their sum (table below).
+Section 1's call took 4 hours; by that ratio this one needs about ten,
+longer than one session. This record was written at 06:36 UTC, 5 h 39
+min into the run, with A0 of both levels and B0 of the lane built, the
+lane's sign-off of both revisions passed, and two steps still running;
+the end of the session stops them.
 
 A CI dry run of commit 14d4bb9 ran from a fresh clone with an empty HOME
-beside the first hour of this run: 7 passed, 0 failed, 27 minutes
+beside the first half hour of this run: 7 passed, 0 failed, 27 minutes
 (00:58 to 01:25 UTC).
 
 ===============  =============  ======  ============================================================================
@@ -488,15 +492,26 @@ Step             Started (UTC)  Result  Figures
 ===============  =============  ======  ============================================================================
 build-lane       00:57          pass    lane to GDS and views, 105 min
 signoff-lane     02:42          pass    SIGNOFF PASS dle_lane-a0, 27 passed (--record; runs/signoff.csv unchanged)
-build-lane-b0    03:05          open    still running at 04:55: first B0 round 2,523.7 s, second round under way
-build-top        02:42          open    still running at 04:55: route 1,923.0 s, first ECO round under way
+build-lane-b0    03:05          pass    two B0 rounds, swap stage, final, GDS, views, 175 min
+signoff-lane-b0  06:00          pass    SIGNOFF PASS dle_lane-b0, 28 passed (--record; runs/signoff.csv unchanged)
+build-top        02:42          pass    top to GDS, 208 min
+signoff-top      06:10          open    still running at 06:36: 24 checks passed so far (slack, electrical, lvs, ir)
+own-checks-a0    06:20          open    still running at 06:36: clock reports exit 0, floorplan check passes
+build-top-b0     --             open    not started at 06:36: both make slots were taken
+signoff-top-b0   --             open    not started
+own-checks-b0    --             open    not started
 ===============  =============  ======  ============================================================================
 
 The lane's A0 databases equal those of sections 8 to 10 to the byte:
 ``7_eco`` 967ef7ce, ``final.odb`` 77be9d95, ``final.def`` ad9fa3ad (MD5).
-The record check's figures of ``dle_lane-a0`` equal the committed ones:
-``runs/signoff.csv`` did not change. Only the final stage's picture
-differs in bytes.
+The lane's B0 swap stage chose the same swap as section 9
+(``hold17354`` with ``hold15425``, 2 cells moved, 4 nets rerouted), and
+its final DEF equals section 9's (14c6ac23). The top's ``7_eco3``
+figures equal top run P's (worst setup +26.3 ps, hold +6.2 ps at FF,
+42,614 cells, 6,394.2 um2). The record check's figures of
+``dle_lane-a0`` and ``dle_lane-b0`` equal the committed ones:
+``runs/signoff.csv`` did not change. Only the final stages' pictures
+differ in bytes.
 
 ``signoff run signoff/dle_lane.toml -j 3 --release`` with its own output
 folder ran from 03:25 to 04:12 UTC beside the build: SIGNOFF PASS, 28
@@ -519,15 +534,27 @@ lane ECO rounds    1,073.8       479.8      2.2
                    250.9         111.6      2.2
 lane final         171.7         75.0       2.3
 lane B0 round      2,523.7       932.8      2.7
+lane B0 final      140.1         83.1       1.7
 top floorplan      16.9          8.8        1.9
 top global place   1,078.6       364.1      3.0
 top placement      54.3          22.9       2.4
 top tree           1,418.3       492.5      2.9
 top global route   2,187.5       1,193.7    1.8
 top route          1,923.0       752.8      2.6
+top ECO rounds     2,207.0       653.5      3.4
+                   1,588.5       600.3      2.6
+                   1,458.2       568.9      2.6
+top final          170.1         81.4       2.1
 =================  ============  =========  =====
 
-The lane's stages up to global route ran beside the CI dry run, and the
-top's beside the lane's sign-off or B0 build, as ``-j 2`` runs two steps
-at once; section 2's ran beside one other step as well. The machine's
-load average stayed at 7 to 8 of 15 cores while both builds ran.
+The lane's second B0 round (2,819.3 s) and swap stage (1,963.2 s) did
+not run in section 2. The lane's stages up to global route ran beside
+the CI dry run, and the top's beside the lane's sign-off or B0 build, as
+``-j 2`` runs two steps at once; section 2's ran beside one other step
+as well. The machine's load average stayed at 7 to 8 of 15 cores while
+both builds ran.
+
+The build folder of this run is kept outside the checkout. The same make
+call in the same clone at the same commit goes on from the stages it
+saved, since each stage is redone only when its inputs' content changes;
+the top's B0 and the last three steps are left.

@@ -99,3 +99,6 @@ dle_top,8_b0r2 release run,26.2,0.0,5.0,,0,6400.3,42697,0.136,e2c99be
 dle_lane,final after 8_b0s trial swap over 15 ps of predicted hold (trial SC),4.5,0.0,5.1,,0,6731.1,44337,0.687,e2c99be with the stage's hold bound at 15 ps
 dle_top,8_b0p trial pin delay at u_lane3/time_us[10] (trial T),26.2,0.0,5.0,,0,6400.4,42698,0.136,e2c99be with the pin delay stage of 051ba8f
 dle_top,8_b0p release run,26.2,0.0,5.0,,0,6400.4,42698,0.136,051ba8f
+dle_lane,7_eco3 one-call run (clean run section 11),5.4,0.0,5.7,,0,6723.3,44256,0.686,14d4bb9
+dle_lane,final after 8_b0s one-call run (clean run section 11),4.5,0.0,5.1,,0,6731.1,44337,0.687,14d4bb9
+dle_top,7_eco3 one-call run (clean run section 11),26.3,0.0,6.2,,0,6394.2,42614,0.136,14d4bb9

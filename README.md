@@ -73,10 +73,11 @@ whole sign-off run of each configuration (`signoff run
 signoff/LEVEL.toml`, B0 with `-D rev=b0` and its folders). Own figures
 come from its own-check steps (`make own-checks-a0`, `make
 own-checks-b0`). Timing rests on the SRAMs' typical-only views, with 10%
-derate each way. A dash means not measured. CI dry run of commit cdfdd22
+derate each way. A dash means not measured. CI dry run of commit 14d4bb9
 from a fresh clone with an empty HOME (`bash .ci/run`): 7 passed, 0
-failed, in 18 minutes. The lock check is not applicable in a clone
-without the specification's lock beside it; every other check ran.
+failed, in 27 minutes on the 2.00 GHz machine of `runs/clean_run.rst`,
+section 11, beside that section's build. The lock check is not
+applicable in a clone without the specification's lock beside it; every other check ran.
 
 | Target | Limit | dle_lane A0 | dle_lane B0 | dle_top A0 | dle_top B0 | Source |
 |---|---|---|---|---|---|---|
@@ -175,6 +176,16 @@ Weaknesses found in this pass:
   with `-j 3`; at commit 051ba8f only the top's B0, its sign-off and the
   own checks of B0 ran again. A0's stages were built once, from an empty
   folder. A release run from one clean make call is still to be made.
+  One call at commit 14d4bb9 from an empty folder (`runs/clean_run.rst`,
+  section 11) ran on a new machine whose stages take 1.7 to 3.4 times as
+  long, 2.5 times over their sum; by that ratio the call needs about ten
+  hours, longer than a session. By 06:36 UTC it had built both levels'
+  A0 and the lane's B0 to GDS, the lane's databases equal to the release
+  run's to the byte, and `dle_lane-a0` and `dle_lane-b0` read SIGNOFF
+  PASS, `dle_lane-a0` with `--release` too; the top's A0 sign-off and
+  own checks of A0 were still running, and the top's B0 and the steps
+  after it had not started. The same call in the same clone goes on from
+  the stages it saved.
 - The swap stage predicts slack from the lane alone, against its port
   budgets; a delay cell on an input path can then keep its hold inside
   the lane and lose it in flat timing. It also times both corners in one
@@ -241,7 +252,7 @@ Tools the project needs: `signoff` (the project's sign-off command).
 | `python3 -m pytest model` | The model's unit tests |
 | `python3 model/gen_cases.py` | Regenerates the case files |
 | `make` | Builds both levels to GDS and runs both A0 whole sign-off runs |
-| `make -j 2 signoff` | Builds and signs off `dle_lane-a0`, `dle_top-a0`, `dle_lane-b0` and `dle_top-b0`, with the own checks of each revision (`own-checks-a0`, `own-checks-b0`), as ten steps that run side by side where they do not wait on each other; each step's log and result are in `build/signoff-logs`; passes only when all four read SIGNOFF PASS and every step passed; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves its figures |
+| `make -j 2 signoff` | Builds and signs off `dle_lane-a0`, `dle_top-a0`, `dle_lane-b0` and `dle_top-b0`, with the own checks of each revision (`own-checks-a0`, `own-checks-b0`), as ten steps that run side by side where they do not wait on each other; each step's log and result are in `build/signoff-logs`; 4 hours with `THREADS=8` on the machine of `runs/clean_run.rst`, section 1, about ten by the stage times of section 11; passes only when all four read SIGNOFF PASS and every step passed; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves its figures |
 | `make lane-final`, `make top-final` | One level to its final database and GDS |
 | `make lane-eco`, `make lane-eco2`, `make top-eco`, `make top-eco2` | The timing ECO rounds on a routed database (three a level, the third by its file name) |
 | `make lane-b0`, `make top-b0`, `make signoff-lane-b0`, `make signoff-top-b0` | Revision B0 by ECO on A0's final databases, two rounds a level and the lane's swap stage, and its sign-off; `make own-checks-b0` runs the clock report, flat timing, scan flush, four-state check and macro places check on the B0 databases |
