@@ -65,6 +65,7 @@ Reset                          Effect
 ``apb_rst_n`` alone            The APB registers return to their reset values. The core keeps its state and
                                traffic, and receives the reset values by a configuration reload once both
                                ends of the handshake are out of reset. An APB transfer in progress is lost.
+                               ``s_axis_tready`` and the core's readiness are not affected.
 both                           Both of the above.
 =============================  ================================================================================
 
@@ -215,7 +216,9 @@ The lane reads the DNS header from the first beat: transaction ID
 (bytes 0 and 1), QR (byte 2 bit 7), RCODE (byte 3 bits 3:0) and QDCOUNT
 (bytes 4 and 5). The length of a message is the sum of its beats' valid
 bytes. The lane stores the first 512 bytes (16 beats); the stored length is
-``min(length, 512)``.
+``min(length, 512)``. A header field that lies beyond the message's length
+is read from the first beat's bytes as driven, so its value, and the choice
+of ``QUERIES`` or ``RESPONSES``, is free.
 
 A message is malformed without a walk if its length is under 13 bytes or
 its QDCOUNT is 0.
@@ -345,11 +348,21 @@ Latency is ``(response stamp - query stamp) mod 2^24``.
 
 The scrubber visits sets 0 to 255 in turn, one set in every eight table
 cycles, and invalidates every expired way of the set it visits, each with
-a ``TIMEOUT`` event. The reserved cycle keeps the sweep at 2,048 cycles
-(2.048 us) however busy the table is. The time at which a particular entry
-expires is therefore only bounded (between ``TIMEOUT`` and
-``TIMEOUT + 3 us`` after its stamp); whichever of the scrubber and an
-insertion finds it first reports it, once.
+a ``TIMEOUT`` event. A visit issues only when the lane's result queue has
+room for four results. The reserved cycle keeps the sweep at 2,048 cycles
+(2.048 us) however busy the table is, while the collector takes the lane's
+results as they come; while it holds them back, as when one histogram bank
+is offered more than one update every two cycles, visits wait and the
+sweep stretches by the same time.
+
+A query's entry is written after its last beat is accepted and after the
+older messages of its lane (section 3.6): at most 15 older messages, eight
+of them in one walk context at the hop limit, about 2.2 us. With the sweep
+at 2,048 cycles, a ``TIMEOUT`` event for an entry therefore leaves no
+earlier than ``TIMEOUT`` after its stamp, and no later than the later of
+``TIMEOUT + 3 us`` after its stamp and 4.3 us after the acceptance of its
+last beat. Whichever of the scrubber and an insertion finds an expired
+entry first reports it, once.
 
 3.8 Pending-table envelope
 --------------------------
@@ -359,8 +372,10 @@ not. With a tracked query rate ``r`` per lane, an answered share ``a``, a
 round trip ``T_rtt`` and a timeout ``T_out``, the occupancy is
 ``N = r x (a x T_rtt + (1 - a) x T_out)``. The table has 1,024 entries in
 sets of four; with signatures spread evenly, a set fills before the table
-does, so ``N`` must stay under 512 (half the table) for fewer than 5% of
-queries to go untracked. ``SAMPLE`` divides ``r`` by 2 per mask bit.
+does, so ``N`` must stay under about 390 (1.5 entries a set) for fewer than
+5% of queries to go untracked. Each set is a loss system of four ways
+offered ``N`` / 256 erlangs: Erlang B gives 5.0% untracked at ``N`` = 390
+and 9.5% at ``N`` = 512. ``SAMPLE`` divides ``r`` by 2 per mask bit.
 
 For example, 25,000 tracked queries per second in a lane with a 20 ms round
 trip and 2% unanswered at a 5 s timeout give
@@ -406,8 +421,9 @@ Bits     Field       Meaning
 =======  ==========  ==================================================================
 124:122  kind        0 ``ANSWERED``, 1 ``TIMEOUT``, 2 ``UNTRACKED``, 3 ``UNMATCHED``,
                      4 ``MALFORMED``
-121:120  rclass      0 RCODE 0, 1 NXDOMAIN (3), 2 SERVFAIL (2), 3 other non-zero;
-                     responses only, else 0
+121:120  rclass      0 RCODE 0, 1 NXDOMAIN (3), 2 SERVFAIL (2), 3 other non-zero:
+                     the class of RCODE for every message with QR = 1, ``MALFORMED``
+                     included; 0 for QR = 0 and for ``TIMEOUT``
 119:110  bucket      Domain bucket; 0 for ``MALFORMED``
 109:86   latency     Microseconds; ``ANSWERED`` only, else 0
 85:70    txid        Transaction ID
@@ -417,7 +433,8 @@ Bits     Field       Meaning
 =======  ==========  ==================================================================
 
 For ``UNMATCHED`` the bucket is the response's own. For ``UNTRACKED`` it is
-the query's.
+the query's. For ``ANSWERED`` and ``TIMEOUT`` it is the query's, held in the
+entry.
 
 4.2 Event
 ---------
@@ -473,7 +490,10 @@ reset.
 ----------------
 
 Registers are 32 bits wide at word addresses. A read of a write-only bit
-returns 0. An access to an address not listed ends with ``apb_pslverr``.
+returns 0. A write to a read-only register or bit, or to a bit outside the
+listed fields, changes nothing and ends without an error outside the cases
+of section 6.4. Bits outside the listed fields read 0. An access to an
+address not listed ends with ``apb_pslverr``.
 
 =======  ================  ====  ================================================================
 Offset   Name              Type  Fields
@@ -499,7 +519,8 @@ Offset   Name              Type  Fields
 0x060    EVENTS_SENT       RO    Snapshot: events accepted on ``m_axis``
 0x064    EVENTS_DROPPED    RO    Snapshot: events dropped with the queue full
 0x068    STALL_CYCLES      RO    Snapshot: cycles with ``s_axis_tvalid`` at 1 and
-                                 ``s_axis_tready`` at 0, after the init pass
+                                 ``s_axis_tready`` at 0 while the core is ready (init
+                                 pass and reload done)
 0x06C    DISCARDS          RO    Snapshot: beats discarded outside a message
 0x100    HIST_SELECT       WO    bits 9:0 bucket: read that bucket's word into HIST_DATA and
                                  clear it; the write completes when the word is taken
@@ -533,8 +554,9 @@ under 1 us, or under 2 us right after the init pass.
 
 ``apb_pslverr`` is 1 in the completing cycle of an access to an unlisted
 address, and of any access to 0x020 to 0x13C while the core is in reset or
-its init pass (``STATUS.core_ready`` at 0). Such an access completes in its
-first access cycle and changes nothing.
+its init pass (``STATUS.core_ready`` at 0), and for up to 4 ``apb_clk``
+cycles after the release of ``apb_rst_n``, while ``STATUS.core_ready`` reads
+0. Such an access completes in its first access cycle and changes nothing.
 
 7. Scan
 =======
