@@ -74,7 +74,8 @@
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=reset_edges"
     ]
   },
   "spec": "doc/interface.rst",

@@ -73,9 +73,13 @@ DR-5   Scrubber and message, or two copies of a     high      One operation per 
        query, act on one set a cycle apart                    stage waits, so order is also kept              assertion in the pending table
 DR-6   SRAM contents are random after reset         high      Init pass of 256 cycles clears valid bits and   gate simulation from random         partly
                                                               histogram words before ``s_axis_tready``        starts; reset runs
-DR-7   A reset of one domain desynchronises         high      Both handshake ends reset from either reset;    bench runs ``reset_core``,          passes
-       configuration or hangs APB                             reload after release; ``apb_pslverr`` while     ``reset_apb``
-                                                              the core is in reset
+DR-7   A reset of one domain desynchronises         high      Both handshake ends reset from either reset     bench runs ``reset_core``,          passes
+       configuration or hangs APB                             port at its assertion, by a reset synchroniser  ``reset_apb``, ``reset_edges``
+                                                              in each domain; reload after release;
+                                                              ``apb_pslverr`` while the core is in reset;
+                                                              ``s_axis_tready`` and ``apb_pready`` 0 from
+                                                              the assertion; a clear in flight stops, and a
+                                                              clear written in a core reset is kept
 DR-8   Root-name floods starve the scrubber         medium    One table cycle in 8 reserved for it            bench run ``timeouts`` (root-name   passes
                                                                                                               flood)
 DR-9   B0 does not fit in 3% of cells               high      A0's repair targets cover B0                    A0 run's counts of nets over 70 ps  partly

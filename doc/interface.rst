@@ -43,14 +43,20 @@ both ports run at 100 MHz and ``test_mode`` and ``scan_en`` are 1.
 ----------
 
 ``core_rst_n`` and ``apb_rst_n`` are active low and asynchronous at the
-ports. Each is synchronised into its own domain by two registers and then
-acts as a synchronous reset. With ``test_mode`` at 1 the synchroniser is
-bypassed and the port drives the reset directly.
+ports. Each is synchronised into each domain by two registers that it
+clears at once, and then acts as a synchronous reset. The ends of every
+crossing handshake reset from either port, so both ends enter reset at
+the assertion. On release the core ends leave reset before the APB ends.
+With ``test_mode`` at 1 the synchronisers are bypassed and the ports drive
+the resets directly.
 
 The minimum assertion of either reset is 64 ns (eight ``apb_clk`` cycles).
-That covers two ``apb_clk`` cycles of synchronisation, the two-stage
-synchroniser that carries each reset into the other domain, and the
-clearing of both ends of every handshake.
+That covers two ``apb_clk`` cycles of synchronisation and the clearing of
+both ends of every handshake.
+
+``s_axis_tready`` is 0 from the assertion of ``core_rst_n``, and
+``apb_pready`` from the assertion of ``apb_rst_n``, so no port takes a
+transfer while the logic behind it is in reset.
 
 The table below gives what a reset of one domain alone does.
 
@@ -62,10 +68,17 @@ Reset                          Effect
                                from the assertion until the init pass and the configuration reload are done.
                                The APB side keeps its register values and reloads them into the core.
                                APB accesses that need the core end at once with ``apb_pslverr`` (section 6.4).
+                               A clear in flight ends, since the init pass zeroes every word; a clear written
+                               during the reset is kept, ``CTRL`` reads 1, and it runs after the init pass.
 ``apb_rst_n`` alone            The APB registers return to their reset values. The core keeps its state and
                                traffic, and receives the reset values by a configuration reload once both
-                               ends of the handshake are out of reset. An APB transfer in progress is lost.
-                               ``s_axis_tready`` and the core's readiness are not affected.
+                               ends of the handshake are out of reset. An APB transfer in progress does not
+                               complete during the reset; a master that holds it has it served as a new
+                               transfer after the release. A pending clear is dropped, and a clear in flight
+                               stops: the words it has cleared read 0 and the rest keep their counts, and
+                               ``CTRL`` reads 0. A ``HIST_SELECT`` write whose word the core has already
+                               read and cleared loses those counts; served again, it reads the counts made
+                               since. ``s_axis_tready`` and the core's readiness are not affected.
 both                           Both of the above.
 =============================  ================================================================================
 
@@ -86,7 +99,9 @@ until the reload lands.
 2.1 Stream input
 ----------------
 
-The stream input is AXI4-Stream. ``s_axis_tready`` is driven by a register.
+The stream input is AXI4-Stream. ``s_axis_tready`` is driven by a register
+and gated by the synchronised core reset, so it falls at the assertion of
+``core_rst_n`` (section 1.2).
 A transfer takes place in a cycle with ``s_axis_tvalid`` and
 ``s_axis_tready`` both 1.
 
@@ -165,7 +180,8 @@ apb_pwrite       1      in   APB3 write
 apb_paddr        12     in   Byte address; bits 1:0 are ignored
 apb_pwdata       32     in   Write data
 apb_prdata       32     out  Read data, driven by a register
-apb_pready       1      out  Ready, driven by a register
+apb_pready       1      out  Ready, driven by a register gated by the synchronised APB
+                             reset (section 1.2)
 apb_pslverr      1      out  Error, driven by a register
 scan_en          1      in   Scan shift enable; also the clock gates' test enable
 test_mode        1      in   Reset synchroniser bypass
@@ -500,7 +516,8 @@ Offset   Name              Type  Fields
 =======  ================  ====  ================================================================
 0x000    ID                RO    0x444C4541
 0x004    CTRL              RW    bit 0 ``clear``: write 1 to zero every histogram word; reads
-                                 1 until the clear engine has finished
+                                 1 until the clear engine has finished. A clear written while
+                                 the core is in reset runs after the init pass (section 1.2)
 0x008    TIMEOUT           RW    bits 22:0, microseconds; reset 5,000,000
 0x00C    BIN_SHIFT         RW    bits 3:0; reset 0
 0x010    SAMPLE            RW    bits 7:0 ``mask``, bits 15:8 ``value``; reset 0
@@ -553,10 +570,13 @@ under 1 us, or under 2 us right after the init pass.
 ----------
 
 ``apb_pslverr`` is 1 in the completing cycle of an access to an unlisted
-address, and of any access to 0x020 to 0x13C while the core is in reset or
-its init pass (``STATUS.core_ready`` at 0), and for up to 4 ``apb_clk``
-cycles after the release of ``apb_rst_n``, while ``STATUS.core_ready`` reads
-0. Such an access completes in its first access cycle and changes nothing.
+address, and of any access to 0x020 to 0x13C while ``STATUS.core_ready``
+reads 0: while the core is in reset, its init pass or the configuration
+reload after them, and for up to 4 ``apb_clk`` cycles after the release of
+``apb_rst_n``. Such an access completes in its first access cycle and
+changes nothing. Writes to ``CTRL``, ``TIMEOUT``, ``BIN_SHIFT`` and
+``SAMPLE`` never end with an error: they are kept in the APB domain and
+reach the core once it is out of reset.
 
 7. Scan
 =======

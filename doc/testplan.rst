@@ -48,6 +48,9 @@ reset_core     ``core_rst_n`` alone in mid-traffic and in mid-message, at minimu
 reset_apb      ``apb_rst_n`` alone in mid-traffic and in mid-transfer; the configuration reload
                brings the core to the reset values; an APB access in the first cycle after it.
 reset_both     Both resets at minimum length, together and overlapping, from a random state.
+reset_edges    Each reset at the edge of a crossing's handshake and of a port transfer, and
+               ``CTRL.clear`` across both resets: the reset edge checks of section 1.2, with
+               no case file.
 =============  ===============================================================================
 
 1.1 Pending-table issue checks
@@ -77,6 +80,61 @@ between                     set: it does not write the banks
 The first check fails when a malformed message holds the operations on
 the set that its slot held last; the second, when an operation that does
 not write the banks holds operations on other sets from the write stage.
+
+1.2 Reset edge checks
+---------------------
+
+The run ``reset_edges`` has no case file. Its checks drive the ports and
+read the results through the registers and at ``m_axis``. Each check
+starts from both resets at the minimum length of 64 ns, the init pass and
+the reload, so that a failed check does not hide the next: each failed
+check prints its own ``BENCH FAIL`` line, and the run then ends without
+``BENCH PASS``. The traffic is pairs of a query and its NXDOMAIN response,
+with the time standing still, so that each pair adds one count to latency
+bin 0 and one to counter 12 of its bucket: 6 counts for 3 pairs. The bench
+computes the bucket of each name (interface specification 3.4): the root
+name falls in bucket 0, the near bucket lies in word 8 or below and the far
+bucket in word 240 or above. A clear pass takes the words from 0 up, one a
+slot of 8 cycles, so it clears the near bucket's word within 72 cycles and
+the far bucket's word last.
+
+=====================  ====================================================  ========================================================
+Check                  Case                                                  Pass
+=====================  ====================================================  ========================================================
+handshake window       Clear, window and snapshot request toggles at 1 (one  After the reload both buckets read their 6 counts, and
+                       ``CTRL.clear`` run to its end, one ``HIST_SELECT``,   ``MESSAGES`` reads the last snapshot's value: no clear,
+                       one ``SNAPSHOT``); 6 counts in bucket 0 and in the    window read or snapshot follows from the reset
+                       near bucket; ``apb_rst_n`` asserted for 64 ns at
+                       1/8, 3/8, 5/8 or 7/8 of the time from the last
+                       ``core_clk`` edge before an ``apb_clk`` edge to that
+                       edge; four rounds, one phase each
+clear restart          6 counts in the far bucket; ``CTRL.clear`` written,   ``CTRL`` reads 0 after the reset and the far bucket
+                       and ``apb_rst_n`` asserted about 5 ns after the       keeps its 6 counts (interface specification 1.2); after
+                       write completes, for 64 ns; 6 counts in bucket 0      the second write ``CTRL`` reads 1 for at least 2,048
+                       from 400 core cycles after the release, then          core cycles, and bucket 0 then reads 0
+                       ``CTRL.clear`` again
+stream reset edge      ``s_axis_tready`` at 1 after edge n; ``core_rst_n``   Edge n+1 takes no beat; the sender keeps it, and after
+                       asserted a quarter period after edge n, for 64 ns;    the reset the query and its response give ``ANSWERED``;
+                       the first beat of a two-beat query offered on the     ``DISCARDS`` reads 0
+                       falling edge after it
+apb reset edge         A ``TIMEOUT`` write decided at ``apb_clk`` edge m;    ``apb_pready`` is 0 at every edge of the reset; after
+                       ``apb_rst_n`` asserted in the second half of the      the release the slave completes the write without
+                       cycle after m, for 64 ns; the master holds the        ``apb_pslverr``, and ``TIMEOUT`` reads the written value
+                       transfer
+clear in core reset    ``core_rst_n`` held for 400 ns, ``CTRL.clear``        The write ends without ``apb_pslverr`` and ``CTRL``
+                       written 150 core cycles into it; 6 counts in the far  reads 1; ``CTRL`` reads 0 no earlier than 2,304 core
+                       bucket after the reload                               cycles (init pass and a full clear) after the release,
+                                                                             and the far bucket then reads 0
+clear at core release  The same, with the setup phase of the write at the    The same
+                       first ``apb_clk`` edge after the release
+=====================  ====================================================  ========================================================
+
+The handshake window check finds the phase from the clocks as the bench
+sees them: it measures the ``apb_clk`` period over one cycle, walks the
+``core_clk`` rising edges up to the predicted ``apb_clk`` edge, takes only
+an ``apb_clk`` edge at least 0.1 ns from the ``core_clk`` edges around it,
+and checks that the first clock edge after the assertion is that
+``apb_clk`` edge.
 
 2. Case file format
 ===================

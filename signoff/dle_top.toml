@@ -96,19 +96,16 @@ reason = "core_ready and the four handshakes' toggles each enter a two-stage dle
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
-reason = "core_rst_n asserts asynchronously and is released through u_core_reset_sync"
+to     = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage",
+          "u_core_reset_in_apb_sync.first_stage", "u_core_reset_in_apb_sync.second_stage"]
+reason = "core_rst_n asserts asynchronously and is released through u_core_reset_sync in the core domain and u_core_reset_in_apb_sync in the APB domain, for the handshakes' APB ends (DR-7)"
 
 [[crossing]]
 scheme = "reset"
 from   = ["apb_rst_n"]
-to     = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage"]
-reason = "apb_rst_n asserts asynchronously and is released through u_apb_reset_sync"
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_apb_reset_sync.second_stage", "u_core_reset_sync.second_stage"]
-reason = "each domain's synchronised reset reaches the other domain only through u_core_up_sync or u_apb_up_sync, for the handshakes' ends (DR-7)"
+to     = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage",
+          "u_apb_reset_in_core_sync.first_stage", "u_apb_reset_in_core_sync.second_stage"]
+reason = "apb_rst_n asserts asynchronously and is released through u_apb_reset_sync in the APB domain and u_apb_reset_in_core_sync in the core domain, for the handshakes' core ends (DR-7)"
 
 [[crossing]]
 scheme = "qualified"

@@ -20,10 +20,6 @@ module dle_top_tb;
   localparam int  WATCHDOG_CYCLES    = 4000000;
   localparam real MIN_MSGS_PER_CYCLE = 0.4;
 
-  // Two synchroniser stages, one reset distribution register and the
-  // s_axis_tready register lie between core_rst_n and the port.
-  localparam int  RESET_LATENCY      = 4;
-
   // The APB side needs two apb_clk cycles out of reset before a reload.
   localparam real RELOAD_MIN_NS      = 16.0;
 
@@ -68,7 +64,13 @@ module dle_top_tb;
   localparam logic [2:0]   KIND_UNMATCHED      = 3'd3;
   localparam logic [2:0]   KIND_MALFORMED      = 3'd4;
 
+  localparam logic [11:0]  ADDR_CTRL           = 12'h004;
+  localparam logic [11:0]  ADDR_TIMEOUT        = 12'h008;
+  localparam logic [11:0]  ADDR_STATUS         = 12'h014;
+  localparam logic [11:0]  ADDR_SNAPSHOT       = 12'h020;
+  localparam logic [11:0]  ADDR_MESSAGES       = 12'h040;
   localparam logic [11:0]  ADDR_EVENTS_DROPPED = 12'h064;
+  localparam logic [11:0]  ADDR_DISCARDS       = 12'h06C;
   localparam logic [11:0]  ADDR_HIST_SELECT    = 12'h100;
   localparam logic [11:0]  ADDR_HIST_DATA      = 12'h120;
   localparam int           HIST_DATA_WORDS     = 8;
@@ -132,6 +134,85 @@ module dle_top_tb;
   localparam logic [15:0]  DNS_FLAGS_QUERY      = 16'h0100;
   localparam logic [15:0]  DNS_QTYPE_A          = 16'd1;
   localparam logic [15:0]  DNS_QCLASS_IN        = 16'd1;
+
+  // --------------------------------------------------------------------------
+  // Reset edge checks
+  // --------------------------------------------------------------------------
+  // The run of these checks has no case file (test plan section 1.2).
+  localparam string        EDGES_RUN            = "reset_edges";
+
+  // Interface specification 1.2: the minimum assertion of either reset
+  localparam real          RESET_MIN_NS         = 64.0;
+
+  // A core reset of 400 ns with CTRL.clear written 150 core cycles into it,
+  // well inside the reset and well before its release
+  localparam real          CORE_RESET_LONG_NS   = 400.0;
+  localparam int           CLEAR_WRITE_CYCLES   = 150;
+
+  // Design specification 2.1.5: a full clear takes 256 slots, 2,048 cycles.
+  // A clear may wait for one in flight, so the poll allows three passes.
+  localparam int           CLEAR_PASS_CYCLES    = 2048;
+  localparam int           CLEAR_LIMIT_CYCLES   = 3 * CLEAR_PASS_CYCLES;
+
+  // The pairs and the second clear of the clear restart check follow 400
+  // core cycles after the release of the APB reset, well inside the 2,048
+  // cycles of a pass started before the reset.
+  localparam int           RESTART_PAIRS_CYCLES = 400;
+
+  // Each pair of a query and its NXDOMAIN response, with the time standing
+  // still, counts once in latency bin 0 and once in counter 12 (interface
+  // specification 3.9).
+  localparam int           CHECK_PAIRS          = 3;
+  localparam int           COUNTER_BIN_0        = 0;
+  localparam int           COUNTER_NXDOMAIN     = 12;
+  localparam logic [15:0]  DNS_FLAGS_NXDOMAIN   = 16'h8183;
+
+  // Bounds of the waits for the events of the pairs and for the reload
+  localparam int           EVENT_LIMIT_CYCLES   = 5000;
+  localparam int           STATUS_POLL_LIMIT    = 100;
+
+  // The APB reset of the handshake check is asserted at EDGE_PHASES points
+  // of the last core_clk cycle before an apb_clk rising edge, each at least
+  // EDGE_MARGIN_NS from both edges.
+  localparam int           EDGE_PHASES          = 4;
+  localparam real          EDGE_MARGIN_NS       = 0.1;
+  localparam int           EDGE_SEARCH_LIMIT    = 1000;
+  localparam real          EDGE_TOLERANCE_NS    = 0.0005;
+
+  // The window handshake's toggle is set by a read of a bucket that no
+  // check fills.
+  localparam logic [9:0]   ARM_BUCKET           = 10'd1;
+
+  // Buckets: the root name falls in bucket 0, word 0 (interface
+  // specification 3.4). A clear pass clears one word of every bank in each
+  // slot of 8 cycles (design specification 2.1.5), from word 0 up: it has
+  // cleared the near bucket's word within 72 cycles and reaches the far
+  // bucket's word last. Both are searched among labels "w0", "w1", and so on.
+  localparam logic [9:0]   ROOT_BUCKET          = 10'd0;
+  localparam int           NEAR_WORD_MAX        = 8;
+  localparam int           FAR_WORD_MIN         = 240;
+  localparam int           LABEL_TRIES          = 4096;
+
+  // A label of 20 bytes makes a message of 38 bytes: two beats.
+  localparam string        STREAM_LABEL         = "resetedgestreamlabel";
+  localparam int           CHECK_MESSAGE_BYTES  = 64;
+  localparam int           BEAT_BYTES           = 32;
+
+  // A TIMEOUT value other than the reset value of 5,000,000
+  localparam logic [22:0]  TIMEOUT_CHECK_VALUE  = 23'd1234567;
+
+  // Transaction IDs of the pairs in the root, far and near buckets, and of
+  // the two-beat query
+  localparam logic [15:0]  ROOT_TXID            = 16'h1100;
+  localparam logic [15:0]  FAR_TXID             = 16'h2200;
+  localparam logic [15:0]  NEAR_TXID            = 16'h4400;
+  localparam logic [15:0]  STREAM_TXID          = 16'h3300;
+
+  // Flow of the checks: documentation addresses (RFC 3849), server port 53
+  localparam logic [127:0] CHECK_CLIENT         = 128'h2001_0DB8_0000_0000_0000_0000_0000_00C1;
+  localparam logic [127:0] CHECK_SERVER         = 128'h2001_0DB8_0000_0000_0000_0000_0000_0053;
+  localparam logic [15:0]  CHECK_CLIENT_PORT    = 16'd41000;
+  localparam logic [15:0]  CHECK_SERVER_PORT    = 16'd53;
 
   // --------------------------------------------------------------------------
   // Ports of the design
@@ -635,7 +716,9 @@ module dle_top_tb;
 
   always @(posedge core_clk) begin : ready_check
     if (!core_rst_n) begin
-      if (core_low_cycles >= RESET_LATENCY && s_axis_tready)
+      // Interface specification 1.2: s_axis_tready is 0 from the assertion,
+      // so no edge with core_rst_n low may take a beat
+      if (s_axis_tready)
         bench_fail(command_index, $sformatf("s_axis_tready is 1 with core_rst_n low for %0d cycles",
                                             core_low_cycles));
       core_low_cycles  = core_low_cycles + 1;
@@ -671,6 +754,8 @@ module dle_top_tb;
     if (core_rst_n && m_axis_tvalid && m_axis_tready && !failed) begin
       if (probe_active)
         probe_receive(m_axis_tdata);
+      else if (edges_active)
+        edges_receive(m_axis_tdata);
       else
         receive_event(m_axis_tdata);
     end
@@ -978,6 +1063,760 @@ module dle_top_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Reset edge checks
+  // --------------------------------------------------------------------------
+  // Black-box checks of how the resets meet the APB crossings and the ports
+  // (interface specification 1.2, 2.1, 6.1 and 6.4). Each check starts from
+  // a reset of both domains, so a failed check does not hide the next one:
+  // it prints its BENCH FAIL line and the run goes on, then ends without
+  // BENCH PASS.
+  bit           edges_active         = 1'b0;
+  int unsigned  edges_failed         = 0;
+  int unsigned  edges_run            = 0;
+  int unsigned  edge_answered [logic [9:0]];
+  int unsigned  edge_other_events    = 0;
+  logic [127:0] edge_last_other      = '0;
+  string        near_label           = "";
+  logic [9:0]   near_bucket          = '0;
+  string        far_label            = "";
+  logic [9:0]   far_bucket           = '0;
+
+  // Message under construction
+  logic [7:0]   check_message [CHECK_MESSAGE_BYTES];
+  int unsigned  check_length         = 0;
+
+  function automatic void check_fail(string check, string reason);
+    edges_failed++;
+    $display("BENCH FAIL check %s cycle %0d: %s", check, cycle_count, reason);
+  endfunction
+
+  // Every event of the checks is an ANSWERED event of one of their pairs.
+  function automatic void edges_receive(logic [127:0] value);
+    logic [9:0] bucket;
+    bucket = value[119:110];
+    if (value[126:124] == KIND_ANSWERED) begin
+      if (edge_answered.exists(bucket))
+        edge_answered[bucket] = edge_answered[bucket] + 1;
+      else
+        edge_answered[bucket] = 1;
+    end
+    else begin
+      edge_other_events++;
+      edge_last_other = value;
+    end
+  endfunction
+
+  function automatic void forget_edge_events();
+    edge_answered.delete();
+    edge_other_events = 0;
+  endfunction
+
+  function automatic int unsigned answered_in(logic [9:0] bucket);
+    if (edge_answered.exists(bucket))
+      return edge_answered[bucket];
+    return 0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Messages of the checks
+  // --------------------------------------------------------------------------
+  function automatic logic [63:0] rotl64(logic [63:0] value, int unsigned amount);
+    int unsigned shift;
+    shift = amount % 64;
+    if (shift == 0)
+      return value;
+    return (value << shift) | (value >> (64 - shift));
+  endfunction
+
+  // Bucket of a name of one label, or of the root name for an empty label
+  // (interface specification 3.4). With one label, prev_h is 0 and last_h
+  // is the label's hash.
+  function automatic logic [9:0] name_bucket(string label);
+    logic [63:0] accumulator;
+    logic [63:0] label_hash;
+    logic [63:0] folded;
+    logic [7:0]  character;
+    if (label.len() == 0)
+      return ROOT_BUCKET;
+    accumulator = '0;
+    for (int i = 0; i < label.len(); i++) begin
+      character = label[i];
+      if (character >= 8'h41 && character <= 8'h5A)
+        character = character + 8'h20;
+      accumulator = accumulator ^ rotl64({character, 56'b0}, 9 * i);
+    end
+    label_hash = mix64(accumulator ^ 64'(label.len()));
+    folded     = mix64(rotl64(label_hash, 32));
+    return folded[9:0];
+  endfunction
+
+  // First labels "w<n>" whose buckets lie in a word up to NEAR_WORD_MAX
+  // (not bucket 0 or ARM_BUCKET) and in a word from FAR_WORD_MIN up
+  function automatic void find_labels();
+    string      label;
+    logic [9:0] bucket;
+    for (int n = 0; n < LABEL_TRIES; n++) begin
+      label  = $sformatf("w%0d", n);
+      bucket = name_bucket(label);
+      if (near_label == "" && int'(bucket >> 2) <= NEAR_WORD_MAX &&
+          bucket != ROOT_BUCKET && bucket != ARM_BUCKET) begin
+        near_label  = label;
+        near_bucket = bucket;
+      end
+      if (far_label == "" && int'(bucket >> 2) >= FAR_WORD_MIN) begin
+        far_label  = label;
+        far_bucket = bucket;
+      end
+    end
+  endfunction
+
+  // A DNS message with one question of type A, class IN
+  function automatic void build_message(logic [15:0] txid, logic [15:0] flags, string label);
+    int unsigned n;
+    check_message = '{default: 8'h00};
+    check_message[0] = txid[15:8];
+    check_message[1] = txid[7:0];
+    check_message[2] = flags[15:8];
+    check_message[3] = flags[7:0];
+    check_message[5] = 8'd1;
+    n = 12;
+    if (label.len() != 0) begin
+      check_message[n] = 8'(label.len());
+      n++;
+      for (int i = 0; i < label.len(); i++) begin
+        check_message[n] = label[i];
+        n++;
+      end
+    end
+    check_message[n]     = 8'h00;
+    check_message[n + 1] = DNS_QTYPE_A[15:8];
+    check_message[n + 2] = DNS_QTYPE_A[7:0];
+    check_message[n + 3] = DNS_QCLASS_IN[15:8];
+    check_message[n + 4] = DNS_QCLASS_IN[7:0];
+    check_length = n + 5;
+  endfunction
+
+  function automatic int unsigned message_beats();
+    return (check_length + BEAT_BYTES - 1) / BEAT_BYTES;
+  endfunction
+
+  // BEAT command of beat 'index' of the message, in the layout that
+  // offer_beat takes (test plan 2.1)
+  function automatic logic [639:0] message_beat(int unsigned index, logic [287:0] flow);
+    logic [639:0] command;
+    int unsigned  first_byte;
+    int unsigned  count;
+    first_byte = index * BEAT_BYTES;
+    count      = check_length - first_byte;
+    if (count > BEAT_BYTES)
+      count = BEAT_BYTES;
+    command = '0;
+    command[639:632] = OP_BEAT;
+    for (int k = 0; k < count; k++) begin
+      command[8 * k +: 8] = check_message[first_byte + k];
+      command[257 + k]    = 1'b1;
+    end
+    command[256]        = first_byte + count == check_length;
+    command[289 +: 288] = flow;
+    command[577]        = index == 0;
+    return command;
+  endfunction
+
+  function automatic logic [287:0] query_flow();
+    return {CHECK_CLIENT, CHECK_SERVER, CHECK_CLIENT_PORT, CHECK_SERVER_PORT};
+  endfunction
+
+  function automatic logic [287:0] response_flow();
+    return {CHECK_SERVER, CHECK_CLIENT, CHECK_SERVER_PORT, CHECK_CLIENT_PORT};
+  endfunction
+
+  // offer_beat with a bound on the wait for s_axis_tready
+  task automatic send_beat(string check, logic [639:0] command, output bit sent);
+    int unsigned waited;
+    s_axis_tdata  = command[255:0];
+    s_axis_tkeep  = command[288:257];
+    s_axis_tlast  = command[256];
+    s_axis_tuser  = command[577:289];
+    s_axis_tvalid = 1'b1;
+    waited = 0;
+    while (!s_axis_tready && waited < READY_LIMIT) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    sent = s_axis_tready;
+    if (sent)
+      @(negedge core_clk);
+    s_axis_tvalid = 1'b0;
+    if (!sent)
+      check_fail(check, $sformatf("s_axis_tready still 0 after %0d cycles", READY_LIMIT));
+  endtask
+
+  task automatic send_message(string check, logic [287:0] flow, output bit sent);
+    sent = 1'b1;
+    for (int unsigned beat = 0; beat < message_beats() && sent; beat++)
+      send_beat(check, message_beat(beat, flow), sent);
+  endtask
+
+  // CHECK_PAIRS queries with the name of one label (the root name for an
+  // empty label), then their NXDOMAIN responses
+  task automatic send_pairs(string check, string label, logic [15:0] first_txid, output bit sent);
+    @(negedge core_clk);
+    sent = 1'b1;
+    for (int i = 0; i < CHECK_PAIRS && sent; i++) begin
+      build_message(first_txid + 16'(i), DNS_FLAGS_QUERY, label);
+      send_message(check, query_flow(), sent);
+    end
+    for (int i = 0; i < CHECK_PAIRS && sent; i++) begin
+      build_message(first_txid + 16'(i), DNS_FLAGS_NXDOMAIN, label);
+      send_message(check, response_flow(), sent);
+    end
+  endtask
+
+  task automatic wait_answered(string check, logic [9:0] bucket, int unsigned count, output bit ok);
+    int unsigned waited;
+    waited = 0;
+    while (answered_in(bucket) < count && edge_other_events == 0 && waited < EVENT_LIMIT_CYCLES) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    ok = 1'b0;
+    if (edge_other_events != 0)
+      check_fail(check, {"unexpected event ", describe_event(edge_last_other)});
+    else if (answered_in(bucket) != count)
+      check_fail(check, $sformatf("%0d of %0d ANSWERED events in bucket %0d after %0d cycles",
+                                  answered_in(bucket), count, bucket, waited));
+    else
+      ok = 1'b1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // APB master of the checks
+  // --------------------------------------------------------------------------
+  // The setup phase is driven on a falling edge. The transfer completes at
+  // the rising edge at which apb_pready is 1, sampled at that edge: a
+  // master that is not reset with the slave sees what the slave drives then.
+  task automatic apb_setup(logic write, logic [11:0] address, logic [31:0] value);
+    @(negedge apb_clk);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = write ? value : 32'h0;
+  endtask
+
+  task automatic apb_complete(output logic [31:0] read_data, output logic error, output bit done);
+    int unsigned waited;
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    done        = 1'b0;
+    read_data   = '0;
+    error       = 1'b0;
+    waited      = 0;
+    while (!done && waited < APB_WAIT_LIMIT) begin
+      @(posedge apb_clk);
+      if (apb_pready) begin
+        done      = 1'b1;
+        read_data = apb_prdata;
+        error     = apb_pslverr;
+      end
+      waited++;
+    end
+    @(negedge apb_clk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_finish(string check, logic write, logic [11:0] address,
+                            output logic [31:0] read_data, output bit ok);
+    logic error;
+    bit   done;
+    apb_complete(read_data, error, done);
+    ok = 1'b0;
+    if (!done)
+      check_fail(check, $sformatf("APB %s of 0x%03h took over %0d apb_clk cycles",
+                                  write ? "write" : "read", address, APB_WAIT_LIMIT));
+    else if (error)
+      check_fail(check, $sformatf("APB %s of 0x%03h ended with apb_pslverr",
+                                  write ? "write" : "read", address));
+    else
+      ok = 1'b1;
+  endtask
+
+  task automatic apb_write(string check, logic [11:0] address, logic [31:0] value, output bit ok);
+    logic [31:0] unused;
+    apb_setup(1'b1, address, value);
+    apb_finish(check, 1'b1, address, unused, ok);
+  endtask
+
+  task automatic apb_read(string check, logic [11:0] address, output logic [31:0] value, output bit ok);
+    apb_setup(1'b0, address, '0);
+    apb_finish(check, 1'b0, address, value, ok);
+  endtask
+
+  // STATUS.core_ready 1 and STATUS.config_busy 0: the reload has landed
+  task automatic wait_reload(string check, output bit ok);
+    logic [31:0] status;
+    int unsigned reads;
+    reads = 0;
+    do begin
+      apb_read(check, ADDR_STATUS, status, ok);
+      reads++;
+    end while (ok && !(status[0] && !status[1]) && reads < STATUS_POLL_LIMIT);
+    if (ok && !(status[0] && !status[1])) begin
+      check_fail(check, $sformatf("STATUS reads 0x%08h after %0d reads, expected core_ready 1 and config_busy 0",
+                                  status, reads));
+      ok = 1'b0;
+    end
+  endtask
+
+  // Poll CTRL until it reads 0; done_cycle is the cycle of that read.
+  task automatic wait_clear_done(string check, output int unsigned done_cycle, output bit ok);
+    logic [31:0] control;
+    int unsigned start;
+    start = cycle_count;
+    do
+      apb_read(check, ADDR_CTRL, control, ok);
+    while (ok && control[0] && cycle_count - start < CLEAR_LIMIT_CYCLES);
+    done_cycle = cycle_count;
+    if (ok && control[0]) begin
+      check_fail(check, $sformatf("CTRL still reads 1 %0d core cycles after the clear was written",
+                                  cycle_count - start));
+      ok = 1'b0;
+    end
+  endtask
+
+  // Window read of one bucket through HIST_SELECT and HIST_DATA0..7
+  task automatic read_bucket(string check, logic [9:0] bucket, output logic [255:0] word, output bit ok);
+    logic [31:0] value;
+    word = '0;
+    apb_write(check, ADDR_HIST_SELECT, 32'(bucket), ok);
+    for (int k = 0; k < HIST_DATA_WORDS && ok; k++) begin
+      apb_read(check, ADDR_HIST_DATA + 12'(4 * k), value, ok);
+      word[32 * k +: 32] = value;
+    end
+  endtask
+
+  function automatic int unsigned word_counts(logic [255:0] word);
+    int unsigned total;
+    total = 0;
+    for (int counter = 0; counter < COUNTERS; counter++)
+      total += 32'(word[16 * counter +: 16]);
+    return total;
+  endfunction
+
+  // The bucket holds the counts of 'pairs' pairs and nothing else.
+  task automatic expect_bucket(string check, logic [9:0] bucket, int unsigned pairs, string when,
+                               output bit ok);
+    logic [255:0] word;
+    logic [255:0] expected;
+    expected = '0;
+    expected[16 * COUNTER_BIN_0 +: 16]    = 16'(pairs);
+    expected[16 * COUNTER_NXDOMAIN +: 16] = 16'(pairs);
+    read_bucket(check, bucket, word, ok);
+    if (ok && word != expected) begin
+      check_fail(check, $sformatf("bucket %0d holds %0d counts %s, expected %0d (word %064h)",
+                                  bucket, word_counts(word), when, word_counts(expected), word));
+      ok = 1'b0;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets of the checks
+  // --------------------------------------------------------------------------
+  // Both resets at the minimum length, then the init pass and the reload
+  task automatic restart_both(string check, output bit ok);
+    int unsigned waited;
+    s_axis_tvalid = 1'b0;
+    apb_psel      = 1'b0;
+    apb_penable   = 1'b0;
+    after_core_edge();
+    core_reset_holds++;
+    apb_reset_holds++;
+    #(RESET_MIN_NS);
+    after_apb_edge();
+    apb_reset_holds--;
+    after_core_edge();
+    core_reset_holds--;
+    forget_edge_events();
+    edges_run++;
+    waited = 0;
+    while (!s_axis_tready && waited < READY_LIMIT) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!s_axis_tready) begin
+      check_fail(check, $sformatf("s_axis_tready still 0 %0d cycles after both resets", READY_LIMIT));
+      ok = 1'b0;
+      return;
+    end
+    wait_reload(check, ok);
+  endtask
+
+  task automatic release_apb_reset_later();
+    #(RESET_MIN_NS);
+    after_apb_edge();
+    apb_reset_holds--;
+  endtask
+
+  task automatic release_core_reset_later();
+    #(RESET_MIN_NS);
+    after_core_edge();
+    core_reset_holds--;
+  endtask
+
+  // Asserts apb_rst_n at 'fraction' of the last core_clk cycle before an
+  // apb_clk rising edge, so that this apb_clk edge comes before the next
+  // core_clk edge; holds it for the minimum and releases it away from an
+  // apb_clk edge. The phase comes from the clocks as the bench sees them:
+  // the apb_clk period is measured over the last cycle, and the core_clk
+  // edges are walked up to the predicted apb_clk edge.
+  task automatic apb_reset_before_edge(string check, real fraction, output bit ok);
+    realtime last_rise;
+    realtime next_rise;
+    realtime core_rise;
+    realtime gap;
+    realtime asserted;
+    realtime now;
+    int unsigned tries;
+    ok = 1'b0;
+    @(posedge apb_clk);
+    last_rise = $realtime;
+    tries     = 0;
+    while (!ok && tries < EDGE_SEARCH_LIMIT) begin
+      @(posedge apb_clk);
+      now       = $realtime;
+      next_rise = 2.0 * now - last_rise;
+      last_rise = now;
+      do begin
+        @(posedge core_clk);
+        core_rise = $realtime;
+      end while (core_rise + core_period_ns < next_rise);
+      gap       = next_rise - core_rise;
+      ok        = gap >= EDGE_MARGIN_NS && gap <= core_period_ns - EDGE_MARGIN_NS;
+      tries++;
+    end
+    if (!ok) begin
+      check_fail(check, $sformatf("no apb_clk edge %.3f ns clear of the core_clk edges in %0d cycles",
+                                  EDGE_MARGIN_NS, EDGE_SEARCH_LIMIT));
+      return;
+    end
+
+    #(fraction * gap);
+    asserted = $realtime;
+    apb_reset_holds++;
+    @(posedge apb_clk or posedge core_clk);
+    now = $realtime;
+    if (!apb_clk || now - next_rise > EDGE_TOLERANCE_NS || next_rise - now > EDGE_TOLERANCE_NS) begin
+      check_fail(check, $sformatf("apb_rst_n asserted at %.3f ns: the next edge at %.3f ns is not apb_clk's at %.3f ns",
+                                  asserted, now, next_rise));
+      ok = 1'b0;
+    end
+    else
+      $display("note: %s: apb_rst_n asserted %.3f ns after a core_clk edge, %.3f ns before an apb_clk edge",
+               check, asserted - core_rise, next_rise - asserted);
+    release_apb_reset_later();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  // Interface specification 1.2: with apb_rst_n alone the core keeps its
+  // state. Each handshake's request toggle is left at 1 (one clear, one
+  // window read, one snapshot), the root and near buckets take 6 counts
+  // each, and apb_rst_n is asserted in the last core_clk cycle before an
+  // apb_clk edge, so that the APB ends take the reset at an apb_clk edge
+  // before any core_clk edge. No clear, window read or snapshot may follow
+  // from it: a clear would have zeroed the near bucket by the time of the
+  // reads, a window read bucket 0, and a snapshot would change MESSAGES.
+  task automatic check_handshake_window();
+    string       check;
+    bit          ok;
+    int unsigned done_cycle;
+    logic [31:0] messages_before;
+    logic [31:0] messages_after;
+    real         fraction;
+    check = "handshake window";
+    restart_both(check, ok);
+    for (int phase = 0; phase < EDGE_PHASES && ok; phase++) begin
+      forget_edge_events();
+      apb_write(check, ADDR_CTRL, 32'd1, ok);
+      if (ok) wait_clear_done(check, done_cycle, ok);
+      if (ok) apb_write(check, ADDR_HIST_SELECT, 32'(ARM_BUCKET), ok);
+      if (ok) apb_write(check, ADDR_SNAPSHOT, 32'd0, ok);
+      if (ok) apb_read(check, ADDR_MESSAGES, messages_before, ok);
+      if (ok) send_pairs(check, "", ROOT_TXID, ok);
+      if (ok) send_pairs(check, near_label, NEAR_TXID, ok);
+      if (ok) wait_answered(check, ROOT_BUCKET, CHECK_PAIRS, ok);
+      if (ok) wait_answered(check, near_bucket, CHECK_PAIRS, ok);
+      fraction = (2.0 * phase + 1.0) / (2.0 * EDGE_PHASES);
+      if (ok) apb_reset_before_edge(check, fraction, ok);
+      if (ok) wait_reload(check, ok);
+      if (ok) expect_bucket(check, near_bucket, CHECK_PAIRS, "after an APB reset alone", ok);
+      if (ok) expect_bucket(check, ROOT_BUCKET, CHECK_PAIRS, "after an APB reset alone", ok);
+      // The snapshot changes only on a SNAPSHOT write (interface
+      // specification 6.1).
+      if (ok) apb_read(check, ADDR_MESSAGES, messages_after, ok);
+      if (ok && messages_after != messages_before) begin
+        check_fail(check, $sformatf("MESSAGES reads %0d after an APB reset alone, expected the snapshot's %0d",
+                                    messages_after, messages_before));
+        ok = 1'b0;
+      end
+    end
+  endtask
+
+  // An APB reset asserted within 8 ns after a CTRL.clear write completes
+  // stops the clear in flight: words already cleared stay 0, the rest keep
+  // their counts, and CTRL reads 0. A later CTRL.clear runs a full pass,
+  // and CTRL reads 1 until it has finished (interface specification 1.2
+  // and 6.1, design specification 2.1.5).
+  task automatic check_clear_restart();
+    string       check;
+    bit          ok;
+    int unsigned release_cycle;
+    int unsigned write_cycle;
+    int unsigned done_cycle;
+    logic [31:0] control;
+    check = "clear restart";
+    restart_both(check, ok);
+    if (ok) send_pairs(check, far_label, FAR_TXID, ok);
+    if (ok) wait_answered(check, far_bucket, CHECK_PAIRS, ok);
+    if (ok) apb_write(check, ADDR_CTRL, 32'd1, ok);
+    if (!ok)
+      return;
+    after_core_edge();
+    apb_reset_holds++;
+    release_apb_reset_later();
+    release_cycle = cycle_count;
+
+    apb_read(check, ADDR_CTRL, control, ok);
+    if (ok && control[0]) begin
+      check_fail(check, "CTRL reads 1 after an APB reset that stopped the clear, expected 0");
+      ok = 1'b0;
+    end
+    if (ok) wait_reload(check, ok);
+    if (ok) expect_bucket(check, far_bucket, CHECK_PAIRS, "after a clear stopped at its start", ok);
+    if (!ok)
+      return;
+
+    while (cycle_count - release_cycle < RESTART_PAIRS_CYCLES)
+      @(negedge core_clk);
+    send_pairs(check, "", ROOT_TXID, ok);
+    if (ok) wait_answered(check, ROOT_BUCKET, CHECK_PAIRS, ok);
+    if (ok) apb_write(check, ADDR_CTRL, 32'd1, ok);
+    write_cycle = cycle_count;
+    if (ok) wait_clear_done(check, done_cycle, ok);
+    if (ok)
+      $display("note: %s: CTRL read 0 %0d core cycles after the second write of CTRL.clear",
+               check, done_cycle - write_cycle);
+    if (ok && done_cycle - write_cycle < CLEAR_PASS_CYCLES) begin
+      check_fail(check, $sformatf("CTRL reads 0 %0d core cycles after a write of CTRL.clear, before a full pass of %0d cycles",
+                                  done_cycle - write_cycle, CLEAR_PASS_CYCLES));
+      ok = 1'b0;
+    end
+    if (ok) expect_bucket(check, ROOT_BUCKET, 0, "after the clear", ok);
+  endtask
+
+  // Interface specification 1.2: s_axis_tready is 0 from the assertion of
+  // core_rst_n. With s_axis_tready at 1 after edge n, core_rst_n falls a
+  // quarter period after edge n and the first beat of a two-beat query is
+  // offered on the falling edge after it. Edge n+1 must not take it: the
+  // sender keeps it, and after the reset the query and its response pair.
+  task automatic check_stream_reset_edge();
+    string       check;
+    bit          ok;
+    bit          taken;
+    logic [9:0]  bucket;
+    logic [31:0] discards;
+    check  = "stream reset edge";
+    bucket = name_bucket(STREAM_LABEL);
+    restart_both(check, ok);
+    if (!ok)
+      return;
+    build_message(STREAM_TXID, DNS_FLAGS_QUERY, STREAM_LABEL);
+    taken = 1'b0;
+    after_core_edge();
+    core_reset_holds++;
+    fork
+      release_core_reset_later();
+      begin
+        @(posedge core_clk);
+        taken = s_axis_tvalid && s_axis_tready;
+      end
+    join_none
+    @(negedge core_clk);
+    send_message(check, query_flow(), ok);
+    if (ok && taken) begin
+      check_fail(check, "s_axis_tready 1 at the first core_clk edge after the assertion of core_rst_n: a beat was taken in the reset");
+      ok = 1'b0;
+    end
+    if (ok) build_message(STREAM_TXID, DNS_FLAGS_NXDOMAIN, STREAM_LABEL);
+    if (ok) send_message(check, response_flow(), ok);
+    if (ok) wait_answered(check, bucket, 1, ok);
+    if (ok) apb_write(check, ADDR_SNAPSHOT, 32'd0, ok);
+    if (ok) apb_read(check, ADDR_DISCARDS, discards, ok);
+    if (ok && discards != 0)
+      check_fail(check, $sformatf("DISCARDS reads %0d after the core reset, expected 0", discards));
+  endtask
+
+  // Interface specification 1.2 and design specification 2.1.8: apb_pready
+  // is 0 from the assertion of apb_rst_n. A TIMEOUT write is decided at
+  // apb_clk edge m; apb_rst_n falls in the second half of the cycle after
+  // it. The master, not reset with the slave, holds the transfer through
+  // the reset; the slave serves it after the release, and TIMEOUT then
+  // reads the written value.
+  task automatic check_apb_reset_edge();
+    string       check;
+    bit          ok;
+    bit          done;
+    logic        error;
+    logic [31:0] timeout;
+    int unsigned waited;
+    int unsigned hold_limit;
+    check      = "apb reset edge";
+    hold_limit = int'(RESET_MIN_NS / (APB_HIGH_NS + APB_LOW_NS)) + APB_WAIT_LIMIT;
+    restart_both(check, ok);
+    if (!ok)
+      return;
+    apb_setup(1'b1, ADDR_TIMEOUT, 32'(TIMEOUT_CHECK_VALUE));
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    #(APB_LOW_NS / 2.0);
+    apb_reset_holds++;
+    fork
+      release_apb_reset_later();
+    join_none
+
+    done   = 1'b0;
+    error  = 1'b0;
+    waited = 0;
+    while (ok && !done && waited < hold_limit) begin
+      @(posedge apb_clk);
+      if (apb_pready && !apb_rst_n) begin
+        check_fail(check, $sformatf("apb_pready 1 at apb_clk edge %0d after the assertion of apb_rst_n: the write of TIMEOUT completed in the reset",
+                                    waited + 1));
+        ok = 1'b0;
+      end
+      else if (apb_pready) begin
+        done  = 1'b1;
+        error = apb_pslverr;
+      end
+      waited++;
+    end
+    @(negedge apb_clk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    if (!ok)
+      return;
+    if (!done)
+      check_fail(check, $sformatf("the write of TIMEOUT held through the APB reset did not complete in %0d apb_clk cycles",
+                                  waited));
+    else if (error)
+      check_fail(check, "the write of TIMEOUT held through the APB reset ended with apb_pslverr");
+    else begin
+      apb_read(check, ADDR_TIMEOUT, timeout, ok);
+      if (ok && timeout != 32'(TIMEOUT_CHECK_VALUE))
+        check_fail(check, $sformatf("TIMEOUT reads %0d after its write was held through an APB reset, expected %0d",
+                                    timeout, TIMEOUT_CHECK_VALUE));
+    end
+  endtask
+
+  // Interface specification 1.2 and 6.4, design specification 2.1.5:
+  // CTRL.clear written in a core reset of 400 ns, CLEAR_WRITE_CYCLES into it
+  // or in the first apb_clk cycle after its release, ends without
+  // apb_pslverr and is kept. CTRL reads 1 from the write until the clear has
+  // run after the init pass, so counts made after the init pass in the far
+  // bucket, ahead of the pass, are gone.
+  task automatic check_clear_in_core_reset(bit at_release);
+    string       check;
+    string       when;
+    bit          ok;
+    logic [31:0] unused;
+    logic [31:0] control;
+    realtime     asserted;
+    realtime     now;
+    int unsigned release_cycle;
+    int unsigned done_cycle;
+    if (at_release) begin
+      check = "clear at core release";
+      when  = "in the first apb_clk cycle after the release of core_rst_n";
+    end
+    else begin
+      check = "clear in core reset";
+      when  = $sformatf("%0d core cycles into a core reset", CLEAR_WRITE_CYCLES);
+    end
+    restart_both(check, ok);
+    if (!ok)
+      return;
+    after_core_edge();
+    asserted = $realtime;
+    core_reset_holds++;
+    if (at_release) begin
+      #(CORE_RESET_LONG_NS);
+      // The setup phase is driven before the release and decided at the
+      // first apb_clk edge after it.
+      apb_setup(1'b1, ADDR_CTRL, 32'd1);
+      after_core_edge();
+      core_reset_holds--;
+      release_cycle = cycle_count;
+      apb_finish(check, 1'b1, ADDR_CTRL, unused, ok);
+      if (ok) apb_read(check, ADDR_CTRL, control, ok);
+    end
+    else begin
+      wait_cycles(CLEAR_WRITE_CYCLES);
+      apb_write(check, ADDR_CTRL, 32'd1, ok);
+      if (ok) apb_read(check, ADDR_CTRL, control, ok);
+      now = $realtime;
+      #(asserted + CORE_RESET_LONG_NS - now);
+      after_core_edge();
+      core_reset_holds--;
+      release_cycle = cycle_count;
+    end
+    if (ok && !control[0]) begin
+      check_fail(check, {"CTRL reads 0 after a write of CTRL.clear ", when, ", expected 1 until the clear has run"});
+      ok = 1'b0;
+    end
+    if (ok) wait_reload(check, ok);
+    if (ok) send_pairs(check, far_label, FAR_TXID, ok);
+    if (ok) wait_answered(check, far_bucket, CHECK_PAIRS, ok);
+    if (ok) wait_clear_done(check, done_cycle, ok);
+    if (ok)
+      $display("note: %s: CTRL read 0 %0d core cycles after the release of core_rst_n",
+               check, done_cycle - release_cycle);
+    if (ok && done_cycle - release_cycle < INIT_PASS_CYCLES + CLEAR_PASS_CYCLES) begin
+      check_fail(check, $sformatf("CTRL reads 0 %0d core cycles after the release of core_rst_n, before the init pass and a full clear (%0d cycles)",
+                                  done_cycle - release_cycle, INIT_PASS_CYCLES + CLEAR_PASS_CYCLES));
+      ok = 1'b0;
+    end
+    if (ok) expect_bucket(check, far_bucket, 0, {"after a clear written ", when}, ok);
+  endtask
+
+  task automatic run_reset_edges();
+    find_labels();
+    if (near_label == "" || far_label == "") begin
+      bench_fail(0, $sformatf("%0d labels give no bucket in a word up to %0d or from %0d up",
+                              LABEL_TRIES, NEAR_WORD_MAX, FAR_WORD_MIN));
+      return;
+    end
+    $display("note: near bucket %0d (label %s), far bucket %0d (label %s), two-beat query bucket %0d",
+             near_bucket, near_label, far_bucket, far_label, name_bucket(STREAM_LABEL));
+    edges_active = 1'b1;
+    check_handshake_window();
+    check_clear_restart();
+    check_stream_reset_edge();
+    check_apb_reset_edge();
+    check_clear_in_core_reset(1'b0);
+    check_clear_in_core_reset(1'b1);
+    edges_active = 1'b0;
+    if (failed)
+      return;
+    $display("note: %0d of %0d reset edge checks failed", edges_failed, edges_run);
+    $display("FIGURE cycles %0d", cycle_count);
+    if (edges_failed == 0)
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Command interpreter
   // --------------------------------------------------------------------------
   task automatic wait_cycles(int unsigned count);
@@ -1205,12 +2044,18 @@ module dle_top_tb;
   endtask
 
   initial begin : interpreter
-    if ($value$plusargs("test=%s", test_name))
-      load_case();
-    else
+    if (!$value$plusargs("test=%s", test_name))
       bench_fail(0, "no +test=<run> given");
+    else if (test_name != EDGES_RUN)
+      load_case();
 
-    if (!failed) begin
+    if (!failed && test_name == EDGES_RUN) begin
+      $display("note: run %s, directed checks without a case file, core_clk %.3f ns",
+               test_name, core_period_ns);
+      release_resets();
+      run_reset_edges();
+    end
+    else if (!failed) begin
       expect_from_line(0);
       $display("note: run %s, %0d expected events, core_clk %.3f ns",
                test_name, expected_total, core_period_ns);

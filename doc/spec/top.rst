@@ -54,7 +54,8 @@ removes them (yosys ``chformal -remove``).
 2.1.2 Distributor
 ~~~~~~~~~~~~~~~~~
 
-``s_axis_tready`` is a register. A two-entry skid (main and skid entries)
+``s_axis_tready`` is a register gated by the synchronised core reset, so
+it is 0 from the assertion of ``core_rst_n``. A two-entry skid (main and skid entries)
 holds each accepted beat with its ``tkeep``, ``tlast``, ``tuser`` and
 ``time_us[23:0]`` of the acceptance cycle, which becomes the stamp of a
 first beat. The skid entries are the pin registers of the stream and of
@@ -149,7 +150,10 @@ read takes the slot ahead of the clear engine, and the clear engine
 clears one word of all four banks in each slot it gets. A service request
 therefore issues at most 8 cycles after it is seen, and the collector
 stalls only for results to the reserved banks. A full clear takes 256
-slots, 2,048 cycles.
+slots, 2,048 cycles. The clear engine stops when the core end of its
+handshake enters reset, with either reset: the words already cleared
+stay 0 and the rest keep their counts. A later clear runs a full pass of
+its own.
 
 After the release of the core reset the init pass writes 0 to words 0 to
 255 of all banks in parallel, one word a cycle, 256 cycles. Results,
@@ -183,8 +187,10 @@ cycle with ``apb_psel`` at 1: an error, a one-cycle access (``apb_pready``
 1 in the first access cycle), or a wait on the core for ``SNAPSHOT`` and
 ``HIST_SELECT`` writes. A transfer seen in its access phase without its
 setup phase, as after an APB reset, is served as a new transfer rather than
-left to hang. ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` are
-registers.
+left to hang. ``apb_prdata`` and ``apb_pslverr`` are registers.
+``apb_pready`` is a register gated by the synchronised APB reset, so it is
+0 from the assertion of ``apb_rst_n``: the master holds a transfer that
+the reset cut short, and the slave serves it after the release.
 
 Configuration, snapshot, window read and clear each cross by a
 ``dle_cdc_handshake``: the APB end toggles a request, the core end sees it
@@ -196,8 +202,8 @@ acknowledge. The table below lists every crossing.
 ===============================  ===========  ======  ===============================  ==================================
 Signal                           Direction    Scheme  Synchroniser                     Qualifier
 ===============================  ===========  ======  ===============================  ==================================
-Synchronised ``core_rst_n``      core to APB  Level   ``u_core_up_sync``               None; resets the APB ends
-Synchronised ``apb_rst_n``       APB to core  Level   ``u_apb_up_sync``                None; resets the core ends
+``core_rst_n``                   core to APB  Reset   ``u_core_reset_in_apb_sync``     None; resets the APB ends
+``apb_rst_n``                    APB to core  Reset   ``u_apb_reset_in_core_sync``     None; resets the core ends
 ``core_ready``                   core to APB  Level   ``u_regs.u_core_ready_sync``     None; ``STATUS``, access errors
 Configuration request            APB to core  Toggle  ``u_config_handshake``           None
 Configuration acknowledge        core to APB  Toggle  ``u_config_handshake``           None
@@ -229,7 +235,11 @@ A configuration write completes at once and marks a transfer pending. A
 transfer starts when none is in flight and carries all three registers. A
 write during a transfer leaves a further transfer pending. ``CTRL.clear``
 works the same way: a write of 1 during a clear leaves a further clear
-pending, and ``CTRL`` reads 1 while either is pending or in flight.
+pending, and ``CTRL`` reads 1 while either is pending or in flight. A
+clear pending while the ends of its handshake are in reset waits for
+them: a clear written while the core is in reset is kept, ``CTRL`` reads
+1, and the core runs it after its init pass. An APB reset drops a
+pending clear.
 ``STATUS.config_busy`` is 1 while a transfer is pending or in flight.
 
 An access to 0x020 to 0x13C while ``core_ready`` is 0 in the APB domain
@@ -243,16 +253,21 @@ read-modify-write.
 2.1.9 Resets
 ~~~~~~~~~~~~
 
-``core_rst_n`` and ``apb_rst_n`` each pass a ``dle_reset_sync`` in their own
+``core_rst_n`` and ``apb_rst_n`` each pass a ``dle_reset_sync`` in each
 domain, two registers with an asynchronous reset and a ``test_mode``
-bypass. These four registers are the only ones with an asynchronous reset;
-every other register resets synchronously or has no reset (data
-registers). Each synchronised reset also crosses into the other domain
-through a ``dle_sync``. The ends of the four handshakes reset from either
-reset: the APB ends from the APB reset and the core reset seen in the APB
-domain, the core ends from the core reset and the APB reset seen in the
-core domain. The configuration registers of each side reset only with
-their own domain.
+bypass: ``u_core_reset_sync`` and ``u_apb_reset_sync`` in their own
+domains, ``u_core_reset_in_apb_sync`` and ``u_apb_reset_in_core_sync`` in
+the other. These eight registers are the only ones with an asynchronous
+reset; every other register resets synchronously or has no reset (data
+registers). The ends of the four handshakes reset from either reset: the
+APB ends from ``u_apb_reset_sync`` and ``u_core_reset_in_apb_sync``, the
+core ends from ``u_core_reset_sync`` and ``u_apb_reset_in_core_sync``.
+Each port's assertion therefore reaches both ends at once, so neither end
+sees the other's toggle move before its own reset holds it. On release
+the core ends leave reset first, at most two core cycles after the later
+port, and the APB ends at least 8 ns after it, so a toggle moves only
+when both ends are out of reset. The configuration registers of each
+side reset only with their own domain.
 
 The pending configuration transfer is set by the reset of the APB ends.
 After the release of either reset, the APB side therefore requests a full

@@ -144,7 +144,7 @@ module dle_dist
   assign pin_beat.tuser = s_axis_tuser;
   assign pin_beat.stamp = time_us;
 
-  assign accept          = s_axis_tvalid & ready;
+  assign accept          = s_axis_tvalid & s_axis_tready;
   assign main_free       = !main_valid | head_take;
   assign skid_valid_next = skid_valid ? !main_free : (accept & !main_free);
 
@@ -171,7 +171,11 @@ module dle_dist
     end
   end
 
-  assign s_axis_tready = ready;
+  // The register alone would stay 1 until the first edge after the reset
+  // asserts, and a beat taken at that edge would be lost to the reset. The
+  // synchronised reset asserts at once, so it closes the port from the
+  // assertion.
+  assign s_axis_tready = ready & core_rst_n;
 
   // --------------------------------------------------------------------------
   // Message framing: first-beat flag and discards

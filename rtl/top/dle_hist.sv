@@ -7,6 +7,7 @@ module dle_hist
 (
   input  logic                    core_clk,
   input  logic                    core_rst_n,
+  input  logic                    clear_rst_n,
   input  logic [SHIFT_WIDTH-1:0]  bin_shift,
 
   // Results from coll
@@ -185,13 +186,21 @@ module dle_hist
   // Clear engine: one word of every bank in each free slot
   // --------------------------------------------------------------------------
 
+  // The engine stops when the core end of its handshake enters reset, with
+  // either reset. The APB end, which holds CTRL, is reset with it, so CTRL
+  // reads what the engine does, and a later request gets a full pass of its
+  // own rather than the end of this one. The word is kept when the engine
+  // stops: a slot armed in that cycle still clears the word that the pass
+  // had reached.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       clear_active <= 1'b0;
       clear_word   <= '0;
     end else if (!clear_active) begin
-      clear_active <= clear_request & !init_active;
+      clear_active <= clear_request & !init_active & clear_rst_n;
       clear_word   <= '0;
+    end else if (!clear_rst_n) begin
+      clear_active <= 1'b0;
     end else if (!armed_window & (armed_banks != '0)) begin
       clear_word <= clear_word + 1'b1;
       if (clear_word == WORD_LAST) begin

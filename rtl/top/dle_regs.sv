@@ -66,6 +66,7 @@ module dle_regs
 
   // Access
   access_state_t           access_state;
+  logic                    access_ready;
   logic                    access_wait_window;
   logic                    core_ready_seen;
   logic [11:0]             address;
@@ -171,7 +172,7 @@ module dle_regs
     if (!apb_rst_n) begin
       access_state       <= ACCESS_IDLE;
       access_wait_window <= 1'b0;
-      apb_pready         <= 1'b0;
+      access_ready       <= 1'b0;
       apb_pslverr        <= 1'b0;
       apb_prdata         <= '0;
     end else begin
@@ -181,14 +182,14 @@ module dle_regs
             apb_prdata <= '0;
             if (access_error) begin
               access_state <= ACCESS_DONE;
-              apb_pready   <= 1'b1;
+              access_ready <= 1'b1;
               apb_pslverr  <= 1'b1;
             end else if (access_waits) begin
               access_state       <= ACCESS_WAIT;
               access_wait_window <= address == ADDRESS_HIST_SELECT;
             end else begin
               access_state <= ACCESS_DONE;
-              apb_pready   <= 1'b1;
+              access_ready <= 1'b1;
               if (!apb_pwrite) begin
                 apb_prdata <= read_value;
               end
@@ -198,21 +199,28 @@ module dle_regs
         ACCESS_WAIT: begin
           if (!handshake_rst_n | !core_ready_seen) begin
             access_state <= ACCESS_DONE;
-            apb_pready   <= 1'b1;
+            access_ready <= 1'b1;
             apb_pslverr  <= 1'b1;
           end else if (!(access_wait_window ? window_busy : snapshot_busy)) begin
             access_state <= ACCESS_DONE;
-            apb_pready   <= 1'b1;
+            access_ready <= 1'b1;
           end
         end
         default: begin
           access_state <= ACCESS_IDLE;
-          apb_pready   <= 1'b0;
+          access_ready <= 1'b0;
           apb_pslverr  <= 1'b0;
         end
       endcase
     end
   end
+
+  // The register alone would stay 1 until the first edge after the reset
+  // asserts, and a master that is not reset with the slave would complete
+  // its transfer at that edge. The synchronised reset asserts at once, so
+  // the slave holds the master from the assertion and serves the transfer
+  // after the release.
+  assign apb_pready = access_ready & apb_rst_n;
 
   // --------------------------------------------------------------------------
   // Register writes
@@ -272,10 +280,13 @@ module dle_regs
   // Clear engine request
   // --------------------------------------------------------------------------
 
-  assign clear_start = clear_pending & !clear_busy;
+  // A clear written while the core is in reset is kept: the request waits
+  // for the handshake's ends to leave reset, and the core runs it after its
+  // init pass. Only an APB reset drops it.
+  assign clear_start = clear_pending & !clear_busy & handshake_rst_n;
 
   always_ff @(posedge apb_clk) begin
-    if (!handshake_rst_n) begin
+    if (!apb_rst_n) begin
       clear_pending <= 1'b0;
     end else if (clear_write) begin
       clear_pending <= 1'b1;

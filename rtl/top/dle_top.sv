@@ -49,8 +49,8 @@ module dle_top
   // Resets
   logic                                   core_rst_sync_n;
   logic                                   apb_rst_sync_n;
-  logic                                   core_up_in_apb;
-  logic                                   apb_up_in_core;
+  logic                                   core_rst_in_apb_n;
+  logic                                   apb_rst_in_core_n;
   logic                                   core_end_rst_n;
   logic                                   apb_end_rst_n;
   logic [LANES-1:0]                       lane_rst_n;
@@ -141,23 +141,27 @@ module dle_top
     .rst_n       (apb_rst_sync_n)
   );
 
-  // Each reset carried into the other domain, for the ends of the handshakes
-  dle_sync u_core_up_sync (
-    .clk      (apb_clk),
-    .rst_n    (apb_rst_sync_n),
-    .async_in (core_rst_sync_n),
-    .sync_out (core_up_in_apb)
+  // Each reset port also enters the other domain by a reset synchroniser of
+  // its own, so that both ends of every handshake enter reset at the
+  // assertion of either port. An end that learnt of the other domain's reset
+  // only through a synchroniser of the synchronised reset could see the other
+  // end's toggle fall before its own reset, and take it as a request.
+  dle_reset_sync u_core_reset_in_apb_sync (
+    .clk         (apb_clk),
+    .async_rst_n (core_rst_n),
+    .test_mode   (test_mode),
+    .rst_n       (core_rst_in_apb_n)
   );
 
-  dle_sync u_apb_up_sync (
-    .clk      (core_clk),
-    .rst_n    (core_rst_sync_n),
-    .async_in (apb_rst_sync_n),
-    .sync_out (apb_up_in_core)
+  dle_reset_sync u_apb_reset_in_core_sync (
+    .clk         (core_clk),
+    .async_rst_n (apb_rst_n),
+    .test_mode   (test_mode),
+    .rst_n       (apb_rst_in_core_n)
   );
 
-  assign apb_end_rst_n  = apb_rst_sync_n & core_up_in_apb;
-  assign core_end_rst_n = core_rst_sync_n & apb_up_in_core;
+  assign apb_end_rst_n  = apb_rst_sync_n & core_rst_in_apb_n;
+  assign core_end_rst_n = core_rst_sync_n & apb_rst_in_core_n;
 
   // One reset register per lane, placed near its lane
   always_ff @(posedge core_clk) begin
@@ -335,6 +339,7 @@ module dle_top
   dle_hist u_hist (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_sync_n),
+    .clear_rst_n    (core_end_rst_n),
     .bin_shift      (cfg_bin_shift),
     .result_valid   (result_valid),
     .result_kind    (result_record[RECORD_KIND_LSB +: 3]),
