@@ -22,9 +22,10 @@ together stay under 40 seconds of simulation.
 =============  ===============================================================================
 Run            Content
 =============  ===============================================================================
-workload       Eight-hop queries and their responses, flows spread evenly over the lanes,
-               back-to-back messages to one lane included. Prints ``FIGURE msgs_per_cycle``,
-               measured after warm-up over the figure window. Histograms and counters checked.
+workload       Eight-hop queries and their responses on 512 random five-tuples, spread over the
+               lanes by the steering hash, runs of messages to one lane included. Prints
+               ``FIGURE msgs_per_cycle``, measured after warm-up over the figure window.
+               Histograms and counters checked.
 pointers       Compression pointers (legal ones, chains of them, a pointer split across a word
                boundary) and every malformed case of the name walk: bound, reserved label type,
                pointer below 12 or not backwards, name over 255 bytes, hop limit, short message,

@@ -644,17 +644,33 @@ def every_lane_and_context(case, flows, build):
 # ----------------------------------------------------------------------------
 # Run: workload
 # ----------------------------------------------------------------------------
-WORKLOAD_MESSAGES                 = 4000
+# The figure window of 11,600 messages spans about 30,000 cycles
+WORKLOAD_SEED                     = 101
+WORKLOAD_MESSAGES                 = 12000
 WORKLOAD_NAMES                    = 48
-WORKLOAD_FLOWS_PER_LANE           = 48
+WORKLOAD_FLOWS                    = 512
 WORKLOAD_WARM_UP                  = 400
 WORKLOAD_MESSAGES_PER_MICROSECOND = 100
-WORKLOAD_BLOCK                    = 16
-WORKLOAD_RUN_LENGTH               = 3
+
+# Response delays in messages of the whole stream: (share, shortest, longest).
+# At 100 messages a microsecond they span 0.04 to 12 us.
+WORKLOAD_DELAY_BANDS = ((0.4, 4, 80), (0.3, 80, 400), (0.3, 400, 1200))
 
 
-def lane_stream(case, flows, names, pairs):
-    # Queries and their responses of one lane, responses after a spread of delays
+def response_delay(rng):
+    draw = rng.random()
+    for share, shortest, longest in WORKLOAD_DELAY_BANDS:
+        if draw < share:
+            return rng.randint(shortest, longest)
+        draw -= share
+    # A draw left over by rounding of the shares takes the last band
+    return rng.randint(shortest, longest)
+
+
+def workload_stream(case, flows, names, pairs):
+    # Queries on random flows and their responses after a spread of delays.
+    # The flows are random five-tuples, so the steering hash spreads them over
+    # the lanes as it spreads real traffic, runs to one lane included.
     rng = case.random
     stream = []
     waiting = []
@@ -667,56 +683,27 @@ def lane_stream(case, flows, names, pairs):
             stream.append(("response", item[1]))
         else:
             transaction = case.source.make(rng.choice(flows), rng.choice(names))
-            band = rng.random()
-            if band < 0.4:
-                delay = rng.randint(1, 20)
-            elif band < 0.7:
-                delay = rng.randint(20, 100)
-            else:
-                delay = rng.randint(100, 300)
-            waiting.append((position + delay, transaction))
+            waiting.append((position + response_delay(rng), transaction))
             stream.append(("query", transaction))
         position += 1
     return stream
 
 
-def lane_order(rng, total):
-    # Blocks of four rounds over the lanes; in each block the run lane's
-    # messages of rounds 1 and 2 move forward to its first, giving a run of three
-    order = []
-    rounds = WORKLOAD_BLOCK // dle.LANES
-    for _ in range(total // WORKLOAD_BLOCK):
-        block = []
-        for _ in range(rounds):
-            lanes = list(range(dle.LANES))
-            rng.shuffle(lanes)
-            block.append(lanes)
-        run_lane = rng.randrange(dle.LANES)
-        for lanes in block[1:WORKLOAD_RUN_LENGTH]:
-            lanes.remove(run_lane)
-        place = block[0].index(run_lane)
-        block[0][place:place + 1] = [run_lane] * WORKLOAD_RUN_LENGTH
-        order += [lane for lanes in block for lane in lanes]
-    return order
-
-
 def run_workload():
-    case = Case("workload", 101)
+    case = Case("workload", WORKLOAD_SEED)
     rng = case.random
     case.set_time(0x001000)
     case.wait_ready()
 
     names = [eight_hop_labels(rng) for _ in range(WORKLOAD_NAMES)]
-    flows = lane_flows(rng, WORKLOAD_FLOWS_PER_LANE)
-    pairs = WORKLOAD_MESSAGES // 2 // dle.LANES
-    streams = [iter(lane_stream(case, flows[lane], names, pairs)) for lane in range(dle.LANES)]
+    flows = [random_flow(rng) for _ in range(WORKLOAD_FLOWS)]
+    stream = workload_stream(case, flows, names, WORKLOAD_MESSAGES // 2)
 
-    for index, lane in enumerate(lane_order(rng, WORKLOAD_MESSAGES)):
+    for index, (kind, transaction) in enumerate(stream):
         if index == WORKLOAD_WARM_UP:
             case.figure_on()
         if index and index % WORKLOAD_MESSAGES_PER_MICROSECOND == 0:
             case.set_time(case.time + 1)
-        kind, transaction = next(streams[lane])
         if kind == "query":
             walk = walk_of(transaction.query())
             assert walk.well_formed and walk.hops == 8
