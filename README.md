@@ -11,6 +11,50 @@ APB3. The top level `dle_top` has an L outline and holds 28 SRAMs in all.
 
 ![dle_top, revision A0, routed](doc/images/dle_top_small.png)
 
+## State
+
+The RTL of the top now carries four reset mends (commit bb89181), and the
+workload run now spreads its flows over the lanes by the steering hash, as
+real traffic falls (commit 8912a1c). Neither is laid out yet. Closed and
+open at this commit:
+
+- Function sign-off of the current RTL (`signoff run signoff/dle_top.toml
+  --only design,bench,coverage,mutants`, commit a9eef8a): design 14 of 14,
+  bench 15 of 15 (11 runs), coverage 99.4% of lines and 99.3% of
+  branches, mutants pass (30 of 30; control 19 of 20, the survivor a bit
+  20 of a 32-bit core counter stuck at 0, which no short run reaches).
+- The reset mends. Both ends of every APB crossing handshake enter reset
+  at the assertion of either reset port; a clear in flight stops at
+  either reset; `s_axis_tready` and `apb_pready` are 0 from the
+  assertion; a `CTRL.clear` written in a core reset is kept and runs
+  after the init pass (interface specification 1.2). The bench run
+  `reset_edges` fails on the RTL of release 1.0 in all six of its checks
+  and passes on the mended RTL. Open: the top's A0 and B0 laid out again
+  on the mended RTL and signed off whole, the own checks, flat timing
+  with the lanes and the hand-off views. The lanes do not change.
+- Throughput. The block sustains 0.3676 messages per cycle on the
+  hash-spread workload run (`BRANCH_STAGES` 0; 0.3702 with 1), under the
+  requirements' 0.4. Open, in `signoff/pending` (`dle_top-a0:goals`,
+  `dle_top-b0:goals`). A lane takes at most 1/9 message per cycle (two
+  walk contexts, 18 cycles for an eight-hop, two-beat message), the hash
+  gives the busiest lane 26.9% of the messages, and the in-order
+  distributor stops every lane while that lane has no credit. No
+  buffering can pass 0.4124 on this case, and a per-lane beat FIFO in the
+  top that fits the top's cell ceiling gains under 0.01. Meeting 0.4 on
+  hash-spread traffic needs more lane capacity than the plan's two
+  contexts a lane. The release run's 0.4393 was measured on flows chosen
+  so that the lanes came in turn.
+- The interface specification states the sizing rule of 3.8 (`N` under
+  about 390), the expiry bound of 3.7 in port terms, and the open points
+  of 3.2, 4.1, 6.1 and 6.4 (commit d86f841).
+
+Release 1.0 (commit 8d06ee3) is the last layout signed off, on the RTL
+before the mends and with the earlier workload run. Everything below
+this section, the table included, is release 1.0's unless a row names a
+later commit.
+
+### Release 1.0
+
 Release 1.0 is signed off: the four configurations read SIGNOFF PASS in
 `signoff run ... --release`, and every own check of A0 and B0 passes.
 The figures below come from "the release run": a fresh clone of commit 9273a2e with an empty build folder, `make
@@ -82,7 +126,8 @@ applicable in a clone without the specification's lock beside it; every other ch
 | Target | Limit | dle_lane A0 | dle_lane B0 | dle_top A0 | dle_top B0 | Source |
 |---|---|---|---|---|---|---|
 | Whole sign-off run | SIGNOFF PASS | PASS, 27 passed | PASS, 28 passed | PASS, 28 passed | PASS, 29 passed | sign-off |
-| Throughput, workload run | at least 0.4 messages/cycle | 0.4393 (in the top's bench) | 0.4393 | 0.4393 | 0.4393 | sign-off bench |
+| Throughput, workload run | at least 0.4 messages/cycle | 0.4393 (in the top's bench, lanes taken in turn) | 0.4393 | 0.4393 | 0.4393 | sign-off bench |
+| Throughput, hash-spread workload run, commit a9eef8a | at least 0.4 messages/cycle | | | **0.3676: missed**, open | 0.3676: missed, open | sign-off bench, `--only` |
 | Bench runs, gate-level runs | all pass | 10 of 10; 20 of 20 | pass; pass | 10 of 10; 20 of 20 | pass; pass | sign-off bench, gatesim |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 100% | 99.4% / 99.3% | 99.4% / 99.3% | sign-off coverage |
 | Mutants caught | sign-off's draw | pass | pass | pass (30 of 30; control 19 of 20) | pass (30 of 30; control 19 of 20) | sign-off mutants |
