@@ -212,7 +212,33 @@ Closed in this pass:
 
 Open: nothing in `signoff/pending`, nor any own check.
 
-Weaknesses found in this pass:
+Weaknesses found after release 1.0:
+
+- The scrubber's visit waits for room for four results in the lane's
+  result queue, so while the collector holds a lane's results back the
+  sweep stretches past 2,048 cycles. With 60,000 one-beat root-name
+  queries at full rate and `TIMEOUT` 1 us (every result in histogram
+  bank 0), a scratch bench saw sweeps of 4,378 cycles and `TIMEOUT`
+  events up to `TIMEOUT` + 5 us after their stamps. Interface
+  specification 3.7 states the bound only while the sweep keeps 2,048
+  cycles.
+- The bench runs at zero delay, so the `reset_edges` check of the
+  handshake window meets each phase with the same order of events; the
+  case in which a request synchroniser resolves a cycle before a reset
+  synchroniser is not simulated. The mend does not rest on that order:
+  both ends' resets assert from the port at once.
+- A stray configuration request reloads the values already held, so no
+  check at the ports sees one. The clear checks assume a pass from word
+  0 upwards, which design specification 2.1.5 does not state. The port
+  checks at a reset edge cover a `TIMEOUT` write and one stream phase,
+  not a read or a waiting `SNAPSHOT` or `HIST_SELECT` write.
+- An APB reset alone loses the counts of a `HIST_SELECT` word that the
+  core has already read and cleared (interface specification 1.2). No
+  check covers it.
+- Mutant 95 of the control draw (bit 20 of a 32-bit core counter stuck
+  at 0) survives: no run of the bench reaches 2^20 counts.
+
+Weaknesses found in the release pass:
 
 - The release run was not one make call: it stopped in `make lane-b0`
   on the abstract comparison, the top's second A0 ECO round was stopped
