@@ -298,22 +298,22 @@ black boxes).
 ===================  ======  ==========
 Unit                 Cells   Flip-flops
 ===================  ======  ==========
-dle_dist             4,497   2,357
+dle_dist             4,491   2,357
 dle_tbus             48      48
 dle_coll             6,180   2,162
-dle_hist             2,365   296
+dle_hist             2,369   296
 dle_hist_bank x 4    5,384   208
 dle_evt              2,218   1,284
 dle_stats            1,546   780
 dle_config           54      49
-dle_regs             1,830   136
-Handshakes, syncs    54      30
-Reset logic          14      5
+dle_regs             1,837   136
+Handshakes, syncs    50      26
+Reset logic          20      9
 SRAM macros          4       0 
-Total                24,194  7,355
+Total                24,201  7,355
 ===================  ======  ==========
 
-The flattened run (``synth -top dle_top -flatten``) gives 24,114 cells
+The flattened run (``synth -top dle_top -flatten``) gives 24,172 cells
 besides the eight black boxes, with the same 7,355 flip-flops. Yosys
 merges equal registers: the four lane copies of the time (96 flip-flops
 written, 24 counted) and the four lane reset registers (4 written, 1
