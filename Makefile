@@ -350,8 +350,23 @@ $(TOP)/7_eco3.odb: $(TOP)/7_eco3.inputs
 	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) ECO_SOURCE=7_eco2 ECO_STAGE=7_eco3 \
 	  ECO_REROUTE=$(TOP_ECO_REROUTE) $(ECO_RUN) $(TOP)/7_eco3.log $(OPENROAD)
 
+# A fourth round on the third: a round's own clock repeater can move an
+# SRAM's clock after the round has placed its hold cells. In top run Q
+# (commit fb79ba6) the third round put eco3_repeater_1 on the clock net in
+# front of bank 2's SRAM clock leaf for slew, 28 ps at FF, and left five
+# hold misses at bank 2's wd_in pins, -11.0 to -12.8 ps at FF, for the next
+# round's delay cells (runs/top_final.rst, section 24).
+$(TOP)/7_eco4.inputs: $(TOP)/7_eco3.odb FORCE
+	@$(INPUTS) $@ ECO_REROUTE=$(TOP_ECO_REROUTE) $(TOP)/7_eco3.odb $(TOP)/7_eco3.spef \
+	  $(TOP_LANE_CLOCK) $(LANE_VIEWS) $(FLOW_LIB) \
+	  $(TOP_SETUP) $(TOP_CLOCK) $(TOP_ECO_MARGINS) flow/stages/eco.tcl $(ECO_RUN) $(TOP_SDC)
+
+$(TOP)/7_eco4.odb: $(TOP)/7_eco4.inputs
+	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) ECO_SOURCE=7_eco3 ECO_STAGE=7_eco4 \
+	  ECO_REROUTE=$(TOP_ECO_REROUTE) $(ECO_RUN) $(TOP)/7_eco4.log $(OPENROAD)
+
 # Final database, netlist, parasitics and figures, from the last ECO round
-TOP_FINAL_SOURCE ?= 7_eco3
+TOP_FINAL_SOURCE ?= 7_eco4
 
 $(TOP)/final.inputs: $(TOP)/$(TOP_FINAL_SOURCE).odb FORCE
 	@$(INPUTS) $@ $(TOP)/$(TOP_FINAL_SOURCE).odb $(TOP_LANE_CLOCK) $(LANE_VIEWS) $(FLOW_LIB) \
