@@ -73,8 +73,11 @@ set port_group_max_delays 4
 # A scan output is a data port in the functional mode: the sign-off of top
 # run I counted lane_data[54], which ends chain 17 at scan_out[17], among
 # its 1,373 port registers, and not lane_data[23] or lane_data[48], which
-# arrived later and drive lane pins only.
-set non_data_ports       {core_clk apb_clk *_rst_n scan_en scan_in* test_mode}
+# arrived later and drive lane pins only. A scan input is one too: the
+# sign-off of top run Q counted res_credit[1], which starts chain 18 at
+# scan_in[18] through its scan pin, and read it 55.9 ps before the port
+# registers' mean at SS, against the 50 ps limit.
+set non_data_ports       {core_clk apb_clk *_rst_n scan_en test_mode}
 
 # Lane trunk: a repeater at least every trunk step, strong buffers
 set trunk_buffer        BUFx12f_ASAP7_75t_L
