@@ -102,3 +102,6 @@ dle_top,8_b0p release run,26.2,0.0,5.0,,0,6400.4,42698,0.136,051ba8f
 dle_lane,7_eco3 one-call run (clean run section 11),5.4,0.0,5.7,,0,6723.3,44256,0.686,14d4bb9
 dle_lane,final after 8_b0s one-call run (clean run section 11),4.5,0.0,5.1,,0,6731.1,44337,0.687,14d4bb9
 dle_top,7_eco3 one-call run (clean run section 11),26.3,0.0,6.2,,0,6394.2,42614,0.136,14d4bb9
+dle_top,6_grt top run Q,-16.8,-34.0,-13.0,0,,6400.4,42624,0.136,fb79ba6
+dle_top,7_route top run Q,19.7,0.0,-4.5,,0,6400.4,42624,0.136,fb79ba6
+dle_top,7_eco3 top run Q,16.7,0.0,-12.8,,0,6435.2,43080,0.137,fb79ba6
