@@ -325,7 +325,7 @@ Tools the project needs: `signoff` (the project's sign-off command).
 | `make` | Builds both levels to GDS and runs both A0 whole sign-off runs |
 | `make -j 2 signoff` | Builds and signs off `dle_lane-a0`, `dle_top-a0`, `dle_lane-b0` and `dle_top-b0`, with the own checks of each revision (`own-checks-a0`, `own-checks-b0`), as ten steps that run side by side where they do not wait on each other; each step's log and result are in `build/signoff-logs`; 4 hours with `THREADS=8` on the machine of `runs/clean_run.rst`, section 1, about ten by the stage times of section 11; passes only when all four read SIGNOFF PASS and every step passed; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves its figures |
 | `make lane-final`, `make top-final` | One level to its final database and GDS |
-| `make lane-eco`, `make lane-eco2`, `make top-eco`, `make top-eco2` | The timing ECO rounds on a routed database (three a level, the third by its file name) |
+| `make lane-eco`, `make lane-eco2`, `make top-eco`, `make top-eco2` | The timing ECO rounds on a routed database (three for the lane, four for the top; the later ones by their file names) |
 | `make lane-b0`, `make top-b0`, `make signoff-lane-b0`, `make signoff-top-b0` | Revision B0 by ECO on A0's final databases, two rounds a level and the lane's swap stage, and its sign-off; `make own-checks-b0` runs the clock report, flat timing, scan flush, four-state check and macro places check on the B0 databases |
 | `make handoff` | The hand-off views of each revision and level, under `build/handoff` |
 | `make timing-excerpts` | `runs/timing_excerpts.rst`: the three worst paths of each hand-off timing report, both revisions and levels |
