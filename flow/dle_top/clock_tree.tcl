@@ -674,7 +674,9 @@ proc port_registers {} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[is_register $inst]} {
-        if {[[$iterm getMTerm] getName] ni {CLK SI SE}} {
+        # A scan pin reached from a scan input heads a chain; sign-off
+        # times it as a port path in the functional mode
+        if {[[$iterm getMTerm] getName] ni {CLK SE}} {
           dict set found [$inst getName] 1
         }
         continue
