@@ -29,9 +29,19 @@ open at this commit:
   assertion; a `CTRL.clear` written in a core reset is kept and runs
   after the init pass (interface specification 1.2). The bench run
   `reset_edges` fails on the RTL of release 1.0 in all six of its checks
-  and passes on the mended RTL. Open: the top's A0 and B0 laid out again
-  on the mended RTL and signed off whole, the own checks, flat timing
-  with the lanes and the hand-off views. The lanes do not change.
+  and passes on the mended RTL. The lanes do not change: built again from
+  an empty folder at commit fb79ba6, their A0 and B0 equal the release
+  run's to the byte, and `dle_lane-a0` (28 passed) and `dle_lane-b0` (29
+  passed) read SIGNOFF PASS.
+- The top's A0 on the mended RTL is not closed. Top run R (commit
+  c2c0016; `runs/top_final.rst`, sections 24 and 25) meets hold (+5.3 ps
+  at FF) and port skew, and misses setup by 7.2 ps at SS on two
+  endpoints: `m_axis_tready` to the enables of the event output
+  register's clock gates, through the pop logic 90 um north of the pins.
+  Its whole sign-off fails on `slack` alone of the checks it finished;
+  flat timing misses the same path by 11.6 ps. Open: a change that takes
+  that enable from the port alone, the top's A0 and B0 signed off whole,
+  the own checks of both revisions and the hand-off views.
 - Throughput. The block sustains 0.3676 messages per cycle on the
   hash-spread workload run (`BRANCH_STAGES` 0; 0.3702 with 1), under the
   requirements' 0.4. Open, in `signoff/pending` (`dle_top-a0:goals`,
