@@ -167,7 +167,11 @@ lane, record[121:0]}`` in an event register, then enters a queue of 8
 entries. A full queue drops the event and counts it in
 ``EVENTS_DROPPED``; the check does not wait for an entry that leaves in
 the same cycle. The ``m_axis`` output register loads from the queue when it
-is empty or accepted, so up to nine events wait for ``m_axis_tready``.
+is empty or accepted, so up to nine events wait for ``m_axis_tready``. Its
+data register loads then whether or not the queue holds an entry, so that
+its enable comes from ``m_axis_tready`` and ``m_axis_tvalid`` alone, both
+at the port; ``m_axis_tdata`` changes only while ``m_axis_tvalid`` is 0 or
+the event is taken.
 
 2.1.7 Counters
 ~~~~~~~~~~~~~~
