@@ -19,7 +19,9 @@ real traffic falls (commit 8912a1c). Neither is laid out yet. Closed and
 open at this commit:
 
 - Function sign-off of the current RTL (`signoff run signoff/dle_top.toml
-  --only design,bench,coverage,mutants`, commit a9eef8a): design 14 of 14,
+  --only design,bench,coverage,mutants`, commit a9eef8a, and again with
+  the event unit's change of commit 1a77c6c in a copy of the tree, with
+  the same figures): design 14 of 14,
   bench 15 of 15 (11 runs), coverage 99.4% of lines and 99.3% of
   branches, mutants pass (30 of 30; control 19 of 20, the survivor a bit
   20 of a 32-bit core counter stuck at 0, which no short run reaches).
@@ -39,9 +41,10 @@ open at this commit:
   endpoints: `m_axis_tready` to the enables of the event output
   register's clock gates, through the pop logic 90 um north of the pins.
   Its whole sign-off fails on `slack` alone of the checks it finished;
-  flat timing misses the same path by 11.6 ps. Open: a change that takes
-  that enable from the port alone, the top's A0 and B0 signed off whole,
-  the own checks of both revisions and the hand-off views.
+  flat timing misses the same path by 11.6 ps. Commit 1a77c6c takes that
+  enable from the port alone: the data register loads whenever the
+  output is free. Open: the top's A0 and B0 built on it and signed off
+  whole, the own checks of both revisions and the hand-off views.
 - Throughput. The block sustains 0.3676 messages per cycle on the
   hash-spread workload run (`BRANCH_STAGES` 0; 0.3702 with 1), under the
   requirements' 0.4. Open, in `signoff/pending` (`dle_top-a0:goals`,
