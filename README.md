@@ -250,6 +250,21 @@ Weaknesses found after release 1.0:
   check covers it.
 - Mutant 95 of the control draw (bit 20 of a 32-bit core counter stuck
   at 0) survives: no run of the bench reaches 2^20 counts.
+- The top's ECO rounds put slew repeaters on the clock net in front of
+  bank 2's SRAM clock leaf in both top runs of the mended RTL (one load,
+  27.9 ps at FF each), which moves that SRAM's planned clock arrival; the
+  hold cells that follow sit at its data pins, behind pin buffers. The
+  fourth round mends the hold it leaves, but the arrival is not kept.
+- A clock gate's enable is timed at the gate's own clock pin, about
+  100 ps before the registers' clocks, and the port budgets of
+  `m_axis_tready` (550 ps) and the stream inputs leave gated paths from
+  those ports the least room; the stage 1 data gates of the distributor
+  read -16.8 ps at global route in both runs before the rounds mended
+  them.
+- This session's make calls ran in the development checkout, not in a
+  fresh clone, and were stopped and started again after each flow
+  change (`runs/top_final.rst`, sections 24 and 25); their build folder
+  began empty.
 
 Weaknesses found in the release pass:
 
