@@ -15,8 +15,8 @@ APB3. The top level `dle_top` has an L outline and holds 28 SRAMs in all.
 
 The RTL of the top now carries four reset mends (commit bb89181), and the
 workload run now spreads its flows over the lanes by the steering hash, as
-real traffic falls (commit 8912a1c). Neither is laid out yet. Closed and
-open at this commit:
+real traffic falls (commit 8912a1c). The top's layout on the mended RTL
+is not closed. Closed and open at this commit:
 
 - Function sign-off of the current RTL (`signoff run signoff/dle_top.toml
   --only design,bench,coverage,mutants`, commit a9eef8a, and again with
@@ -40,8 +40,9 @@ open at this commit:
   at FF) and port skew, and misses setup by 7.2 ps at SS on two
   endpoints: `m_axis_tready` to the enables of the event output
   register's clock gates, through the pop logic 90 um north of the pins.
-  Its whole sign-off fails on `slack` alone of the checks it finished;
-  flat timing misses the same path by 11.6 ps. Commit 1a77c6c takes that
+  Its whole sign-off reads SIGNOFF FAIL, 27 passed: `slack` fails, and
+  `goals` is open on the throughput row; flat timing misses the same path
+  by 11.6 ps. Commit 1a77c6c takes that
   enable from the port alone: the data register loads whenever the
   output is free. Open: the top's A0 and B0 built on it and signed off
   whole, the own checks of both revisions and the hand-off views.
