@@ -107,3 +107,4 @@ dle_top,7_route top run Q,19.7,0.0,-4.5,,0,6400.4,42624,0.136,fb79ba6
 dle_top,7_eco3 top run Q,16.7,0.0,-12.8,,0,6435.2,43080,0.137,fb79ba6
 dle_top,7_route top run R,20.6,0.0,0.3,,0,6392.8,42549,0.136,c2c0016
 dle_top,7_eco4 top run R,-7.3,-14.5,5.3,,0,6432.2,43071,0.137,c2c0016
+dle_top,6_grt top run S,9.0,0.0,4.3,0,,,42793,,1a77c6c
