@@ -44,8 +44,11 @@ is not closed. Closed and open at this commit:
   `goals` is open on the throughput row; flat timing misses the same path
   by 11.6 ps. Commit 1a77c6c takes that
   enable from the port alone: the data register loads whenever the
-  output is free. Open: the top's A0 and B0 built on it and signed off
-  whole, the own checks of both revisions and the hand-off views.
+  output is free. Top run S on it met setup (+9.0 ps at SS) and hold
+  (+4.3 ps at FF) at global route, with no overflow, and was stopped in
+  detailed routing at the end of the session. Open: the top's A0 and B0
+  built on it and signed off whole, the own checks of both revisions and
+  the hand-off views.
 - Throughput. The block sustains 0.3676 messages per cycle on the
   hash-spread workload run (`BRANCH_STAGES` 0; 0.3702 with 1), under the
   requirements' 0.4. Open, in `signoff/pending` (`dle_top-a0:goals`,
