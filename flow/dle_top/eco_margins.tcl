@@ -9,20 +9,35 @@
 set block_instances              {u_lane0 u_lane1 u_lane2 u_lane3}
 set block_output_hold_margin_ps  16
 
-# Port registers more than 40 ps after their mean at SS step up past a
-# port delay buffer, 10 ps under the 50 ps port skew limit: the flow's
-# extraction and sign-off's read a few ps apart. Top run M's second build
-# read 53.7 ps at sign-off (u_dist.main_valid, 5 of 1,373 port registers
-# over 50 ps).
+# Port registers more than 40 ps after the mean of their clock's registers
+# at SS step up past a port delay buffer, 10 ps under the 50 ps port skew
+# limit: the flow's extraction and sign-off's read a few ps apart. Top run
+# M's second build read 53.7 ps at sign-off (u_dist.main_valid, 5 of 1,373
+# port registers over 50 ps).
 set port_skew_trim_ps 40
 
-# Slow clock loads stay in one group a net (clock_repeater_span_um 0). A
-# trial on top run M's route stage split them into groups of at most 20
-# um: round 1 put seven repeaters on clknet_4_10_0_core_clk_gate_root_net,
-# whose driver then drove them too slowly; round 2 put a repeater in front
-# of one of them and read -2.1 ps of hold at FF, and round 3 four more
-# (runs/top_final.rst, section 17).
-set clock_repeater_span_um 0
+# Slow clock loads are split into groups of at most 25 um, each with a
+# repeater of its own, 0.85 of the way from the net's driver to the
+# group's centre. One group a net did not converge in top run S (commit
+# 5573295): on its route stage clkbuf_4_10__f_core_clk_root_regs drove 22
+# tree buffers over 56 by 25 um, 60 to 85 um south of it, at up to 234.5
+# ps at SS. Each round's one repeater took all 22 loads, two thirds of the
+# way, and stepped up to BUFx24 drove them at 91.2 ps (limit 60 ps). A
+# trial on top run M's route stage with groups of at most 20 um and two
+# thirds of the way put seven repeaters on
+# clknet_4_10_0_core_clk_gate_root_net, whose driver then drove them too
+# slowly; round 2 put a repeater in front of one of them and read -2.1 ps
+# of hold at FF (runs/top_final.rst, section 17). The later rounds now
+# put the slow inputs of such repeaters behind one repeater of their own.
+set clock_repeater_span_um 25
+set clock_repeater_share   0.85
+
+# A tree buffer that drives one or two loads over the clock limit steps up
+# in drive before a repeater goes in on its net: in top run S (commit
+# 5573295) eco3_repeater_2 on core_clk_gate_root_net, 75 um to its slow load, put
+# the gated branches of the distributor's port registers behind one more
+# stage, and sign-off read port skew of 78.0 ps at SS (limit 50 ps).
+set trunk_driver_upsize 1
 
 # Hold delay cells for an SRAM's pin go in front of the pin's buffer, so
 # that the buffer keeps driving the pin. Top run M's second round put six

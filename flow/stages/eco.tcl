@@ -89,6 +89,13 @@ set clock_repeater_span_um 0
 # M's first round (runs/top_final.rst, section 19) left one clock net at
 # 60.8 ps, where run M left two at 62.7 and 61.6 ps; no level sets it yet.
 set clock_repeater_beside 0
+# A clock repeater goes this share of the way from its net's driver to its
+# loads' centre; 0 takes eco_repeater_share, as data repeaters do. A clock
+# group is a cluster of tree buffers, and the repeater drives it.
+set clock_repeater_share 0
+# Tree buffers that drive one or two loads over the clock limit step up in drive
+# before a repeater goes in (clock_driver_sizes); 0 leaves them
+set trunk_driver_upsize 0
 # Data-net repeaters: A0 used the tree's root buffer. B0's locked cells
 # leave too little room to legalise it (DPL-0036 in its first trial), so
 # its margins name a smaller one.
@@ -653,15 +660,41 @@ proc groups_by_span {groups} {
   set span_dbu [ord::microns_to_dbu $clock_repeater_span_um]
   set split {}
   dict for {net_name loads} $groups {
-    set parts [split_loads_by_span $loads $span_dbu]
+    lassign [repeater_input_loads $loads] repeater_inputs sinks
+    if {[llength $repeater_inputs]} {
+      lappend split $net_name $repeater_inputs
+    }
+    if {![llength $sinks]} continue
+    set parts [split_loads_by_span $sinks $span_dbu]
     if {[llength $parts] > 1} {
-      puts "eco: [llength $loads] slow loads of $net_name in [llength $parts] groups"
+      puts "eco: [llength $sinks] slow loads of $net_name in [llength $parts] groups"
     }
     foreach part $parts {
       lappend split $net_name $part
     }
   }
   return $split
+}
+
+# A net's slow loads as the inputs of earlier rounds' repeaters and the
+# rest. The inputs of repeaters stay one group: each of those repeaters
+# already drives a group of its own, and split again they left the net's
+# driver a star of long wires. In top run S's second build (commit
+# 5573295 with these groups split), round 1 put four repeaters on
+# clknet_4_3_0_core_clk_gate_root_net and round 2 four more in front of
+# them, and the net still read 96.2 ps at SS.
+proc repeater_input_loads {loads} {
+  set repeater_inputs {}
+  set sinks {}
+  foreach load $loads {
+    set pins [get_pins -quiet $load]
+    if {[llength $pins] && [string match *_repeater_* [[[sta::sta_to_db_pin $pins] getInst] getName]]} {
+      lappend repeater_inputs $load
+    } else {
+      lappend sinks $load
+    }
+  }
+  return [list $repeater_inputs $sinks]
 }
 
 # Repeaters for groups of slow loads, given as net name and loads in turn
@@ -692,6 +725,7 @@ proc net_setup_slack_ps {net} {
 
 proc insert_repeaters {groups cell_name first_index} {
   global eco_tag repeater_room_um repeater_room_cells repeater_min_slack_ps row_push_um pushed_cells
+  global clock_repeater_share
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell_name]
   set index $first_index
@@ -730,6 +764,9 @@ proc insert_repeaters {groups cell_name first_index} {
     set centre_y [expr {$sum_y / [llength $loads]}]
     set length [expr {hypot($centre_x - $driver_x, $centre_y - $driver_y)}]
     set share [repeater_point_share $driver $length]
+    if {$clock_repeater_share > 0 && [$net getSigType] eq "CLOCK"} {
+      set share $clock_repeater_share
+    }
     # With row_push_um set, a repeater goes only to free sites found in
     # its rows: a place that the area bins judged free was legalised 20 um
     # away in lane B0 attempt 11 (b0_repeater_17 behind hold17391).
@@ -1329,16 +1366,28 @@ proc clock_loads_over {loads limit_ps} {
   return 0
 }
 
-# The sizes a clock net's driver may step through: a clock gate's, or an
-# earlier round's clock repeater's; none for a tree buffer
-proc clock_driver_sizes {inst} {
-  global clock_gate_sizes clock_repeater_sizes
+# The sizes a clock net's driver may step through: a clock gate's, an
+# earlier round's clock repeater's, or, with trunk_driver_upsize set and on
+# a net of one or two loads, a tree buffer's; none for any other tree
+# buffer. A repeater on a trunk adds a stage to the whole branch behind
+# it: in top run S (commit 5573295) the third round's eco3_repeater_2 on
+# core_clk_gate_root_net (two loads, 54.4 ps at SS on the route stage at
+# the one 75 um away) put the gated branches of the distributor's port
+# registers behind one more stage, and sign-off read port skew of 78.0 ps
+# at SS (limit 50 ps). A stronger driver adds no stage.
+proc clock_driver_sizes {inst net_name} {
+  global clock_gate_sizes clock_repeater_sizes trunk_driver_upsize
   set master [[$inst getMaster] getName]
   if {[lsearch -exact $clock_gate_sizes $master] >= 0} {
     return $clock_gate_sizes
   }
-  if {[string match *_repeater_* [$inst getName]]
-      && [lsearch -exact $clock_repeater_sizes $master] >= 0} {
+  if {[lsearch -exact $clock_repeater_sizes $master] < 0} {
+    return {}
+  }
+  if {[string match *_repeater_* [$inst getName]]} {
+    return $clock_repeater_sizes
+  }
+  if {$trunk_driver_upsize && [llength [net_load_names [[ord::get_db_block] findNet $net_name]]] <= 2} {
     return $clock_repeater_sizes
   }
   return {}
@@ -1350,7 +1399,7 @@ proc upsize_clock_gates {limit_ps} {
     set gate [pin_net_driver [lindex $loads 0]]
     if {$gate eq "NULL"} continue
     set start_master [[$gate getMaster] getName]
-    set sizes [clock_driver_sizes $gate]
+    set sizes [clock_driver_sizes $gate $net_name]
     set index [lsearch -exact $sizes $start_master]
     # A driver at its largest size is left as it is: top run M's rounds 2
     # and 3 "stepped" two BUFx24 repeaters up to BUFx24 and routed their
@@ -1379,14 +1428,65 @@ proc cell_nets {insts} {
   return [dict values $nets]
 }
 
-# Port registers later than the port registers' mean by more than
-# port_skew_trim_ps at SS, on the routed parasitics, step up past the
-# tree's port delay buffer that drives them: the clock pin goes to the net
-# in front of it. The tree stage sized those buffers to hold each group of
-# port registers to the mean on placement estimates; in top run M's
-# second build, sign-off read u_dist.main_valid 53.7 ps after the mean
-# (limit 50 ps), behind four of them. A level that sets no figure (0), and
-# a frozen tree, leave them.
+# Port registers later than the mean of their clock's registers by more
+# than port_skew_trim_ps at SS, on the routed parasitics, step up past a
+# port delay buffer of the tree stage: the clock pin of the register, or of
+# the gate or buffer between it and that delay buffer, goes to the net in
+# front of the delay buffer. The tree stage sized those buffers to hold
+# each group of port registers to the mean on placement estimates. Sign-off
+# counts the port budgets from the mean of all the clock's registers
+# ('signoff help timing'), so that is the mean here too. In top run S
+# (commit 5573295) the rounds took the mean of the port registers of both
+# clocks, 519.8 ps at SS; the core_clk registers' mean was 501.8 ps on the
+# route stage, the distributor's gated port registers came up to 66.8 ps
+# after it, behind the delay buffers in front of their gates, and sign-off
+# read 78.0 ps of port skew at SS (limit 50 ps). A level that sets no
+# figure (0), and a frozen tree, leave them.
+#
+# The pin that steps up, walking up from a register's clock pin through
+# clock buffers and gates to the first port delay buffer, as the pin and
+# that buffer; NULL where none is found within a few stages
+set port_delay_search_depth 4
+
+proc port_delay_step {iterm} {
+  global port_delay_search_depth
+  for {set depth 0} {$depth < $port_delay_search_depth} {incr depth} {
+    set driver [net_driver $iterm]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    if {[string match *_port_delay_* [$driver getName]]} {
+      return [list $iterm $driver]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return NULL
+    }
+    set iterm $input
+  }
+  return NULL
+}
+
+# Mean clock arrival at SS of the registers of each clock, macros left out
+proc clock_register_means {} {
+  global macro_masters
+  set means {}
+  foreach clock [all_clocks] {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[get_property [$pin instance] ref_name] in $macro_masters} continue
+      lappend arrivals [clock_arrival_ps [get_full_name $pin]]
+    }
+    if {[llength $arrivals]} {
+      dict set means [get_full_name $clock] [mean $arrivals]
+    }
+  }
+  return $means
+}
+
 proc trim_late_port_registers {limit_ps} {
   set block [ord::get_db_block]
   set pins {}
@@ -1396,26 +1496,37 @@ proc trim_late_port_registers {limit_ps} {
   if {![llength $pins]} {
     return {}
   }
-  set mean_ps [mean_arrival_ps $pins]
+  set means [clock_register_means]
+  dict for {clock mean_ps} $means {
+    puts [format "eco: %s registers' mean %.1f ps at SS" $clock $mean_ps]
+  }
   set nets {}
+  set stepped {}
   foreach pin $pins {
+    set clocks [get_property [get_pins $pin] clocks]
+    if {[llength $clocks] != 1} continue
+    set mean_ps [dict get $means [get_full_name [lindex $clocks 0]]]
     set late_ps [expr {[clock_arrival_ps $pin] - $mean_ps}]
     if {$late_ps <= $limit_ps} continue
     set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
-    set buffer [net_driver $iterm]
-    if {$buffer eq "NULL" || ![string match *_port_delay_* [$buffer getName]]} {
+    set step [port_delay_step $iterm]
+    if {$step eq "NULL"} {
       puts [format "eco: port register %s %.1f ps after the mean, not behind a port delay buffer" $pin $late_ps]
       continue
     }
-    set old_net [$iterm getNet]
+    lassign $step moved buffer
+    set key "[[$moved getInst] getName]/[[$moved getMTerm] getName]"
+    if {[dict exists $stepped $key]} continue
+    dict set stepped $key 1
+    set old_net [$moved getNet]
     set new_net [[$buffer findITerm A] getNet]
-    $iterm disconnect
-    $iterm connect $new_net
-    puts [format "eco: port register %s %.1f ps after the mean, moved in front of %s" $pin $late_ps [$buffer getName]]
+    $moved disconnect
+    $moved connect $new_net
+    puts [format "eco: port register %s %.1f ps after the mean: %s moved in front of %s" $pin $late_ps $key [$buffer getName]]
     dict set nets [$old_net getName] $old_net
     dict set nets [$new_net getName] $new_net
   }
-  puts [format "eco: port registers' mean %.1f ps at SS, %d clock nets changed" $mean_ps [dict size $nets]]
+  puts [format "eco: %d clock pins stepped past port delay buffers, %d clock nets changed" [dict size $stepped] [dict size $nets]]
   return [dict values $nets]
 }
 
@@ -1434,6 +1545,20 @@ if {$clock_repeaters && !$clock_tree_frozen} {
 
 # Slow clock loads whose net an earlier round's repeater drives are left:
 # a repeater behind a repeater adds a stage to its branch
+#
+# Loads that go beside a repeater join any slow loads of the net in front
+# of it. Top run S's fourth round (commit 5573295) set them in place of
+# that net's own group: its three slow loads, the inputs of earlier rounds'
+# repeaters, went behind a new repeater, and the 22 slow loads of
+# eco3_repeater_0 were left at 91.2 ps at SS (limit 60 ps).
+proc add_group_loads {groups_name net_name loads} {
+  upvar $groups_name groups
+  if {[dict exists $groups $net_name]} {
+    set loads [lsort -unique [concat [dict get $groups $net_name] $loads]]
+  }
+  dict set groups $net_name $loads
+}
+
 proc without_repeater_chains {groups} {
   set kept {}
   global clock_repeater_beside
@@ -1443,23 +1568,48 @@ proc without_repeater_chains {groups} {
       if {$clock_repeater_beside} {
         set input_net [[$driver findITerm A] getNet]
         puts "eco: slow loads of [$driver getName] go to a repeater beside it on [$input_net getName]"
-        dict set kept [$input_net getName] $loads
+        add_group_loads kept [$input_net getName] $loads
         continue
       }
       puts "eco: no clock repeater behind [$driver getName] on $net_name"
       continue
     }
-    dict set kept $net_name $loads
+    add_group_loads kept $net_name $loads
   }
   return $kept
+}
+
+# Repeaters that drive nothing are removed, and the nets in front of them
+# are routed again. A repeater whose loads all went beside it drives
+# nothing: top run S (commit 5573295) kept two such BUFx24 cells on the
+# clock net of clkbuf_4_10__f_core_clk_root_regs.
+proc remove_idle_repeaters {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *_repeater_* [$inst getName]]} continue
+    set out_net [[$inst findITerm Y] getNet]
+    if {$out_net ne "NULL" && ([llength [$out_net getITerms]] > 1 || [llength [$out_net getBTerms]])} continue
+    set in_net [[$inst findITerm A] getNet]
+    puts "eco: idle repeater [$inst getName] removed"
+    odb::dbInst_destroy $inst
+    if {$out_net ne "NULL"} {
+      odb::dbNet_destroy $out_net
+    }
+    if {$in_net ne "NULL"} {
+      dict set nets [$in_net getName] $in_net
+    }
+  }
+  return [dict values $nets]
 }
 
 # Repeaters where a pin stays over its limit: clock nets against the clock
 # limit, data nets against the data limit
 set repeaters {}
+set idle_nets {}
 if {$clock_repeaters} {
   set clock_groups [groups_by_span [without_repeater_chains [slow_loads_by_net $clock_slew_ps clock]]]
   set repeaters [insert_repeaters $clock_groups $clock_root_buffer 0]
+  set idle_nets [remove_idle_repeaters]
   timed_mode func
 }
 set repeaters [concat $repeaters [insert_repeaters [slow_loads_by_net $data_slew_limit_ps data] \
@@ -1518,7 +1668,7 @@ puts "eco: [llength $access_nets] nets of pins without access point in an earlie
 # An upsized cell's pins stand elsewhere: its nets are routed again, as
 # are the clock nets that a port register left or joined
 set access_nets [concat $access_nets [cell_nets $resized_gates] [cell_nets $upsized_cells] \
-  $trimmed_nets]
+  $trimmed_nets $idle_nets]
 
 # Signal nets of the cells that are new or moved since a snapshot, and the
 # marker nets: the nets whose pins changed or moved
