@@ -108,3 +108,6 @@ dle_top,7_eco3 top run Q,16.7,0.0,-12.8,,0,6435.2,43080,0.137,fb79ba6
 dle_top,7_route top run R,20.6,0.0,0.3,,0,6392.8,42549,0.136,c2c0016
 dle_top,7_eco4 top run R,-7.3,-14.5,5.3,,0,6432.2,43071,0.137,c2c0016
 dle_top,6_grt top run S,9.0,0.0,4.3,0,,,42793,,1a77c6c
+dle_top,7_route top run S,21.9,0.0,-3.0,,0,6413.2,42793,0.136,5573295
+dle_top,7_eco4 top run S,22.5,0.0,-10.5,,0,6431.0,42986,0.137,5573295
+dle_top,7_eco4 top run S second ECO build,16.3,0.0,-12.7,,0,6440.2,43056,0.137,df0d650

@@ -36,19 +36,24 @@ is not closed. Closed and open at this commit:
   run's to the byte, and `dle_lane-a0` (28 passed) and `dle_lane-b0` (29
   passed) read SIGNOFF PASS.
 - The top's A0 on the mended RTL is not closed. Top run R (commit
-  c2c0016; `runs/top_final.rst`, sections 24 and 25) meets hold (+5.3 ps
-  at FF) and port skew, and misses setup by 7.2 ps at SS on two
-  endpoints: `m_axis_tready` to the enables of the event output
-  register's clock gates, through the pop logic 90 um north of the pins.
-  Its whole sign-off reads SIGNOFF FAIL, 27 passed: `slack` fails, and
-  `goals` is open on the throughput row; flat timing misses the same path
-  by 11.6 ps. Commit 1a77c6c takes that
-  enable from the port alone: the data register loads whenever the
-  output is free. Top run S on it met setup (+9.0 ps at SS) and hold
-  (+4.3 ps at FF) at global route, with no overflow, and was stopped in
-  detailed routing at the end of the session. Open: the top's A0 and B0
-  built on it and signed off whole, the own checks of both revisions and
-  the hand-off views.
+  c2c0016; `runs/top_final.rst`, sections 24 and 25) missed setup by 7.2
+  ps at SS; commit 1a77c6c takes that enable from the port alone. Top
+  run S on it (`runs/top_final.rst`, section 26) routed with setup +21.9
+  ps and hold -3.0 ps at FF and no router violation. Its whole sign-off
+  (`dle_top-a0`, commit 5573295) reads SIGNOFF FAIL, 26 passed: `slack`
+  fails on hold at FF (-10.5 ps, 3 endpoints), `clocks` on port skew
+  (78.0 ps at SS, limit 50 ps), and `goals` is open on the throughput
+  row; `drc`, `lvs`, `ir`, `equiv`, `gatesim` and the rest pass. The ECO
+  rounds caused both misses: a clock repeater loop that never mended one
+  net (91.2 ps at SS, limit 60 ps), a repeater on the gates' trunk, and
+  a port trim measured against the wrong mean. Commit df0d650 mends the
+  rounds. Built again on it from run S's route stage, every clock net
+  reads under 60 ps at SS. Sign-off of that build, stopped after 20
+  checks, fails `slack` on hold at FF (-12.7 ps on 50 endpoints at bank
+  3's SRAM data pins) and `clocks` on port skew at SS only (54.0 ps, 22
+  of 1,373 port registers over 50 ps); the other 18 checks pass. Open:
+  the top's A0 and B0 closed and signed off whole, the own checks of both
+  revisions and the hand-off views.
 - Throughput. The block sustains 0.3676 messages per cycle on the
   hash-spread workload run (`BRANCH_STAGES` 0; 0.3702 with 1), under the
   requirements' 0.4. Open, in `signoff/pending` (`dle_top-a0:goals`,
@@ -259,10 +264,18 @@ Weaknesses found after release 1.0:
 - Mutant 95 of the control draw (bit 20 of a 32-bit core counter stuck
   at 0) survives: no run of the bench reaches 2^20 counts.
 - The top's ECO rounds put slew repeaters on the clock net in front of
-  bank 2's SRAM clock leaf in both top runs of the mended RTL (one load,
-  27.9 ps at FF each), which moves that SRAM's planned clock arrival; the
-  hold cells that follow sit at its data pins, behind pin buffers. The
-  fourth round mends the hold it leaves, but the arrival is not kept.
+  an SRAM clock leaf in every top run of the mended RTL (bank 2 in runs
+  Q and R, 27.9 ps at FF each; bank 3 in each of the four rounds of run
+  S's second ECO build), which moves that SRAM's planned clock arrival.
+  A round places its hold cells before its new clock wires are routed
+  and extracted, so the last round that adds such a repeater leaves hold
+  misses at that SRAM's data pins (-12.7 ps at FF in run S's second
+  build).
+- The rounds' port trim steps clock pins past the tree stage's port
+  delay buffers only. The distributor's gated port registers of run S
+  are behind no such buffer after the second round, and no round moves
+  them earlier (57.4 ps after the core_clk registers' mean in the flow's
+  measure).
 - A clock gate's enable is timed at the gate's own clock pin, about
   100 ps before the registers' clocks, and the port budgets of
   `m_axis_tready` (550 ps) and the stream inputs leave gated paths from
