@@ -51,9 +51,12 @@ is not closed. Closed and open at this commit:
   reads under 60 ps at SS. Sign-off of that build, stopped after 20
   checks, fails `slack` on hold at FF (-12.7 ps on 50 endpoints at bank
   3's SRAM data pins) and `clocks` on port skew at SS only (54.0 ps, 22
-  of 1,373 port registers over 50 ps); the other 18 checks pass. Open:
-  the top's A0 and B0 closed and signed off whole, the own checks of both
-  revisions and the hand-off views.
+  of 1,373 port registers over 50 ps); the other 18 checks pass. A trial
+  fifth round with the clock left as it is met hold (+4.3 ps at FF). The
+  late port registers hang behind two of the rounds' repeaters on
+  `clknet_4_3_0_core_clk_gate_root_net` (`runs/top_final.rst`, section
+  26). Open: the top's A0 and B0 closed and signed off whole, the own
+  checks of both revisions and the hand-off views.
 - Throughput. The block sustains 0.3676 messages per cycle on the
   hash-spread workload run (`BRANCH_STAGES` 0; 0.3702 with 1), under the
   requirements' 0.4. Open, in `signoff/pending` (`dle_top-a0:goals`,
