@@ -73,9 +73,10 @@ is not closed. Closed and open at this commit:
   about 390), the expiry bound of 3.7 in port terms, and the open points
   of 3.2, 4.1, 6.1 and 6.4 (commit d86f841).
 
-CI dry run of commit 4c98fcb from a fresh clone with an empty HOME
-(`bash .ci/run`): 7 passed, 0 failed, in 16 minutes beside a top build,
-on the 15-core AMD EPYC machine of `runs/top_final.rst`, section 24.
+CI dry run of commit 86a4c18 from a fresh clone with an empty HOME
+(`bash .ci/run`): 7 passed, 0 failed, in 23 minutes beside the lane's B0
+build, on the 15-core AMD EPYC machine of `runs/top_final.rst`, section
+24.
 
 Release 1.0 (commit 8d06ee3) is the last layout signed off, on the RTL
 before the mends and with the earlier workload run. Everything below
