@@ -365,8 +365,23 @@ $(TOP)/7_eco4.odb: $(TOP)/7_eco4.inputs
 	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) ECO_SOURCE=7_eco3 ECO_STAGE=7_eco4 \
 	  ECO_REROUTE=$(TOP_ECO_REROUTE) $(ECO_RUN) $(TOP)/7_eco4.log $(OPENROAD)
 
+# A fifth round on the fourth, with the clock tree left as it is, so that
+# no clock repeater moves an SRAM's clock after the hold cells are placed
+TOP_LAST_ROUND := flow/dle_top/eco_last_round.tcl
+
+$(TOP)/7_eco5.inputs: $(TOP)/7_eco4.odb FORCE
+	@$(INPUTS) $@ ECO_REROUTE=$(TOP_ECO_REROUTE) $(TOP)/7_eco4.odb $(TOP)/7_eco4.spef \
+	  $(TOP_LANE_CLOCK) $(LANE_VIEWS) $(FLOW_LIB) \
+	  $(TOP_SETUP) $(TOP_CLOCK) $(TOP_ECO_MARGINS) $(TOP_LAST_ROUND) flow/stages/eco.tcl \
+	  $(ECO_RUN) $(TOP_SDC)
+
+$(TOP)/7_eco5.odb: $(TOP)/7_eco5.inputs
+	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) ECO_SOURCE=7_eco4 ECO_STAGE=7_eco5 \
+	  ECO_MARGINS=$(TOP_LAST_ROUND) ECO_REROUTE=$(TOP_ECO_REROUTE) $(ECO_RUN) $(TOP)/7_eco5.log \
+	  $(OPENROAD)
+
 # Final database, netlist, parasitics and figures, from the last ECO round
-TOP_FINAL_SOURCE ?= 7_eco4
+TOP_FINAL_SOURCE ?= 7_eco5
 
 $(TOP)/final.inputs: $(TOP)/$(TOP_FINAL_SOURCE).odb FORCE
 	@$(INPUTS) $@ $(TOP)/$(TOP_FINAL_SOURCE).odb $(TOP_LANE_CLOCK) $(LANE_VIEWS) $(FLOW_LIB) \

@@ -32,6 +32,15 @@ set port_skew_trim_ps 40
 set clock_repeater_span_um 25
 set clock_repeater_share   0.85
 
+# Slow inputs of earlier repeaters within 40 um of their net's driver stay
+# on the driver when the far ones go behind a repeater of their own. On
+# top run S's first ECO round (commit df0d650) clkbuf_4_3_0 drove
+# eco_repeater_2 34 um away at 62.7 ps at SS, and the three others 54 to
+# 102 um away at 78.2 to 96.9 ps; its wire was 17.8 fF of the net's
+# 24.9 fF. Stepped up to BUFx24 it drove them no faster (91.4 ps at the
+# farthest), so the far ones need the repeater and the near one does not.
+set chain_reach_um 40
+
 # A tree buffer that drives one or two loads over the clock limit steps up
 # in drive before a repeater goes in on its net: in top run S (commit
 # 5573295) eco3_repeater_2 on core_clk_gate_root_net, 75 um to its slow load, put

@@ -93,6 +93,10 @@ set clock_repeater_beside 0
 # loads' centre; 0 takes eco_repeater_share, as data repeaters do. A clock
 # group is a cluster of tree buffers, and the repeater drives it.
 set clock_repeater_share 0
+# The inputs of earlier repeaters within this many um of their net's
+# driver (Manhattan, cell origins) stay on the driver when the net's slow
+# repeater inputs go behind a repeater of their own; 0 takes them all
+set chain_reach_um 0
 # Tree buffers that drive one or two loads over the clock limit step up in drive
 # before a repeater goes in (clock_driver_sizes); 0 leaves them
 set trunk_driver_upsize 0
@@ -661,6 +665,7 @@ proc groups_by_span {groups} {
   set split {}
   dict for {net_name loads} $groups {
     lassign [repeater_input_loads $loads] repeater_inputs sinks
+    set repeater_inputs [beyond_chain_reach $net_name $repeater_inputs]
     if {[llength $repeater_inputs]} {
       lappend split $net_name $repeater_inputs
     }
@@ -695,6 +700,38 @@ proc repeater_input_loads {loads} {
     }
   }
   return [list $repeater_inputs $sinks]
+}
+
+# The inputs of earlier repeaters that lie beyond chain_reach_um of their
+# net's driver. A repeater in front of a near one adds a stage to its
+# branch and nothing to its slew: in top run S's second ECO build (commit
+# df0d650), round 2 put eco2_repeater_5 in front of the four round-1
+# repeaters on clknet_4_3_0_core_clk_gate_root_net, eco_repeater_2 among
+# them, 34 um from the driver at 62.7 ps at SS. The distributor's gated
+# port registers behind eco_repeater_2 came 27 ps later, and sign-off read
+# port skew of 54.0 ps at SS (limit 50 ps).
+proc beyond_chain_reach {net_name loads} {
+  global chain_reach_um
+  if {$chain_reach_um <= 0 || ![llength $loads]} {
+    return $loads
+  }
+  set net [[ord::get_db_block] findNet $net_name]
+  set driver [net_driver_inst $net]
+  if {$driver eq "NULL"} {
+    return $loads
+  }
+  lassign [driver_location $driver $net] driver_x driver_y
+  set reach [ord::microns_to_dbu $chain_reach_um]
+  set far {}
+  foreach load $loads {
+    lassign [load_location $load] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+      puts "eco: $load stays on the driver of $net_name"
+      continue
+    }
+    lappend far $load
+  }
+  return $far
 }
 
 # Repeaters for groups of slow loads, given as net name and loads in turn

@@ -1,0 +1,14 @@
+# ============================================================================
+# eco_last_round.tcl : dle_top settings of the last timing ECO round
+# ============================================================================
+# Read after eco_margins.tcl by the round that makes the final database.
+
+# The last round leaves the clock tree as it is and mends hold and setup
+# only. Each of the four rounds before it may put a clock repeater in
+# front of an SRAM's clock leaf after its hold cells are placed: in top run
+# S's second ECO build (commit df0d650) every round added one on
+# clknet_leaf_103_core_clk_gate_root_net, and the fourth left hold at
+# -12.7 ps at FF on 50 endpoints at bank 3's SRAM data pins. A trial fifth
+# round with clock repeaters off read +4.3 ps of hold at FF and +16.3 ps
+# of setup at SS (runs/top_final.rst, section 26).
+set clock_repeaters 0
