@@ -12,3 +12,12 @@
 # round with clock repeaters off read +4.3 ps of hold at FF and +16.3 ps
 # of setup at SS (runs/top_final.rst, section 26).
 set clock_repeaters 0
+
+# A late port register that no port delay buffer stands in front of steps
+# up its clock gate. After top run S's third round (commit d7cfcc6) the
+# flow's measure read bank 3's port register write_stage_increment[13]
+# 54.3 ps after the core_clk registers' mean at SS, behind the ICGx1
+# _39096_; on the fourth round of the build before, sign-off read that
+# register 4.5 ps under the flow's measure, 48.5 ps against the 50 ps
+# limit. ICGx2 there brings it 7.3 ps earlier.
+set port_gate_step_up 1

@@ -70,6 +70,9 @@ set clock_gate_sizes   {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
 # Port registers later than their mean by more than this at SS step up
 # past a port delay buffer (trim_late_port_registers); 0 leaves them
 set port_skew_trim_ps  0
+# A late port register that is no longer behind a port delay buffer steps
+# up the clock gate in front of it by one size (1); 0 leaves it
+set port_gate_step_up  0
 # Sizes that an earlier round's clock repeater may step up to. A clock net
 # driven by such a repeater gets no second repeater: in top run M's first
 # build, rounds 2 and 3 put two more behind round 1's on one gate branch,
@@ -1507,6 +1510,42 @@ proc port_delay_step {iterm} {
   return NULL
 }
 
+# The clock gate in front of a register's clock pin, walking up through
+# clock buffers as port_delay_step does; NULL where none is found within
+# port_delay_search_depth stages
+proc port_clock_gate {iterm} {
+  global port_delay_search_depth clock_gate_sizes
+  for {set depth 0} {$depth < $port_delay_search_depth} {incr depth} {
+    set driver [net_driver $iterm]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    if {[lsearch -exact $clock_gate_sizes [[$driver getMaster] getName]] >= 0} {
+      return $driver
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      return NULL
+    }
+  }
+  return NULL
+}
+
+# Step a clock gate up by one size; 0 where it is at its largest. A larger
+# gate drives its branch sooner: on top run S's third round (commit
+# d7cfcc6), ICGx2 in place of ICGx1 at _39096_ brought bank 3's port
+# register write_stage_increment[13] 7.3 ps earlier at SS (555.8 to 548.5
+# ps), ICGx3 7.9 ps and ICGx5 6.2 ps.
+proc step_up_clock_gate {gate} {
+  global clock_gate_sizes
+  set index [lsearch -exact $clock_gate_sizes [[$gate getMaster] getName]]
+  if {$index < 0 || $index == [llength $clock_gate_sizes] - 1} {
+    return 0
+  }
+  $gate swapMaster [[ord::get_db] findMaster [lindex $clock_gate_sizes [expr {$index + 1}]]]
+  return 1
+}
+
 # Mean clock arrival at SS of the registers of each clock, macros left out
 proc clock_register_means {} {
   global macro_masters
@@ -1525,6 +1564,7 @@ proc clock_register_means {} {
 }
 
 proc trim_late_port_registers {limit_ps} {
+  global port_gate_step_up trimmed_gates
   set block [ord::get_db_block]
   set pins {}
   foreach name [dict keys [port_registers]] {
@@ -1547,6 +1587,20 @@ proc trim_late_port_registers {limit_ps} {
     if {$late_ps <= $limit_ps} continue
     set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
     set step [port_delay_step $iterm]
+    if {$step eq "NULL" && $port_gate_step_up} {
+      set gate [port_clock_gate $iterm]
+      if {$gate ne "NULL" && [lsearch -exact $trimmed_gates $gate] >= 0} continue
+      set from [expr {$gate eq "NULL" ? "" : [[$gate getMaster] getName]}]
+      if {$gate ne "NULL" && [step_up_clock_gate $gate]} {
+        puts [format "eco: port register %s %.1f ps after the mean: clock gate %s from %s to %s" \
+          $pin $late_ps [$gate getName] $from [[$gate getMaster] getName]]
+        lappend trimmed_gates $gate
+        foreach net [cell_nets [list $gate]] {
+          dict set nets [$net getName] $net
+        }
+        continue
+      }
+    }
     if {$step eq "NULL"} {
       puts [format "eco: port register %s %.1f ps after the mean, not behind a port delay buffer" $pin $late_ps]
       continue
@@ -1568,15 +1622,18 @@ proc trim_late_port_registers {limit_ps} {
 }
 
 set trimmed_nets {}
+set trimmed_gates {}
 if {$port_skew_trim_ps > 0 && !$clock_tree_frozen} {
   set trimmed_nets [trim_late_port_registers $port_skew_trim_ps]
   timed_mode func
 }
 
-set resized_gates {}
+# Stepped-up gates, as the resized ones below, may move when placed legally
+set resized_gates $trimmed_gates
 if {$clock_repeaters && !$clock_tree_frozen} {
-  set resized_gates [upsize_clock_gates $clock_slew_ps]
-  puts "eco: [llength $resized_gates] clock drivers upsized for slew"
+  set upsized_drivers [upsize_clock_gates $clock_slew_ps]
+  puts "eco: [llength $upsized_drivers] clock drivers upsized for slew"
+  set resized_gates [concat $resized_gates $upsized_drivers]
   timed_mode func
 }
 
