@@ -68,17 +68,10 @@ B0_ECO2_STAGE := 8_b0r2
 # the path into u_lane3/time_us[10] at -1.3 ps of hold at FF; on that
 # run's second top round the stage left flat timing met, top-to-lane hold
 # +8.5 ps (runs/top_final.rst, section 22).
-#
-# The top's last round (flow/dle_top/b0_last_round.tcl) puts repeaters on
-# the nets of lane output pins still over the limit, a quarter of the way
-# from the pin: on the B0 of top run S's third ECO build (commit 11e2abf)
-# u_lane2/res_data[14] read 75.0 ps at SS after both rounds.
 B0_SWAP_STAGE      := 8_b0s
 B0_PIN_DELAY_STAGE := 8_b0p
-B0_LAST_STAGE      := 8_b0r3
-TOP_B0_LAST_ROUND  := flow/dle_top/b0_last_round.tcl
 LANE_B0_FINAL_SOURCE ?= $(B0_SWAP_STAGE)
-TOP_B0_FINAL_SOURCE  ?= $(B0_LAST_STAGE)
+TOP_B0_FINAL_SOURCE  ?= $(B0_PIN_DELAY_STAGE)
 
 .PHONY: lane-b0 top-b0 signoff-lane-b0 signoff-top-b0
 
@@ -280,19 +273,6 @@ $(TOP_B0)/$(B0_PIN_DELAY_STAGE).odb: $(TOP_B0)/$(B0_PIN_DELAY_STAGE).inputs
 	THREADS=$(B0_THREADS) LEVEL=dle_top BUILD_DIR=$(TOP_B0) LANE_DIR=$(LANE_B0) \
 	  ECO_SOURCE=$(B0_ECO2_STAGE) ECO_STAGE=$(B0_PIN_DELAY_STAGE) SDC_DIR=$(TOP_B0_SDC_DIR) \
 	  $(OPENROAD) -log $(TOP_B0)/$(B0_PIN_DELAY_STAGE).log flow/stages/eco_pin_delay.tcl
-
-# Last round, on the pin delay stage's database
-$(TOP_B0)/$(B0_LAST_STAGE).inputs: $(TOP_B0)/$(B0_PIN_DELAY_STAGE).odb FORCE
-	@$(INPUTS) $@ ECO_REROUTE=$(B0_ECO_REROUTE) $(TOP_B0)/$(B0_PIN_DELAY_STAGE).odb \
-	  $(TOP_B0)/$(B0_PIN_DELAY_STAGE).spef $(TOP_B0_LANE) $(FLOW_LIB) $(TOP_SETUP) $(TOP_CLOCK) \
-	  $(TOP_ECO_MARGINS) $(B0_ECO_MARGINS) $(TOP_B0_LAST_ROUND) flow/stages/eco.tcl $(ECO_RUN) \
-	  $(TOP_B0_SDC)
-
-$(TOP_B0)/$(B0_LAST_STAGE).odb: $(TOP_B0)/$(B0_LAST_STAGE).inputs
-	THREADS=$(B0_THREADS) LEVEL=dle_top BUILD_DIR=$(TOP_B0) LANE_DIR=$(LANE_B0) \
-	  ECO_SOURCE=$(B0_PIN_DELAY_STAGE) ECO_STAGE=$(B0_LAST_STAGE) \
-	  SDC_DIR=$(TOP_B0_SDC_DIR) ECO_MARGINS=$(TOP_B0_LAST_ROUND) ECO_REROUTE=$(B0_ECO_REROUTE) \
-	  $(ECO_RUN) $(TOP_B0)/$(B0_LAST_STAGE).log $(OPENROAD)
 
 # Final database, netlist, parasitics and figures, from the last stage
 $(TOP_B0)/final.inputs: $(TOP_B0)/$(TOP_B0_FINAL_SOURCE).odb $(TOP_B0_SDC) FORCE
