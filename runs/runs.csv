@@ -111,3 +111,5 @@ dle_top,6_grt top run S,9.0,0.0,4.3,0,,,42793,,1a77c6c
 dle_top,7_route top run S,21.9,0.0,-3.0,,0,6413.2,42793,0.136,5573295
 dle_top,7_eco4 top run S,22.5,0.0,-10.5,,0,6431.0,42986,0.137,5573295
 dle_top,7_eco4 top run S second ECO build,16.3,0.0,-12.7,,0,6440.2,43056,0.137,df0d650
+dle_top,7_eco4 top run S third ECO build,15.5,0.0,-12.0,,0,6437.1,43002,0.137,11e2abf
+dle_top,7_eco5 top run S third ECO build,15.5,0.0,5.3,,0,6446.1,43142,0.137,11e2abf

@@ -28,21 +28,21 @@ dle_lane-b0,setup_slack_ns,0.004292
 dle_lane-b0,synth_cells,32348
 dle_lane-b0,timed_endpoints,32020
 dle_lane-b0,wire_length_um,307830
-dle_top-a0,bench_cycles,19615
-dle_top-a0,bench_msgs_per_cycle,0.4393
-dle_top-a0,cell_area_um2,6394.25
+dle_top-a0,bench_cycles,43008
+dle_top-a0,bench_msgs_per_cycle,0.3676
+dle_top-a0,cell_area_um2,6446.05
 dle_top-a0,core_area_um2,153666
 dle_top-a0,die_area_um2,155364
-dle_top-a0,excepted_endpoints,394
+dle_top-a0,excepted_endpoints,396
 dle_top-a0,exceptions,16
-dle_top-a0,hold_slack_ns,0.006208
+dle_top-a0,hold_slack_ns,0.005273
 dle_top-a0,max_delays_ns,1
 dle_top-a0,period_ns,1
-dle_top-a0,power_mw,178.692
-dle_top-a0,setup_slack_ns,0.026329
-dle_top-a0,synth_cells,24726
-dle_top-a0,timed_endpoints,36113
-dle_top-a0,wire_length_um,501230
+dle_top-a0,power_mw,185.348
+dle_top-a0,setup_slack_ns,0.015507
+dle_top-a0,synth_cells,24861
+dle_top-a0,timed_endpoints,36110
+dle_top-a0,wire_length_um,502254
 dle_top-b0,b0_cells_changed,663
 dle_top-b0,bench_cycles,19615
 dle_top-b0,bench_msgs_per_cycle,0.4393

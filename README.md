@@ -15,8 +15,9 @@ APB3. The top level `dle_top` has an L outline and holds 28 SRAMs in all.
 
 The RTL of the top now carries four reset mends (commit bb89181), and the
 workload run now spreads its flows over the lanes by the steering hash, as
-real traffic falls (commit 8912a1c). The top's layout on the mended RTL
-is not closed. Closed and open at this commit:
+real traffic falls (commit 8912a1c). On the mended RTL the top's A0 is
+signed off on every check but the throughput goal, and its B0 misses
+one data net. Closed and open at this commit:
 
 - Function sign-off of the current RTL (`signoff run signoff/dle_top.toml
   --only design,bench,coverage,mutants`, commit a9eef8a, and again with
@@ -31,32 +32,44 @@ is not closed. Closed and open at this commit:
   assertion; a `CTRL.clear` written in a core reset is kept and runs
   after the init pass (interface specification 1.2). The bench run
   `reset_edges` fails on the RTL of release 1.0 in all six of its checks
-  and passes on the mended RTL. The lanes do not change: built again from
-  an empty folder at commit fb79ba6, their A0 and B0 equal the release
-  run's to the byte, and `dle_lane-a0` (28 passed) and `dle_lane-b0` (29
-  passed) read SIGNOFF PASS.
-- The top's A0 on the mended RTL is not closed. Top run R (commit
-  c2c0016; `runs/top_final.rst`, sections 24 and 25) missed setup by 7.2
-  ps at SS; commit 1a77c6c takes that enable from the port alone. Top
-  run S on it (`runs/top_final.rst`, section 26) routed with setup +21.9
-  ps and hold -3.0 ps at FF and no router violation. Its whole sign-off
-  (`dle_top-a0`, commit 5573295) reads SIGNOFF FAIL, 26 passed: `slack`
-  fails on hold at FF (-10.5 ps, 3 endpoints), `clocks` on port skew
-  (78.0 ps at SS, limit 50 ps), and `goals` is open on the throughput
-  row; `drc`, `lvs`, `ir`, `equiv`, `gatesim` and the rest pass. The ECO
-  rounds caused both misses: a clock repeater loop that never mended one
-  net (91.2 ps at SS, limit 60 ps), a repeater on the gates' trunk, and
-  a port trim measured against the wrong mean. Commit df0d650 mends the
-  rounds. Built again on it from run S's route stage, every clock net
-  reads under 60 ps at SS. Sign-off of that build, stopped after 20
-  checks, fails `slack` on hold at FF (-12.7 ps on 50 endpoints at bank
-  3's SRAM data pins) and `clocks` on port skew at SS only (54.0 ps, 22
-  of 1,373 port registers over 50 ps); the other 18 checks pass. A trial
-  fifth round with the clock left as it is met hold (+4.3 ps at FF). The
-  late port registers hang behind two of the rounds' repeaters on
-  `clknet_4_3_0_core_clk_gate_root_net` (`runs/top_final.rst`, section
-  26). Open: the top's A0 and B0 closed and signed off whole, the own
-  checks of both revisions and the hand-off views.
+  and passes on the mended RTL. The lanes do not change: built again
+  at commit 11e2abf, their A0 and B0 equal the release run's to the
+  byte (final DEFs ad9fa3ad and 14c6ac23, MD5), and `dle_lane-a0` (28
+  passed) and `dle_lane-b0` (29 passed) read SIGNOFF PASS on them.
+- The top's A0 on the mended RTL: top run S, routed at commit 5573295
+  (setup +21.9 ps, hold -3.0 ps at FF, no router violation), and its ECO
+  rounds built again at commit 11e2abf (`runs/top_final.rst`, sections
+  26 and 27). The rounds keep an earlier repeater near its driver out of
+  a new repeater's group (commit d7cfcc6), end with a fifth round that
+  leaves the clock tree as it is, and in that round step up the clock
+  gate of a late port register that no port delay buffer stands in
+  front of (commit 11e2abf). The whole sign-off of `dle_top-a0` reads
+  SIGNOFF OPEN, 28 passed, open only on `goals` (the throughput row):
+  setup +15.5 / +156.9 / +206.0 ps and hold +22.7 / +12.1 / +5.3 ps (SS
+  / TT / FF), port skew 43.7 ps at SS (limit 50 ps), no data pin over
+  100 ps (worst `scan_out[1]` 88.2 ps), 185.3 mW, IR drop 0.616%, and
+  `drc`, `lvs`, `equiv`, `gatesim` and `mutants` pass. Own checks of A0:
+  no clock net over 60 ps at SS (worst 56.9 ps), flat timing met in all
+  four sessions (hold +5.3 ps at FF, top-to-lane +12.1 ps, lane-to-top
+  +16.6 ps), floorplan checks pass; scan flush (4 lane and 21 top
+  chains, 0 errors) and the four-state reset check (1,530 lane and 4,679
+  top checks) pass.
+- The top's B0 on that A0 (stages `8_b0`, `8_b0r2` and the pin delay
+  stage `8_b0p`, commit 11e2abf; `runs/top_final.rst`, section 27)
+  is not closed. Its whole sign-off, `dle_top-b0`, reads SIGNOFF FAIL, 28
+  passed: `electrical` fails on one net over B0's 70 ps at SS, the lane
+  output `u_lane2/res_data[14]` at 75.0 ps and its load `place20984/A` at
+  75.7 ps, and `goals` is open on the throughput row. The net runs 31 um
+  along the channel beside two other nets, which give 6.91 of its 8.92
+  fF, and neither B0 round found room for a repeater on it; a last round
+  that looked a quarter of the way from the pin found none either
+  (commit 492ff17, reverted). Setup +17.9 ps at SS, hold +4.7 ps at FF
+  with 10 ps of uncertainty, port skew 43.8 ps at SS, 679 cells changed
+  (limit 1,276), the frozen items unchanged, and `drc`, `lvs`, `ir`,
+  `gatesim` and `mutants` pass. Own checks of B0: both clock reports
+  pass and flat timing met in all four sessions (hold +2.0 ps at FF,
+  top-to-lane +2.0 ps); the scan flush and four-state check of B0 ran
+  on at this commit.
 - Throughput. The block sustains 0.3676 messages per cycle on the
   hash-spread workload run (`BRANCH_STAGES` 0; 0.3702 with 1), under the
   requirements' 0.4. Open, in `signoff/pending` (`dle_top-a0:goals`,
@@ -81,7 +94,8 @@ build, on the 15-core AMD EPYC machine of `runs/top_final.rst`, section
 Release 1.0 (commit 8d06ee3) is the last layout signed off, on the RTL
 before the mends and with the earlier workload run. Everything below
 this section, the table included, is release 1.0's unless a row names a
-later commit.
+later commit; the State bullets above give the figures of the mended
+RTL's layout.
 
 ### Release 1.0
 
@@ -197,9 +211,12 @@ the L is set by the lanes.
 
 The B0 pictures (`doc/images/dle_lane_b0_routed.png`,
 `doc/images/dle_top_b0_routed.png`) differ from A0's only in the cells
-that B0 changed. All five pictures are of the release run's databases,
-made by `scripts/layout_image.tcl` and `convert` as `make pictures` runs
-them (the small one at the head of this file is the top's).
+that B0 changed. All five pictures are made by `scripts/layout_image.tcl`
+and `convert` as `make pictures` runs them (the small one at the head of
+this file is the top's). The top's three are of top run S's third ECO
+build and its B0 (commit 11e2abf), on the mended RTL; the lane's two are
+of the lane's A0 and B0 of that build, which equal the release run's to
+the byte.
 
 ## Walk contexts
 
@@ -269,17 +286,22 @@ Weaknesses found after release 1.0:
   at 0) survives: no run of the bench reaches 2^20 counts.
 - The top's ECO rounds put slew repeaters on the clock net in front of
   an SRAM clock leaf in every top run of the mended RTL (bank 2 in runs
-  Q and R, 27.9 ps at FF each; bank 3 in each of the four rounds of run
-  S's second ECO build), which moves that SRAM's planned clock arrival.
-  A round places its hold cells before its new clock wires are routed
-  and extracted, so the last round that adds such a repeater leaves hold
-  misses at that SRAM's data pins (-12.7 ps at FF in run S's second
-  build).
-- The rounds' port trim steps clock pins past the tree stage's port
-  delay buffers only. The distributor's gated port registers of run S
-  are behind no such buffer after the second round, and no round moves
-  them earlier (57.4 ps after the core_clk registers' mean in the flow's
-  measure).
+  Q and R; bank 3 in rounds 1 to 4 of run S's builds), which moves that
+  SRAM's planned clock arrival, and a round places its hold cells before
+  its new clock wires are routed and extracted. The fifth round, which
+  leaves the clock as it is, mends the hold misses that this leaves
+  (+5.3 ps at FF); the SRAM's clock stays where the rounds moved it.
+- The port trim steps a late port register past a port delay buffer, or
+  in the last round steps up its clock gate by one size. A register
+  behind neither a delay buffer nor a gate within four stages is left.
+  After run S's third build the latest port register reads 43.7 ps
+  after the core_clk registers' mean at SS in sign-off (limit 50 ps).
+- The CTS stage leaves tree buffers that drive loads 60 to 100 um away
+  (`clkbuf_4_3_0_core_clk_gate_root_net`, `clkbuf_4_10__f_core_clk_root_regs`),
+  and only the ECO rounds' repeaters bring those nets under 60 ps.
+- The top's B0 has no room for a repeater on the channel net of a lane
+  output pin: `u_lane2/res_data[14]` reads 75.0 ps at SS (B0 limit 70
+  ps), most of its load coupling to the two nets beside it.
 - A clock gate's enable is timed at the gate's own clock pin, about
   100 ps before the registers' clocks, and the port budgets of
   `m_axis_tready` (550 ps) and the stream inputs leave gated paths from
@@ -378,7 +400,7 @@ Tools the project needs: `signoff` (the project's sign-off command).
 | `make` | Builds both levels to GDS and runs both A0 whole sign-off runs |
 | `make -j 2 signoff` | Builds and signs off `dle_lane-a0`, `dle_top-a0`, `dle_lane-b0` and `dle_top-b0`, with the own checks of each revision (`own-checks-a0`, `own-checks-b0`), as ten steps that run side by side where they do not wait on each other; each step's log and result are in `build/signoff-logs`; 4 hours with `THREADS=8` on the machine of `runs/clean_run.rst`, section 1, about ten by the stage times of section 11; passes only when all four read SIGNOFF PASS and every step passed; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves its figures |
 | `make lane-final`, `make top-final` | One level to its final database and GDS |
-| `make lane-eco`, `make lane-eco2`, `make top-eco`, `make top-eco2` | The timing ECO rounds on a routed database (three for the lane, four for the top; the later ones by their file names) |
+| `make lane-eco`, `make lane-eco2`, `make top-eco`, `make top-eco2` | The timing ECO rounds on a routed database (three for the lane, five for the top, the fifth with the clock tree left as it is; the later ones by their file names) |
 | `make lane-b0`, `make top-b0`, `make signoff-lane-b0`, `make signoff-top-b0` | Revision B0 by ECO on A0's final databases, two rounds a level and the lane's swap stage, and its sign-off; `make own-checks-b0` runs the clock report, flat timing, scan flush, four-state check and macro places check on the B0 databases |
 | `make handoff` | The hand-off views of each revision and level, under `build/handoff` |
 | `make timing-excerpts` | `runs/timing_excerpts.rst`: the three worst paths of each hand-off timing report, both revisions and levels |
