@@ -43,7 +43,7 @@ one data net. Closed and open at this commit:
   a new repeater's group (commit d7cfcc6), end with a fifth round that
   leaves the clock tree as it is, and in that round step up the clock
   gate of a late port register that no port delay buffer stands in
-  front of (commit 11e2abf). The whole sign-off of `dle_top-a0` reads
+  front of (commit 11e2abf). The whole sign-off of `dle_top-a0` on it reads
   SIGNOFF OPEN, 28 passed, open only on `goals` (the throughput row):
   setup +15.5 / +156.9 / +206.0 ps and hold +22.7 / +12.1 / +5.3 ps (SS
   / TT / FF), port skew 43.7 ps at SS (limit 50 ps), no data pin over
@@ -68,8 +68,9 @@ one data net. Closed and open at this commit:
   (limit 1,276), the frozen items unchanged, and `drc`, `lvs`, `ir`,
   `gatesim` and `mutants` pass. Own checks of B0: both clock reports
   pass and flat timing met in all four sessions (hold +2.0 ps at FF,
-  top-to-lane +2.0 ps); the scan flush and four-state check of B0 ran
-  on at this commit.
+  top-to-lane +2.0 ps), scan flush (4 lane and 21 top chains, 0
+  errors), the four-state reset check (1,530 lane and 4,679 top checks)
+  and the macro places check pass: `make own-checks-b0` passed.
 - Throughput. The block sustains 0.3676 messages per cycle on the
   hash-spread workload run (`BRANCH_STAGES` 0; 0.3702 with 1), under the
   requirements' 0.4. Open, in `signoff/pending` (`dle_top-a0:goals`,
@@ -86,10 +87,11 @@ one data net. Closed and open at this commit:
   about 390), the expiry bound of 3.7 in port terms, and the open points
   of 3.2, 4.1, 6.1 and 6.4 (commit d86f841).
 
-CI dry run of commit 86a4c18 from a fresh clone with an empty HOME
-(`bash .ci/run`): 7 passed, 0 failed, in 23 minutes beside the lane's B0
-build, on the 15-core AMD EPYC machine of `runs/top_final.rst`, section
-24.
+CI dry run of commit 17643ed from a fresh clone with an empty HOME
+(`bash .ci/run`): 7 passed, 0 failed, in 18.5 minutes beside the own
+checks of B0, on the 15-core AMD EPYC machine of `runs/top_final.rst`,
+section 24. The commits after it change only the README and the run
+record.
 
 Release 1.0 (commit 8d06ee3) is the last layout signed off, on the RTL
 before the mends and with the earlier workload run. Everything below
@@ -232,7 +234,19 @@ skid and the event queue (about 4,200). Nothing was cut to meet an estimate.
 
 ## Open items
 
-Closed in this pass:
+Open at this commit, on the mended RTL:
+
+- The top's B0 data net `res_data[264]` (`u_lane2/res_data[14]` 75.0 ps
+  at SS, B0 limit 70 ps): `dle_top-b0` reads SIGNOFF FAIL on
+  `electrical`. A repeater has no room on its run; spacing it from the
+  two nets beside it was tried once and not concluded
+  (`runs/top_final.rst`, section 27).
+- The throughput goal of both top configurations, in `signoff/pending`.
+- The mended RTL's layout is closed when `dle_top-a0` and `dle_top-b0`
+  read OPEN on goals alone and the own checks of both revisions pass;
+  all but `dle_top-b0` do now.
+
+Closed in the release 1.0 pass:
 
 - The lane's B0 data slew. A swap stage after the two ECO rounds
   (`flow/stages/eco_swap.tcl`, make stage `8_b0s`) lets a delay cell on a
@@ -257,7 +271,7 @@ Closed in this pass:
   all four sessions, hold +5.0 ps at FF, top-to-lane +8.5 ps
   (`runs/top_final.rst`, section 22).
 
-Open: nothing in `signoff/pending`, nor any own check.
+Open at release 1.0: nothing in `signoff/pending`, nor any own check.
 
 Weaknesses found after release 1.0:
 
