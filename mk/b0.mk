@@ -68,10 +68,18 @@ B0_ECO2_STAGE := 8_b0r2
 # the path into u_lane3/time_us[10] at -1.3 ps of hold at FF; on that
 # run's second top round the stage left flat timing met, top-to-lane hold
 # +8.5 ps (runs/top_final.rst, section 22).
+#
+# The top last takes a spacing stage (flow/stages/eco_spacing.tcl): a
+# named net that coupling keeps over the transition limit, with no room for
+# a repeater on its run, is routed again with twice the spacing on the
+# layers of its run. Sign-off of B0 at commit 11e2abf read res_data[264],
+# 31 um on M6 between two other nets, at 75.7 ps at SS
+# (runs/top_final.rst, section 27).
 B0_SWAP_STAGE      := 8_b0s
 B0_PIN_DELAY_STAGE := 8_b0p
+B0_SPACING_STAGE   := 8_b0w
 LANE_B0_FINAL_SOURCE ?= $(B0_SWAP_STAGE)
-TOP_B0_FINAL_SOURCE  ?= $(B0_PIN_DELAY_STAGE)
+TOP_B0_FINAL_SOURCE  ?= $(B0_SPACING_STAGE)
 
 .PHONY: lane-b0 top-b0 signoff-lane-b0 signoff-top-b0
 
@@ -273,6 +281,16 @@ $(TOP_B0)/$(B0_PIN_DELAY_STAGE).odb: $(TOP_B0)/$(B0_PIN_DELAY_STAGE).inputs
 	THREADS=$(B0_THREADS) LEVEL=dle_top BUILD_DIR=$(TOP_B0) LANE_DIR=$(LANE_B0) \
 	  ECO_SOURCE=$(B0_ECO2_STAGE) ECO_STAGE=$(B0_PIN_DELAY_STAGE) SDC_DIR=$(TOP_B0_SDC_DIR) \
 	  $(OPENROAD) -log $(TOP_B0)/$(B0_PIN_DELAY_STAGE).log flow/stages/eco_pin_delay.tcl
+
+# Spacing stage, on the pin delay stage's database and extracted parasitics
+$(TOP_B0)/$(B0_SPACING_STAGE).inputs: $(TOP_B0)/$(B0_PIN_DELAY_STAGE).odb FORCE
+	@$(INPUTS) $@ $(TOP_B0)/$(B0_PIN_DELAY_STAGE).odb $(TOP_B0)/$(B0_PIN_DELAY_STAGE).spef $(TOP_B0_LANE) \
+	  $(FLOW_LIB) $(TOP_SETUP) $(TOP_CLOCK) flow/stages/eco_spacing.tcl $(TOP_B0_SDC)
+
+$(TOP_B0)/$(B0_SPACING_STAGE).odb: $(TOP_B0)/$(B0_SPACING_STAGE).inputs
+	THREADS=$(B0_THREADS) LEVEL=dle_top BUILD_DIR=$(TOP_B0) LANE_DIR=$(LANE_B0) \
+	  ECO_SOURCE=$(B0_PIN_DELAY_STAGE) ECO_STAGE=$(B0_SPACING_STAGE) SDC_DIR=$(TOP_B0_SDC_DIR) \
+	  $(OPENROAD) -log $(TOP_B0)/$(B0_SPACING_STAGE).log flow/stages/eco_spacing.tcl
 
 # Final database, netlist, parasitics and figures, from the last stage
 $(TOP_B0)/final.inputs: $(TOP_B0)/$(TOP_B0_FINAL_SOURCE).odb $(TOP_B0_SDC) FORCE
