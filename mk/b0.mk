@@ -6,9 +6,10 @@
 # uses: BUILD, LANE, TOP, THREADS, OPENROAD, INPUTS, FLOW_LIB, PLATFORM_DIR,
 # the levels' SETUP, CLOCK, ECO_MARGINS, MACROS and FINAL_SOURCE.
 #
-#   lane-b0          the lane's B0: ECO, final database, GDS, abstract views
+#   lane-b0          the lane's B0: two ECO rounds, the swap stage, final
+#                    database, GDS, abstract views
 #   top-b0           the top's B0 on the lane's B0 views: two ECO rounds,
-#                    final database and GDS
+#                    the pin delay and spacing stages, final database and GDS
 #   signoff-lane-b0  whole sign-off run dle_lane-b0
 #   signoff-top-b0   whole sign-off run dle_top-b0, after the lane's
 #
@@ -41,40 +42,29 @@ B0_PATCH := patch --quiet --fuzz=0 --no-backup-if-mismatch --reject-file=-
 
 # ECO stages: the first round reads a0; the second reads the first, since
 # the first judges A0's parasitics and its new cells' nets are timed only
-# once routed (top run E: -3.3 ps of hold at FF after its first round;
-# lane B0: 70 pins over 70 ps at SS after it). A stage's new cells are
-# named after it less its first two characters: b0_hold_N, b0r2_hold_N.
+# once routed. A stage's new cells are named after it less its first two
+# characters: b0_hold_N, b0r2_hold_N.
 B0_ECO_STAGE  := 8_b0
 B0_ECO2_STAGE := 8_b0r2
 
-# The lane's second round once stopped in legalisation (DPL-0036: five
-# repeaters near the pin band among the locked cells, B0 settings of commit
-# 4e7f05e); with cells pushed along their rows it finds sites: with both
-# rounds a trial left 3 pins over 70 ps at SS (lane B0 attempt 11e). A
-# third round made it worse.
+# The lane's second round lets the legaliser push cells along their rows,
+# since its repeaters near the pin band otherwise find no free site among
+# the locked cells.
 #
 # The lane then takes a swap stage (flow/stages/eco_swap.tcl): a delay cell
-# on a net still over the limit trades places with a like cell near its
-# driver and load, and only the two cells' nets are routed again. In the
-# release run of commit 50ce1f5 one net stayed at 70.25 ps after the second
-# round, and its cells stood in full rows; on that run's second round the
-# stage moved 2 cells and left no pin over 70 ps (runs/lane_final.rst,
-# section 21).
+# on a net still over the transition limit trades places with a like cell
+# near its driver and load, and only the two cells' nets are routed again.
+# It serves nets whose cells stand in full rows, where no repeater fits.
 #
 # The top then takes a pin delay stage (flow/stages/eco_pin_delay.tcl): a
 # delay cell in front of each lane input pin that flat timing reads under
 # its hold margin, where the lane's timing view, which carries the port
-# budget, hides it. In the release run of commit e2c99be flat timing read
-# the path into u_lane3/time_us[10] at -1.3 ps of hold at FF; on that
-# run's second top round the stage left flat timing met, top-to-lane hold
-# +8.5 ps (runs/top_final.rst, section 22).
+# budget, hides it.
 #
 # The top last takes a spacing stage (flow/stages/eco_spacing.tcl): a
 # named net that coupling keeps over the transition limit, with no room for
 # a repeater on its run, is routed again with twice the spacing on the
-# layers of its run. Sign-off of B0 at commit 11e2abf read res_data[264],
-# 31 um on M6 between two other nets, at 75.7 ps at SS
-# (runs/top_final.rst, section 27).
+# layers of its run.
 B0_SWAP_STAGE      := 8_b0s
 B0_PIN_DELAY_STAGE := 8_b0p
 B0_SPACING_STAGE   := 8_b0w

@@ -9,10 +9,10 @@
 # or moved; only the named nets lose their wires, and the detailed router
 # mends the neighbours that the new wires meet.
 #
-# Sign-off of B0 on commit 11e2abf (top run S) read net res_data[264] at
-# 75.0 ps at the lane output u_lane2/res_data[14] and 75.7 ps at its load
-# place20984/A at SS, over B0's 70 ps. The net runs 31 um on M6 at
-# y = 158.8 um, between two other nets that give 6.91 fF of its 8.92 fF.
+# The named net, res_data[264], runs from the lane output
+# u_lane2/res_data[14] about 31 um on M6 between two other nets, which give
+# most of its capacitance; at normal spacing its transition at SS is over
+# B0's 70 ps limit.
 #
 # Inputs: LEVEL, BUILD_DIR, LANE_DIR, SDC_DIR, ECO_SOURCE, ECO_STAGE.
 

@@ -103,12 +103,12 @@ module dle_evt
     end
   end
 
-  // The data register loads whenever the output is free, valid or not:
-  // its enable then comes from m_axis_tready and m_axis_tvalid alone, both
-  // at the port. With pop as its enable, the path from m_axis_tready ran
-  // to the queue's count and back to the register's clock gates at the
-  // port, and missed setup by 7.3 ps in top run R. The data changes only
-  // while m_axis_tvalid is 0 or the event is taken.
+  // The data register loads whenever the output is free, valid or not, so
+  // that its enable comes from m_axis_tready and m_axis_tvalid alone, both
+  // at the port. An enable from pop would add the path from m_axis_tready
+  // through the queue's count to the register's clock gates, which does not
+  // meet setup within the port's input budget. The data changes only while
+  // m_axis_tvalid is 0 or the event is taken.
   always_ff @(posedge core_clk) begin
     if (output_free) begin
       m_axis_tdata <= queue[read_pointer];
