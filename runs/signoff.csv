@@ -43,19 +43,19 @@ dle_top-a0,setup_slack_ns,0.015507
 dle_top-a0,synth_cells,24861
 dle_top-a0,timed_endpoints,36110
 dle_top-a0,wire_length_um,502254
-dle_top-b0,b0_cells_changed,663
-dle_top-b0,bench_cycles,19615
-dle_top-b0,bench_msgs_per_cycle,0.4393
-dle_top-b0,cell_area_um2,6400.4
+dle_top-b0,b0_cells_changed,679
+dle_top-b0,bench_cycles,43008
+dle_top-b0,bench_msgs_per_cycle,0.3676
+dle_top-b0,cell_area_um2,6454.45
 dle_top-b0,core_area_um2,153666
 dle_top-b0,die_area_um2,155364
-dle_top-b0,excepted_endpoints,394
+dle_top-b0,excepted_endpoints,396
 dle_top-b0,exceptions,16
-dle_top-b0,hold_slack_ns,0.005012
+dle_top-b0,hold_slack_ns,0.004704
 dle_top-b0,max_delays_ns,1
 dle_top-b0,period_ns,1
-dle_top-b0,power_mw,178.79
-dle_top-b0,setup_slack_ns,0.026198
-dle_top-b0,synth_cells,24726
-dle_top-b0,timed_endpoints,36113
-dle_top-b0,wire_length_um,501305
+dle_top-b0,power_mw,185.46
+dle_top-b0,setup_slack_ns,0.017901
+dle_top-b0,synth_cells,24861
+dle_top-b0,timed_endpoints,36110
+dle_top-b0,wire_length_um,502324
