@@ -113,3 +113,4 @@ dle_top,7_eco4 top run S,22.5,0.0,-10.5,,0,6431.0,42986,0.137,5573295
 dle_top,7_eco4 top run S second ECO build,16.3,0.0,-12.7,,0,6440.2,43056,0.137,df0d650
 dle_top,7_eco4 top run S third ECO build,15.5,0.0,-12.0,,0,6437.1,43002,0.137,11e2abf
 dle_top,7_eco5 top run S third ECO build,15.5,0.0,5.3,,0,6446.1,43142,0.137,11e2abf
+dle_top,8_b0w top run S third ECO build,17.9,0.0,4.7,,0,6454.4,43254,0.137,963e8ab

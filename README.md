@@ -13,11 +13,13 @@ APB3. The top level `dle_top` has an L outline and holds 28 SRAMs in all.
 
 ## State
 
-The RTL of the top now carries four reset mends (commit bb89181), and the
-workload run now spreads its flows over the lanes by the steering hash, as
-real traffic falls (commit 8912a1c). On the mended RTL the top's A0 is
-signed off on every check but the throughput goal, and its B0 misses
-one data net. Closed and open at this commit:
+The RTL of the top carries four reset mends (commit bb89181), and the
+workload run spreads its flows over the lanes by the steering hash, as
+real traffic falls (commit 8912a1c). On the mended RTL, `dle_lane-a0` and
+`dle_lane-b0` read SIGNOFF PASS, `dle_top-a0` and `dle_top-b0` read
+SIGNOFF OPEN on the throughput goal alone, which is listed in
+`signoff/pending`, and the own checks of both revisions pass. Closed and
+open at this commit:
 
 - Function sign-off of the current RTL (`signoff run signoff/dle_top.toml
   --only design,bench,coverage,mutants`, commit a9eef8a, and again with
@@ -54,23 +56,26 @@ one data net. Closed and open at this commit:
   +16.6 ps), floorplan checks pass; scan flush (4 lane and 21 top
   chains, 0 errors) and the four-state reset check (1,530 lane and 4,679
   top checks) pass.
-- The top's B0 on that A0 (stages `8_b0`, `8_b0r2` and the pin delay
-  stage `8_b0p`, commit 11e2abf; `runs/top_final.rst`, section 27)
-  is not closed. Its whole sign-off, `dle_top-b0`, reads SIGNOFF FAIL, 28
-  passed: `electrical` fails on one net over B0's 70 ps at SS, the lane
-  output `u_lane2/res_data[14]` at 75.0 ps and its load `place20984/A` at
-  75.7 ps, and `goals` is open on the throughput row. The net runs 31 um
-  along the channel beside two other nets, which give 6.91 of its 8.92
-  fF, and neither B0 round found room for a repeater on it; a last round
-  that looked a quarter of the way from the pin found none either
-  (commit 492ff17, reverted). Setup +17.9 ps at SS, hold +4.7 ps at FF
-  with 10 ps of uncertainty, port skew 43.8 ps at SS, 679 cells changed
-  (limit 1,276), the frozen items unchanged, and `drc`, `lvs`, `ir`,
-  `gatesim` and `mutants` pass. Own checks of B0: both clock reports
-  pass and flat timing met in all four sessions (hold +2.0 ps at FF,
-  top-to-lane +2.0 ps), scan flush (4 lane and 21 top chains, 0
-  errors), the four-state reset check (1,530 lane and 4,679 top checks)
-  and the macro places check pass: `make own-checks-b0` passed.
+- The top's B0 on that A0: stages `8_b0`, `8_b0r2` and the pin delay
+  stage `8_b0p` (commit 11e2abf), then the spacing stage `8_b0w` (commit
+  963e8ab; `runs/top_final.rst`, sections 27 and 28). The spacing stage
+  routes the lane output net `res_data[264]` again with twice the
+  default spacing on M5 and M6: its worst pin at SS went from 75.7 to
+  56.9 ps, with no cell changed and no router violation. The whole
+  sign-off of `dle_top-b0` on it reads SIGNOFF OPEN, 29 passed, open
+  only on `goals` (the throughput row): setup +17.9 / +157.4 / +206.6 ps
+  and hold +19.6 / +10.7 / +4.7 ps (SS / TT / FF, 10 ps of hold
+  uncertainty), port skew 43.8 ps at SS, no data pin over 70 ps (worst
+  `place20321/A` 69.72 ps at SS), 679 cells changed (limit 1,276), the
+  frozen items unchanged, 185.46 mW, IR drop 0.616%, and `drc`, `lvs`,
+  `gatesim`, `mutants` and `levels` pass. Own checks of B0 on it: both
+  clock reports pass, flat timing met in all four sessions (hold +2.0 ps
+  at FF, top-to-lane +2.0 ps, lane-to-top +12.7 ps), scan flush (4 lane
+  and 21 top chains, 0 errors), the four-state reset check (1,530 lane
+  and 4,679 top checks) and the macro places check pass.
+- The hand-off views of both revisions and levels (`make handoff`) were
+  built from these final databases; `runs/timing_excerpts.rst` gives
+  their worst paths.
 - Throughput. The block sustains 0.3676 messages per cycle on the
   hash-spread workload run (`BRANCH_STAGES` 0; 0.3702 with 1), under the
   requirements' 0.4. Open, in `signoff/pending` (`dle_top-a0:goals`,
@@ -87,17 +92,15 @@ one data net. Closed and open at this commit:
   about 390), the expiry bound of 3.7 in port terms, and the open points
   of 3.2, 4.1, 6.1 and 6.4 (commit d86f841).
 
-CI dry run of commit 17643ed from a fresh clone with an empty HOME
-(`bash .ci/run`): 7 passed, 0 failed, in 18.5 minutes beside the own
-checks of B0, on the 15-core AMD EPYC machine of `runs/top_final.rst`,
-section 24. The commits after it change only the README and the run
-record.
+CI dry run of commit 963e8ab from a fresh clone with an empty HOME
+(`bash .ci/run`): 7 passed, 0 failed, in 23.4 minutes beside the
+sign-off runs of section 28, on the 15-core AMD EPYC machine of
+`runs/top_final.rst`, section 24.
 
-Release 1.0 (commit 8d06ee3) is the last layout signed off, on the RTL
-before the mends and with the earlier workload run. Everything below
-this section, the table included, is release 1.0's unless a row names a
-later commit; the State bullets above give the figures of the mended
-RTL's layout.
+Release 1.0 (commit 8d06ee3) is the last layout that reads SIGNOFF PASS
+in all four configurations, on the RTL before the mends and with the
+earlier workload run. The table of targets below gives the mended RTL's
+layout; the section that follows gives release 1.0's.
 
 ### Release 1.0
 
@@ -153,55 +156,54 @@ failing test, named in the commit.
 
 ## Targets and results
 
-Each figure names its run. "The release run" is `make -j 2 signoff
-THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of commit 9273a2e,
-continued at commits 50ce1f5, e2c99be and 051ba8f (`runs/clean_run.rst`,
-sections 8 to 10); B0 figures come from its calls at e2c99be and 051ba8f. Its lane
-A0 build is lane run H to the byte; its top A0 build has the figures and
-final DEF of "top run P" (`runs/top_final.rst`, section 20). "Sign-off" is the release run's
-whole sign-off run of each configuration (`signoff run
-signoff/LEVEL.toml`, B0 with `-D rev=b0` and its folders). Own figures
-come from its own-check steps (`make own-checks-a0`, `make
+The figures are those of the mended RTL's layout, each from the run that
+its source names:
+
+- "Lane": the lanes' A0 and B0 built at commit 11e2abf, equal to the
+  release run's to the byte. `dle_lane-a0` was signed off on them in
+  `runs/top_final.rst`, section 27, and `dle_lane-b0` in section 28.
+  Lane figures that those runs do not print are the release run's
+  (`runs/clean_run.rst`, sections 8 to 10), on the same bytes.
+- "Top A0": top run S's third ECO build, commit 11e2abf; its whole
+  sign-off and own checks of A0 are in `runs/top_final.rst`, section 27.
+- "Top B0": that A0's B0 with the spacing stage `8_b0w`, commit 963e8ab;
+  its whole sign-off and own checks of B0 are in section 28.
+
+"Sign-off" is the whole sign-off run of each configuration (`signoff
+run signoff/LEVEL.toml`, B0 with `-D rev=b0` and its folders); own
+figures come from the own-check steps (`make own-checks-a0`, `make
 own-checks-b0`). Timing rests on the SRAMs' typical-only views, with 10%
-derate each way. A dash means not measured. CI dry run of commit 14d4bb9
-from a fresh clone with an empty HOME (`bash .ci/run`): 7 passed, 0
-failed, in 27 minutes on the 2.00 GHz machine of `runs/clean_run.rst`,
-section 11, beside that section's build. The lock check is not
-applicable in a clone without the specification's lock beside it; every other check ran.
+derate each way. A dash means not read on this layout.
 
 | Target | Limit | dle_lane A0 | dle_lane B0 | dle_top A0 | dle_top B0 | Source |
 |---|---|---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | PASS, 27 passed | PASS, 28 passed | PASS, 28 passed | PASS, 29 passed | sign-off |
-| Throughput, workload run | at least 0.4 messages/cycle | 0.4393 (in the top's bench, lanes taken in turn) | 0.4393 | 0.4393 | 0.4393 | sign-off bench |
-| Throughput, hash-spread workload run, commit a9eef8a | at least 0.4 messages/cycle | | | **0.3676: missed**, open | 0.3676: missed, open | sign-off bench, `--only` |
-| Bench runs, gate-level runs | all pass | 10 of 10; 20 of 20 | pass; pass | 10 of 10; 20 of 20 | pass; pass | sign-off bench, gatesim |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 100% | 99.4% / 99.3% | 99.4% / 99.3% | sign-off coverage |
-| Mutants caught | sign-off's draw | pass | pass | pass (30 of 30; control 19 of 20) | pass (30 of 30; control 19 of 20) | sign-off mutants |
-| Cells at synthesis | ceiling 50,000 lane, 32,000 top | 32,348 | 32,348 | 24,726 | 24,726 | sign-off size |
-| Placed standard cells, final | | 44,256 | 44,337 | 42,614 | 42,698 | sign-off placement |
-| Cell area, final | | 6,723.3 um2 | 6,731.1 um2 | 6,394.2 um2 | 6,400.4 um2 | sign-off placement |
-| Standard-cell utilisation of the placeable area | 53% at start | 68.4% | - | 13.6% | - | `make measure` |
-| Setup slack, func, SS / TT / FF | at least 0 | +5.4 / +113.1 / +155.2 ps | +4.3 / +100.4 / +150.6 ps | +26.3 / +150.0 / +206.0 ps | +26.2 / +146.0 / +203.9 ps | sign-off slack |
-| Hold slack, func, SS / TT / FF (uncertainty 5 ps A0, 10 ps B0) | at least 0 | +20.7 / +11.3 / +5.7 ps | +17.1 / +8.5 / +5.1 ps | +16.8 / +12.2 / +6.2 ps | +15.9 / +9.6 / +5.0 ps | sign-off slack |
-| Setup / hold slack, shift, worst corner | at least 0 | +5,669.6 / +5.7 ps | +5,654.3 / +5.1 ps | +388.0 / +6.2 ps | +387.8 / +5.0 ps | sign-off slack |
-| Port skew at SS | 50 ps | 42.9 ps | 42.9 ps | 48.4 ps | 48.3 ps | sign-off clocks |
-| Register clock latency / skew, core_clk at SS | | 287.2 / 92.1 ps | 287.1 / 92.8 ps | 496.5 / 143.1 ps | tree frozen | sign-off clocks; top: `make clock-report` |
-| Clock-net slew inside the tree at SS | 60 ps on every net | 0 of 1,522 over, worst 57.5 ps | 0 of 1,522 over, worst 57.3 ps | 0 of 1,709 over, worst 53.6 ps | 0 of 1,709 over, worst 53.6 ps | `make clock-report`, `clock-report-b0` |
-| SRAM clock arrival before the driving registers' mean, SS | 30 ps planned | 22.3 to 34.5 ps | tree frozen | 21.6 and 14.3 ps before (banks 0 and 2); banks 1 and 3 2.8 and 1.4 ps after | tree frozen | `make clock-report` |
-| Lane clock pins against their targets at SS | 0 | | | 7.8 to 14.9 ps late | tree frozen | `make clock-report` |
-| Data-pin transition | 100 ps A0, 70 ps B0 | all within, worst 95.5 ps | all within, worst `place11660/A` 69.68 ps at SS | all within, worst 86.3 ps (`scan_out[12]`) | all within, worst `_38069_/A1` 69.94 ps | sign-off electrical |
-| Data pins over 70 ps in A0 (DR-9) | | 522 | | 179 | | `make measure` |
-| Hold-buffer share of cell area | 8% lane, 10% top | 7.00% | - | 8.70% | - | `make measure` |
-| Cells added / resized / moved against A0 | at most 3% (1,327 lane, 1,276 top) | | 81 / 674 / 295: 1,050 (2.37%) | | 84 / 579 / 0: 663 (1.56%) | sign-off frozen, goals |
+| Whole sign-off run | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed | **OPEN, 28 passed; open: goals (throughput)** | **OPEN, 29 passed; open: goals (throughput)** | sign-off |
+| Throughput, hash-spread workload run | at least 0.4 messages/cycle | 0.3676 (the top's bench) | 0.3676 | **0.3676: missed**, open | **0.3676: missed**, open | sign-off bench, goals |
+| Function sign-off: design, bench runs | all pass | - | - | 14 of 14; 15 of 15 (commit a9eef8a) | as A0 (same RTL) | sign-off `--only design,bench` |
+| Gate-level runs | all pass | pass | pass | 22 of 22 | pass | sign-off gatesim |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% (release run) | 100% / 100% | 99.4% / 99.3% (commit a9eef8a) | 99.4% / 99.3% | sign-off coverage |
+| Mutants caught | sign-off's draw | pass | pass | pass (30 of 30; control 19 of 20) | pass | sign-off mutants |
+| Cells at synthesis | ceiling 50,000 lane, 32,000 top | 32,348 | 32,348 | 24,861 | 24,861 | sign-off size |
+| Placed standard cells, final | | 44,256 | 44,337 | 43,142 | 43,254 | sign-off placement; final stage figures |
+| Cell area, final | | 6,723.3 um2 | 6,731.1 um2 | 6,446.1 um2 | 6,454.4 um2 | sign-off placement |
+| Standard-cell utilisation of the placeable area | 53% at start | 68.4% | - | 13.7% | 13.7% | `make measure` (lane), final stage figures (top) |
+| Setup slack, func, SS / TT / FF | at least 0 | +5.4 / +113.1 / +155.2 ps | +4.3 / +100.4 / +150.6 ps | +15.5 / +156.9 / +206.0 ps | +17.9 / +157.4 / +206.6 ps | sign-off slack |
+| Hold slack, func, SS / TT / FF (uncertainty 5 ps A0, 10 ps B0) | at least 0 | +20.7 / +11.3 / +5.7 ps | +17.1 / +8.5 / +5.1 ps | +22.7 / +12.1 / +5.3 ps | +19.6 / +10.7 / +4.7 ps | sign-off slack |
+| Setup slack, shift, SS | at least 0 | +5,669.6 ps | +5,654.3 ps | +531.1 ps | - | sign-off slack |
+| Port skew at SS / TT / FF | 50 ps | 42.9 ps at SS | 42.9 ps at SS | 43.7 / 33.8 / 28.2 ps | 43.8 / 33.9 / 27.9 ps | sign-off clocks |
+| Clock-net slew inside the tree at SS | 60 ps on every net | 0 of 1,522 over, worst 57.5 ps | 0 of 1,522 over, worst 57.3 ps | 0 of 1,774 over, worst 56.9 ps | pass (tree frozen) | `make clock-report`, `clock-report-b0` |
+| Data-pin transition | 100 ps A0, 70 ps B0 | all within, worst 95.5 ps | all within, worst `place11660/A` 69.68 ps at SS | all within, worst `scan_out[1]` 88.2 ps | all within, worst `place20321/A` 69.72 ps at SS | sign-off electrical |
+| Data pins over 70 ps in A0 (DR-9) | | 522 | | 221, worst 86.1 ps | | `make measure` |
+| Hold-buffer share of cell area | 8% lane, 10% top | 7.00% | - | 9.32% | - | `make measure` |
+| Cells changed against A0 | at most 3% (1,327 lane, 1,276 top) | | 1,050 (2.37%) | | 679 (1.60% of A0's 42,555) | sign-off frozen, goals |
 | Frozen: ports, logic, clock tree, pins, pin order, outline; placement at the top; macro and lane places | unchanged | | pass, 0 changes; SRAM places unchanged | | pass, 0 changes; SRAM and lane places unchanged | sign-off frozen; `make macros-frozen-b0` |
-| SLVT share of cells | at most 32% | 6.4% | 7.9% | 8.4% | 9.6% | final stage figures |
 | Routing overflow / router markers | none | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 | sign-off routing |
 | DRC (kit deck) / LVS (metal trace) | clean | 0 / pass | 0 / pass | 0 / pass | 0 / pass | sign-off drc, lvs |
-| Power, workload at 1.0 GHz | | 35.16 mW | 35.18 mW | 178.69 mW (four lanes included) | 178.79 mW | sign-off power |
-| Static IR drop | 2% lane, 1% top | 0.434% | 0.433% | 0.492% | 0.492% | sign-off ir |
+| Power, hash-spread workload at 1.0 GHz | | 36.17 mW | 36.20 mW | 185.35 mW (four lanes included) | 185.46 mW | sign-off power |
+| Static IR drop | 2% lane, 1% top | 0.434% (release run) | 0.433% (release run) | 0.616% | 0.616% | sign-off ir |
 | Plain channels between lanes | at most 12 um | | | pass | | `make check-floorplan` |
-| Flat timing across the hierarchy, worst of four sessions | at least 0 | | | setup +5.4 ps (SS func), hold +5.7 ps (FF func); top-to-lane hold +13.6, lane-to-top hold +12.8 ps at FF | met in all four sessions with 10 ps of hold uncertainty: setup +20.1 ps (SS func), hold +5.0 ps (FF func); top-to-lane hold +8.5, lane-to-top hold +8.3 ps at FF | `make flat-timing`, `flat-timing-b0` |
-| Scan flush; four-state reset check | pass | 4 chains, 0 errors; pass | 4 chains, 0 errors; pass (1,530 port checks) | 21 chains, 0 errors; pass | 21 chains, 0 errors; pass (4,679 checks) | `make scan-flush x-check`, B0 likewise |
+| Flat timing across the hierarchy, worst of four sessions | at least 0 | | | met: setup +5.4 ps (SS func), hold +5.3 ps (FF func); top-to-lane hold +12.1, lane-to-top hold +16.6 ps at FF | met with 10 ps of hold uncertainty: setup +17.9 ps (SS func), hold +2.0 ps (FF); top-to-lane hold +2.0, lane-to-top hold +12.7 ps at FF | `make flat-timing`, `flat-timing-b0` |
+| Scan flush; four-state reset check | pass | 4 chains, 0 errors; pass (1,530 port checks) | 4 chains, 0 errors; pass | 21 chains, 0 errors; pass (4,679 checks) | 21 chains, 0 errors; pass | own checks of A0 and B0 |
 
 The lane's die is 111.888 x 155.52 um. The top's L is a six-point die of
 388.8 x 399.6 um with a notch of 129.6 x 159.84 um at the north-east
@@ -213,12 +215,13 @@ the L is set by the lanes.
 
 The B0 pictures (`doc/images/dle_lane_b0_routed.png`,
 `doc/images/dle_top_b0_routed.png`) differ from A0's only in the cells
-that B0 changed. All five pictures are made by `scripts/layout_image.tcl`
-and `convert` as `make pictures` runs them (the small one at the head of
-this file is the top's). The top's three are of top run S's third ECO
-build and its B0 (commit 11e2abf), on the mended RTL; the lane's two are
-of the lane's A0 and B0 of that build, which equal the release run's to
-the byte.
+and wires that B0 changed. All five pictures are made by
+`scripts/layout_image.tcl` and `convert` as `make pictures` runs them
+(the small one at the head of this file is the top's). The top's A0
+pictures are of top run S's third ECO build (commit 11e2abf), its B0
+picture of that build's B0 with the spacing stage (commit 963e8ab); the
+lane's two are of the lane's A0 and B0 of that build, which equal the
+release run's to the byte.
 
 ## Walk contexts
 
@@ -236,15 +239,16 @@ skid and the event queue (about 4,200). Nothing was cut to meet an estimate.
 
 Open at this commit, on the mended RTL:
 
-- The top's B0 data net `res_data[264]` (`u_lane2/res_data[14]` 75.0 ps
-  at SS, B0 limit 70 ps): `dle_top-b0` reads SIGNOFF FAIL on
-  `electrical`. A repeater has no room on its run; spacing it from the
-  two nets beside it was tried once and not concluded
-  (`runs/top_final.rst`, section 27).
-- The throughput goal of both top configurations, in `signoff/pending`.
-- The mended RTL's layout is closed when `dle_top-a0` and `dle_top-b0`
-  read OPEN on goals alone and the own checks of both revisions pass;
-  all but `dle_top-b0` do now.
+- The throughput goal of both top configurations, in `signoff/pending`:
+  `dle_top-a0` and `dle_top-b0` read SIGNOFF OPEN on it alone.
+
+Closed on the mended RTL:
+
+- The top's B0 data net `res_data[264]`, from the lane output
+  `u_lane2/res_data[14]`, read 75.7 ps at SS (B0 limit 70 ps) with no
+  room for a repeater on its run. The spacing stage `8_b0w` routes it
+  again with twice the default spacing on M5 and M6: 56.9 ps
+  (`runs/top_final.rst`, section 28).
 
 Closed in the release 1.0 pass:
 
@@ -314,8 +318,17 @@ Weaknesses found after release 1.0:
   (`clkbuf_4_3_0_core_clk_gate_root_net`, `clkbuf_4_10__f_core_clk_root_regs`),
   and only the ECO rounds' repeaters bring those nets under 60 ps.
 - The top's B0 has no room for a repeater on the channel net of a lane
-  output pin: `u_lane2/res_data[14]` reads 75.0 ps at SS (B0 limit 70
-  ps), most of its load coupling to the two nets beside it.
+  output pin; the spacing stage names its net, `res_data[264]`, by hand,
+  and a change that moves another channel net over 70 ps needs its list
+  renewed.
+- The GDS rules follow file dates, not content, and KLayout writes the
+  time of writing into each GDS header. A fresh checkout, whose
+  `flow/stages/gds.sh` is newer than a kept build's GDS, writes the GDS
+  again with a new date, and the top's `levels` check then finds that no
+  lane run has judged the lane's GDS (`runs/top_final.rst`, section 28).
+  A content stamp for the GDS step and a GDS without a date would mend
+  it; either rewrites the four GDS, which then need their sign-off runs
+  again.
 - A clock gate's enable is timed at the gate's own clock pin, about
   100 ps before the registers' clocks, and the port budgets of
   `m_axis_tready` (550 ps) and the stream inputs leave gated paths from
@@ -415,7 +428,7 @@ Tools the project needs: `signoff` (the project's sign-off command).
 | `make -j 2 signoff` | Builds and signs off `dle_lane-a0`, `dle_top-a0`, `dle_lane-b0` and `dle_top-b0`, with the own checks of each revision (`own-checks-a0`, `own-checks-b0`), as ten steps that run side by side where they do not wait on each other; each step's log and result are in `build/signoff-logs`; 4 hours with `THREADS=8` on the machine of `runs/clean_run.rst`, section 1, about ten by the stage times of section 11; passes only when all four read SIGNOFF PASS and every step passed; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves its figures |
 | `make lane-final`, `make top-final` | One level to its final database and GDS |
 | `make lane-eco`, `make lane-eco2`, `make top-eco`, `make top-eco2` | The timing ECO rounds on a routed database (three for the lane, five for the top, the fifth with the clock tree left as it is; the later ones by their file names) |
-| `make lane-b0`, `make top-b0`, `make signoff-lane-b0`, `make signoff-top-b0` | Revision B0 by ECO on A0's final databases, two rounds a level and the lane's swap stage, and its sign-off; `make own-checks-b0` runs the clock report, flat timing, scan flush, four-state check and macro places check on the B0 databases |
+| `make lane-b0`, `make top-b0`, `make signoff-lane-b0`, `make signoff-top-b0` | Revision B0 by ECO on A0's final databases, two rounds a level, the lane's swap stage and the top's pin delay and spacing stages, and its sign-off; `make own-checks-b0` runs the clock report, flat timing, scan flush, four-state check and macro places check on the B0 databases |
 | `make handoff` | The hand-off views of each revision and level, under `build/handoff` |
 | `make timing-excerpts` | `runs/timing_excerpts.rst`: the three worst paths of each hand-off timing report, both revisions and levels |
 | `make pictures` | The layout picture of each revision and level from its final database, and the small picture at the head of this file |
