@@ -92,10 +92,11 @@ open at this commit:
   about 390), the expiry bound of 3.7 in port terms, and the open points
   of 3.2, 4.1, 6.1 and 6.4 (commit d86f841).
 
-CI dry run of commit 963e8ab from a fresh clone with an empty HOME
-(`bash .ci/run`): 7 passed, 0 failed, in 23.4 minutes beside the
-sign-off runs of section 28, on the 15-core AMD EPYC machine of
-`runs/top_final.rst`, section 24.
+CI dry run of commit d484e20 from a fresh clone with an empty HOME
+(`bash .ci/run`): 7 passed, 0 failed, in 993 s (16.6 minutes), beside
+the lane's A0 build of a `make -j 2 signoff` run, on the 15-core AMD
+EPYC machine of `runs/top_final.rst`, section 24. The commits after it
+change only the README and the run records.
 
 Release 1.0 (commit 8d06ee3) is the last layout that reads SIGNOFF PASS
 in all four configurations, on the RTL before the mends and with the
