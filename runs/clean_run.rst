@@ -558,3 +558,148 @@ The build folder of this run is kept outside the checkout. The same make
 call in the same clone at the same commit goes on from the stages it
 saved, since each stage is redone only when its inputs' content changes;
 the top's B0 and the last three steps are left.
+
+12. The clean run of commit d484e20, on a new machine
+=====================================================
+
+The session began on a new machine with no build folder: 15 cores of an
+AMD EPYC and 48 GiB, the kind of ``runs/top_final.rst``, section 24.
+``make -j 2 signoff THREADS=8`` ran in the development checkout from an
+empty build folder, started at commit d484e20 at 22:26 UTC on
+2026-12-28. The flow files of d484e20 are those of commit 0138df6, which
+changed comments alone after commit 963e8ab; the commits after d484e20
+change only the README and the run records. A CI dry run of d484e20
+from a fresh clone with an empty HOME ran beside the lane's build: 7
+passed, 0 failed, 993 s.
+
+With ``-j 2`` the top's B0 would have waited for a make slot behind the
+top's A0 sign-off and own checks, about 45 minutes. The call was
+stopped at 23:33 UTC, after ``signoff-lane`` had passed and the top's
+tree stage had saved its database, and run again as ``make -j 3 signoff
+THREADS=8 -o build/signoff-logs/build-lane.result -o
+build/signoff-logs/signoff-lane.result``, so that the steps that had
+passed were not run again. The stop cost the first minutes of the top's
+global route and of the lane's first B0 round, which ran again from
+their saved inputs. No stage ran twice to completion.
+
+===============  =============  ======  ============================================================================
+Step             Started (UTC)  Result  Figures
+===============  =============  ======  ============================================================================
+build-lane       22:26          pass    lane to GDS and views, 53 min
+signoff-lane     23:19          pass    SIGNOFF PASS dle_lane-a0, 29 passed
+build-top        23:19, 23:33   pass    top to GDS, 116 min in all
+build-lane-b0    23:29, 23:33   pass    two B0 rounds, swap stage, final, GDS, views, 75 min
+signoff-lane-b0  00:48          pass    SIGNOFF PASS dle_lane-b0, 30 passed
+signoff-top      01:15          open    SIGNOFF OPEN dle_top-a0, 29 passed; open: goals (throughput)
+own-checks-a0    01:15          pass    clock reports, measure, floorplan, flat timing, scan flush, four-state check
+build-top-b0     01:15          pass    two B0 rounds, pin delay and spacing stages, final, GDS, 64 min
+signoff-top-b0   02:19          open    SIGNOFF OPEN dle_top-b0, 30 passed; open: goals (throughput)
+own-checks-b0    02:24          pass    clock reports, flat timing, scan flush, four-state check, macro places
+===============  =============  ======  ============================================================================
+
+``make signoff`` fails by design where a whole run reads SIGNOFF OPEN:
+its steps ``signoff-top`` and ``signoff-top-b0`` report "fail: SIGNOFF
+OPEN". Each of the four runs compared the specification's locked limits
+(``lock`` passes) and the record of ``runs/signoff.csv`` (``record``
+passes: 17 items for ``dle_top-a0``, 18 for ``dle_top-b0``); no figure
+of ``runs/signoff.csv`` changed.
+
+Against earlier builds:
+
+- Lane: ``7_eco`` 967ef7ce, ``7_eco2`` fbc57443, ``final.odb`` 77be9d95,
+  ``final.def`` ad9fa3ad, and the B0 ``final.def`` 14c6ac23 (MD5): the
+  release run's bytes.
+- Top A0: every stage's figures equal top run S's third ECO build
+  (``runs/top_final.rst``, sections 26 and 27): ``7_route`` 42,793
+  cells, setup +21.9 ps, hold -3.0 ps at FF; ``7_eco`` to ``7_eco5`` as
+  section 27's table; final 43,142 cells, 6,446.1 um2, setup +15.5 ps,
+  hold +22.7 / +5.3 ps (SS / FF). The databases differ in bytes from
+  that build's (``7_eco`` SHA-256 f41f89dc against b75f71b8).
+- Top B0: ``8_b0`` 43,249 cells, hold +5.0 ps at FF; ``8_b0r2`` 43,253;
+  ``8_b0p`` 43,254, hold +4.7 ps; ``8_b0w`` 43,254, ``res_data[264]``
+  75.7 ps before and 56.9 ps after at SS, 34 router violations after
+  the first iteration and 0 after the second: section 28's figures.
+
+Sign-off figures of the top (``build/signoff/LEVEL/report.json``):
+
+- ``dle_top-a0``: setup +15.5 / +156.9 / +206.0 ps, hold +22.7 / +12.1 /
+  +5.3 ps (SS / TT / FF, func; shift setup +531.1 ps at SS); port skew
+  43.7 / 33.8 / 28.2 ps; no data pin over 100 ps, worst ``scan_out[1]``
+  88.2 ps; 185.35 mW; IR drop 0.616% (4.31 mV); 0 DRC violations; 143,872
+  placed cells with the four lanes.
+- ``dle_top-b0``: setup +17.9 / +157.4 / +206.6 ps, hold +19.6 / +10.7 /
+  +4.7 ps; port skew 43.8 / 33.9 / 27.9 ps; no data pin over 70 ps,
+  worst ``place20321/A`` 69.72 ps at SS; 112 cells added, 567 resized, 0
+  moved (679, limit 1,276); frozen items unchanged; 185.46 mW; IR drop
+  0.616%.
+
+Own checks of A0: clock reports pass (lane 0 of 1,522 clock nets over
+60 ps, worst 57.5 ps; top 0 of 1,774, worst 56.9 ps); the measure reads
+221 data pins over 70 ps at the top (worst 86.1 ps) and 522 in the lane,
+and hold cells at 9.32% and 7.00% of cell area; floorplan checks pass;
+flat timing met in all four sessions, setup +5.4 ps (SS func), hold +5.3
+ps (FF func), top-to-lane hold +12.1 ps and lane-to-top +16.6 ps at FF;
+scan flush 4 lane and 21 top chains, 0 errors; four-state check 1,530
+lane port checks and 4,679 top checks.
+
+Own checks of B0 (02:24 to 03:39 UTC): clock reports pass (lane 0 of
+1,522 clock nets over 60 ps, worst 57.3 ps; top 0 of 1,774, worst 57.7
+ps); flat timing met in all four sessions with 10 ps of hold
+uncertainty, setup +17.9 ps (SS func), hold +2.0 ps at FF in func and
+shift, top-to-lane hold +2.0 ps and lane-to-top +12.7 ps (func) and
++13.9 ps (shift) at FF; scan flush of the B0 netlists 4 lane and 21 top
+chains, 0 errors; four-state check 1,530 lane port checks and 4,679 top
+checks; macro places pass.
+
+The whole call ended at 03:39 UTC, 5 h 13 min after it began. Its
+target ``signoff`` exits 1: eight steps passed, and ``signoff-top`` and
+``signoff-top-b0`` read SIGNOFF OPEN on the throughput goal alone.
+
+Stage times (s), this run on 8 threads (B0 on 4), against section 2 for
+A0:
+
+=================  ============  =========
+Stage              This run      Section 2
+=================  ============  =========
+lane floorplan     6.0           5.3
+lane global place  130.4         97.3
+lane placement     32.2          20.9
+lane tree          198.9         156.7
+lane global route  470.9         291.5
+lane route         882.3         819.2
+lane ECO rounds    494.3         479.8
+                   498.8         442.6
+                   141.3         111.6
+lane final         71.4          75.0
+lane B0 rounds     1,219.3       --
+                   965.1         --
+lane B0 swap       756.8         --
+lane B0 final      74.1          --
+top floorplan      7.1           8.8
+top global place   287.5         364.1
+top placement      25.1          22.9
+top tree           489.1         492.5
+top global route   1,625.7       1,193.7
+top route          937.5         752.8
+top ECO rounds     770.8         653.5
+                   620.5         600.3
+                   630.1         568.9
+                   607.7         --
+                   587.7         --
+top final          71.5          81.4
+top B0 rounds      1,128.5       --
+                   1,059.7       --
+top B0 pin delay   547.8         --
+top B0 spacing     858.5         --
+top B0 final       75.3          --
+=================  ============  =========
+
+The times of the top's global route and the lane's first B0 round are
+those of the second call; the minutes that the first call spent in them
+before the stop are not counted. The load average stayed at 8 to 12 of
+15 cores.
+
+After the run, beside its last step: ``make handoff-a0 THREADS=4`` and
+``make handoff-b0 THREADS=4`` built the hand-off views of both
+revisions and levels from its final databases, and ``make pictures``
+made the five pictures, equal in pixels to the committed ones.

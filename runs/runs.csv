@@ -114,3 +114,13 @@ dle_top,7_eco4 top run S second ECO build,16.3,0.0,-12.7,,0,6440.2,43056,0.137,d
 dle_top,7_eco4 top run S third ECO build,15.5,0.0,-12.0,,0,6437.1,43002,0.137,11e2abf
 dle_top,7_eco5 top run S third ECO build,15.5,0.0,5.3,,0,6446.1,43142,0.137,11e2abf
 dle_top,8_b0w top run S third ECO build,17.9,0.0,4.7,,0,6454.4,43254,0.137,963e8ab
+dle_top,7_route clean run of commit d484e20,21.9,0.0,-3.0,,0,6413.2,42793,0.136,d484e20
+dle_top,7_eco clean run of commit d484e20,22.6,0.0,-10.1,,0,6430.6,42954,0.137,d484e20
+dle_top,7_eco2 clean run of commit d484e20,7.8,0.0,-18.3,,0,6434.1,42975,0.137,d484e20
+dle_top,7_eco3 clean run of commit d484e20,15.5,0.0,-11.4,,0,6436.1,42989,0.137,d484e20
+dle_top,7_eco4 clean run of commit d484e20,15.5,0.0,-12.0,,0,6437.1,43002,0.137,d484e20
+dle_top,7_eco5 clean run of commit d484e20,15.5,0.0,5.3,,0,6446.1,43142,0.137,d484e20
+dle_top,8_b0 clean run of commit d484e20,17.9,0.0,5.0,,0,6453.9,43249,0.137,d484e20
+dle_top,8_b0r2 clean run of commit d484e20,17.9,0.0,4.7,,0,6454.4,43253,0.137,d484e20
+dle_top,8_b0p clean run of commit d484e20,17.9,0.0,4.7,,0,6454.4,43254,0.137,d484e20
+dle_top,8_b0w clean run of commit d484e20,17.9,0.0,4.7,,0,6454.4,43254,0.137,d484e20

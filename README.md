@@ -18,8 +18,11 @@ workload run spreads its flows over the lanes by the steering hash, as
 real traffic falls (commit 8912a1c). On the mended RTL, `dle_lane-a0` and
 `dle_lane-b0` read SIGNOFF PASS, `dle_top-a0` and `dle_top-b0` read
 SIGNOFF OPEN on the throughput goal alone, which is listed in
-`signoff/pending`, and the own checks of both revisions pass. Closed and
-open at this commit:
+`signoff/pending`, and the own checks of both revisions pass. The clean
+run of commit d484e20 (`runs/clean_run.rst`, section 12) built all four
+layouts from an empty build folder on this machine and gave these
+verdicts and the figures of the table of targets. Closed and open at
+this commit:
 
 - Function sign-off of the current RTL (`signoff run signoff/dle_top.toml
   --only design,bench,coverage,mutants`, commit a9eef8a, and again with
@@ -36,8 +39,9 @@ open at this commit:
   `reset_edges` fails on the RTL of release 1.0 in all six of its checks
   and passes on the mended RTL. The lanes do not change: built again
   at commit 11e2abf, their A0 and B0 equal the release run's to the
-  byte (final DEFs ad9fa3ad and 14c6ac23, MD5), and `dle_lane-a0` (28
-  passed) and `dle_lane-b0` (29 passed) read SIGNOFF PASS on them.
+  byte (final DEFs ad9fa3ad and 14c6ac23, MD5), as they are again in
+  the clean run, where `dle_lane-a0` (29 passed) and `dle_lane-b0` (30
+  passed) read SIGNOFF PASS on them.
 - The top's A0 on the mended RTL: top run S, routed at commit 5573295
   (setup +21.9 ps, hold -3.0 ps at FF, no router violation), and its ECO
   rounds built again at commit 11e2abf (`runs/top_final.rst`, sections
@@ -45,37 +49,38 @@ open at this commit:
   a new repeater's group (commit d7cfcc6), end with a fifth round that
   leaves the clock tree as it is, and in that round step up the clock
   gate of a late port register that no port delay buffer stands in
-  front of (commit 11e2abf). The whole sign-off of `dle_top-a0` on it reads
-  SIGNOFF OPEN, 28 passed, open only on `goals` (the throughput row):
-  setup +15.5 / +156.9 / +206.0 ps and hold +22.7 / +12.1 / +5.3 ps (SS
-  / TT / FF), port skew 43.7 ps at SS (limit 50 ps), no data pin over
-  100 ps (worst `scan_out[1]` 88.2 ps), 185.3 mW, IR drop 0.616%, and
-  `drc`, `lvs`, `equiv`, `gatesim` and `mutants` pass. Own checks of A0:
-  no clock net over 60 ps at SS (worst 56.9 ps), flat timing met in all
+  front of (commit 11e2abf). The clean run rebuilt it with the same
+  figures at every stage. Its whole sign-off `dle_top-a0` reads SIGNOFF
+  OPEN, 29 passed, open only on `goals` (the throughput row): setup
+  +15.5 / +156.9 / +206.0 ps and hold +22.7 / +12.1 / +5.3 ps (SS / TT /
+  FF), port skew 43.7 ps at SS (limit 50 ps), no data pin over 100 ps
+  (worst `scan_out[1]` 88.2 ps), 185.35 mW, IR drop 0.616%, and `drc`,
+  `lvs`, `equiv`, `gatesim` and `mutants` pass. Own checks of A0: no
+  clock net over 60 ps at SS (worst 56.9 ps), flat timing met in all
   four sessions (hold +5.3 ps at FF, top-to-lane +12.1 ps, lane-to-top
   +16.6 ps), floorplan checks pass; scan flush (4 lane and 21 top
   chains, 0 errors) and the four-state reset check (1,530 lane and 4,679
   top checks) pass.
 - The top's B0 on that A0: stages `8_b0`, `8_b0r2` and the pin delay
-  stage `8_b0p` (commit 11e2abf), then the spacing stage `8_b0w` (commit
-  963e8ab; `runs/top_final.rst`, sections 27 and 28). The spacing stage
-  routes the lane output net `res_data[264]` again with twice the
-  default spacing on M5 and M6: its worst pin at SS went from 75.7 to
-  56.9 ps, with no cell changed and no router violation. The whole
-  sign-off of `dle_top-b0` on it reads SIGNOFF OPEN, 29 passed, open
-  only on `goals` (the throughput row): setup +17.9 / +157.4 / +206.6 ps
-  and hold +19.6 / +10.7 / +4.7 ps (SS / TT / FF, 10 ps of hold
+  stage `8_b0p`, then the spacing stage `8_b0w` (commit 963e8ab;
+  `runs/top_final.rst`, sections 27 and 28). The spacing stage routes
+  the lane output net `res_data[264]` again with twice the default
+  spacing on M5 and M6: its worst pin at SS went from 75.7 to 56.9 ps,
+  with no cell changed and no router violation. In the clean run its
+  whole sign-off `dle_top-b0` reads SIGNOFF OPEN, 30 passed, open only
+  on `goals` (the throughput row): setup +17.9 / +157.4 / +206.6 ps and
+  hold +19.6 / +10.7 / +4.7 ps (SS / TT / FF, 10 ps of hold
   uncertainty), port skew 43.8 ps at SS, no data pin over 70 ps (worst
   `place20321/A` 69.72 ps at SS), 679 cells changed (limit 1,276), the
   frozen items unchanged, 185.46 mW, IR drop 0.616%, and `drc`, `lvs`,
-  `gatesim`, `mutants` and `levels` pass. Own checks of B0 on it: both
-  clock reports pass, flat timing met in all four sessions (hold +2.0 ps
-  at FF, top-to-lane +2.0 ps, lane-to-top +12.7 ps), scan flush (4 lane
+  `gatesim`, `mutants` and `levels` pass. Own checks of B0: both clock
+  reports pass, flat timing met in all four sessions (hold +2.0 ps at
+  FF, top-to-lane +2.0 ps, lane-to-top +12.7 ps), scan flush (4 lane
   and 21 top chains, 0 errors), the four-state reset check (1,530 lane
   and 4,679 top checks) and the macro places check pass.
 - The hand-off views of both revisions and levels (`make handoff`) were
-  built from these final databases; `runs/timing_excerpts.rst` gives
-  their worst paths.
+  built from the clean run's final databases; `runs/timing_excerpts.rst`
+  gives their worst paths.
 - Throughput. The block sustains 0.3676 messages per cycle on the
   hash-spread workload run (`BRANCH_STAGES` 0; 0.3702 with 1), under the
   requirements' 0.4. Open, in `signoff/pending` (`dle_top-a0:goals`,
@@ -157,51 +162,51 @@ failing test, named in the commit.
 
 ## Targets and results
 
-The figures are those of the mended RTL's layout, each from the run that
-its source names:
+Every figure of the table comes from "the clean run of commit d484e20":
+`make -j 2 signoff THREADS=8` in the development checkout from an empty
+build folder, started at commit d484e20 and continued with `make -j 3`
+from the steps it had passed (`runs/clean_run.rst`, section 12). The
+commits after d484e20 change only the README and the run records. Its
+top A0 has the figures of top run S's third ECO build and its top B0
+those of the spacing stage build (`runs/top_final.rst`, sections 27 and
+28); its lanes equal the release run's to the byte.
 
-- "Lane": the lanes' A0 and B0 built at commit 11e2abf, equal to the
-  release run's to the byte. `dle_lane-a0` was signed off on them in
-  `runs/top_final.rst`, section 27, and `dle_lane-b0` in section 28.
-  Lane figures that those runs do not print are the release run's
-  (`runs/clean_run.rst`, sections 8 to 10), on the same bytes.
-- "Top A0": top run S's third ECO build, commit 11e2abf; its whole
-  sign-off and own checks of A0 are in `runs/top_final.rst`, section 27.
-- "Top B0": that A0's B0 with the spacing stage `8_b0w`, commit 963e8ab;
-  its whole sign-off and own checks of B0 are in section 28.
-
-"Sign-off" is the whole sign-off run of each configuration (`signoff
-run signoff/LEVEL.toml`, B0 with `-D rev=b0` and its folders); own
-figures come from the own-check steps (`make own-checks-a0`, `make
-own-checks-b0`). Timing rests on the SRAMs' typical-only views, with 10%
-derate each way. A dash means not read on this layout.
+"Sign-off" is the whole sign-off run of each configuration (`signoff run
+signoff/LEVEL.toml`, B0 with `-D rev=b0` and its folders); own figures
+come from the own-check steps (`make own-checks-a0`, `make
+own-checks-b0`) and the final stages' figures. Timing rests on the
+SRAMs' typical-only views, with 10% derate each way. A dash means not
+measured.
 
 | Target | Limit | dle_lane A0 | dle_lane B0 | dle_top A0 | dle_top B0 | Source |
 |---|---|---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed | **OPEN, 28 passed; open: goals (throughput)** | **OPEN, 29 passed; open: goals (throughput)** | sign-off |
+| Whole sign-off run | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed | **OPEN, 29 passed; open: goals (throughput)** | **OPEN, 30 passed; open: goals (throughput)** | sign-off |
 | Throughput, hash-spread workload run | at least 0.4 messages/cycle | 0.3676 (the top's bench) | 0.3676 | **0.3676: missed**, open | **0.3676: missed**, open | sign-off bench, goals |
-| Function sign-off: design, bench runs | all pass | - | - | 14 of 14; 15 of 15 (commit a9eef8a) | as A0 (same RTL) | sign-off `--only design,bench` |
-| Gate-level runs | all pass | pass | pass | 22 of 22 | pass | sign-off gatesim |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% (release run) | 100% / 100% | 99.4% / 99.3% (commit a9eef8a) | 99.4% / 99.3% | sign-off coverage |
-| Mutants caught | sign-off's draw | pass | pass | pass (30 of 30; control 19 of 20) | pass | sign-off mutants |
+| Design items; bench runs; gate-level runs | all pass | pass; pass; pass | pass; pass; pass | 14 of 14; 15 of 15; 22 of 22 | 14 of 14; 15 of 15; 22 of 22 | sign-off design, bench, gatesim |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% | 100% / 100% | 99.4% / 99.3% | 99.4% / 99.3% | sign-off coverage |
+| Mutants caught | sign-off's draw | 30 of 30; control 20 of 20 | 30 of 30; control 20 of 20 | 30 of 30; control 19 of 20 | 30 of 30; control 19 of 20 | sign-off mutants |
 | Cells at synthesis | ceiling 50,000 lane, 32,000 top | 32,348 | 32,348 | 24,861 | 24,861 | sign-off size |
-| Placed standard cells, final | | 44,256 | 44,337 | 43,142 | 43,254 | sign-off placement; final stage figures |
+| Placed standard cells, final | | 44,256 | 44,337 | 43,142 (143,872 with the four lanes) | 43,254 | sign-off placement |
 | Cell area, final | | 6,723.3 um2 | 6,731.1 um2 | 6,446.1 um2 | 6,454.4 um2 | sign-off placement |
-| Standard-cell utilisation of the placeable area | 53% at start | 68.4% | - | 13.7% | 13.7% | `make measure` (lane), final stage figures (top) |
+| Standard-cell utilisation of the placeable area | 53% at start | 68.4% | 68.7% | 13.7% | 13.7% | `make measure`, final stage figures |
 | Setup slack, func, SS / TT / FF | at least 0 | +5.4 / +113.1 / +155.2 ps | +4.3 / +100.4 / +150.6 ps | +15.5 / +156.9 / +206.0 ps | +17.9 / +157.4 / +206.6 ps | sign-off slack |
 | Hold slack, func, SS / TT / FF (uncertainty 5 ps A0, 10 ps B0) | at least 0 | +20.7 / +11.3 / +5.7 ps | +17.1 / +8.5 / +5.1 ps | +22.7 / +12.1 / +5.3 ps | +19.6 / +10.7 / +4.7 ps | sign-off slack |
-| Setup slack, shift, SS | at least 0 | +5,669.6 ps | +5,654.3 ps | +531.1 ps | - | sign-off slack |
-| Port skew at SS / TT / FF | 50 ps | 42.9 ps at SS | 42.9 ps at SS | 43.7 / 33.8 / 28.2 ps | 43.8 / 33.9 / 27.9 ps | sign-off clocks |
-| Clock-net slew inside the tree at SS | 60 ps on every net | 0 of 1,522 over, worst 57.5 ps | 0 of 1,522 over, worst 57.3 ps | 0 of 1,774 over, worst 56.9 ps | pass (tree frozen) | `make clock-report`, `clock-report-b0` |
-| Data-pin transition | 100 ps A0, 70 ps B0 | all within, worst 95.5 ps | all within, worst `place11660/A` 69.68 ps at SS | all within, worst `scan_out[1]` 88.2 ps | all within, worst `place20321/A` 69.72 ps at SS | sign-off electrical |
+| Setup / hold slack, shift, worst corner | at least 0 | +5,669.6 / +5.7 ps | +5,654.3 / +5.1 ps | +531.1 / +5.3 ps | +531.3 / +4.7 ps | sign-off slack |
+| Port skew, core_clk, SS / TT / FF | 50 ps | 42.9 / 31.6 / 27.6 ps | 42.9 / 31.5 / 28.0 ps | 43.7 / 33.8 / 28.2 ps | 43.8 / 33.9 / 27.9 ps | sign-off clocks |
+| Register clock latency / skew, core_clk at SS | | 287.2 / 92.1 ps | 287.1 / 92.8 ps | 467.7 / 120.3 ps | 467.5 / 120.3 ps | sign-off clocks |
+| Clock-net slew inside the tree at SS | 60 ps on every net | 0 of 1,522 over, worst 57.5 ps | 0 of 1,522 over, worst 57.3 ps | 0 of 1,774 over, worst 56.9 ps | 0 of 1,774 over, worst 57.7 ps | `make clock-report`, `clock-report-b0` |
+| SRAM clock arrival before the driving registers' mean, SS | 30 ps planned | 22.3 to 34.5 ps | tree frozen | banks 0 to 2: 25.1, 29.1 and 34.6 ps before; bank 3: 29.6 ps after | tree frozen | `make clock-report` |
+| Lane clock pins against their targets at SS | 0 | | | 2.6 to 20.1 ps late | tree frozen | `make clock-report` |
+| Data-pin transition | 100 ps A0, 70 ps B0 | all within, worst `place8880/A` 95.5 ps | all within, worst `place11660/A` 69.68 ps at SS | all within, worst `scan_out[1]` 88.2 ps | all within, worst `place20321/A` 69.72 ps at SS | sign-off electrical |
 | Data pins over 70 ps in A0 (DR-9) | | 522 | | 221, worst 86.1 ps | | `make measure` |
 | Hold-buffer share of cell area | 8% lane, 10% top | 7.00% | - | 9.32% | - | `make measure` |
-| Cells changed against A0 | at most 3% (1,327 lane, 1,276 top) | | 1,050 (2.37%) | | 679 (1.60% of A0's 42,555) | sign-off frozen, goals |
+| Cells added / resized / moved against A0 | at most 3% (1,327 lane, 1,276 top) | | 81 / 674 / 295: 1,050 (2.37%) | | 112 / 567 / 0: 679 (1.60%) | sign-off frozen, goals |
 | Frozen: ports, logic, clock tree, pins, pin order, outline; placement at the top; macro and lane places | unchanged | | pass, 0 changes; SRAM places unchanged | | pass, 0 changes; SRAM and lane places unchanged | sign-off frozen; `make macros-frozen-b0` |
+| SLVT share of cells | at most 32% | 6.4% | 7.9% | 8.0% | 9.2% | final stage figures |
 | Routing overflow / router markers | none | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 | sign-off routing |
 | DRC (kit deck) / LVS (metal trace) | clean | 0 / pass | 0 / pass | 0 / pass | 0 / pass | sign-off drc, lvs |
 | Power, hash-spread workload at 1.0 GHz | | 36.17 mW | 36.20 mW | 185.35 mW (four lanes included) | 185.46 mW | sign-off power |
-| Static IR drop | 2% lane, 1% top | 0.434% (release run) | 0.433% (release run) | 0.616% | 0.616% | sign-off ir |
+| Static IR drop | 2% lane, 1% top | 0.437% | 0.437% | 0.616% | 0.616% | sign-off ir |
 | Plain channels between lanes | at most 12 um | | | pass | | `make check-floorplan` |
 | Flat timing across the hierarchy, worst of four sessions | at least 0 | | | met: setup +5.4 ps (SS func), hold +5.3 ps (FF func); top-to-lane hold +12.1, lane-to-top hold +16.6 ps at FF | met with 10 ps of hold uncertainty: setup +17.9 ps (SS func), hold +2.0 ps (FF); top-to-lane hold +2.0, lane-to-top hold +12.7 ps at FF | `make flat-timing`, `flat-timing-b0` |
 | Scan flush; four-state reset check | pass | 4 chains, 0 errors; pass (1,530 port checks) | 4 chains, 0 errors; pass | 21 chains, 0 errors; pass (4,679 checks) | 21 chains, 0 errors; pass | own checks of A0 and B0 |
@@ -344,22 +349,13 @@ Weaknesses found after release 1.0:
 Weaknesses found in the release pass:
 
 - The release run was not one make call: it stopped in `make lane-b0`
-  on the abstract comparison, the top's second A0 ECO round was stopped
-  with it, and make ran again at commit 50ce1f5; at commit 4934b12 it
-  stopped in the lane's B0 GDS step, and make ran again at commit e2c99be
-  with `-j 3`; at commit 051ba8f only the top's B0, its sign-off and the
-  own checks of B0 ran again. A0's stages were built once, from an empty
-  folder. A release run from one clean make call is still to be made.
-  One call at commit 14d4bb9 from an empty folder (`runs/clean_run.rst`,
-  section 11) ran on a new machine whose stages take 1.7 to 3.4 times as
-  long, 2.5 times over their sum; by that ratio the call needs about ten
-  hours, longer than a session. By 06:36 UTC it had built both levels'
-  A0 and the lane's B0 to GDS, the lane's databases equal to the release
-  run's to the byte, and `dle_lane-a0` and `dle_lane-b0` read SIGNOFF
-  PASS, `dle_lane-a0` with `--release` too; the top's A0 sign-off and
-  own checks of A0 were still running, and the top's B0 and the steps
-  after it had not started. The same call in the same clone goes on from
-  the stages it saved.
+  on the abstract comparison and ran again at later commits (`runs/clean_run.rst`,
+  sections 8 to 10). The clean run of commit d484e20 built every layout
+  of the mended RTL from an empty folder in one call, stopped once by
+  hand and continued with `make -j 3` from the steps it had passed
+  (section 12); the stop saved a make slot for the top's B0, and no
+  stage input changed. A run that is not stopped at all is still to be
+  made.
 - The swap stage predicts slack from the lane alone, against its port
   budgets; a delay cell on an input path can then keep its hold inside
   the lane and lose it in flat timing. It also times both corners in one
@@ -426,7 +422,7 @@ Tools the project needs: `signoff` (the project's sign-off command).
 | `python3 -m pytest model` | The model's unit tests |
 | `python3 model/gen_cases.py` | Regenerates the case files |
 | `make` | Builds both levels to GDS and runs both A0 whole sign-off runs |
-| `make -j 2 signoff` | Builds and signs off `dle_lane-a0`, `dle_top-a0`, `dle_lane-b0` and `dle_top-b0`, with the own checks of each revision (`own-checks-a0`, `own-checks-b0`), as ten steps that run side by side where they do not wait on each other; each step's log and result are in `build/signoff-logs`; 4 hours with `THREADS=8` on the machine of `runs/clean_run.rst`, section 1, about ten by the stage times of section 11; passes only when all four read SIGNOFF PASS and every step passed; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves its figures |
+| `make -j 2 signoff` | Builds and signs off `dle_lane-a0`, `dle_top-a0`, `dle_lane-b0` and `dle_top-b0`, with the own checks of each revision (`own-checks-a0`, `own-checks-b0`), as ten steps that run side by side where they do not wait on each other; each step's log and result are in `build/signoff-logs`; 5 h 13 min with `THREADS=8` on the 15-core AMD EPYC machine of `runs/clean_run.rst`, section 12 (continued there with `-j 3`); passes only when all four read SIGNOFF PASS and every step passed, so it exits 1 while the top's throughput goal is open; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves its figures |
 | `make lane-final`, `make top-final` | One level to its final database and GDS |
 | `make lane-eco`, `make lane-eco2`, `make top-eco`, `make top-eco2` | The timing ECO rounds on a routed database (three for the lane, five for the top, the fifth with the clock tree left as it is; the later ones by their file names) |
 | `make lane-b0`, `make top-b0`, `make signoff-lane-b0`, `make signoff-top-b0` | Revision B0 by ECO on A0's final databases, two rounds a level, the lane's swap stage and the top's pin delay and spacing stages, and its sign-off; `make own-checks-b0` runs the clock report, flat timing, scan flush, four-state check and macro places check on the B0 databases |
