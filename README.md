@@ -105,14 +105,14 @@ change only the README and the run records.
 
 Release 1.0 (commit 8d06ee3) is the last layout that reads SIGNOFF PASS
 in all four configurations, on the RTL before the mends and with the
-earlier workload run. The table of targets below gives the mended RTL's
-layout; the section that follows gives release 1.0's.
+earlier workload run. The section that follows gives release 1.0's
+figures; the table of targets after it gives the mended RTL's layout.
 
 ### Release 1.0
 
 Release 1.0 is signed off: the four configurations read SIGNOFF PASS in
 `signoff run ... --release`, and every own check of A0 and B0 passes.
-The figures below come from "the release run": a fresh clone of commit 9273a2e with an empty build folder, `make
+The figures of this section come from "the release run": a fresh clone of commit 9273a2e with an empty build folder, `make
 -j 2 signoff THREADS=8 SIGNOFF_FLAGS=--record`, continued at commit
 50ce1f5 after it stopped in `make lane-b0` (`runs/clean_run.rst`,
 section 8), at commit e2c99be with `make -j 3` (section 9), which built
