@@ -703,3 +703,10 @@ After the run, beside its last step: ``make handoff-a0 THREADS=4`` and
 ``make handoff-b0 THREADS=4`` built the hand-off views of both
 revisions and levels from its final databases, and ``make pictures``
 made the five pictures, equal in pixels to the committed ones.
+
+The comment change to ``rtl/top/dle_evt.sv`` at commit 0138df6 does not
+rebuild the top's layout: synthesis runs again, since its stamp hashes
+the RTL, but ``make top-synth`` on commit 963e8ab's RTL in a separate
+work tree wrote a ``1_synth.v`` equal to this run's to the byte
+(synthesis writes the netlist without source attributes), so the
+floorplan stamp and every stage after it stay as they are.
