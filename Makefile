@@ -198,7 +198,8 @@ $(LANE)/final.inputs: $(LANE)/$(LANE_FINAL_SOURCE).odb FORCE
 	@$(INPUTS) $@ $(LANE)/$(LANE_FINAL_SOURCE).odb $(FLOW_LIB) $(LANE_SETUP) $(LANE_CLOCK) \
 	  flow/stages/final.tcl $(LANE_SDC)
 
-$(LANE)/final.odb $(LANE)/final.spef $(LANE)/final.v $(LANE)/final.clock: $(LANE)/final.inputs
+# One session writes all four: a grouped target (&:), so that make runs it once
+$(LANE)/final.odb $(LANE)/final.spef $(LANE)/final.v $(LANE)/final.clock &: $(LANE)/final.inputs
 	LEVEL=dle_lane BUILD_DIR=$(LANE) SOURCE_STAGE=$(LANE_FINAL_SOURCE) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -log $(LANE)/final.log flow/stages/final.tcl
 
@@ -387,7 +388,8 @@ $(TOP)/final.inputs: $(TOP)/$(TOP_FINAL_SOURCE).odb FORCE
 	@$(INPUTS) $@ $(TOP)/$(TOP_FINAL_SOURCE).odb $(TOP_LANE_CLOCK) $(LANE_VIEWS) $(FLOW_LIB) \
 	  $(TOP_SETUP) $(TOP_CLOCK) flow/stages/final.tcl $(TOP_SDC)
 
-$(TOP)/final.odb $(TOP)/final.spef $(TOP)/final.v: $(TOP)/final.inputs
+# One session writes all three: a grouped target (&:), so that make runs it once
+$(TOP)/final.odb $(TOP)/final.spef $(TOP)/final.v &: $(TOP)/final.inputs
 	LEVEL=dle_top BUILD_DIR=$(TOP) LANE_DIR=$(LANE) SOURCE_STAGE=$(TOP_FINAL_SOURCE) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(TOP)/final.log flow/stages/final.tcl
 
