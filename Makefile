@@ -2,6 +2,13 @@
 # Makefile : synthesis and physical flow of dle_lane and dle_top
 # ============================================================================
 
+# The final stages and the scan cell models are grouped targets (&:), which
+# GNU Make has from version 4.3. An older make reads them as separate
+# targets and, under -j, runs one stage twice at once.
+ifeq ($(filter grouped-target,$(.FEATURES)),)
+$(error GNU Make 4.3 or later is needed: this make has no grouped targets)
+endif
+
 THREADS  ?= 8
 BUILD    ?= build
 

@@ -435,7 +435,8 @@ Tools the project needs: `signoff` (the project's sign-off command).
 | `make measure` | Own figures of each final layout: utilisation, hold cells by origin, B0 estimate |
 | `signoff run signoff/dle_top.toml` | The whole sign-off of the top |
 
-The tools are those of the machine: Yosys with `read_slang`, OpenROAD,
-OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of
+The tools are those of the machine: GNU Make 4.3 or later (the Makefile
+uses grouped targets and stops under an older make), Yosys with
+`read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of
 OpenROAD-flow-scripts, read at run time. `signoff` is the project's sign-off
 command and is needed to sign off.
