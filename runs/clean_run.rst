@@ -710,3 +710,90 @@ the RTL, but ``make top-synth`` on commit 963e8ab's RTL in a separate
 work tree wrote a ``1_synth.v`` equal to this run's to the byte
 (synthesis writes the netlist without source attributes), so the
 floorplan stamp and every stage after it stay as they are.
+
+13. The clean run of commit 915df16, after the final stage's race
+=================================================================
+
+``make -j 2 signoff`` from a clean checkout of commit 848dbe3 stopped in
+the lane's final stage with ``[ERROR STA-1670] build/dle_lane/final.spef
+... syntax error`` at ``final.tcl`` line 49. The final stage of each
+level wrote its database, parasitics, netlist and (in the lane) clock
+figures under one ordinary multi-target rule, so under ``-j`` make could
+run the stage once for each target that a step asked for: the step
+``build-lane`` asks for ``final.gds`` (through ``final.odb``) and for the
+views (through ``final.spef``). Two sessions then wrote one SPEF, and one
+read it back half written. Commit 915df16 makes both final rules grouped
+targets (``&:``); commit 897f1a6 stops the Makefile under a make without
+grouped targets.
+
+The failure, and its mend, on one machine (15 cores, 48 GiB, GNU Make
+4.4.1): two work trees, at commits 848dbe3 and 915df16, each held a copy
+of this run's lane build folder with ``final.odb``, ``final.spef``,
+``final.v``, ``final.clock`` and ``final.def`` removed, and ran ``make
+-j 2 THREADS=2 build/dle_lane/final.odb build/dle_lane/final.spef``
+side by side at 09:54 UTC:
+
+- 848dbe3: make started two final sessions; one stopped with ``[ERROR
+  STA-1670] build/dle_lane/final.spef line 28493, syntax error``,
+  ``Error: final.tcl, 49 STA-1670`` and ``make: *** [Makefile:202:
+  build/dle_lane/final.odb] Error 1``; exit 2.
+- 915df16: make started one final session; it passed, exit 0, and wrote
+  the final DEF of this run to the byte (MD5 ad9fa3ad).
+
+The whole run: a fresh clone of commit 915df16 with an empty build
+folder, ``make -j 3 signoff THREADS=8``, started at 08:59 UTC on
+2026-12-29 on the same machine, not stopped. ``-j 3`` and not ``-j 2``:
+at ``-j 2`` the top's B0 waits about 45 minutes for a make slot
+(section 12), and the run had to end inside the session. The race does
+not depend on the number of slots: any ``-j`` above 1 lets two steps ask
+for two targets of one final rule. The clone has no copy of the
+specification's lock beside it, so ``lock`` reads N/A in each run ("there
+is no ../shared/lock, so nothing was compared"), and each pass count is
+one under section 12's. ``signoff lock`` in the development checkout
+then read LOCK PASS (0 of 2 locked files missing or changed).
+
+===============  =============  ======  ==========================================================
+Step             Started (UTC)  Result  Figures
+===============  =============  ======  ==========================================================
+build-lane       08:59          pass    lane to GDS and views, 49 min; one final session
+signoff-lane     09:48          pass    SIGNOFF PASS dle_lane-a0, 28 passed
+build-lane-b0    09:48          pass    two B0 rounds, swap stage, final, GDS, views, 65 min
+signoff-lane-b0  10:53          pass    SIGNOFF PASS dle_lane-b0, 29 passed
+build-top        09:48          pass    top to GDS, 105 min; one final session
+signoff-top      11:33          open    SIGNOFF OPEN dle_top-a0, 28 passed; open: goals (throughput)
+own-checks-a0    11:33          pass    clock reports, measure, floorplan, flat timing, scan flush, four-state check
+build-top-b0     11:33          pass    two B0 rounds, pin delay and spacing stages, final, GDS, 63 min
+signoff-top-b0   12:36          open    SIGNOFF OPEN dle_top-b0, 29 passed; open: goals (throughput)
+own-checks-b0    12:36          pass    clock reports, flat timing, scan flush, four-state check, macro places
+===============  =============  ======  ==========================================================
+
+The call ended at 13:29 UTC, 4 h 30 min after it began. Eight steps
+passed; ``signoff-top`` and ``signoff-top-b0`` report "fail: SIGNOFF
+OPEN" on the throughput goal alone, so the target ``signoff`` fails and
+make exits 2. ``record`` passes in all four runs: no figure of
+``runs/signoff.csv`` changed.
+
+Against section 12: the lane's ``7_eco`` 967ef7ce, ``7_eco2``
+fbc57443, ``final.odb`` 77be9d95, ``final.def`` ad9fa3ad and B0
+``final.def`` 14c6ac23 (MD5) are the same bytes. Every stage figure of
+the top (``7_route`` to ``7_eco5``, ``8_b0`` to ``8_b0w``) equals
+section 12's rows of ``runs/runs.csv``, so no rows were added. The
+top's final DEFs are 8c4942bd (A0) and b980ddaa (B0). The sign-off
+figures of all four runs equal section 12's: ``dle_top-a0`` setup
++15.5 / +156.9 / +206.0 ps and hold +22.7 / +12.1 / +5.3 ps (SS / TT /
+FF), port skew 43.7 ps, 185.35 mW, IR drop 0.616%, 143,872 placed cells
+with the four lanes; ``dle_top-b0`` setup +17.9 / +157.4 / +206.6 ps,
+hold +19.6 / +10.7 / +4.7 ps, port skew 43.8 ps, 112 cells added, 567
+resized, 0 moved (679), 185.46 mW. Own checks: flat timing met in all
+four sessions (A0 hold +5.3 ps at FF func, top-to-lane +12.1 ps,
+lane-to-top +16.6 ps; B0 hold +2.0 ps at FF, top-to-lane +2.0 ps), scan
+flush 4 lane and 21 top chains with 0 errors, four-state check 1,530 and
+4,679 checks, macro places pass.
+
+Stage times (s), 8 threads (B0 on 4): lane global route 387.5, route
+816.6, ECO rounds 519.9 / 483.7 / 120.2, final 73.2; lane B0 rounds
+984.5 / 849.5, swap 785.7, final 72.0; top global place 349.9, tree
+449.7, global route 1,180.4, route 754.0, ECO rounds 672.5 / 696.0 /
+601.0 / 562.0 / 639.7, final 83.4; top B0 rounds 1,260.3 / 972.1, pin
+delay 522.1, spacing 818.8, final 70.6. The run took 1,788 min of user
+time.

@@ -21,8 +21,14 @@ SIGNOFF OPEN on the throughput goal alone, which is listed in
 `signoff/pending`, and the own checks of both revisions pass. The clean
 run of commit d484e20 (`runs/clean_run.rst`, section 12) built all four
 layouts from an empty build folder on this machine and gave these
-verdicts and the figures of the table of targets. Closed and open at
-this commit:
+verdicts and the figures of the table of targets. The clean run of
+commit 915df16 (section 13), one `make -j 3 signoff THREADS=8` call in a
+fresh clone, not stopped, gave the same verdicts, figures and lane
+bytes in 4 h 30 min; there `lock` read N/A, as no copy of the
+specification's lock lay beside the clone, and `signoff lock` in the
+development checkout read LOCK PASS. The final stage of each level is a
+grouped target (`&:`), so make runs it once under `-j` (issue 40).
+Closed and open at this commit:
 
 - Function sign-off of the current RTL (`signoff run signoff/dle_top.toml
   --only design,bench,coverage,mutants`, commit a9eef8a, and again with
@@ -354,8 +360,8 @@ Weaknesses found in the release pass:
   of the mended RTL from an empty folder in one call, stopped once by
   hand and continued with `make -j 3` from the steps it had passed
   (section 12); the stop saved a make slot for the top's B0, and no
-  stage input changed. A run that is not stopped at all is still to be
-  made.
+  stage input changed. The clean run of commit 915df16 (section 13) ran
+  as one `make -j 3` call that was not stopped.
 - The swap stage predicts slack from the lane alone, against its port
   budgets; a delay cell on an input path can then keep its hold inside
   the lane and lose it in flat timing. It also times both corners in one
@@ -422,7 +428,7 @@ Tools the project needs: `signoff` (the project's sign-off command).
 | `python3 -m pytest model` | The model's unit tests |
 | `python3 model/gen_cases.py` | Regenerates the case files |
 | `make` | Builds both levels to GDS and runs both A0 whole sign-off runs |
-| `make -j 2 signoff` | Builds and signs off `dle_lane-a0`, `dle_top-a0`, `dle_lane-b0` and `dle_top-b0`, with the own checks of each revision (`own-checks-a0`, `own-checks-b0`), as ten steps that run side by side where they do not wait on each other; each step's log and result are in `build/signoff-logs`; 5 h 13 min with `THREADS=8` on the 15-core AMD EPYC machine of `runs/clean_run.rst`, section 12 (continued there with `-j 3`); passes only when all four read SIGNOFF PASS and every step passed, so it exits 1 while the top's throughput goal is open; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves its figures |
+| `make -j 2 signoff` | Builds and signs off `dle_lane-a0`, `dle_top-a0`, `dle_lane-b0` and `dle_top-b0`, with the own checks of each revision (`own-checks-a0`, `own-checks-b0`), as ten steps that run side by side where they do not wait on each other; each step's log and result are in `build/signoff-logs`; 4 h 30 min as `make -j 3 signoff THREADS=8` on the 15-core AMD EPYC machine of `runs/clean_run.rst`, section 13; passes only when all four read SIGNOFF PASS and every step passed, so it fails (make exits 2) while the top's throughput goal is open; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves its figures |
 | `make lane-final`, `make top-final` | One level to its final database and GDS |
 | `make lane-eco`, `make lane-eco2`, `make top-eco`, `make top-eco2` | The timing ECO rounds on a routed database (three for the lane, five for the top, the fifth with the clock tree left as it is; the later ones by their file names) |
 | `make lane-b0`, `make top-b0`, `make signoff-lane-b0`, `make signoff-top-b0` | Revision B0 by ECO on A0's final databases, two rounds a level, the lane's swap stage and the top's pin delay and spacing stages, and its sign-off; `make own-checks-b0` runs the clock report, flat timing, scan flush, four-state check and macro places check on the B0 databases |
