@@ -747,9 +747,9 @@ at ``-j 2`` the top's B0 waits about 45 minutes for a make slot
 (section 12), and the run had to end inside the session. The race does
 not depend on the number of slots: any ``-j`` above 1 lets two steps ask
 for two targets of one final rule. The clone has no copy of the
-specification's lock beside it, so ``lock`` reads N/A in each run ("there
-is no ../shared/lock, so nothing was compared"), and each pass count is
-one under section 12's. ``signoff lock`` in the development checkout
+specification's lock beside it, so ``lock`` reads N/A in each run, as
+there were no locked limits to compare, and each pass count is one under
+section 12's. ``signoff lock`` in the development checkout
 then read LOCK PASS (0 of 2 locked files missing or changed).
 
 ===============  =============  ======  ==========================================================

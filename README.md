@@ -26,8 +26,7 @@ commit 915df16 (section 13), one `make -j 3 signoff THREADS=8` call in a
 fresh clone, not stopped, gave the same verdicts, figures and lane
 bytes in 4 h 30 min; there `lock` read N/A, as no copy of the
 specification's lock lay beside the clone, and `signoff lock` in the
-development checkout read LOCK PASS. The final stage of each level is a
-grouped target (`&:`), so make runs it once under `-j` (issue 40).
+development checkout read LOCK PASS.
 Closed and open at this commit:
 
 - Function sign-off of the current RTL (`signoff run signoff/dle_top.toml
